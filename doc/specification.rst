@@ -1,0 +1,299 @@
+Kura-EMT specification
+======================
+
+Kura-EMT is the exact-match flow table of one port group: a four-way cuckoo hash table of 8,192 entries that answers
+one lookup per cycle at 1.2 GHz with a fixed latency of 10 cycles, and corrects single-bit SRAM errors inline. The
+design has two levels. The bank partition ``kura_bank`` holds one way and is placed four times (``u_bank0`` to
+``u_bank3``). The top ``kura_emt`` holds the hashes, the stash, the insert and cuckoo-move engine, the scrubber, the
+error log, the aging memory, the update queue, the register port and the reset sweep. The ports, formats and registers
+are given in the interface document (Kura-EMT interface); this document gives the behaviour behind them.
+
+Table organization
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Ways, one per bank
+     - 4
+   * - Buckets per way
+     - 512
+   * - Entries per bucket (``ENTRIES_PER_BUCKET``)
+     - 4
+   * - Entries
+     - 8,192, and 8 more in the stash
+   * - Bank macros
+     - 8 ``fakeram_256x128`` (single port), 2 per slot
+   * - Top macros
+     - 1 ``fakeregfile_128x64`` (aging), 2 ``fakeregfile_64x64`` (update queue)
+
+A key is held in at most one place, a table entry or a stash entry, except during a cuckoo move, when both places hold
+the same result for a few slots.
+
+Slots and the lookup pipeline
+-----------------------------
+
+Every SRAM access is carried by a slot of one pipeline. The slot that is sampled at edge n is slot n, and its stage Lk
+registers are loaded at edge n+k. A lookup occupies its slot. A slot sampled with ``lookup_valid`` low is idle, and the
+scheduler fills it with one maintenance operation. Each stage sits in one part of the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Place
+     - Work
+   * - L0
+     - n
+     - west strip
+     - Lookup input registers. An idle slot takes a maintenance operation.
+   * - L1
+     - n+1
+     - west strip
+     - Four hashes give the bucket index of each way. Key, tag and operation registered.
+   * - L2
+     - n+2
+     - banks, east strip
+     - Transport on the north trunk into the bank input registers, and of the key into the east strip.
+   * - L3
+     - n+3
+     - banks
+     - Address, enable and write data registered by the macros. Writes take effect. Hazard check.
+   * - L4
+     - n+4
+     - banks
+     - Macro read data, 2:1 select per slot, raw bucket registered (512 bits).
+   * - L5
+     - n+5
+     - banks
+     - Syndrome and correction of the four entries.
+   * - L6
+     - n+6
+     - banks
+     - Four 104-bit compares, free and bad masks, error flags.
+   * - L7
+     - n+7
+     - banks
+     - Slot select, bank result and event registers.
+   * - L8
+     - n+8
+     - east strip, south strip
+     - Transport of the bank results. Stash compare against the key held in the east strip. Stash changes.
+       Bank events reach the error log.
+   * - L9
+     - n+9
+     - east strip
+     - Merge of bank and stash results. Probe answers leave for the engine. Aging update issued.
+   * - L10
+     - n+10
+     - east strip
+     - Result output registers.
+
+All accesses to one bank happen in slot order at L3, and all stash changes in slot order at L8, so the lookup of slot n
+sees every write of an earlier slot and none of a later one, in the banks and in the stash alike. The key of a slot
+reaches the east strip at L2 on its own transport stage and is held there until L8, so the stash compare is local.
+
+Maintenance operations
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Source
+     - Bank activity
+     - Answer
+   * - probe
+     - engine
+     - compare in all four banks
+     - per-way hit, slot and result, free and bad masks, bucket indexes, stash hit and index
+   * - entry read
+     - engine
+     - entry read of one slot of one bank
+     - the corrected entry, or its uncorrectable flag
+   * - entry write
+     - engine
+     - entry write of one slot of one bank, or none
+     - none; may add, release or rewrite a stash entry at L8
+   * - scrub read
+     - scrubber
+     - scrub read of one bucket index in all four banks
+     - the four banks' events
+   * - write-back
+     - scrubber
+     - write-back in every bank with a pending write-back
+     - none
+   * - clear
+     - reset sweep
+     - clear of one bucket index in all four banks
+     - none
+
+An idle slot goes to the first of these that has an operation waiting: the reset sweep, the scrubber's write-back, the
+engine, the scrubber's read. The engine and the scrubber each have at most one operation waiting for a slot.
+
+Insert and cuckoo moves
+-----------------------
+
+The engine takes one request at a time from the update queue. Free places are those whose entry is not valid or is
+uncorrectable. Where the engine chooses among free places it takes the lowest way, then the lowest slot. The engine
+keeps a victim slot counter, zero after reset, that advances by one (modulo ``ENTRIES_PER_BUCKET``) each time it
+chooses a victim.
+
+An insert of key K with result R:
+
+#. Probe K. If a table entry holds K, rewrite its result in place (status updated). If a stash entry holds K, rewrite
+   the stash entry's result (status updated, stash bit set).
+#. Otherwise, if one of K's four buckets has a free place, write K there (status inserted, 0 moves).
+#. Otherwise, if every stash entry is in use, stop with the status table full and the table unchanged.
+#. Otherwise reserve the lowest free stash entry and start a chain with K as the item to place and way 0 as the victim
+   way. Each step of the chain:
+
+   a. Take the victim place: the victim way, the item's bucket in that way, and the slot of the victim slot counter.
+      Read that entry.
+   b. If the entry read is uncorrectable or not valid, write the item there, releasing the reserved stash entry if the
+      item is in it, and stop (status inserted).
+   c. Otherwise write the item there and, in the same slot, place the victim in the reserved stash entry. The victim is
+      now the item, and the next victim way is the way after this one (modulo 4).
+   d. Probe the item. If one of its buckets has a free place, write it there, releasing the stash entry in the same
+      slot, and stop (status inserted).
+   e. After the eighth victim, stop with the item left in the stash entry (status inserted, stash bit set).
+
+The status of an insert reports the number of victims taken. Because a victim enters the stash in the slot that
+overwrites its place, and leaves it in the slot that writes it elsewhere, every key stays visible to lookups. A victim
+whose entry is uncorrectable is never moved: its place is reused and its content is lost, as it is for a lookup.
+
+Delete, find and stash drain
+----------------------------
+
+A delete probes the key. A table entry that holds it is overwritten with the empty entry and its aging bit is cleared.
+A stash entry that holds it is released. The status is deleted, or not found. A find probes the key and reports found,
+with the stored result, or not found.
+
+After a delete that removed an entry, and before the next request, the engine tries to drain the stash: for each stash
+entry in use, in index order, it probes the entry's key, and if one of its buckets has a free place it writes the key
+there and releases the stash entry in the same slot. The engine keeps its own copy of the stash's keys and results for
+this.
+
+Every entry write of the engine also sets the aging bit of the place that it writes, and a delete clears the bit of
+the place that it empties, at L9 of the write's slot. Stash entries have no aging bits. The status word of a request is
+presented once the slot of its last write has been taken, so a lookup sampled after the status sees the outcome.
+
+Scrubber
+--------
+
+While scrubbing is enabled (CONTROL bit 0) and the reset sweep is done, the scrubber reads one bucket index in all four
+ways in an idle slot and waits for the four banks' events. If any bank reports a pending write-back, the scrubber
+issues one write-back, which writes every such bank in one slot. Only when the write-back has passed L3, or when there
+was none, does it issue the next scrub read. Scrub reads alternate between the walk, which visits bucket indexes 0 to
+511 in turn, and a revisit of the next error log entry in the soft state (round robin over the log's indexes), as long
+as one exists.
+
+The bank's hazard window (see the interface document, The write-back buffer and its hazard window) keeps a write-back
+from overwriting an entry written after its scrub read.
+
+Error log
+---------
+
+The log has 16 entries, each keyed by way and bucket, with a state, an uncorrectable flag and a slot mask. Its states
+follow Covering All the Bases: Coverage-driven Formal Verification Sign-off of Pipelined Error Detection Filter
+(DVCon 2023), section III.A. Every read event and every write reaches the log at L8 of its slot, so the log sees them
+in access order. Events of one slot are applied together, and new entries are allocated in way order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event for (way, bucket)
+     - No entry
+     - Soft
+     - Replace
+     - Hard
+   * - Read with corrected slots C
+     - allocate soft, mask C
+     - mask gains C
+     - hard, mask gains C
+     - mask gains C
+   * - Read with uncorrectable slots U only
+     - allocate soft, mask U, flag set
+     - mask gains U, flag set
+     - mask gains U, flag set
+     - mask gains U, flag set
+   * - Entry write of slot s
+     - none
+     - s leaves the mask; replace when the mask empties
+     - s leaves the mask
+     - s leaves the mask
+   * - Write-back
+     - none
+     - replace, mask cleared
+     - mask cleared
+     - mask cleared
+
+A read with both corrected and uncorrectable slots acts as both rows. An event that finds no entry and no free entry is
+dropped and counted. The corrected and uncorrectable counters count read events with such slots, one per bank. A
+register write to a log entry frees it unless it is hard, and only a core reset frees a hard entry.
+
+Aging memory
+------------
+
+The aging memory holds one hit bit per table entry in a ``fakeregfile_128x64``. Its write port takes, in order of
+priority, the reset sweep's zero rows, the pipeline's update at L9 (a lookup's hit, or an engine write's set or clear,
+at most one a slot) with a one-hot bit mask, and the register port's clear. An AGING_LOW read reads the row through the
+read port, and the clear that follows is written in the first cycle with no other write. It clears only the bits that
+the read returned, less those that a pipeline update has set since the read.
+
+Update queue
+------------
+
+The queue holds 64 requests in two ``fakeregfile_64x64``, the low and high 64 bits of each word. It accepts a request
+in every cycle where it has room, and the engine reads the oldest one when it is free.
+
+Register port crossing
+----------------------
+
+The ``cfg_clk`` front end registers ``cfg_req`` and, when it rises, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The
+registered request crosses to ``clk`` through a two-flop synchronizer. The core side performs the access, loads its read
+data register, and raises its acknowledge, which crosses back through a two-flop synchronizer. The front end then loads
+``cfg_rdata`` from the held read data and raises ``cfg_ack``. The falling edges follow the same path. The address, data
+and read data cross as held data, qualified by the synchronized request or acknowledge.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are each synchronized in their own domain by two flops, and every flop uses a synchronous
+reset. Each bank takes its reset as a registered input from the top.
+
+A core reset alone clears every core register: the pipeline, the queue, the stash, the engine, the scrubber, the log,
+the counters and CONTROL. Lookups in flight are lost, and lookups sampled during the reset give no result. The SRAMs
+are not cleared by reset. When the reset ends, the sweep takes every slot for 512 cycles, writes the empty entry to
+every row of every bank macro and zero to every aging row, and lookups in that time return a miss without reading the
+macros, so they raise no error events. ``update_ready`` stays low until the sweep is done, and a register access waits
+for it. The register port domain is not touched.
+
+A register port reset alone clears the front end: ``cfg_ack`` falls and an access in progress is abandoned. The core
+domain finishes any access that it had started, sees the request fall and lowers its acknowledge. Lookups, updates and
+every register value go on unchanged.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - ``clk``
+     - 833 ps
+     - everything but the register port front end
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 4 ns
+     - register port front end
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Every flop is on a
+scan chain of one clock domain, at most about 800 flops long.

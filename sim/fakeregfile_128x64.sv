@@ -1,0 +1,24 @@
+module fakeregfile_128x64 (
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wclk
+);
+
+  logic [63:0] mem [128];
+
+  // a read in the cycle of a write to its row returns the old word
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+
+  always @(posedge wclk)
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+endmodule
