@@ -1,0 +1,537 @@
+module kura_engine
+  import kura_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic sweep_done,
+  input  logic request_valid,
+  input  logic [127:0] request_data,
+  output logic request_take,
+  output logic status_valid,
+  output logic [31:0] status,
+  input  logic status_ready,
+  output logic op_valid,
+  output maint_op_t op,
+  input  logic op_grant,
+  input  logic probe_answer_valid,
+  input  probe_answer_t probe_answer,
+  input  logic entry_answer_valid,
+  input  entry_answer_t entry_answer,
+  output logic busy,
+  output logic [3:0] stash_count
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_PROBE,
+    STATE_DECIDE,
+    STATE_READ,
+    STATE_WRITE,
+    STATE_DRAIN
+  } state_t;
+
+  typedef enum logic [1:0] {
+    PURPOSE_REQUEST,
+    PURPOSE_CHAIN,
+    PURPOSE_DRAIN
+  } purpose_t;
+
+  typedef enum logic [1:0] {
+    AFTER_STATUS,
+    AFTER_DELETE,
+    AFTER_CHAIN,
+    AFTER_DRAIN
+  } after_t;
+
+  localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(ENTRIES_PER_BUCKET - 1);
+  localparam logic [STASH_INDEX_BITS:0] DRAIN_END = (STASH_INDEX_BITS + 1)'(STASH_ENTRIES);
+
+  state_t state;
+  purpose_t purpose;
+  after_t after_write;
+
+  logic [2:0] request_operation;
+  logic [5:0] request_identifier;
+  logic [RESULT_BITS-1:0] request_result;
+  logic operation_known;
+
+  logic [KEY_BITS-1:0] item_key;
+  logic [RESULT_BITS-1:0] item_result;
+  logic item_empty;
+  logic [ROW_BITS-1:0] encoded;
+  logic [ROW_BITS-1:0] item_codeword;
+  logic [KEY_BITS-1:0] victim_key;
+  logic [RESULT_BITS-1:0] victim_result;
+
+  logic [STASH_INDEX_BITS-1:0] reserve_index;
+  logic [3:0] moves;
+  logic [1:0] victim_way;
+  logic [SLOT_BITS-1:0] victim_slot;
+  logic [SLOT_BITS-1:0] victim_slot_next;
+  logic [STASH_INDEX_BITS:0] drain_index;
+  logic [STASH_INDEX_BITS-1:0] drain_entry;
+
+  logic [2:0] op_kind;
+  logic [1:0] op_way;
+  logic [BUCKET_BITS-1:0] op_bucket;
+  logic [SLOT_BITS-1:0] op_slot;
+  logic op_bank_write;
+  logic [1:0] op_stash_op;
+  logic [STASH_INDEX_BITS-1:0] op_stash_index;
+  logic [1:0] op_aging_op;
+
+  logic [2:0] status_code;
+  logic [RESULT_BITS-1:0] status_result;
+  logic status_stash;
+
+  logic [STASH_ENTRIES-1:0] copy_used;
+  logic [KEY_BITS-1:0] copy_key [STASH_ENTRIES];
+  logic [RESULT_BITS-1:0] copy_result [STASH_ENTRIES];
+  logic [STASH_INDEX_BITS-1:0] free_index;
+  logic stash_full;
+
+  probe_answer_t answer;
+  logic hit_found;
+  logic [1:0] hit_way;
+  logic [SLOT_BITS-1:0] hit_slot;
+  logic [RESULT_BITS-1:0] hit_result;
+  logic [WAYS-1:0] way_has_place;
+  logic [WAYS-1:0][SLOT_BITS-1:0] way_place_slot;
+  logic place_found;
+  logic [1:0] place_way;
+  logic [SLOT_BITS-1:0] place_slot;
+
+  // outputs
+  assign request_take = state == STATE_IDLE && !status_valid && sweep_done && request_valid;
+  assign busy = state != STATE_IDLE || status_valid;
+  assign status = {request_identifier, status_code, status_result, moves, status_stash, 3'b000};
+
+  assign op.kind = op_kind;
+  assign op.key = item_key;
+  assign op.way = op_way;
+  assign op.bucket = op_bucket;
+  assign op.slot = op_slot;
+  assign op.bank_write = op_bank_write;
+  assign op.codeword = item_codeword;
+  assign op.stash_op = op_stash_op;
+  assign op.stash_index = op_stash_index;
+  assign op.stash_key = victim_key;
+  assign op.stash_result = victim_result;
+  assign op.aging_op = op_aging_op;
+  assign op.write_back_ways = '0;
+
+  always_comb begin
+    stash_count = '0;
+    for (int i = 0; i < STASH_ENTRIES; i++) begin
+      stash_count = stash_count + 4'(copy_used[i]);
+    end
+  end
+
+  // codeword of the item
+  kura_secded_encode u_encode (
+    .data     ({1'b1, item_key, item_result}),
+    .codeword (encoded)
+  );
+
+  // The codeword is registered to keep the encoder out of the op path. It is used no earlier than one probe after
+  // the item changes.
+  always_ff @(posedge clk) begin
+    if (item_empty) begin
+      item_codeword <= '0;
+    end else begin
+      item_codeword <= encoded;
+    end
+  end
+
+  // probe answer
+  always_ff @(posedge clk) begin
+    if (probe_answer_valid) begin
+      answer <= probe_answer;
+    end
+  end
+
+  // table hit, lowest way
+  always_comb begin
+    hit_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (answer.hit[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+  end
+
+  assign hit_found = |answer.hit;
+  assign hit_slot = answer.hit_slot[hit_way];
+  assign hit_result = answer.hit_result[hit_way];
+
+  // free place, lowest way then lowest slot
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_has_place[w] = |(answer.free[w] | answer.bad[w]);
+      way_place_slot[w] = '0;
+      for (int s = ENTRIES_PER_BUCKET - 1; s >= 0; s--) begin
+        if (answer.free[w][s] || answer.bad[w][s]) begin
+          way_place_slot[w] = SLOT_BITS'(s);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    place_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (way_has_place[w]) begin
+        place_way = 2'(w);
+      end
+    end
+  end
+
+  assign place_found = |way_has_place;
+  assign place_slot = way_place_slot[place_way];
+
+  // lowest free stash entry
+  always_comb begin
+    free_index = '0;
+    for (int i = STASH_ENTRIES - 1; i >= 0; i--) begin
+      if (!copy_used[i]) begin
+        free_index = STASH_INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign stash_full = &copy_used;
+  assign victim_slot_next = victim_slot == LAST_SLOT ? '0 : victim_slot + 1'b1;
+  assign drain_entry = drain_index[STASH_INDEX_BITS-1:0];
+  assign operation_known = request_data[127:125] == UPDATE_INSERT || request_data[127:125] == UPDATE_DELETE
+                           || request_data[127:125] == UPDATE_FIND;
+
+  // stash copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_used <= '0;
+    end else begin
+      case (state)
+        STATE_DECIDE: begin
+          if (purpose == PURPOSE_REQUEST && request_operation == UPDATE_INSERT) begin
+            if (answer.stash_hit) begin
+              copy_result[answer.stash_index] <= item_result;
+            end else if (!hit_found && !place_found && !stash_full) begin
+              copy_used[free_index] <= 1'b1;
+            end
+          end else if (purpose == PURPOSE_REQUEST && request_operation == UPDATE_DELETE) begin
+            if (answer.stash_hit) begin
+              copy_used[answer.stash_index] <= 1'b0;
+            end
+          end else if (purpose == PURPOSE_CHAIN && place_found) begin
+            copy_used[reserve_index] <= 1'b0;
+          end else if (purpose == PURPOSE_DRAIN && place_found) begin
+            copy_used[drain_entry] <= 1'b0;
+          end
+        end
+        STATE_READ: begin
+          if (entry_answer_valid && (entry_answer.bad || !entry_answer.valid)) begin
+            copy_used[reserve_index] <= 1'b0;
+          end else if (entry_answer_valid) begin
+            copy_key[reserve_index] <= entry_answer.key;
+            copy_result[reserve_index] <= entry_answer.result;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      purpose <= PURPOSE_REQUEST;
+      after_write <= AFTER_STATUS;
+      op_valid <= 1'b0;
+      op_kind <= '0;
+      op_bank_write <= 1'b0;
+      op_stash_op <= STASH_KEEP;
+      op_aging_op <= AGING_KEEP;
+      status_valid <= 1'b0;
+      request_operation <= '0;
+      request_identifier <= '0;
+      status_code <= '0;
+      status_result <= '0;
+      status_stash <= 1'b0;
+      item_empty <= 1'b0;
+      moves <= '0;
+      victim_way <= '0;
+      victim_slot <= '0;
+      reserve_index <= '0;
+      drain_index <= '0;
+    end else begin
+      if (status_valid && status_ready) begin
+        status_valid <= 1'b0;
+      end
+
+      if (op_valid && op_grant) begin
+        op_valid <= 1'b0;
+      end
+
+      case (state)
+        STATE_IDLE: begin
+          if (request_take) begin
+            request_operation <= request_data[127:125];
+            request_identifier <= request_data[124:119];
+            request_result <= request_data[118:104];
+            item_key <= request_data[103:0];
+            item_result <= request_data[118:104];
+            item_empty <= request_data[127:125] == UPDATE_DELETE;
+            moves <= '0;
+            if (operation_known) begin
+              op_valid <= 1'b1;
+              op_kind <= MAINT_PROBE;
+              purpose <= PURPOSE_REQUEST;
+              state <= STATE_PROBE;
+            end else begin
+              status_code <= STATUS_BAD_OPERATION;
+              status_result <= '0;
+              status_stash <= 1'b0;
+              status_valid <= 1'b1;
+            end
+          end
+        end
+
+        STATE_PROBE: begin
+          if (probe_answer_valid) begin
+            state <= STATE_DECIDE;
+          end
+        end
+
+        STATE_DECIDE: begin
+          case (purpose)
+            PURPOSE_REQUEST: begin
+              case (request_operation)
+                UPDATE_INSERT: begin
+                  if (hit_found || answer.stash_hit) begin
+                    op_valid <= 1'b1;
+                    op_kind <= MAINT_ENTRY_WRITE;
+                    op_way <= hit_way;
+                    op_bucket <= answer.bucket[hit_way];
+                    op_slot <= hit_slot;
+                    op_bank_write <= hit_found;
+                    op_stash_op <= answer.stash_hit ? STASH_REWRITE : STASH_KEEP;
+                    op_stash_index <= answer.stash_index;
+                    op_aging_op <= hit_found ? AGING_SET : AGING_KEEP;
+                    victim_result <= item_result;
+                    status_code <= STATUS_UPDATED;
+                    status_result <= request_result;
+                    status_stash <= answer.stash_hit;
+                    after_write <= AFTER_STATUS;
+                    state <= STATE_WRITE;
+                  end else if (place_found) begin
+                    op_valid <= 1'b1;
+                    op_kind <= MAINT_ENTRY_WRITE;
+                    op_way <= place_way;
+                    op_bucket <= answer.bucket[place_way];
+                    op_slot <= place_slot;
+                    op_bank_write <= 1'b1;
+                    op_stash_op <= STASH_KEEP;
+                    op_aging_op <= AGING_SET;
+                    status_code <= STATUS_INSERTED;
+                    status_result <= request_result;
+                    status_stash <= 1'b0;
+                    after_write <= AFTER_STATUS;
+                    state <= STATE_WRITE;
+                  end else if (stash_full) begin
+                    status_code <= STATUS_TABLE_FULL;
+                    status_result <= '0;
+                    status_stash <= 1'b0;
+                    status_valid <= 1'b1;
+                    state <= STATE_IDLE;
+                  end else begin
+                    reserve_index <= free_index;
+                    victim_way <= '0;
+                    victim_slot <= victim_slot_next;
+                    op_valid <= 1'b1;
+                    op_kind <= MAINT_ENTRY_READ;
+                    op_way <= '0;
+                    op_bucket <= answer.bucket[0];
+                    op_slot <= victim_slot;
+                    state <= STATE_READ;
+                  end
+                end
+
+                UPDATE_DELETE: begin
+                  if (hit_found || answer.stash_hit) begin
+                    op_valid <= 1'b1;
+                    op_kind <= MAINT_ENTRY_WRITE;
+                    op_way <= hit_way;
+                    op_bucket <= answer.bucket[hit_way];
+                    op_slot <= hit_slot;
+                    op_bank_write <= hit_found;
+                    op_stash_op <= answer.stash_hit ? STASH_RELEASE : STASH_KEEP;
+                    op_stash_index <= answer.stash_index;
+                    op_aging_op <= hit_found ? AGING_CLEAR : AGING_KEEP;
+                    status_code <= STATUS_DELETED;
+                    status_result <= '0;
+                    status_stash <= answer.stash_hit;
+                    after_write <= AFTER_DELETE;
+                    state <= STATE_WRITE;
+                  end else begin
+                    status_code <= STATUS_NOT_FOUND;
+                    status_result <= '0;
+                    status_stash <= 1'b0;
+                    status_valid <= 1'b1;
+                    state <= STATE_IDLE;
+                  end
+                end
+
+                default: begin
+                  if (hit_found) begin
+                    status_code <= STATUS_FOUND;
+                    status_result <= hit_result;
+                    status_stash <= 1'b0;
+                  end else if (answer.stash_hit) begin
+                    status_code <= STATUS_FOUND;
+                    status_result <= answer.stash_result;
+                    status_stash <= 1'b1;
+                  end else begin
+                    status_code <= STATUS_NOT_FOUND;
+                    status_result <= '0;
+                    status_stash <= 1'b0;
+                  end
+                  status_valid <= 1'b1;
+                  state <= STATE_IDLE;
+                end
+              endcase
+            end
+
+            PURPOSE_CHAIN: begin
+              if (place_found) begin
+                op_valid <= 1'b1;
+                op_kind <= MAINT_ENTRY_WRITE;
+                op_way <= place_way;
+                op_bucket <= answer.bucket[place_way];
+                op_slot <= place_slot;
+                op_bank_write <= 1'b1;
+                op_stash_op <= STASH_RELEASE;
+                op_stash_index <= reserve_index;
+                op_aging_op <= AGING_SET;
+                status_code <= STATUS_INSERTED;
+                status_result <= request_result;
+                status_stash <= 1'b0;
+                after_write <= AFTER_STATUS;
+                state <= STATE_WRITE;
+              end else if (moves == 4'(MAX_MOVES)) begin
+                status_code <= STATUS_INSERTED;
+                status_result <= request_result;
+                status_stash <= 1'b1;
+                status_valid <= 1'b1;
+                state <= STATE_IDLE;
+              end else begin
+                victim_slot <= victim_slot_next;
+                op_valid <= 1'b1;
+                op_kind <= MAINT_ENTRY_READ;
+                op_way <= victim_way;
+                op_bucket <= answer.bucket[victim_way];
+                op_slot <= victim_slot;
+                state <= STATE_READ;
+              end
+            end
+
+            default: begin
+              if (place_found) begin
+                op_valid <= 1'b1;
+                op_kind <= MAINT_ENTRY_WRITE;
+                op_way <= place_way;
+                op_bucket <= answer.bucket[place_way];
+                op_slot <= place_slot;
+                op_bank_write <= 1'b1;
+                op_stash_op <= STASH_RELEASE;
+                op_stash_index <= drain_entry;
+                op_aging_op <= AGING_SET;
+                after_write <= AFTER_DRAIN;
+                state <= STATE_WRITE;
+              end else begin
+                drain_index <= drain_index + 1'b1;
+                state <= STATE_DRAIN;
+              end
+            end
+          endcase
+        end
+
+        // The victim place stays in op_way, op_bucket and op_slot, so the write reuses them.
+        STATE_READ: begin
+          if (entry_answer_valid) begin
+            victim_key <= entry_answer.key;
+            victim_result <= entry_answer.result;
+            op_valid <= 1'b1;
+            op_kind <= MAINT_ENTRY_WRITE;
+            op_bank_write <= 1'b1;
+            op_stash_index <= reserve_index;
+            op_aging_op <= AGING_SET;
+            state <= STATE_WRITE;
+            if (entry_answer.bad || !entry_answer.valid) begin
+              op_stash_op <= moves == '0 ? STASH_KEEP : STASH_RELEASE;
+              status_code <= STATUS_INSERTED;
+              status_result <= request_result;
+              status_stash <= 1'b0;
+              after_write <= AFTER_STATUS;
+            end else begin
+              op_stash_op <= STASH_ADD;
+              moves <= moves + 1'b1;
+              victim_way <= victim_way + 1'b1;
+              after_write <= AFTER_CHAIN;
+            end
+          end
+        end
+
+        STATE_WRITE: begin
+          if (op_grant) begin
+            case (after_write)
+              AFTER_STATUS: begin
+                status_valid <= 1'b1;
+                state <= STATE_IDLE;
+              end
+              AFTER_DELETE: begin
+                status_valid <= 1'b1;
+                item_empty <= 1'b0;
+                drain_index <= '0;
+                state <= STATE_DRAIN;
+              end
+              AFTER_CHAIN: begin
+                item_key <= victim_key;
+                item_result <= victim_result;
+                op_valid <= 1'b1;
+                op_kind <= MAINT_PROBE;
+                purpose <= PURPOSE_CHAIN;
+                state <= STATE_PROBE;
+              end
+              default: begin
+                drain_index <= drain_index + 1'b1;
+                state <= STATE_DRAIN;
+              end
+            endcase
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (drain_index == DRAIN_END) begin
+            state <= STATE_IDLE;
+          end else if (copy_used[drain_entry]) begin
+            item_key <= copy_key[drain_entry];
+            item_result <= copy_result[drain_entry];
+            op_valid <= 1'b1;
+            op_kind <= MAINT_PROBE;
+            purpose <= PURPOSE_DRAIN;
+            state <= STATE_PROBE;
+          end else begin
+            drain_index <= drain_index + 1'b1;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
