@@ -1,8 +1,5 @@
-set period 833
-set bank_outside 600
-
 # core clock
-create_clock -name core_clk -period $period [get_ports clk]
+create_clock -name core_clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 5 [get_clocks core_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -33,6 +30,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+set bank_outside 600
 
 # north edge
 set north_inputs [get_ports {rst_n read_*}]
