@@ -1,0 +1,32 @@
+module kura_sweep
+  import kura_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  output logic sweep_active,
+  output logic sweep_done,
+  output logic [BUCKET_BITS-1:0] sweep_bucket
+);
+
+  logic started;
+
+  // The count starts one edge after reset so that the first slot sampled out of reset clears bucket 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      sweep_active <= 1'b1;
+      sweep_bucket <= '0;
+    end else begin
+      started <= 1'b1;
+      if (started && sweep_active) begin
+        sweep_bucket <= sweep_bucket + 1'b1;
+        if (sweep_bucket == BUCKET_BITS'(BUCKETS - 1)) begin
+          sweep_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign sweep_done = !sweep_active;
+
+endmodule
