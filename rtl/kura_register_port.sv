@@ -1,0 +1,87 @@
+module kura_register_port (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [15:0] cfg_addr,
+  // only CONTROL[0] is writable, so one data bit crosses
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        core_request,
+  output logic        core_write,
+  output logic [15:0] core_address,
+  output logic        core_write_data,
+  input  logic        core_acknowledge,
+  input  logic [31:0] core_read_data
+);
+
+  logic cfg_reset_n;
+  logic request;
+  logic acknowledge;
+  logic request_rise;
+
+  // register port reset
+  kura_sync u_reset_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (cfg_rst_n),
+    .q     (cfg_reset_n)
+  );
+
+  // front end
+  // A new request waits for the synchronized acknowledge to be low. After a register port reset the core side
+  // may still be acknowledging the abandoned access, and that acknowledge must not complete the next one.
+  assign request_rise = cfg_req && !request && !acknowledge && !cfg_ack;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_n) begin
+      request <= 1'b0;
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      if (request_rise)
+        request <= 1'b1;
+      else if (!cfg_req)
+        request <= 1'b0;
+
+      if (request && acknowledge && !cfg_ack) begin
+        cfg_ack <= 1'b1;
+        cfg_rdata <= core_read_data;
+      end else if (!request && !acknowledge) begin
+        cfg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // held request fields
+  always_ff @(posedge cfg_clk) begin
+    if (request_rise) begin
+      core_write <= cfg_write;
+      core_address <= cfg_addr;
+      core_write_data <= cfg_wdata[0];
+    end
+  end
+
+  // crossings
+  kura_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (core_request)
+  );
+
+  // The acknowledge synchronizer is left out of the register port reset, so that it keeps following the core side
+  // through that reset.
+  kura_sync u_acknowledge_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (core_acknowledge),
+    .q     (acknowledge)
+  );
+
+endmodule
