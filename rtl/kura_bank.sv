@@ -31,7 +31,7 @@ module kura_bank
   output logic event_entry_bad
 );
 
-  logic reset_n;
+  logic reset_n_l2;
 
   logic [1:0] read_op_l2;
   logic [BUCKET_BITS-1:0] read_bucket_l2;
@@ -94,11 +94,13 @@ module kura_bank
 
   // l2 input registers
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_n_l2 <= rst_n;
   end
 
+  // The operation registers take the reset pin directly, so an operation in the first cycle after reset is
+  // accepted. Every later stage resets on the registered copy, one edge behind.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       read_op_l2 <= READ_NONE;
       write_op_l2 <= WRITE_NONE;
     end else begin
@@ -161,7 +163,7 @@ module kura_bank
 
   // read pipeline control
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n_l2) begin
       op_l3 <= READ_NONE;
       op_l4 <= READ_NONE;
       op_l5 <= READ_NONE;
@@ -228,7 +230,7 @@ module kura_bank
   assign dropped_slots = op_l5 == READ_SCRUB ? bad_l5 : '0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n_l2) begin
       window_open <= 1'b0;
       window_mask <= '0;
     end else if (read_op_l2 == READ_SCRUB) begin
@@ -263,7 +265,7 @@ module kura_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n_l2) begin
       match_hit <= 1'b0;
       match_slot <= '0;
       match_result <= '0;
@@ -280,7 +282,7 @@ module kura_bank
 
   // l7 event outputs
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n_l2) begin
       event_valid <= 1'b0;
       event_scrub <= 1'b0;
       event_pending <= 1'b0;
