@@ -1,0 +1,39 @@
+set platform_dir /opt/orfs/flow/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_suffix {RVT R LVT L SLVT SL}
+
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_list {
+  set tag [dict get $vt_suffix $vt]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                  OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                  SEQ_${vt}_SS_nldm_220123.lib] {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_$name
+  }
+}
+
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# hardened partitions, from their own flow
+if {[info exists block_masters]} {
+  lappend macro_lefs {*}$block_lefs
+  lappend macro_libs {*}$block_slow_libs
+}
+
+# flops and clock buffers come from the first threshold voltage
+set primary_suffix [dict get $vt_suffix [lindex $vt_list 0]]
+set tie_high_cell TIEHIx1_ASAP7_75t_$primary_suffix
+set tie_low_cell TIELOx1_ASAP7_75t_$primary_suffix
+set buffer_cell BUFx2_ASAP7_75t_$primary_suffix
+set tap_cell TAPCELL_ASAP7_75t_$primary_suffix
+set site asap7sc7p5t
+
+# the platform bars the fractional drives to ease routing
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* DFFASRHQN* ICG* DHL* DLL*}
