@@ -1,0 +1,69 @@
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+kura_bank_RTL := rtl/kura_pkg.sv rtl/kura_hash_pkg.sv rtl/kura_ram_256x128.sv \
+  rtl/kura_secded_encode.sv rtl/kura_secded_decode.sv $(sort $(wildcard rtl/kura_bank*.sv))
+kura_bank_SDC := constraints/kura_bank.func.sdc
+
+# the top reads the bank as a hardened block
+kura_emt_RTL := rtl/kura_pkg.sv rtl/kura_hash_pkg.sv \
+  $(filter-out rtl/kura_pkg.sv rtl/kura_hash_pkg.sv rtl/kura_bank%.sv rtl/kura_ram_256x128.sv,$(sort $(wildcard rtl/kura_*.sv)))
+kura_emt_SDC := constraints/kura_emt.func.sdc
+
+# stage rules of one level: $(1) target prefix, $(2) level
+define flow_level
+$(2)_ENV = LEVEL=$(2) BUILD_DIR=build/$(2) SDC_FILE=$$($(2)_SDC)
+$(2)_COMMON = flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
+
+build/$(2)/1_synth.v: $$($(2)_RTL) flow/synth.tcl flow/platform.tcl flow/$(2)/settings.tcl
+	mkdir -p build/$(2)
+	$$($(2)_ENV) RTL_FILES="$$($(2)_RTL)" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > build/$(2)/1_synth.log 2>&1 \
+	  || { tail -n 20 build/$(2)/1_synth.log; exit 1; }
+	grep -m 1 " cells" build/$(2)/reports/synth_stat.txt
+
+build/$(2)/2_floorplan.odb: build/$(2)/1_synth.v $$($(2)_SDC) $$($(2)_COMMON) flow/floorplan.tcl \
+    flow/$(2)/floorplan.tcl flow/$(2)/macros.tcl flow/$(2)/pins.tcl
+	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/floorplan.tcl > build/$(2)/2_floorplan.log 2>&1 \
+	  || { tail -n 20 build/$(2)/2_floorplan.log; exit 1; }
+	grep "^core " build/$(2)/2_floorplan.log
+
+build/$(2)/3_pdn.odb: build/$(2)/2_floorplan.odb $$($(2)_COMMON) flow/pdn.tcl flow/$(2)/pdn.tcl
+	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/pdn.tcl > build/$(2)/3_pdn.log 2>&1 \
+	  || { tail -n 20 build/$(2)/3_pdn.log; exit 1; }
+
+build/$(2)/4_place.odb: build/$(2)/3_pdn.odb $$($(2)_SDC) $$($(2)_COMMON) flow/place.tcl
+	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/place.tcl > build/$(2)/4_place.log 2>&1 \
+	  || { tail -n 20 build/$(2)/4_place.log; exit 1; }
+	cat build/$(2)/reports/4_place_summary.rpt
+
+# the layout viewer draws without a display on Qt's offscreen platform
+build/$(2)/reports/4_place.png: build/$(2)/4_place.odb flow/image.tcl
+	$$($(2)_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/image.tcl > build/$(2)/4_image.log 2>&1 \
+	  || { tail -n 20 build/$(2)/4_image.log; exit 1; }
+	test -s $$@
+
+$(1)-synth: build/$(2)/1_synth.v
+$(1)-floorplan: build/$(2)/2_floorplan.odb
+$(1)-pdn: build/$(2)/3_pdn.odb
+$(1)-place: build/$(2)/4_place.odb build/$(2)/reports/4_place.png
+
+$(1)-check-floorplan: build/$(2)/4_place.odb
+	LEVEL=$(2) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/$(2)/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep -v "STA-1212" build/$(2)/check_floorplan.log; exit $$$$status
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-floorplan
+endef
+
+$(eval $(call flow_level,bank,kura_bank))
+ifneq ($(wildcard flow/kura_emt/settings.tcl),)
+$(eval $(call flow_level,top,kura_emt))
+endif
+
+# the check must reject settings that plan a wrong pin edge, utilization and keep-out
+bank-check-floorplan-bad: build/kura_bank/4_place.odb
+	! LEVEL=kura_bank CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/kura_bank/check_floorplan_bad.log 2>&1
+	grep -m 3 "^FAIL" build/kura_bank/check_floorplan_bad.log
+	tail -n 1 build/kura_bank/check_floorplan_bad.log
+
+.PHONY: bank-check-floorplan-bad
