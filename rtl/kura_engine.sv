@@ -27,6 +27,7 @@ module kura_engine
     STATE_DECIDE,
     STATE_READ,
     STATE_WRITE,
+    STATE_NEXT,
     STATE_DRAIN
   } state_t;
 
@@ -88,6 +89,7 @@ module kura_engine
   logic [KEY_BITS-1:0] copy_key [STASH_ENTRIES];
   logic [RESULT_BITS-1:0] copy_result [STASH_ENTRIES];
   logic [STASH_INDEX_BITS-1:0] free_index;
+  logic [3:0] used_count;
   logic stash_full;
 
   probe_answer_t answer;
@@ -120,21 +122,14 @@ module kura_engine
   assign op.aging_op = op_aging_op;
   assign op.write_back_ways = '0;
 
-  always_comb begin
-    stash_count = '0;
-    for (int i = 0; i < STASH_ENTRIES; i++) begin
-      stash_count = stash_count + 4'(copy_used[i]);
-    end
-  end
-
   // codeword of the item
   kura_secded_encode u_encode (
     .data     ({1'b1, item_key, item_result}),
     .codeword (encoded)
   );
 
-  // The codeword is registered to keep the encoder out of the op path. It is used no earlier than one probe after
-  // the item changes.
+  // this register keeps the encoder out of the op path. the codeword is first needed a whole probe after the item
+  // changes.
   always_ff @(posedge clk) begin
     if (item_empty) begin
       item_codeword <= '0;
@@ -143,10 +138,38 @@ module kura_engine
     end
   end
 
-  // probe answer
+  // the answer is only used in the cycle after it arrives, so it is captured without an enable
   always_ff @(posedge clk) begin
-    if (probe_answer_valid) begin
-      answer <= probe_answer;
+    answer <= probe_answer;
+  end
+
+  // item to place
+  always_ff @(posedge clk) begin
+    case (state)
+      STATE_IDLE: begin
+        item_key <= request_data[103:0];
+        item_result <= request_data[118:104];
+      end
+      STATE_NEXT: begin
+        item_key <= victim_key;
+        item_result <= victim_result;
+      end
+      STATE_DRAIN: begin
+        item_key <= copy_key[drain_entry];
+        item_result <= copy_result[drain_entry];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // victim, or the new result of a stash entry
+  always_ff @(posedge clk) begin
+    if (state == STATE_READ) begin
+      victim_key <= entry_answer.key;
+      victim_result <= entry_answer.result;
+    end else if (state == STATE_DECIDE) begin
+      victim_result <= item_result;
     end
   end
 
@@ -199,7 +222,24 @@ module kura_engine
     end
   end
 
-  assign stash_full = &copy_used;
+  // stash entries in use
+  always_comb begin
+    used_count = '0;
+    for (int i = 0; i < STASH_ENTRIES; i++) begin
+      used_count = used_count + 4'(copy_used[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_count <= '0;
+    end else begin
+      stash_count <= used_count;
+    end
+  end
+
+  // the count trails the copy by a cycle, which is safe because the copy never changes while a probe is out
+  assign stash_full = stash_count == 4'(STASH_ENTRIES);
   assign victim_slot_next = victim_slot == LAST_SLOT ? '0 : victim_slot + 1'b1;
   assign drain_entry = drain_index[STASH_INDEX_BITS-1:0];
   assign operation_known = request_data[127:125] == UPDATE_INSERT || request_data[127:125] == UPDATE_DELETE
@@ -212,33 +252,34 @@ module kura_engine
     end else begin
       case (state)
         STATE_DECIDE: begin
-          if (purpose == PURPOSE_REQUEST && request_operation == UPDATE_INSERT) begin
-            if (answer.stash_hit) begin
-              copy_result[answer.stash_index] <= item_result;
-            end else if (!hit_found && !place_found && !stash_full) begin
-              copy_used[free_index] <= 1'b1;
-            end
-          end else if (purpose == PURPOSE_REQUEST && request_operation == UPDATE_DELETE) begin
-            if (answer.stash_hit) begin
-              copy_used[answer.stash_index] <= 1'b0;
-            end
-          end else if (purpose == PURPOSE_CHAIN && place_found) begin
-            copy_used[reserve_index] <= 1'b0;
-          end else if (purpose == PURPOSE_DRAIN && place_found) begin
-            copy_used[drain_entry] <= 1'b0;
+          if (purpose == PURPOSE_REQUEST && request_operation == UPDATE_INSERT && !hit_found && !answer.stash_hit
+              && !place_found && !stash_full) begin
+            copy_used[free_index] <= 1'b1;
           end
         end
         STATE_READ: begin
           if (entry_answer_valid && (entry_answer.bad || !entry_answer.valid)) begin
             copy_used[reserve_index] <= 1'b0;
-          end else if (entry_answer_valid) begin
-            copy_key[reserve_index] <= entry_answer.key;
-            copy_result[reserve_index] <= entry_answer.result;
+          end
+        end
+        STATE_WRITE: begin
+          if (op_stash_op == STASH_RELEASE) begin
+            copy_used[op_stash_index] <= 1'b0;
           end
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_WRITE && op_stash_op == STASH_ADD) begin
+      copy_key[op_stash_index] <= victim_key;
+    end
+
+    if (state == STATE_WRITE && (op_stash_op == STASH_ADD || op_stash_op == STASH_REWRITE)) begin
+      copy_result[op_stash_index] <= victim_result;
     end
   end
 
@@ -280,8 +321,6 @@ module kura_engine
             request_operation <= request_data[127:125];
             request_identifier <= request_data[124:119];
             request_result <= request_data[118:104];
-            item_key <= request_data[103:0];
-            item_result <= request_data[118:104];
             item_empty <= request_data[127:125] == UPDATE_DELETE;
             moves <= '0;
             if (operation_known) begin
@@ -319,7 +358,6 @@ module kura_engine
                     op_stash_op <= answer.stash_hit ? STASH_REWRITE : STASH_KEEP;
                     op_stash_index <= answer.stash_index;
                     op_aging_op <= hit_found ? AGING_SET : AGING_KEEP;
-                    victim_result <= item_result;
                     status_code <= STATUS_UPDATED;
                     status_result <= request_result;
                     status_stash <= answer.stash_hit;
@@ -457,11 +495,9 @@ module kura_engine
           endcase
         end
 
-        // The victim place stays in op_way, op_bucket and op_slot, so the write reuses them.
+        // the write goes to the victim place still held in op_way, op_bucket and op_slot
         STATE_READ: begin
           if (entry_answer_valid) begin
-            victim_key <= entry_answer.key;
-            victim_result <= entry_answer.result;
             op_valid <= 1'b1;
             op_kind <= MAINT_ENTRY_WRITE;
             op_bank_write <= 1'b1;
@@ -497,12 +533,7 @@ module kura_engine
                 state <= STATE_DRAIN;
               end
               AFTER_CHAIN: begin
-                item_key <= victim_key;
-                item_result <= victim_result;
-                op_valid <= 1'b1;
-                op_kind <= MAINT_PROBE;
-                purpose <= PURPOSE_CHAIN;
-                state <= STATE_PROBE;
+                state <= STATE_NEXT;
               end
               default: begin
                 drain_index <= drain_index + 1'b1;
@@ -512,12 +543,17 @@ module kura_engine
           end
         end
 
+        STATE_NEXT: begin
+          op_valid <= 1'b1;
+          op_kind <= MAINT_PROBE;
+          purpose <= PURPOSE_CHAIN;
+          state <= STATE_PROBE;
+        end
+
         STATE_DRAIN: begin
           if (drain_index == DRAIN_END) begin
             state <= STATE_IDLE;
           end else if (copy_used[drain_entry]) begin
-            item_key <= copy_key[drain_entry];
-            item_result <= copy_result[drain_entry];
             op_valid <= 1'b1;
             op_kind <= MAINT_PROBE;
             purpose <= PURPOSE_DRAIN;
