@@ -70,6 +70,7 @@ module kura_bank
   logic [BUCKET_BITS-1:0] access_bucket;
   logic access_write;
   logic [ENTRIES_PER_BUCKET-1:0] slot_enable;
+  logic [MACROS_PER_BANK-1:0] macro_enable;
   logic [ENTRIES_PER_BUCKET-1:0][ROW_BITS-1:0] slot_write_row;
   logic [MACROS_PER_BANK-1:0][ROW_BITS-1:0] macro_read_row;
 
@@ -97,10 +98,10 @@ module kura_bank
     reset_n_l2 <= rst_n;
   end
 
-  // The operation registers take the reset pin directly, so an operation in the first cycle after reset is
-  // accepted. Every later stage resets on the registered copy, one edge behind.
+  // The bank leaves reset one edge after rst_n rises. The top's first slot after reset reaches L2 one edge later
+  // still, so no operation is lost.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_l2) begin
       read_op_l2 <= READ_NONE;
       write_op_l2 <= WRITE_NONE;
     end else begin
@@ -151,9 +152,11 @@ module kura_bank
   end
 
   for (genvar macro = 0; macro < MACROS_PER_BANK; macro++) begin : g_ram
+    assign macro_enable[macro] = slot_enable[macro / 2] && access_bucket[BUCKET_BITS-1] == macro[0];
+
     kura_ram_256x128 u_ram (
       .clk        (clk),
-      .enable     (slot_enable[macro / 2] && access_bucket[BUCKET_BITS-1] == macro[0]),
+      .enable     (macro_enable[macro]),
       .write      (access_write),
       .address    (access_bucket[7:0]),
       .write_data (slot_write_row[macro / 2]),
@@ -197,7 +200,7 @@ module kura_bank
   for (genvar slot = 0; slot < ENTRIES_PER_BUCKET; slot++) begin : g_slot
     kura_bank_slot u_slot (
       .clk            (clk),
-      .upper_half_l3  (bucket_l3[BUCKET_BITS-1]),
+      .upper_enable   (macro_enable[2 * slot + 1]),
       .lower_row      (macro_read_row[2 * slot]),
       .upper_row      (macro_read_row[2 * slot + 1]),
       .buffer_load    (op_l4 == READ_SCRUB),

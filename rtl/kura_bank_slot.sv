@@ -2,7 +2,7 @@ module kura_bank_slot
   import kura_pkg::*;
 (
   input  logic clk,
-  input  logic upper_half_l3,
+  input  logic upper_enable,
   input  logic [ROW_BITS-1:0] lower_row,
   input  logic [ROW_BITS-1:0] upper_row,
   input  logic buffer_load,
@@ -16,50 +16,88 @@ module kura_bank_slot
   output logic [ROW_BITS-1:0] write_back_row
 );
 
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = ROW_BITS / GROUPS;
+
+  logic upper_selected;
+  logic [ROW_BITS-1:0] selected_row;
+  logic [GROUPS-1:0][7:0] selected_partial;
   logic [ROW_BITS-1:0] raw_row_l4;
-  logic [DATA_BITS-1:0] decoded;
-  logic decoded_corrected;
-  logic decoded_bad;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [ROW_BITS-1:0] recomputed;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0] syndrome;
+  logic [GROUPS-1:0][7:0] partial_l4;
+  logic [7:0] syndrome;
+  logic parity_error;
   logic [ROW_BITS-1:0] repaired_row;
 
-  // l4 macro select
+  // Code position of a row bit: data bits fill the positions that are not powers of two, check bit j sits at
+  // 2^j and the overall parity bit at 0.
+  function automatic logic [6:0] code_position(input int index);
+    int position;
+    if (index == ROW_BITS - 1) begin
+      position = 0;
+    end else if (index >= DATA_BITS) begin
+      position = 1 << (index - DATA_BITS);
+    end else begin
+      position = index + 3;
+      if (index >= 1)
+        position = position + 1;
+      if (index >= 4)
+        position = position + 1;
+      if (index >= 11)
+        position = position + 1;
+      if (index >= 26)
+        position = position + 1;
+      if (index >= 57)
+        position = position + 1;
+    end
+    return position[6:0];
+  endfunction
+
+  // Each slot registers its own select from the enable of its upper macro. A copy of the bucket bit would be
+  // merged into one flop driving all 512 multiplexers of the bank.
   always_ff @(posedge clk) begin
-    raw_row_l4 <= upper_half_l3 ? upper_row : lower_row;
+    upper_selected <= upper_enable;
+  end
+
+  // l4 select and partial syndromes
+  // The first XOR levels of the syndrome run in L4, behind the macro read, because the full tree and the
+  // correction do not fit one cycle at SS.
+  assign selected_row = upper_selected ? upper_row : lower_row;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      selected_partial[group] = '0;
+      for (int offset = 0; offset < GROUP_BITS; offset++) begin
+        selected_partial[group] = selected_partial[group]
+          ^ ({8{selected_row[group * GROUP_BITS + offset]}} & {1'b1, code_position(group * GROUP_BITS + offset)});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raw_row_l4 <= selected_row;
+    partial_l4 <= selected_partial;
   end
 
   // l5 correction
-  kura_secded_decode u_decode (
-    .row           (raw_row_l4),
-    .data          (decoded),
-    .corrected     (decoded_corrected),
-    .uncorrectable (decoded_bad)
-  );
-
-  always_ff @(posedge clk) begin
-    entry_l5 <= decoded;
-    corrected_l5 <= decoded_corrected;
-    bad_l5 <= decoded_bad;
+  always_comb begin
+    syndrome = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      syndrome = syndrome ^ partial_l4[group];
+    end
   end
 
-  // The buffer needs the check bits repaired as well as the data. This encoder repeats the one inside the
-  // decoder on the same inputs, so synthesis merges the two once the bank is flattened.
-  kura_secded_encode u_check (
-    .data     (raw_row_l4[DATA_BITS-1:0]),
-    .codeword (recomputed)
-  );
-
-  assign syndrome = raw_row_l4[ROW_BITS-2:DATA_BITS] ^ recomputed[ROW_BITS-2:DATA_BITS];
+  assign parity_error = syndrome[7];
 
   always_comb begin
-    repaired_row[DATA_BITS-1:0] = decoded;
-    for (int check = 0; check < 7; check++) begin
-      repaired_row[DATA_BITS + check] = raw_row_l4[DATA_BITS + check] ^ (decoded_corrected && syndrome == 7'(1 << check));
+    for (int index = 0; index < ROW_BITS; index++) begin
+      repaired_row[index] = raw_row_l4[index] ^ (parity_error && syndrome[6:0] == code_position(index));
     end
-    repaired_row[ROW_BITS-1] = raw_row_l4[ROW_BITS-1] ^ (decoded_corrected && syndrome == 7'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    entry_l5 <= repaired_row[DATA_BITS-1:0];
+    corrected_l5 <= parity_error;
+    bad_l5 <= !parity_error && syndrome[6:0] != 7'd0;
   end
 
   // write-back buffer
