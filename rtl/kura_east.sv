@@ -142,10 +142,11 @@ module kura_east
   );
 
   // merge
+  assign table_hit = bank_hit & {WAYS{compare[8]}};
+  assign any_hit = (|table_hit) || (stash_hit && compare[8]);
+  assign any_bad = compare[8] && (|bank_bad);
+
   always_comb begin
-    table_hit = bank_hit & {WAYS{compare[8]}};
-    any_hit = (|table_hit) || (stash_hit && compare[8]);
-    any_bad = compare[8] && (|bank_bad);
     merged_result = stash_hit ? stash_hit_result : '0;
     hit_way = '0;
     for (int index = 0; index < WAYS; index++) begin

@@ -41,6 +41,7 @@ module kura_south
   logic entry_write;
   logic entry_read;
   logic write_back;
+  logic [WAYS-1:0] write_back_select;
 
   // slot state from L1 to L7, indexed by stage
   logic [7:1] write_valid;
@@ -58,6 +59,7 @@ module kura_south
   assign entry_write = engine_grant && (engine_op.kind == MAINT_ENTRY_WRITE) && engine_op.bank_write;
   assign entry_read = engine_grant && (engine_op.kind == MAINT_ENTRY_READ);
   assign write_back = scrub_grant && (scrub_op.kind == MAINT_WRITE_BACK);
+  assign write_back_select = write_back ? scrub_op.write_back_ways : '0;
 
   // bank write registers
   always_ff @(posedge clk) begin
@@ -69,7 +71,7 @@ module kura_south
           write_op[bank] <= WRITE_CLEAR;
         end else if (entry_write && (engine_op.way == 2'(bank))) begin
           write_op[bank] <= WRITE_ENTRY;
-        end else if (write_back && scrub_op.write_back_ways[bank]) begin
+        end else if (write_back_select[bank]) begin
           write_op[bank] <= WRITE_BACK;
         end else begin
           write_op[bank] <= WRITE_NONE;
@@ -106,7 +108,7 @@ module kura_south
   always_ff @(posedge clk) begin
     write_entry[1] <= entry_write;
     way[1] <= engine_op.way;
-    write_back_ways[1] <= write_back ? scrub_op.write_back_ways : '0;
+    write_back_ways[1] <= write_back_select;
     slot[2] <= write_slot;
     bucket[2] <= write_bucket;
     for (int stage = 2; stage <= 7; stage++) begin
@@ -137,20 +139,16 @@ module kura_south
   end
 
   // bank events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < WAYS; bank++) begin
+  for (genvar bank = 0; bank < WAYS; bank++) begin : g_event
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         bank_events[bank].valid <= 1'b0;
-      end
-    end else begin
-      for (int bank = 0; bank < WAYS; bank++) begin
+      end else begin
         bank_events[bank].valid <= event_valid[bank];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < WAYS; bank++) begin
+    always_ff @(posedge clk) begin
       bank_events[bank].scrub <= event_scrub[bank];
       bank_events[bank].pending <= event_pending[bank];
       bank_events[bank].bucket <= event_bucket[bank];
