@@ -26,6 +26,7 @@ module kura_bank_slot
   logic [GROUPS-1:0][7:0] partial_l4;
   logic [7:0] syndrome;
   logic parity_error;
+  logic [6:0] error_position;
   logic [ROW_BITS-1:0] repaired_row;
 
   // Code position of a row bit: data bits fill the positions that are not powers of two, check bit j sits at
@@ -49,7 +50,7 @@ module kura_bank_slot
       if (index >= 57)
         position = position + 1;
     end
-    return position[6:0];
+    return 7'(position);
   endfunction
 
   // Each slot registers its own select from the enable of its upper macro. A copy of the bucket bit would be
@@ -87,17 +88,18 @@ module kura_bank_slot
   end
 
   assign parity_error = syndrome[7];
+  assign error_position = syndrome[6:0];
 
   always_comb begin
     for (int index = 0; index < ROW_BITS; index++) begin
-      repaired_row[index] = raw_row_l4[index] ^ (parity_error && syndrome[6:0] == code_position(index));
+      repaired_row[index] = raw_row_l4[index] ^ (parity_error && error_position == code_position(index));
     end
   end
 
   always_ff @(posedge clk) begin
     entry_l5 <= repaired_row[DATA_BITS-1:0];
     corrected_l5 <= parity_error;
-    bad_l5 <= !parity_error && syndrome[6:0] != 7'd0;
+    bad_l5 <= !parity_error && error_position != 7'd0;
   end
 
   // write-back buffer

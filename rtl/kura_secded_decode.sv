@@ -25,7 +25,7 @@ module kura_secded_decode (
       position = position + 1;
     if (index >= 57)
       position = position + 1;
-    return position[6:0];
+    return 7'(position);
   endfunction
 
   // syndrome and parity

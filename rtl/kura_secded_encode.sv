@@ -19,7 +19,7 @@ module kura_secded_encode (
       position = position + 1;
     if (index >= 57)
       position = position + 1;
-    return position[6:0];
+    return 7'(position);
   endfunction
 
   // hamming check bits
