@@ -120,6 +120,7 @@ module kura_bank
   end
 
   // macro access
+  // A write-back goes to the bucket held by the window, so write_bucket is not used for it.
   always_comb begin
     access_bucket = read_bucket_l2;
     if (write_op_l2 == WRITE_ENTRY || write_op_l2 == WRITE_CLEAR)
@@ -226,7 +227,9 @@ module kura_bank
   // hazard window
   always_comb begin
     for (int slot = 0; slot < ENTRIES_PER_BUCKET; slot++) begin
-      hazard_slots[slot] = write_op_l2 == WRITE_ENTRY && write_bucket_l2 == window_bucket && write_slot_l2 == SLOT_BITS'(slot);
+      hazard_slots[slot] = write_op_l2 == WRITE_ENTRY
+        && write_bucket_l2 == window_bucket
+        && write_slot_l2 == SLOT_BITS'(slot);
     end
   end
 
@@ -242,8 +245,11 @@ module kura_bank
     end else begin
       if (write_op_l2 == WRITE_BACK || write_op_l2 == WRITE_CLEAR)
         window_open <= 1'b0;
+
+      // a scrub read with nothing corrected needs no write-back
       if (op_l5 == READ_SCRUB && corrected_l5 == '0)
         window_open <= 1'b0;
+
       window_mask <= window_mask & ~hazard_slots & ~dropped_slots;
     end
   end
