@@ -29,8 +29,8 @@ module kura_bank_slot
   logic [6:0] error_position;
   logic [ROW_BITS-1:0] repaired_row;
 
-  // Code position of a row bit: data bits fill the positions that are not powers of two, check bit j sits at
-  // 2^j and the overall parity bit at 0.
+  // Data bits fill the code positions that are not powers of two, check bit j sits at position 2^j and the
+  // overall parity bit at position 0.
   function automatic logic [6:0] code_position(input int index);
     int position;
     if (index == ROW_BITS - 1) begin
