@@ -4,7 +4,6 @@
     "rtl/kura_pkg.sv",
     "rtl/kura_ram_256x128.sv",
     "rtl/kura_secded_encode.sv",
-    "rtl/kura_secded_decode.sv",
     "rtl/kura_bank_slot.sv",
     "rtl/kura_bank.sv"
   ],

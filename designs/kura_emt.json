@@ -19,7 +19,6 @@
     "rtl/kura_register_port.sv",
     "rtl/kura_registers.sv",
     "rtl/kura_scrubber.sv",
-    "rtl/kura_secded_decode.sv",
     "rtl/kura_secded_encode.sv",
     "rtl/kura_south.sv",
     "rtl/kura_stash.sv",

@@ -385,7 +385,9 @@ Bank partition ports
 
 ``kura_bank`` holds one way. Every port is registered inside the bank, and every output comes from a register. A read
 or write operation presented at the bank's inputs at edge t is applied to the macros at edge t+1, and a read's outputs
-are registered at edge t+5.
+are registered at edge t+5. The bank's ``rst_n`` must come from the top's synchronized reset through exactly one
+register: the bank leaves reset one edge after it samples ``rst_n`` high, and the top's first slot after reset reaches
+the bank one edge after that.
 
 .. list-table::
    :header-rows: 1

@@ -65,11 +65,11 @@ scheduler fills it with one maintenance operation. Each stage sits in one part o
    * - L4
      - n+4
      - banks
-     - Macro read data, 2:1 select per slot, raw bucket registered (512 bits).
+     - Macro read data, 2:1 select per slot, raw bucket and the first levels of each slot's syndrome registered.
    * - L5
      - n+5
      - banks
-     - Syndrome and correction of the four entries.
+     - Syndrome completed, correction of the four entries.
    * - L6
      - n+6
      - banks

@@ -15,7 +15,8 @@ module fakeram_256x128 (
     if (ce_in && !we_in)
       rd_out <= mem[addr_in];
 
-    // upsets requested by the testbench
+    // upsets requested by the testbench; Icarus cannot assign a package variable, so the four-state run leaves them out
+`ifndef KURA_NO_UPSETS
     if (kura_upset_pkg::pending != 0) begin
       for (int row = 0; row < 256; row++) begin
         if (kura_upset_pkg::pending != 0 && mem[row][119] && mem[row][118:15] == kura_upset_pkg::key) begin
@@ -25,6 +26,7 @@ module fakeram_256x128 (
         end
       end
     end
+`endif
   end
 
 endmodule
