@@ -1,0 +1,52 @@
+set design kura_emt
+set clock_period 833
+set clock_port clk
+set thread_count 4
+
+# synthesis
+set vt_list {LVT RVT SLVT}
+set slvt_limit 0.32
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_flops 4
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+
+# hardened bank, from the bank flow's views
+set block_masters {kura_bank}
+set block_lefs {build/kura_bank/views/kura_bank.lef}
+set block_slow_libs {build/kura_bank/views/kura_bank_slow.lib}
+
+# floorplan
+set die_margin 2.16
+set west_strip 25.92
+set east_strip 25.92
+set south_strip 38.88
+set north_trunk 17.28
+set bank_channel 10.368
+set macro_halo 2.0
+set queue_channel 13.24
+set tap_distance 25
+
+# pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set top_supply_layer M7
+
+# placement
+set place_density 0.60
+
+# power grid
+set supply_pin_layers {M7}
+set rail_pitch 0.54
+set straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.544 10.8 2.0}
+}
+set macro_supply_layer M4
+set block_supply_layer M6
+set via_cut_pitch {0.34 0.08}
