@@ -163,12 +163,13 @@ module kura_engine
     endcase
   end
 
-  // victim, or the new result of a stash entry
+  // victim
   always_ff @(posedge clk) begin
     if (state == STATE_READ) begin
       victim_key <= entry_answer.key;
       victim_result <= entry_answer.result;
     end else if (state == STATE_DECIDE) begin
+      // a stash rewrite sends its new result on the op's stash_result field, which is driven from here
       victim_result <= item_result;
     end
   end
