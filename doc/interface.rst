@@ -258,7 +258,8 @@ While the word is not taken the engine waits, and the update queue fills.
      - Inserted: number of cuckoo moves (0 to 8). Otherwise zero
    * - 3
      - stash
-     - Inserted: the chain ended with an entry left in the stash. Found, updated, deleted: the key was in the stash
+     - Inserted: the chain ended with an entry left in the stash. Found, updated, deleted: the key was in the stash.
+       Otherwise zero
    * - 2:0
      - reserved
      - Zero

@@ -161,7 +161,7 @@ An insert of key K with result R:
       slot, and stop (status inserted).
    e. After the eighth victim, stop with the item left in the stash entry (status inserted, stash bit set).
 
-The status of an insert reports the number of victims taken. Because a victim enters the stash in the slot that
+The victim slot counter advances at every step (a), also when the entry read turns out free or uncorrectable. The eighth victim is probed like the others, so it is written to a free place if its buckets have one, and only otherwise stays in the stash. If the first victim place turns out free or uncorrectable, the reserved stash entry is never used. The status of an insert reports the number of victims taken. Because a victim enters the stash in the slot that
 overwrites its place, and leaves it in the slot that writes it elsewhere, every key stays visible to lookups. A victim
 whose entry is uncorrectable is never moved: its place is reused and its content is lost, as it is for a lookup.
 
@@ -176,6 +176,8 @@ After a delete that removed an entry, and before the next request, the engine tr
 entry in use, in index order, it probes the entry's key, and if one of its buckets has a free place it writes the key
 there and releases the stash entry in the same slot. The engine keeps its own copy of the stash's keys and results for
 this.
+
+A delete's status is presented once its write has been granted, and the drain follows it. The next request is taken only after the status has been accepted and the drain is over. The status of a request that writes nothing (a find, a table full, a not found) is presented after its probe answer.
 
 Every entry write of the engine also sets the aging bit of the place that it writes, and a delete clears the bit of
 the place that it empties, at L9 of the write's slot. Stash entries have no aging bits. The status word of a request is
