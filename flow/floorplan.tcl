@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc $::env(SDC_FILE)
+read_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]

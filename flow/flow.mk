@@ -1,13 +1,14 @@
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-kura_bank_RTL := rtl/kura_pkg.sv rtl/kura_hash_pkg.sv rtl/kura_ram_256x128.sv \
-  rtl/kura_secded_encode.sv rtl/kura_secded_decode.sv $(sort $(wildcard rtl/kura_bank*.sv))
+# file lists of the design descriptions
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+kura_bank_RTL := $(call design_files,kura_bank)
 kura_bank_SDC := constraints/kura_bank.func.sdc
 
 # the top reads the bank as a hardened block
-kura_emt_RTL := rtl/kura_pkg.sv rtl/kura_hash_pkg.sv \
-  $(filter-out rtl/kura_pkg.sv rtl/kura_hash_pkg.sv rtl/kura_bank%.sv rtl/kura_ram_256x128.sv,$(sort $(wildcard rtl/kura_*.sv)))
+kura_emt_RTL := $(filter-out rtl/kura_bank%.sv rtl/kura_ram_256x128.sv,$(call design_files,kura_emt))
 kura_emt_SDC := constraints/kura_emt.func.sdc
 
 # stage rules of one level: $(1) target prefix, $(2) level

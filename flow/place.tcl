@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $build_dir/3_pdn.odb
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use

@@ -8,3 +8,17 @@ file mkdir $build_dir/reports
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
+
+# A constraint that matches nothing, or an endpoint that no constraint reaches, stops the flow, because
+# either leaves paths untimed.
+proc read_constraints {} {
+  tee -quiet -variable messages "read_sdc $::env(SDC_FILE)"
+  puts -nonewline $messages
+  if {[regexp {not found} $messages]} {
+    error "the SDC names objects that the design does not have"
+  }
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops \
+          -generated_clocks -multiple_clock]} {
+    error "the SDC leaves part of the design unconstrained"
+  }
+}
