@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/kura_bank/settings.tcl",
     "sdc": [
-      "constraints/kura_bank.func.sdc",
-      "constraints/kura_bank.shift.sdc"
+      "constraints/kura_bank.func.sdc"
     ]
   },
   "goal": {

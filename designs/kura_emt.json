@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/kura_emt/settings.tcl",
     "sdc": [
-      "constraints/kura_emt.func.sdc",
-      "constraints/kura_emt.shift.sdc"
+      "constraints/kura_emt.func.sdc"
     ]
   },
   "goal": {

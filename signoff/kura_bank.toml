@@ -19,6 +19,32 @@ sdc = ["constraints/kura_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/kura_bank.shift.sdc"]
 
+# port budgets of the partition, derived in the constraints document from the top's pipeline
+[[timing.port]]
+name = ["rst_n", "read_*", "write_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["match_*", "event_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
