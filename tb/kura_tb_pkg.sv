@@ -1,0 +1,1327 @@
+`timescale 1ns/1ps
+
+package kura_tb_pkg;
+
+  import kura_ref_pkg::*;
+
+  localparam int SYNC_SLACK = 4;
+
+  class lookup_record;
+    key_t key;
+    logic [7:0] tag;
+    longint sampled;
+    int last_request;
+    outcome_t allowed[$];
+    bit may_drop;
+    bit error_loose;
+    bit lenient;
+    bit has_result;
+    outcome_t result;
+  endclass
+
+  class kura_bench;
+
+    virtual kura_tb_if vif;
+
+    string test_name = "workload";
+    int unsigned seed = 1;
+
+    function new(virtual kura_tb_if bus);
+      vif = bus;
+    endfunction
+
+    kura_ref_model model = new();
+
+    int errors = 0;
+
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL at %0t ns, cycle %0d: %s", $realtime, cycle, message);
+      if (errors >= 20) begin
+        $display("BENCH FAIL: too many errors");
+        $finish;
+      end
+    endfunction
+
+    function string show(outcome_t outcome);
+      return $sformatf("hit %0d value 0x%04h error %0d", outcome.hit, outcome.value, outcome.error);
+    endfunction
+
+    // lookup records
+
+
+    lookup_record expected[$];
+    lookup_record unresolved[$];
+
+    longint cycle = 0;
+    int accepted = 0;
+    int completed = 0;
+    logic [127:0] inflight[$];
+    logic [31:0] statuses[$];
+
+    // reset bookkeeping, in core edges
+    longint reset_low_edge = 0;
+    longint reset_high_edge = -1000;
+    bit core_in_reset = 1'b1;
+    bit answered_since_reset = 1'b0;
+    longint first_answer_delay = -1;
+    longint ready_rise_delay = -1;
+
+    // stimulus controls
+    int lookup_percent = 0;
+    int random_key_percent = 0;
+    key_t lookup_pool[$];
+    key_t lookup_script[$];
+    logic [7:0] next_tag = '0;
+    logic [127:0] update_queue[$];
+    bit update_enable = 1'b1;
+    int status_ready_percent = 100;
+
+    // figures
+    bit window_open = 1'b0;
+    longint window_cycles = 0;
+    longint window_results = 0;
+    int latency_seen = -1;
+
+    function key_t random_key();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function bit in_sweep(longint sample_cycle);
+      return sample_cycle <= reset_high_edge + SWEEP_CYCLES + SYNC_SLACK;
+    endfunction
+
+    function bit outcome_allowed(lookup_record record);
+      foreach (record.allowed[index])
+        if (record.allowed[index].hit == record.result.hit && record.allowed[index].value == record.result.value &&
+            (record.error_loose || record.allowed[index].error == record.result.error))
+          return 1;
+      return 0;
+    endfunction
+
+    function void check_record(lookup_record record);
+      string text = "";
+      if (record.lenient || outcome_allowed(record))
+        return;
+      foreach (record.allowed[index])
+        text = {text, " {", show(record.allowed[index]), "}"};
+      fail($sformatf("lookup of key 0x%026h tag 0x%02h sampled at cycle %0d: got {%s}, expected one of%s", record.key,
+                     record.tag, record.sampled, show(record.result), text));
+    endfunction
+
+    // states after each completed request widen the lookups that were sampled while it ran
+    function void advance_unresolved();
+      lookup_record still[$];
+      foreach (unresolved[index]) begin
+        lookup_record record = unresolved[index];
+        outcome_t outcome = model.peek(record.key);
+        if (outcome != record.allowed[record.allowed.size() - 1])
+          record.allowed.push_back(outcome);
+        if (completed >= record.last_request) begin
+          if (record.has_result)
+            check_record(record);
+        end else begin
+          still.push_back(record);
+        end
+      end
+      unresolved = still;
+    endfunction
+
+    function void core_reset_seen();
+      model.reset();
+      foreach (expected[index])
+        if (expected[index].sampled >= cycle - LATENCY - SYNC_SLACK - 2)
+          expected[index].may_drop = 1'b1;
+      foreach (unresolved[index])
+        unresolved[index].lenient = 1'b1;
+      unresolved.delete();
+      inflight.delete();
+      update_queue.delete();
+      accepted = 0;
+      completed = 0;
+    endfunction
+
+    // core domain monitor and drivers
+
+    logic status_held = 1'b0;
+    logic [31:0] status_previous;
+
+    task core_edge();
+      int outstanding_before = accepted - completed;
+      cycle++;
+
+      // resets
+      if (!vif.rst_n) begin
+        if (!core_in_reset) begin
+          core_reset_seen();
+          reset_low_edge = cycle;
+        end
+        core_in_reset = 1'b1;
+      end else if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        reset_high_edge = cycle;
+        answered_since_reset = 1'b0;
+        first_answer_delay = -1;
+        ready_rise_delay = -1;
+        inflight.delete();
+        accepted = 0;
+        completed = 0;
+      end
+
+      // control outputs in reset and sweep
+      if (!vif.rst_n && cycle > reset_low_edge + SYNC_SLACK) begin
+        if (vif.result_valid !== 1'b0)
+          fail("result_valid is not low in core reset");
+        if (vif.update_status_valid !== 1'b0)
+          fail("update_status_valid is not low in core reset");
+      end
+      if ((!vif.rst_n && cycle > reset_low_edge + SYNC_SLACK) || (vif.rst_n && cycle < reset_high_edge + SWEEP_CYCLES))
+        if (vif.update_ready !== 1'b0)
+          fail($sformatf("update_ready is high in core reset or sweep (%0d cycles after reset)", cycle - reset_high_edge));
+      if (vif.rst_n && vif.update_ready === 1'b1 && ready_rise_delay < 0)
+        ready_rise_delay = cycle - reset_high_edge;
+      if (vif.rst_n && ready_rise_delay < 0 && cycle == reset_high_edge + SWEEP_CYCLES + 2 * SYNC_SLACK + 4)
+        fail("update_ready has not risen after the reset sweep");
+
+      // status words
+      if (status_held && (vif.update_status_valid !== 1'b1 || vif.update_status !== status_previous))
+        fail("update status changed while it waited for update_status_ready");
+      status_held = vif.update_status_valid === 1'b1 && vif.update_status_ready !== 1'b1;
+      status_previous = vif.update_status;
+      if (vif.update_status_valid === 1'b1 && vif.update_status_ready === 1'b1 && vif.rst_n) begin
+        if (inflight.size() == 0) begin
+          fail($sformatf("status 0x%08h with no request outstanding", vif.update_status));
+        end else begin
+          logic [127:0] request = inflight.pop_front();
+          logic [31:0] want = model.execute(request);
+          completed++;
+          statuses.push_back(vif.update_status);
+          if (vif.update_status !== want)
+            fail($sformatf("status of request op %0d id %0d key 0x%026h: got 0x%08h (code %0d moves %0d stash %0d), expected 0x%08h (code %0d moves %0d stash %0d)",
+                           request[127:125], request[124:119], request[103:0], vif.update_status, vif.update_status[25:23],
+                           vif.update_status[7:4], vif.update_status[3], want, want[25:23], want[7:4], want[3]));
+          advance_unresolved();
+        end
+      end else if (vif.update_status_valid !== 1'b0 && vif.update_status_valid !== 1'b1 && vif.rst_n && !in_sweep(cycle)) begin
+        fail("update_status_valid is unknown");
+      end
+
+      // lookups
+      if (vif.lookup_valid) begin
+        lookup_record record = new();
+        record.key = vif.lookup_key;
+        record.tag = vif.lookup_tag;
+        record.sampled = cycle;
+        record.last_request = accepted;
+        record.allowed.push_back(model.lookup(vif.lookup_key));
+        record.may_drop = !vif.rst_n || cycle <= reset_high_edge + SYNC_SLACK;
+        record.error_loose = model.reads_healed(vif.lookup_key);
+        expected.push_back(record);
+        if (accepted > completed)
+          unresolved.push_back(record);
+      end
+
+      // update requests
+      if (vif.rst_n && !in_sweep(cycle) && outstanding_before > QUEUE_DEPTH && vif.update_ready !== 1'b0)
+        fail($sformatf("update_ready is high with %0d requests outstanding, so the queue and the engine are full",
+                       outstanding_before));
+      if (vif.update_valid && vif.update_ready === 1'b1 && vif.rst_n) begin
+        inflight.push_back(vif.update_data);
+        accepted++;
+        void'(update_queue.pop_front());
+      end
+      if (accepted - completed > QUEUE_DEPTH + 1)
+        fail($sformatf("%0d requests outstanding, more than the queue and the engine hold", accepted - completed));
+
+    // results
+      while (expected.size() != 0 && expected[0].sampled + LATENCY + 1 < cycle) begin
+        lookup_record record = expected.pop_front();
+        if (!record.may_drop)
+          fail($sformatf("no result for tag 0x%02h sampled at cycle %0d", record.tag, record.sampled));
+      end
+      if (vif.result_valid === 1'b1) begin
+        if (expected.size() == 0 || expected[0].sampled + LATENCY + 1 != cycle) begin
+          fail($sformatf("unexpected result with tag 0x%02h", vif.result_tag));
+        end else begin
+          lookup_record record = expected.pop_front();
+          latency_seen = int'(cycle - 1 - record.sampled);
+          if (record.sampled > reset_high_edge) begin
+            if (!answered_since_reset)
+              first_answer_delay = record.sampled - reset_high_edge;
+            answered_since_reset = 1'b1;
+          end
+          if (vif.result_tag !== record.tag)
+            fail($sformatf("result tag 0x%02h, expected 0x%02h", vif.result_tag, record.tag));
+          record.result = '{vif.result_hit, vif.result_value, vif.result_error};
+          record.has_result = 1'b1;
+          if (vif.rst_n && in_sweep(record.sampled) && (vif.result_hit !== 1'b0 || vif.result_error !== 1'b0))
+            fail($sformatf("lookup sampled in the reset sweep gave hit %0d error %0d", vif.result_hit, vif.result_error));
+          if (completed >= record.last_request || record.lenient)
+            check_record(record);
+          if (window_open)
+            window_results++;
+        end
+      end else if (vif.result_valid !== 1'b0 && vif.rst_n && cycle > reset_high_edge + SYNC_SLACK) begin
+        fail("result_valid is unknown");
+      end else if (expected.size() != 0 && expected[0].sampled + LATENCY + 1 == cycle) begin
+        lookup_record record = expected.pop_front();
+        if (!record.may_drop)
+          fail($sformatf("no result for tag 0x%02h sampled at cycle %0d", record.tag, record.sampled));
+        else if (answered_since_reset && record.sampled > reset_high_edge && reset_high_edge > reset_low_edge)
+          fail($sformatf("lookup at cycle %0d after reset dropped after an earlier one was answered", record.sampled));
+      end
+      if (window_open)
+        window_cycles++;
+
+      // drive lookups
+      if (lookup_script.size() != 0) begin
+        vif.lookup_valid <= 1'b1;
+        vif.lookup_key <= lookup_script.pop_front();
+        vif.lookup_tag <= next_tag;
+        next_tag++;
+      end else if (lookup_percent != 0 && $urandom_range(99) < lookup_percent) begin
+        vif.lookup_valid <= 1'b1;
+        if (lookup_pool.size() == 0 || $urandom_range(99) < random_key_percent)
+          vif.lookup_key <= random_key();
+        else
+          vif.lookup_key <= lookup_pool[$urandom_range(lookup_pool.size() - 1)];
+        vif.lookup_tag <= next_tag;
+        next_tag++;
+      end else begin
+        vif.lookup_valid <= 1'b0;
+        vif.lookup_key <= random_key();
+        vif.lookup_tag <= 8'($urandom);
+      end
+
+      // drive updates and the status handshake
+      if (update_enable && update_queue.size() != 0) begin
+        vif.update_valid <= 1'b1;
+        vif.update_data <= update_queue[0];
+      end else begin
+        vif.update_valid <= 1'b0;
+        vif.update_data <= {$urandom, $urandom, $urandom, $urandom};
+      end
+      vif.update_status_ready <= $urandom_range(99) < status_ready_percent;
+    endtask
+
+    // register port monitor
+
+    bit cfg_in_reset = 1'b1;
+    int cfg_reset_edges = 0;
+    bit cfg_req_seen = 1'b0;
+    bit cfg_ack_seen = 1'b0;
+    bit cfg_read_open = 1'b0;
+    logic [31:0] cfg_rdata_seen;
+
+    task cfg_edge();
+      if (!vif.cfg_rst_n) begin
+        cfg_reset_edges++;
+        if (cfg_reset_edges > SYNC_SLACK && vif.cfg_ack !== 1'b0)
+          fail("cfg_ack is not low in register port reset");
+        cfg_in_reset = 1'b1;
+        cfg_ack_seen = 1'b0;
+        cfg_read_open = 1'b0;
+      end else begin
+        if (cfg_in_reset)
+          cfg_reset_edges = 0;
+        cfg_in_reset = 1'b0;
+        if (vif.cfg_ack !== 1'b0 && vif.cfg_ack !== 1'b1)
+          fail("cfg_ack is unknown");
+        if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && !cfg_req_seen)
+          fail("cfg_ack rose without a request");
+        if (vif.cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen)
+          fail("cfg_ack fell while cfg_req was high");
+        if (cfg_read_open && vif.cfg_ack === 1'b1 && cfg_req_seen && vif.cfg_rdata !== cfg_rdata_seen)
+          fail("cfg_rdata changed while cfg_ack was high");
+        cfg_read_open = vif.cfg_ack === 1'b1 && vif.cfg_req && !vif.cfg_write;
+        cfg_rdata_seen = vif.cfg_rdata;
+        cfg_ack_seen = vif.cfg_ack === 1'b1;
+        cfg_req_seen = vif.cfg_req;
+      end
+    endtask
+
+    // register port accesses
+
+    bit cfg_busy = 1'b0;
+    bit cfg_abandon = 1'b0;
+    longint cfg_ack_cycle;
+
+    task cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+      int waited = 0;
+      while (cfg_busy)
+        @(posedge vif.cfg_clk);
+      cfg_busy = 1'b1;
+      cfg_abandon = 1'b0;
+      read_data = 'x;
+      @(posedge vif.cfg_clk);
+      vif.cfg_req <= 1'b1;
+      vif.cfg_write <= write;
+      vif.cfg_addr <= address;
+      vif.cfg_wdata <= data;
+      do begin
+        @(posedge vif.cfg_clk);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("no cfg_ack for address 0x%04h", address));
+          break;
+        end
+      end while (vif.cfg_ack !== 1'b1 && !cfg_abandon);
+      if (!cfg_abandon) begin
+        cfg_ack_cycle = cycle;
+        read_data = vif.cfg_rdata;
+        vif.cfg_req <= 1'b0;
+        waited = 0;
+        do begin
+          @(posedge vif.cfg_clk);
+          waited++;
+          if (waited > 1000) begin
+            fail($sformatf("cfg_ack stayed high for address 0x%04h", address));
+            break;
+          end
+        end while (vif.cfg_ack !== 1'b0 && !cfg_abandon);
+        vif.cfg_write <= 1'b0;
+        vif.cfg_addr <= 16'($urandom);
+        vif.cfg_wdata <= $urandom;
+      end
+      cfg_busy = 1'b0;
+    endtask
+
+    task cfg_read(input logic [15:0] address, output logic [31:0] data);
+      cfg_access(1'b0, address, '0, data);
+    endtask
+
+    task cfg_write_word(input logic [15:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      cfg_access(1'b1, address, data, unused);
+    endtask
+
+    task cfg_expect(input logic [15:0] address, input logic [31:0] want, input string name);
+      logic [31:0] data;
+      cfg_read(address, data);
+      if (data !== want)
+        fail($sformatf("%s (0x%04h) read 0x%08h, expected 0x%08h", name, address, data, want));
+    endtask
+
+    // waits
+
+    task cycles(int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    task wait_updates_done(int limit = 200000);
+      int waited = 0;
+      while ((update_queue.size() != 0 || accepted != completed) && waited < limit) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (waited >= limit) begin
+        logic [31:0] data;
+        fail($sformatf("updates did not finish: %0d queued, %0d accepted, %0d completed", update_queue.size(), accepted,
+                       completed));
+        cfg_read(ADDR_STATUS, data);
+        $display("STATUS reads 0x%08h", data);
+        $finish;
+      end
+    endtask
+
+    // no lookup or update in flight, and the engine has finished any stash drain
+    task wait_quiet();
+      logic [31:0] data;
+      int polls = 0;
+      lookup_percent = 0;
+      wait_updates_done();
+      cycles(3 * LATENCY + 10);
+      do begin
+        cfg_read(ADDR_STATUS, data);
+        polls++;
+      end while (data[1] && polls < 40);
+      if (data[1])
+        fail("the engine stayed busy with no request outstanding");
+      cycles(3 * LATENCY);
+    endtask
+
+    task send_update(logic [2:0] operation, key_t key, result_t result = 15'($urandom),
+                               logic [5:0] id = 6'($urandom));
+      update_queue.push_back({operation, id, result, key});
+    endtask
+
+    task do_update(logic [2:0] operation, key_t key, result_t result = 15'($urandom));
+      send_update(operation, key, result);
+      wait_updates_done();
+    endtask
+
+    task lookup_once(key_t key);
+      lookup_script.push_back(key);
+    endtask
+
+    task lookup_all(key_t keys[$]);
+      foreach (keys[index])
+        lookup_script.push_back(keys[index]);
+      while (lookup_script.size() != 0)
+        @(posedge vif.clk);
+      cycles(LATENCY + 2);
+    endtask
+
+    // resets
+
+    task core_reset(int length);
+      update_enable = 1'b0;
+      @(posedge vif.clk);
+      vif.rst_n <= 1'b0;
+      update_queue.delete();
+      cycles(length);
+      vif.rst_n <= 1'b0;
+      @(posedge vif.clk);
+      vif.rst_n <= 1'b1;
+      update_enable = 1'b1;
+    endtask
+
+    task cfg_reset(int length);
+      @(posedge vif.cfg_clk);
+      vif.cfg_rst_n <= 1'b0;
+      vif.cfg_req <= 1'b0;
+      cfg_abandon = 1'b1;
+      repeat (length) @(posedge vif.cfg_clk);
+      vif.cfg_rst_n <= 1'b1;
+    endtask
+
+    task wait_sweep();
+      while (!vif.rst_n || cycle < reset_high_edge + SWEEP_CYCLES + 2 * SYNC_SLACK)
+        @(posedge vif.clk);
+    endtask
+
+    // upsets planted in the bank macros
+
+    task plant_upset(key_t key, logic [127:0] mask);
+      int unsigned applied_before = kura_upset_pkg::applied;
+      int waited = 0;
+      kura_upset_pkg::key = key;
+      kura_upset_pkg::mask = mask;
+      kura_upset_pkg::pending = 1;
+      while (kura_upset_pkg::applied == applied_before && waited < 20) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (kura_upset_pkg::applied == applied_before) begin
+        kura_upset_pkg::pending = 0;
+        fail($sformatf("upset of key 0x%026h found no entry", key));
+      end else if (!model.upset(key, mask)) begin
+        fail($sformatf("upset of key 0x%026h applied where the model holds no entry", key));
+      end
+    endtask
+
+    function logic [127:0] single_bit(int position);
+      return 128'b1 << position;
+    endfunction
+
+    function logic [127:0] double_bit(int first, int second);
+      return (128'b1 << first) | (128'b1 << second);
+    endfunction
+
+    // register checks
+
+    task check_status_register();
+      cfg_expect(ADDR_STATUS, {19'b0, 7'd0, 4'(model.stash_count()), 1'b0, 1'b1}, "STATUS");
+    endtask
+
+    task check_counters();
+      cfg_expect(ADDR_CORRECTED, model.corrected_count, "CORRECTED_COUNT");
+      cfg_expect(ADDR_UNCORRECTABLE, model.uncorrectable_count, "UNCORRECTABLE_COUNT");
+      cfg_expect(ADDR_DROPPED, model.dropped_count, "DROPPED_COUNT");
+    endtask
+
+    // the log is compared as a set, because the spec leaves the allocation index open
+    int log_index_of[LOG_ENTRIES];
+
+    task check_log();
+      logic [31:0] words[LOG_ENTRIES];
+      bit used[LOG_ENTRIES];
+      for (int index = 0; index < LOG_ENTRIES; index++) begin
+        cfg_read(ADDR_LOG + 16'(index), words[index]);
+        used[index] = 0;
+        log_index_of[index] = -1;
+        if (words[index][31:18] !== '0)
+          fail($sformatf("LOG[%0d] reads 0x%08h with reserved bits set", index, words[index]));
+      end
+      for (int entry = 0; entry < LOG_ENTRIES; entry++) begin
+        log_entry_t want = model.log_table[entry];
+        bit found = 0;
+        if (want.state == LOG_FREE)
+          continue;
+        for (int index = 0; index < LOG_ENTRIES; index++)
+          if (!used[index] && !found && words[index][1:0] != LOG_FREE && words[index][4:3] == want.way &&
+              words[index][13:5] == want.bucket) begin
+            used[index] = 1;
+            found = 1;
+            log_index_of[entry] = index;
+            if (words[index][17:0] !== {want.mask, want.bucket, want.way, want.uncorrectable, want.state})
+              fail($sformatf("LOG[%0d] of way %0d bucket %0d: state %0d flag %0d mask 0x%h, expected state %0d flag %0d mask 0x%h",
+                             index, want.way, want.bucket, words[index][1:0], words[index][2], words[index][17:14],
+                             want.state, want.uncorrectable, want.mask));
+          end
+        if (!found)
+          fail($sformatf("error log holds no entry for way %0d bucket %0d (state %0d mask 0x%h)", want.way, want.bucket,
+                         want.state, want.mask));
+      end
+      for (int index = 0; index < LOG_ENTRIES; index++)
+        if (!used[index] && words[index][1:0] != LOG_FREE)
+          fail($sformatf("LOG[%0d] holds unexpected entry 0x%08h", index, words[index]));
+    endtask
+
+    function int model_log_entry(int way, int bucket);
+      foreach (model.log_table[index])
+        if (model.log_table[index].state != LOG_FREE && model.log_table[index].way == way &&
+            model.log_table[index].bucket == bucket)
+          return index;
+      return -1;
+    endfunction
+
+    task check_aging_row(int row);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] want_low = model.aging_read_low(row);
+      cfg_read(ADDR_AGING + 16'(2 * row), low);
+      cfg_read(ADDR_AGING + 16'(2 * row + 1), high);
+      if (low !== want_low || high !== model.aging_high)
+        fail($sformatf("aging row %0d reads 0x%08h_%08h, expected 0x%08h_%08h", row, high, low, model.aging_high,
+                       want_low));
+    endtask
+
+    // aging rows of the buckets that the keys use, in any way
+    task check_aging_keys(key_t keys[$]);
+      bit seen[128];
+      foreach (keys[index])
+        for (int way = 0; way < WAYS; way++)
+          seen[kura_ref_model::aging_row_of(way, bucket_of(keys[index], way))] = 1;
+      for (int row = 0; row < 128; row++)
+        if (seen[row])
+          check_aging_row(row);
+    endtask
+
+    task set_scrub(bit enable);
+      cfg_write_word(ADDR_CONTROL, {31'b0, enable});
+      model.scrub_enable = enable;
+      cycles(3 * LATENCY);
+    endtask
+
+    // keys
+
+    key_list_t full_basis;
+
+    // keys that share all four buckets with base
+    function key_list_t family(key_t base, int count);
+      key_list_t keys;
+      keys.push_back(base);
+      for (int index = 0; index < count - 1; index++)
+        keys.push_back(base ^ full_basis[index] ^ (index > 0 ? full_basis[full_basis.size() - index] : '0));
+      return keys;
+    endfunction
+
+    function key_t key_in_bucket(int way, int bucket);
+      key_t key;
+      do
+        key = random_key();
+      while (bucket_of(key, way) != bucket);
+      return key;
+    endfunction
+
+    task insert_all(key_t keys[$], int first_result = -1);
+      foreach (keys[index])
+        send_update(OP_INSERT, keys[index], first_result < 0 ? 15'($urandom) : 15'(first_result + index));
+      wait_updates_done();
+    endtask
+
+    // runs
+
+    task run_workload();
+      key_list_t chain_keys = family(random_key(), 22);
+      key_list_t more_chain_keys = family(random_key(), 20);
+      int chain_next = 0;
+      longint start;
+
+      foreach (more_chain_keys[index])
+        chain_keys.push_back(more_chain_keys[index]);
+
+      // prefill at half rate
+      lookup_percent = 50;
+      random_key_percent = 20;
+      for (int index = 0; index < 120; index++) begin
+        key_t key = random_key();
+        send_update(OP_INSERT, key);
+        lookup_pool.push_back(key);
+      end
+      wait_updates_done();
+
+      // line rate with updates in the idle slots
+      lookup_percent = 99;
+      random_key_percent = 10;
+      status_ready_percent = 90;
+      start = cycle;
+      while (cycle < start + 10000) begin
+        @(posedge vif.clk);
+        if (update_queue.size() == 0 && accepted - completed < 6) begin
+          int choice = $urandom_range(99);
+          key_t key;
+          if (choice < 35) begin
+            key = random_key();
+            send_update(OP_INSERT, key);
+            lookup_pool.push_back(key);
+          end else if (choice < 60 && chain_next < chain_keys.size()) begin
+            key = chain_keys[chain_next];
+            chain_next++;
+            send_update(OP_INSERT, key);
+            lookup_pool.push_back(key);
+          end else if (choice < 70) begin
+            send_update(OP_INSERT, lookup_pool[$urandom_range(lookup_pool.size() - 1)]);
+          end else if (choice < 85) begin
+            send_update(OP_DELETE, lookup_pool[$urandom_range(lookup_pool.size() - 1)]);
+          end else if (choice < 96) begin
+            send_update(OP_FIND, lookup_pool[$urandom_range(lookup_pool.size() - 1)]);
+          end else begin
+            send_update(3'($urandom_range(1) ? 0 : $urandom_range(7, 4)), random_key());
+          end
+        end
+      end
+      $display("line-rate stretch: %0d requests completed, %0d chain keys sent", completed, chain_next);
+
+      // finish the updates at a lower rate
+      lookup_percent = 60;
+      wait_updates_done();
+      status_ready_percent = 100;
+
+      // back-to-back lookups
+      lookup_percent = 100;
+      random_key_percent = 20;
+      cycles(LATENCY + 3);
+      window_open = 1'b1;
+      cycles(2000);
+      window_open = 1'b0;
+      lookup_percent = 0;
+      $display("FIGURE lookups_per_cycle %0.3f", real'(window_results) / real'(window_cycles));
+      $display("FIGURE latency_cycles %0d", latency_seen);
+      $display("FIGURE cycles %0d", cycle);
+
+      wait_quiet();
+      check_status_register();
+      check_counters();
+      check_log();
+    endtask
+
+    task run_table();
+      key_t key = random_key();
+      key_t keys[$];
+
+      lookup_pool.push_back(key);
+      lookup_percent = 70;
+
+      // one key through every operation
+      send_update(OP_FIND, key, 15'h1111, 6'd1);
+      send_update(OP_INSERT, key, 15'h1234, 6'd2);
+      send_update(OP_FIND, key, 15'h0, 6'd3);
+      send_update(OP_INSERT, key, 15'h4321, 6'd4);
+      send_update(OP_FIND, key, 15'h0, 6'd5);
+      send_update(OP_DELETE, key, 15'h7fff, 6'd6);
+      send_update(OP_DELETE, key, 15'h0, 6'd7);
+      send_update(OP_FIND, key, 15'h0, 6'd8);
+      for (int operation = 0; operation < 8; operation++)
+        if (operation == 0 || operation > 3)
+          send_update(3'(operation), key, 15'h2aaa, 6'(operation + 50));
+      send_update(OP_INSERT, key, 15'h5555, 6'd63);
+      wait_updates_done();
+
+      // random operations with stalls on the status channel
+      status_ready_percent = 40;
+      for (int index = 0; index < 80; index++) begin
+        key_t other = random_key();
+        keys.push_back(other);
+        lookup_pool.push_back(other);
+      end
+      for (int index = 0; index < 300; index++) begin
+        int choice = $urandom_range(99);
+        key_t other = keys[$urandom_range(keys.size() - 1)];
+        if (choice < 50)
+          send_update(OP_INSERT, other);
+        else if (choice < 75)
+          send_update(OP_DELETE, other);
+        else
+          send_update(OP_FIND, other);
+        if (update_queue.size() > 8)
+          cycles($urandom_range(40));
+      end
+      wait_updates_done();
+      status_ready_percent = 100;
+
+      // lookups of every key, with no update running
+      wait_quiet();
+      lookup_all(keys);
+      wait_quiet();
+      check_status_register();
+      check_aging_keys(keys[0:7]);
+    endtask
+
+    task run_chain();
+      key_list_t keys = family(random_key(), 24);
+      key_t present[$];
+
+      for (int index = 0; index < 16; index++)
+        present.push_back(keys[index]);
+      insert_all(present);
+
+      // each insert below runs eight moves, with lookups of the moving keys around every slot
+      random_key_percent = 0;
+      for (int index = 16; index < 24; index++) begin
+        lookup_pool = present;
+        lookup_percent = 67;
+        do_update(OP_INSERT, keys[index]);
+        present.push_back(keys[index]);
+        wait_quiet();
+        lookup_all(present);
+      end
+      check_status_register();
+
+      // stash entries through find, rewrite and delete
+      lookup_pool = present;
+      lookup_percent = 50;
+      foreach (keys[index])
+        send_update(OP_FIND, keys[index]);
+      foreach (keys[index])
+        if (index % 3 == 0)
+          send_update(OP_INSERT, keys[index]);
+      wait_updates_done();
+
+      // deletes from the table drain the stash, while the drained keys are looked up
+      for (int index = 0; index < 12; index++) begin
+        int victim = $urandom_range(present.size() - 1);
+        lookup_pool = present;
+        lookup_percent = 67;
+        do_update(OP_DELETE, present[victim]);
+        present.delete(victim);
+        wait_quiet();
+        lookup_all(present);
+        check_status_register();
+      end
+      check_aging_keys(keys[0:0]);
+    endtask
+
+    task run_full();
+      key_list_t keys = family(random_key(), 26);
+      key_t present[$];
+      logic [31:0] data;
+      int waited;
+
+      // table and stash full, then one more insert
+      insert_all(keys[0:23]);
+      check_status_register();
+      lookup_pool = keys;
+      lookup_percent = 50;
+      send_update(OP_INSERT, keys[24]);
+      send_update(OP_INSERT, keys[25]);
+      send_update(OP_FIND, keys[24]);
+      send_update(OP_INSERT, keys[5], 15'h0abc);
+      send_update(OP_INSERT, random_key());
+      wait_updates_done();
+      wait_quiet();
+      lookup_all(keys);
+      check_status_register();
+
+      // the queue keeps draining after table full
+      send_update(OP_DELETE, keys[3]);
+      send_update(OP_INSERT, keys[24]);
+      send_update(OP_INSERT, keys[25]);
+      send_update(OP_DELETE, keys[20]);
+      send_update(OP_INSERT, keys[25]);
+      wait_updates_done();
+      wait_quiet();
+      lookup_all(keys);
+      check_status_register();
+
+      // update queue full while the status channel is held
+      status_ready_percent = 0;
+      lookup_percent = 30;
+      random_key_percent = 50;
+      for (int index = 0; index < QUEUE_DEPTH + 8; index++) begin
+        key_t key = random_key();
+        send_update(index % 4 == 3 ? OP_FIND : OP_INSERT, key);
+        lookup_pool.push_back(key);
+      end
+      waited = 0;
+      while (accepted - completed < QUEUE_DEPTH + 1 && waited < 3000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      cycles(200);
+      if (accepted - completed != QUEUE_DEPTH + 1 || vif.update_ready !== 1'b0)
+        fail($sformatf("with the status channel held, %0d requests were accepted and update_ready is %b",
+                       accepted - completed, vif.update_ready));
+      cfg_read(ADDR_STATUS, data);
+      if (data[12:6] != QUEUE_DEPTH || data[1] != 1'b1)
+        fail($sformatf("STATUS with the queue full reads 0x%08h: level %0d busy %0d", data, data[12:6], data[1]));
+      status_ready_percent = 30;
+      wait_updates_done();
+      status_ready_percent = 100;
+      wait_quiet();
+      check_status_register();
+    endtask
+
+    task run_scrub();
+      logic [31:0] position;
+      key_t keys[$];
+      int bucket;
+
+      for (int round = 0; round < 2; round++) begin
+        key_t first[$];
+        key_t second[$];
+        int waited = 0;
+
+        // two neighbouring buckets ahead of the walk, one of them corrupted
+        set_scrub(1'b0);
+        cfg_read(ADDR_SCRUB_POSITION, position);
+        bucket = (int'(position[8:0]) + 60) % 500;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          first.push_back(key_in_bucket(0, bucket));
+          second.push_back(key_in_bucket(0, bucket + 1));
+        end
+        insert_all(first);
+        insert_all(second);
+        wait_quiet();
+        plant_upset(round == 0 ? first[1] : second[2], single_bit($urandom_range(127)));
+        foreach (first[index])
+          keys.push_back(first[index]);
+        foreach (second[index])
+          keys.push_back(second[index]);
+
+        // every slot idle while the walk passes both buckets
+        set_scrub(1'b1);
+        do begin
+          cycles(200);
+          cfg_read(ADDR_SCRUB_POSITION, position);
+          waited++;
+        end while ((position[8:0] <= bucket + 1 || position[8:0] > bucket + 200) && waited < 100);
+        set_scrub(1'b0);
+        model.scrub_settle();
+        lookup_all(keys);
+        wait_quiet();
+        check_log();
+        check_counters();
+      end
+    endtask
+
+    task run_log();
+      key_list_t first = family(random_key(), 4);
+      key_list_t second = family(random_key(), 4);
+      key_list_t third = family(random_key(), 4);
+      key_t spread[$];
+      int entry;
+      int waited;
+      logic [31:0] data;
+
+      set_scrub(1'b0);
+
+      // soft, an insert into another slot, replace by write-back, then hard
+      insert_all(first[0:1]);
+      plant_upset(first[0], single_bit(40));
+      lookup_all(first[0:0]);
+      wait_quiet();
+      check_log();
+      check_counters();
+      do_update(OP_INSERT, first[2]);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      set_scrub(1'b1);
+      waited = 0;
+      do begin
+        cycles(100);
+        cfg_read(ADDR_LOG + 16'(log_index_of[model_log_entry(0, bucket_of(first[0], 0))]), data);
+        waited++;
+      end while (data[1:0] == LOG_SOFT && waited < 50);
+      set_scrub(1'b0);
+      model.scrub_settle();
+      check_log();
+      check_counters();
+
+      plant_upset(first[1], single_bit(3));
+      lookup_all(first[1:1]);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // a hard entry survives a register write
+      entry = model_log_entry(0, bucket_of(first[0], 0));
+      cfg_write_word(ADDR_LOG + 16'(log_index_of[entry]), 32'hffffffff);
+      model.log_register_write(entry);
+      check_log();
+
+      // entry writes that cover the mask move soft to replace
+      insert_all(second[0:1]);
+      plant_upset(second[0], single_bit(127));
+      lookup_all(second[0:0]);
+      wait_quiet();
+      check_log();
+      do_update(OP_DELETE, second[0]);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // an uncorrectable entry, its flag and a freed entry
+      insert_all(third[0:1]);
+      plant_upset(third[0], double_bit(17, 90));
+      lookup_all(third[0:2]);
+      wait_quiet();
+      check_log();
+      check_counters();
+      entry = model_log_entry(0, bucket_of(third[0], 0));
+      cfg_write_word(ADDR_LOG + 16'(log_index_of[entry]), 32'h0);
+      model.log_register_write(entry);
+      check_log();
+      entry = model_log_entry(0, bucket_of(second[0], 0));
+      cfg_write_word(ADDR_LOG + 16'(log_index_of[entry]), 32'h0);
+      model.log_register_write(entry);
+      check_log();
+
+      // fill the log, then count what it drops
+      for (int index = 0; index < LOG_ENTRIES + 2; index++)
+        spread.push_back(random_key());
+      insert_all(spread);
+      wait_quiet();
+      foreach (spread[index]) begin
+        plant_upset(spread[index], single_bit($urandom_range(127)));
+        cycles(2);
+      end
+      lookup_all(spread);
+      lookup_all(spread[LOG_ENTRIES:LOG_ENTRIES + 1]);
+      wait_quiet();
+      check_log();
+      check_counters();
+      entry = model_log_entry(0, bucket_of(spread[3], 0));
+      if (entry < 0)
+        entry = 1;
+      cfg_write_word(ADDR_LOG + 16'(log_index_of[entry]), 32'h0);
+      model.log_register_write(entry);
+      lookup_all(spread[LOG_ENTRIES + 1:LOG_ENTRIES + 1]);
+      wait_quiet();
+      check_log();
+      check_counters();
+    endtask
+
+    task run_aging();
+      key_list_t moving = family(random_key(), 17);
+      key_t keys[$];
+      key_t held;
+      key_t other;
+      int row;
+      int bit_index;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] data_word;
+
+      // keys whose bits fall in both halves of their rows
+      for (int index = 0; index < 6; index++)
+        keys.push_back(key_in_bucket(0, 16 * index + (index % 2 ? 13 : 2)));
+      insert_all(keys);
+      check_aging_keys(keys);
+      lookup_all(keys);
+      wait_quiet();
+      check_aging_keys(keys);
+
+      // a hit between a row read and its clear is kept
+      held = keys[0];
+      other = key_in_bucket(0, bucket_of(held, 0) ^ 9'h001);
+      do_update(OP_INSERT, other);
+      lookup_all('{held, other});
+      wait_quiet();
+      row = kura_ref_model::aging_row_of(0, bucket_of(held, 0));
+      lookup_pool = '{held};
+      random_key_percent = 0;
+      lookup_percent = 100;
+      cycles(30);
+      fork
+        begin
+          logic [31:0] want = model.aging_row(row);
+          cfg_read(ADDR_AGING + 16'(2 * row), low);
+          if (low !== want)
+            fail($sformatf("aging row %0d read during hits gave 0x%08h, expected 0x%08h", row, low, want));
+          void'(model.aging_read_low(row));
+        end
+        cycles(60);
+      join
+      cycles(200);
+      lookup_percent = 0;
+      wait_quiet();
+      check_aging_row(row);
+      check_aging_row(row);
+
+      // AGING_HIGH belongs to the last AGING_LOW read
+      lookup_all(keys);
+      wait_quiet();
+      row = kura_ref_model::aging_row_of(0, bucket_of(keys[1], 0));
+      low = model.aging_read_low(row);
+      cfg_read(ADDR_AGING + 16'(2 * row), data_word);
+      cfg_read(ADDR_AGING + 16'(2 * ((row + 5) % 128) + 1), high);
+      if (data_word !== low || high !== model.aging_high)
+        fail($sformatf("AGING_HIGH after a read of row %0d reads 0x%08h, expected 0x%08h", row, high, model.aging_high));
+
+      // moves set the bits of every place they write, and a delete clears its own
+      insert_all(moving[0:15]);
+      check_aging_keys(moving[0:0]);
+      do_update(OP_INSERT, moving[16]);
+      wait_quiet();
+      check_aging_keys(moving[0:0]);
+      lookup_all(moving);
+      do_update(OP_DELETE, moving[4]);
+      wait_quiet();
+      check_aging_keys(moving[0:0]);
+    endtask
+
+    task run_upset();
+      key_list_t keys = family(random_key(), 18);
+      key_t spread[$];
+      int positions[$] = '{127, 126, 120, 119, 118, 15, 14, 0, 64};
+
+      set_scrub(1'b0);
+
+      // single upsets at every kind of bit are corrected silently
+      for (int index = 0; index < positions.size(); index++)
+        spread.push_back(random_key());
+      insert_all(spread);
+      foreach (spread[index])
+        plant_upset(spread[index], single_bit(positions[index]));
+      lookup_all(spread);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // a rewrite heals the entry
+      do_update(OP_INSERT, spread[0], 15'h0777);
+      lookup_all(spread[0:0]);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // double upsets: a miss with vif.result_error for every key that reads the bucket
+      insert_all(keys[0:15]);
+      plant_upset(keys[0], double_bit(20, 21));
+      plant_upset(keys[6], double_bit(119, 127));
+      lookup_all(keys);
+      do_update(OP_FIND, keys[0]);
+      do_update(OP_DELETE, keys[6]);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // an uncorrectable place is reused and never moved
+      do_update(OP_INSERT, keys[16]);
+      do_update(OP_INSERT, keys[17]);
+      lookup_all(keys);
+      do_update(OP_INSERT, random_key());
+      wait_quiet();
+      check_log();
+      check_counters();
+      check_status_register();
+    endtask
+
+    task run_reset_core();
+      key_t keys[$];
+      logic [31:0] data;
+
+      for (int index = 0; index < 40; index++)
+        keys.push_back(random_key());
+      insert_all(keys);
+      set_scrub(1'b0);
+      plant_upset(keys[1], single_bit(50));
+      plant_upset(keys[2], double_bit(50, 51));
+
+      for (int round = 0; round < 2; round++) begin
+        key_t late = random_key();
+        longint released;
+
+        // reset in the middle of lookups and updates
+        lookup_pool = keys;
+        random_key_percent = 10;
+        lookup_percent = 100;
+        status_ready_percent = round == 0 ? 100 : 0;
+        for (int index = 0; index < 10; index++)
+          send_update(OP_INSERT, random_key());
+        cycles(40 + 7 * round);
+        core_reset(6 + round);
+        released = cycle;
+
+        // a lookup, an update and a register access from the first cycle after reset
+        send_update(OP_INSERT, late, 15'h1357);
+        fork
+          begin
+            cfg_read(ADDR_CONTROL, data);
+            if (data !== 32'h1)
+              fail($sformatf("CONTROL after core reset reads 0x%08h", data));
+            if (cfg_ack_cycle < released + SWEEP_CYCLES)
+              fail($sformatf("register access acknowledged %0d cycles after core reset, inside the sweep",
+                             cfg_ack_cycle - released));
+          end
+          begin
+            cycles(SWEEP_CYCLES + 40);
+            lookup_percent = 90;
+          end
+        join
+        status_ready_percent = 100;
+        wait_updates_done();
+        lookup_pool.push_back(late);
+        cycles(100);
+        lookup_percent = 0;
+        wait_quiet();
+        $display("core reset %0d: first answered lookup sampled %0d cycles after rst_n rose, update_ready rose after %0d cycles",
+                 round, first_answer_delay, ready_rise_delay);
+        if (first_answer_delay < 0 || first_answer_delay > SYNC_SLACK)
+          fail($sformatf("first lookup answered after reset was sampled %0d cycles after rst_n rose", first_answer_delay));
+        lookup_all(keys);
+        wait_quiet();
+        check_log();
+        check_counters();
+        check_status_register();
+        set_scrub(1'b0);
+      end
+    endtask
+
+    task run_reset_cfg();
+      key_t keys[$];
+      logic [31:0] data;
+
+      for (int index = 0; index < 30; index++)
+        keys.push_back(random_key());
+      insert_all(keys);
+      set_scrub(1'b0);
+      plant_upset(keys[4], single_bit(9));
+      lookup_all(keys[4:4]);
+      wait_quiet();
+
+      // register port reset alone, during lookups, updates and a register read
+      lookup_pool = keys;
+      lookup_percent = 90;
+      for (int round = 0; round < 3; round++) begin
+        for (int index = 0; index < 6; index++)
+          send_update(OP_FIND, keys[$urandom_range(keys.size() - 1)]);
+        fork
+          begin
+            logic [31:0] unused;
+            cfg_read(ADDR_ID, unused);
+          end
+          begin
+            repeat (2 + 3 * round) @(posedge vif.cfg_clk);
+            cfg_reset(3 + round);
+          end
+        join
+        cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL after register port reset");
+        cfg_expect(ADDR_ID, ID_WORD, "ID after register port reset");
+        cycles(50);
+      end
+
+      // register port reset while idle
+      lookup_percent = 0;
+      wait_quiet();
+      cfg_reset(2);
+      cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL after register port reset");
+      check_log();
+      check_counters();
+      check_status_register();
+    endtask
+
+    task run_registers();
+      logic [15:0] unmapped[$] = '{16'h0007, 16'h0008, 16'h00ff, 16'h0110, 16'h0200, 16'h0fff, 16'h1100, 16'h2000,
+                                   16'h8000, 16'hffff};
+      logic [31:0] data;
+      logic [31:0] first;
+
+      cfg_expect(ADDR_ID, ID_WORD, "ID");
+      check_status_register();
+      cfg_expect(ADDR_CONTROL, 32'h1, "CONTROL");
+      check_counters();
+      check_log();
+
+      // CONTROL and the scrub walk
+      set_scrub(1'b0);
+      cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+      cfg_read(ADDR_SCRUB_POSITION, first);
+      cycles(500);
+      cfg_expect(ADDR_SCRUB_POSITION, first, "SCRUB_POSITION with scrubbing off");
+      set_scrub(1'b1);
+      cycles(500);
+      cfg_read(ADDR_SCRUB_POSITION, data);
+      if (data == first || data[31:9] != 0)
+        fail($sformatf("SCRUB_POSITION reads 0x%08h after scrubbing from 0x%08h", data, first));
+      cfg_write_word(ADDR_CONTROL, 32'hfffffffe);
+      model.scrub_enable = 0;
+      cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+      set_scrub(1'b1);
+
+      // read-only and unmapped addresses
+      foreach (unmapped[index]) begin
+        cfg_write_word(unmapped[index], 32'hffffffff);
+        cfg_expect(unmapped[index], 32'h0, "unmapped address");
+      end
+      for (int address = 0; address <= 6; address++)
+        if (address != ADDR_CONTROL)
+          cfg_write_word(16'(address), 32'h5a5a5a5a);
+      cfg_write_word(ADDR_AGING, 32'hffffffff);
+      cfg_expect(ADDR_ID, ID_WORD, "ID");
+      cfg_expect(ADDR_CONTROL, 32'h1, "CONTROL");
+      check_status_register();
+      check_counters();
+      check_log();
+
+      // every aging row
+      for (int row = 0; row < 128; row++)
+        check_aging_row(row);
+    endtask
+
+    task run();
+      int watchdog_us = 200;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("watchdog_us=%d", watchdog_us));
+      void'($urandom(seed));
+      full_basis = null_basis(4'b1111);
+      fork
+        begin
+          #(watchdog_us * 1000.0);
+          fail($sformatf("watchdog: run %s did not end within %0d us", test_name, watchdog_us));
+          $finish;
+        end
+      join_none
+
+      vif.rst_n = 1'b0;
+      vif.cfg_rst_n = 1'b0;
+      cycles(8);
+      vif.cfg_rst_n <= 1'b1;
+      vif.rst_n <= 1'b1;
+      wait_sweep();
+
+      case (test_name)
+        "workload": run_workload();
+        "table": run_table();
+        "chain": run_chain();
+        "full": run_full();
+        "scrub": run_scrub();
+        "log": run_log();
+        "aging": run_aging();
+        "upset": run_upset();
+        "reset_core": run_reset_core();
+        "reset_cfg": run_reset_cfg();
+        "registers": run_registers();
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
+
+      wait_quiet();
+      if (expected.size() != 0 || unresolved.size() != 0)
+        fail($sformatf("%0d results and %0d checks still open at the end", expected.size(), unresolved.size()));
+      $display("run %s: %0d cycles, %0d requests completed", test_name, cycle, statuses.size());
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
