@@ -99,9 +99,20 @@ package kura_tb_pkg;
       return 0;
     endfunction
 
+    int results_checked = 0;
+    int results_widened = 0;
+    int results_error = 0;
+    int results_hit = 0;
+
     function void check_record(lookup_record record);
       string text = "";
-      if (record.lenient || outcome_allowed(record))
+      if (record.lenient)
+        return;
+      results_checked++;
+      results_widened += record.allowed.size() > 1;
+      results_error += record.result.error;
+      results_hit += record.result.hit;
+      if (outcome_allowed(record))
         return;
       foreach (record.allowed[index])
         text = {text, " {", show(record.allowed[index]), "}"};
@@ -1274,6 +1285,23 @@ package kura_tb_pkg;
         check_aging_row(row);
     endtask
 
+    function void report_statuses();
+      int codes[8];
+      int moved = 0;
+      int stashed = 0;
+      int lookups_checked = 0;
+      foreach (statuses[index]) begin
+        codes[statuses[index][25:23]]++;
+        moved += statuses[index][25:23] == CODE_INSERTED && statuses[index][7:4] != 0;
+        stashed += statuses[index][3];
+      end
+      $display("statuses: %0d inserted (%0d with moves), %0d updated, %0d deleted, %0d not found, %0d found, %0d table full, %0d bad operation, %0d with the stash bit",
+               codes[CODE_INSERTED], moved, codes[CODE_UPDATED], codes[CODE_DELETED], codes[CODE_NOT_FOUND],
+               codes[CODE_FOUND], codes[CODE_TABLE_FULL], codes[CODE_BAD_OPERATION], stashed);
+      $display("lookups: %0d results checked, %0d against more than one state, %0d with result_error, %0d hits",
+               results_checked, results_widened, results_error, results_hit);
+    endfunction
+
     task run();
       int watchdog_us = 200;
       void'($value$plusargs("test=%s", test_name));
@@ -1315,6 +1343,7 @@ package kura_tb_pkg;
       if (expected.size() != 0 || unresolved.size() != 0)
         fail($sformatf("%0d results and %0d checks still open at the end", expected.size(), unresolved.size()));
       $display("run %s: %0d cycles, %0d requests completed", test_name, cycle, statuses.size());
+      report_statuses();
       if (errors == 0)
         $display("BENCH PASS");
       else
