@@ -32,7 +32,11 @@ write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
 
 # reports
+# Port paths are grouped apart so that the register-to-register and macro paths show in the report too.
 set reports $build_dir/reports
+group_path -name input -from [all_inputs]
+group_path -name output -to [all_outputs]
+group_path -name internal -from [all_registers] -to [all_registers]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/4_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.rpt

@@ -166,7 +166,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $scan_flops]"
 
-# follows a net through buffers to the scan inputs and scan-out ports that it reaches
+# Follows a net through buffers and inverters to the scan inputs and scan-out ports that it reaches, each
+# returned as {flop instance} or {port bterm}.
 proc scan_loads {net} {
   set loads {}
   foreach term [$net getITerms] {
@@ -176,7 +177,7 @@ proc scan_loads {net} {
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
-      lappend loads $inst
+      lappend loads [list flop $inst]
     } elseif {[regexp {^(BUF|INV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -186,38 +187,38 @@ proc scan_loads {net} {
     }
   }
   foreach term [$net getBTerms] {
-    if {[$term getIoType] eq "OUTPUT"} {
-      lappend loads $term
+    if {[string match scan_out* [$term getName]]} {
+      lappend loads [list port $term]
     }
   }
   return $loads
 }
 
+set scan_ports 0
 set chains 0
 set chained 0
 foreach term [$block getBTerms] {
-  if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} {
+  if {![string match scan_in* [$term getName]]} {
     continue
   }
-  set loads [scan_loads [$term getNet]]
-  if {[llength $loads] == 0} {
+  incr scan_ports
+  if {[$term getNet] eq "NULL" || [llength [set loads [scan_loads [$term getNet]]]] == 0} {
     continue
   }
   incr chains
   set length 0
   set visited [dict create]
-  while {[llength $loads] == 1 && [string match *dbInst* [lindex $loads 0]]} {
-    set flop [lindex $loads 0]
+  while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop"} {
+    set flop [lindex $loads 0 1]
     if {[dict exists $visited $flop]} {
       fail "chain from [$term getName] loops at [$flop getName]"
       break
     }
     dict set visited $flop 1
     incr length
-    set loads [scan_loads [[$flop findITerm QN] getNet]]
-    set loads [lsearch -all -inline -not -exact $loads $flop]
+    set loads [lsearch -all -inline -not -exact [scan_loads [[$flop findITerm QN] getNet]] [list flop $flop]]
   }
-  if {[llength $loads] != 1 || ![string match scan_out* [[lindex $loads 0] getName]]} {
+  if {[llength $loads] != 1 || [lindex $loads 0 0] ne "port"} {
     fail "chain from [$term getName] does not end on one scan_out port"
   }
   if {$length > $scan_chain_max} {
@@ -228,8 +229,13 @@ foreach term [$block getBTerms] {
 }
 if {$chains == 0} {
   puts "NOTE: no scan chain is stitched yet, so chain count and length are not checked"
-} elseif {$chained != [llength $scan_flops]} {
-  fail "[expr {[llength $scan_flops] - $chained}] scan flops are on no chain"
+} else {
+  if {$chains != $scan_ports} {
+    fail "$chains chains for $scan_ports scan inputs"
+  }
+  if {$chained != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - $chained}] scan flops are on no chain"
+  }
 }
 
 # routing layers
