@@ -245,8 +245,10 @@ package kura_ref_pkg;
     logic [31:0] aging_high;
     bit scrub_enable;
 
-    // places written by the last request, for the window of its stash drain
+    // places written by the stash drain of the last request, and the keys that it moved
     place_t healed[$];
+    key_t moved[$];
+    bit draining;
 
     function new();
       reset();
@@ -270,6 +272,8 @@ package kura_ref_pkg;
       aging_high = '0;
       scrub_enable = 1;
       healed.delete();
+      moved.delete();
+      draining = 0;
     endfunction
 
     function void store(int way, int bucket, int slot, logic [127:0] value);
@@ -481,7 +485,7 @@ package kura_ref_pkg;
     endfunction
 
     function void note_write(place_t place);
-      if (entry_state[place.way][place.bucket][place.slot] == BAD)
+      if (draining && entry_state[place.way][place.bucket][place.slot] == BAD)
         healed.push_back(place);
     endfunction
 
@@ -545,6 +549,7 @@ package kura_ref_pkg;
 
         victim_key = entry_key[way][bucket][slot];
         victim_result = entry_result[way][bucket][slot];
+        moved.push_back(victim_key);
         write_entry(way, bucket, slot, 1'b1, item_key, item_result);
         stash_used[reserved] = 1;
         stash_key[reserved] = victim_key;
@@ -587,6 +592,7 @@ package kura_ref_pkg;
 
     function void drain();
       place_t place;
+      draining = 1;
       for (int index = 0; index < STASH_ENTRIES; index++) begin
         if (!stash_used[index])
           continue;
@@ -595,8 +601,10 @@ package kura_ref_pkg;
           note_write(place);
           write_entry(place.way, place.bucket, place.slot, 1'b1, stash_key[index], stash_result[index]);
           stash_used[index] = 0;
+          moved.push_back(stash_key[index]);
         end
       end
+      draining = 0;
     endfunction
 
     function logic [31:0] find(logic [5:0] id, key_t key);
@@ -619,6 +627,7 @@ package kura_ref_pkg;
       bit removed;
       logic [31:0] status;
       healed.delete();
+      moved.delete();
       case (operation)
         OP_INSERT: return insert(id, key, result);
         OP_DELETE: begin

@@ -645,16 +645,61 @@ package kura_tb_pkg;
 
     // runs
 
+    task plant_workload_upset(ref int used[$]);
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        key_t key = lookup_pool[$urandom_range(lookup_pool.size() - 1)];
+        place_t place;
+        bit fresh = 1;
+        if (!model.find_in_table(key, place) || key inside {model.moved})
+          continue;
+        foreach (used[index])
+          if (used[index] == place.way * BUCKETS + place.bucket)
+            fresh = 0;
+        if (!fresh)
+          continue;
+        used.push_back(place.way * BUCKETS + place.bucket);
+        plant_upset(key, single_bit($urandom_range(127)));
+        return;
+      end
+    endtask
+
+    // the scrubber revisits every soft entry, writes it back and leaves it in replace
+    task settle_scrub();
+      logic [31:0] data;
+      bit soft_left;
+      int polls = 0;
+      do begin
+        soft_left = 0;
+        for (int index = 0; index < LOG_ENTRIES; index++) begin
+          cfg_read(ADDR_LOG + 16'(index), data);
+          soft_left |= data[1:0] == LOG_SOFT;
+        end
+        polls++;
+        if (soft_left)
+          cycles(200);
+      end while (soft_left && polls < 30);
+      model.scrub_settle();
+    endtask
+
+    // counters after the scrubber ran, when only a lower bound of the corrected events is known
+    task adopt_counters(int corrected_at_least);
+      logic [31:0] data;
+      cfg_read(ADDR_CORRECTED, data);
+      if (data < corrected_at_least || data > 16'hffff)
+        fail($sformatf("CORRECTED_COUNT reads %0d, expected at least %0d", data, corrected_at_least));
+      model.corrected_count = data;
+      check_counters();
+    endtask
+
     task run_workload();
       key_list_t chain_keys = family(random_key(), 22);
       key_list_t more_chain_keys = family(random_key(), 20);
       int chain_next = 0;
+      int upset_buckets[$];
       longint start;
+      longint next_upset;
 
-      foreach (more_chain_keys[index])
-        chain_keys.push_back(more_chain_keys[index]);
-
-      // prefill at half rate
+      // prefill at half rate, with the buckets of two key families full
       lookup_percent = 50;
       random_key_percent = 20;
       for (int index = 0; index < 120; index++) begin
@@ -662,15 +707,35 @@ package kura_tb_pkg;
         send_update(OP_INSERT, key);
         lookup_pool.push_back(key);
       end
+      for (int index = 0; index < 16; index++) begin
+        send_update(OP_INSERT, chain_keys[index]);
+        send_update(OP_INSERT, more_chain_keys[index]);
+        lookup_pool.push_back(chain_keys[index]);
+        lookup_pool.push_back(more_chain_keys[index]);
+      end
       wait_updates_done();
+      chain_next = 16;
+      foreach (more_chain_keys[index])
+        if (index >= 16)
+          chain_keys.push_back(more_chain_keys[index]);
 
       // line rate with updates in the idle slots
       lookup_percent = 99;
       random_key_percent = 10;
       status_ready_percent = 90;
       start = cycle;
+      next_upset = start + 1500;
       while (cycle < start + 10000) begin
         @(posedge vif.clk);
+
+        // a single upset now and then, planted while no update runs
+        if (cycle >= next_upset) begin
+          wait_updates_done();
+          cycles(100);
+          plant_workload_upset(upset_buckets);
+          next_upset += 2500;
+        end
+
         if (update_queue.size() == 0 && accepted - completed < 6) begin
           int choice = $urandom_range(99);
           key_t key;
@@ -694,7 +759,8 @@ package kura_tb_pkg;
           end
         end
       end
-      $display("line-rate stretch: %0d requests completed, %0d chain keys sent", completed, chain_next);
+      $display("line-rate stretch: %0d requests completed, %0d chain keys sent, %0d upsets", completed, chain_next - 16,
+               upset_buckets.size());
 
       // finish the updates at a lower rate
       lookup_percent = 60;
@@ -715,8 +781,9 @@ package kura_tb_pkg;
 
       wait_quiet();
       check_status_register();
-      check_counters();
+      settle_scrub();
       check_log();
+      adopt_counters(upset_buckets.size());
     endtask
 
     task run_table();
@@ -771,6 +838,13 @@ package kura_tb_pkg;
       check_aging_keys(keys[0:7]);
     endtask
 
+    // the keys that a request would move, from a copy of the model
+    function key_list_t keys_moved_by(logic [2:0] operation, key_t key);
+      kura_ref_model trial = new model;
+      void'(trial.execute({operation, 6'd0, 15'd0, key}));
+      return trial.moved;
+    endfunction
+
     task run_chain();
       key_list_t keys = family(random_key(), 24);
       key_t present[$];
@@ -779,16 +853,20 @@ package kura_tb_pkg;
         present.push_back(keys[index]);
       insert_all(present);
 
-      // each insert below runs eight moves, with lookups of the moving keys around every slot
+      // each insert below runs eight moves, with its victims looked up in the slots around every move
       random_key_percent = 0;
+      status_ready_percent = 50;
       for (int index = 16; index < 24; index++) begin
-        lookup_pool = present;
-        lookup_percent = 67;
+        lookup_pool = keys_moved_by(OP_INSERT, keys[index]);
+        if (lookup_pool.size() != MAX_MOVES)
+          fail($sformatf("the model moves %0d keys for the chain of key %0d", lookup_pool.size(), index));
+        lookup_percent = 50 + 5 * (index - 16);
         do_update(OP_INSERT, keys[index]);
         present.push_back(keys[index]);
         wait_quiet();
         lookup_all(present);
       end
+      status_ready_percent = 100;
       check_status_register();
 
       // stash entries through find, rewrite and delete
@@ -804,8 +882,10 @@ package kura_tb_pkg;
       // deletes from the table drain the stash, while the drained keys are looked up
       for (int index = 0; index < 12; index++) begin
         int victim = $urandom_range(present.size() - 1);
-        lookup_pool = present;
-        lookup_percent = 67;
+        lookup_pool = keys_moved_by(OP_DELETE, present[victim]);
+        if (lookup_pool.size() == 0)
+          lookup_pool = present;
+        lookup_percent = 60 + 3 * index;
         do_update(OP_DELETE, present[victim]);
         present.delete(victim);
         wait_quiet();
@@ -916,6 +996,40 @@ package kura_tb_pkg;
         check_log();
         check_counters();
       end
+
+      // an insert or a delete in the same bucket as the revisit of a soft entry, at offsets around it
+      set_scrub(1'b1);
+      for (int trial = 0; trial < 16; trial++) begin
+        key_t first;
+        key_t second;
+        int entry;
+        do
+          bucket = $urandom_range(BUCKETS - 1);
+        while (!model.is_free(0, bucket, 0) || !model.is_free(0, bucket, 1) || model_log_entry(0, bucket) >= 0);
+        first = key_in_bucket(0, bucket);
+        second = key_in_bucket(0, bucket);
+        do_update(OP_INSERT, first);
+        wait_quiet();
+        plant_upset(first, single_bit($urandom_range(127)));
+        lookup_once(first);
+        cycles(3 * trial);
+        if (trial % 2)
+          send_update(OP_INSERT, second);
+        else
+          send_update(OP_DELETE, first);
+        wait_quiet();
+        settle_scrub();
+        lookup_all('{first, second});
+        wait_quiet();
+        check_log();
+        entry = model_log_entry(0, bucket);
+        if (entry >= 0 && log_index_of[entry] >= 0) begin
+          cfg_write_word(ADDR_LOG + 16'(log_index_of[entry]), 32'h0);
+          model.log_register_write(entry);
+        end
+      end
+      check_log();
+      adopt_counters(2);
     endtask
 
     task run_log();
