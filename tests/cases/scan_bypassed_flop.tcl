@@ -1,0 +1,35 @@
+read_db $::env(SCAN_DB)
+set block [ord::get_db_block]
+
+# the scan input that a net reaches, through buffers
+proc scan_input {net} {
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      return $term
+    }
+  }
+  foreach term [$net getITerms] {
+    if {[string match BUF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+      set found [scan_input [[[$term getInst] findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# The hundredth flop of chain 1 is taken out of the chain by feeding the next flop from its own scan input, so
+# the chain is one flop short and its output has the wrong polarity.
+set term [scan_input [[$block findBTerm {scan_in[1]}] getNet]]
+for {set position 1} {$position < 100} {incr position} {
+  set term [scan_input [[[$term getInst] findITerm QN] getNet]]
+}
+set bypassed [$term getInst]
+set next [scan_input [[$bypassed findITerm QN] getNet]]
+set feed [$term getNet]
+$next disconnect
+$next connect $feed
+puts "[[$next getInst] getName] now takes its scan input from [$feed getName], before [$bypassed getName]"
+
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L] $::env(SCAN_NETLIST)
