@@ -35,6 +35,40 @@ set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late -cell_delay 1.10 $register_files
 
+# resets and crossings
+# Every asynchronous path gets one core clock period, with no clock latency counted, and no hold check.
+# The bounds are set ahead of the port budgets, because at_mean_arrival updates timing and would otherwise
+# meet the crossings unbounded.
+set crossing_bound 833
+set register_port u_maintenance.u_register_port
+
+# rst_n is asynchronous to core_clk and is sampled only by the core reset synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync.first*/D]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.first*/D]
+
+# cfg_rst_n is asynchronous to cfg_clk and is sampled only by the register port reset synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins $register_port.u_reset_sync.first*/D]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_pins $register_port.u_reset_sync.first*/D]
+
+# the request enters core_clk through a two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins $register_port.u_request_sync.first*/D]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins $register_port.u_request_sync.first*/D]
+
+# write flag, address and write data are loaded with the request and held until the acknowledge,
+# so core_clk reads them only after the synchronized request has risen
+set held_request [get_cells [list $register_port.core_write* $register_port.core_address*]]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
+set_false_path -hold -from $held_request -to [get_clocks core_clk]
+
+# the acknowledge returns to cfg_clk through a two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.u_acknowledge_sync.first*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins $register_port.u_acknowledge_sync.first*/D]
+
+# the core read data are held while the acknowledge is high, so cfg_rdata loads them only after
+# the synchronized acknowledge has risen
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.cfg_rdata*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins $register_port.cfg_rdata*/D]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
@@ -85,38 +119,8 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cfg_outside -max $shift_outside [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
 
-# resets and crossings
-# Every asynchronous path gets one core clock period, with no clock latency counted, and no hold check.
-set crossing_bound 833
-set register_port u_maintenance.u_register_port
-
-# The reset pins carry a zero input delay only so that their paths start from a clock; the bounds below replace it.
+# resets
+# The reset pins carry a zero input delay only so that their paths start from a clock. The bounds above
+# replace it.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-
-# rst_n is asynchronous to core_clk and is sampled only by the core reset synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync.first*/D]
-set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.first*/D]
-
-# cfg_rst_n is asynchronous to cfg_clk and is sampled only by the register port reset synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins $register_port.u_reset_sync.first*/D]
-set_false_path -hold -from [get_ports cfg_rst_n] -to [get_pins $register_port.u_reset_sync.first*/D]
-
-# the request enters core_clk through a two-flop synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins $register_port.u_request_sync.first*/D]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins $register_port.u_request_sync.first*/D]
-
-# write flag, address and write data are loaded with the request and held until the acknowledge,
-# so core_clk reads them only after the synchronized request has risen
-set held_request [get_cells [list $register_port.core_write* $register_port.core_address*]]
-set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
-set_false_path -hold -from $held_request -to [get_clocks core_clk]
-
-# the acknowledge returns to cfg_clk through a two-flop synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.u_acknowledge_sync.first*/D]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins $register_port.u_acknowledge_sync.first*/D]
-
-# the core read data are held while the acknowledge is high, so cfg_rdata loads them only after
-# the synchronized acknowledge has risen
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.cfg_rdata*/D]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins $register_port.cfg_rdata*/D]
