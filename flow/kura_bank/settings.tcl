@@ -29,8 +29,10 @@ set west_pins {}
 # power grid
 set supply_pin_layers {M6}
 set rail_pitch 0.54
+# The M5 offset keeps every strap clear of the SRAM edges, because a strap that ends half on a supply bar
+# gets no via there.
 set straps {
-  {M5 0.12 0.072 5.4 0.300}
+  {M5 0.12 0.072 5.4 0.600}
   {M6 0.288 0.096 5.4 0.513}
 }
 set macro_supply_layer M4
