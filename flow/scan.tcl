@@ -1,4 +1,10 @@
-source flow/setup.tcl
+# placement and netlist edits need no timing libraries
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/$level/settings.tcl
+source flow/platform.tcl
+set_thread_count $thread_count
+file mkdir $build_dir/reports
 read_db $build_dir/4_place.odb
 
 set block [ord::get_db_block]
@@ -63,6 +69,8 @@ foreach port $clock_ports {
   dict set domain_flops $port {}
 }
 set gates {}
+set clock_sources [dict create]
+set enable_sources [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -75,11 +83,19 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* $master]} {
     continue
   }
-  set port [source_port [[$inst findITerm CLK] getNet] 1]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $clock_sources $clock_net]} {
+    dict set clock_sources $clock_net [source_port $clock_net 1]
+  }
+  set port [dict get $clock_sources $clock_net]
   if {$port ni $clock_ports} {
     error "[$inst getName] is clocked from '$port', which has no chain"
   }
-  if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+  set enable_net [[$inst findITerm SE] getNet]
+  if {![dict exists $enable_sources $enable_net]} {
+    dict set enable_sources $enable_net [source_port $enable_net]
+  }
+  if {[dict get $enable_sources $enable_net] ne "scan_en"} {
     error "SE of [$inst getName] is not driven from scan_en"
   }
   dict lappend domain_flops $port $inst
