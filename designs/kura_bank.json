@@ -44,6 +44,8 @@
       "rtl/kura_update_queue.sv",
       "tb/kura_upset_pkg.sv",
       "tb/kura_ref_pkg.sv",
+      "tb/kura_tb_if.sv",
+      "tb/kura_tb_pkg.sv",
       "tb/kura_emt_tb.sv"
     ],
     "inc": [],

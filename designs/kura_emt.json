@@ -56,6 +56,8 @@
     "files": [
       "tb/kura_upset_pkg.sv",
       "tb/kura_ref_pkg.sv",
+      "tb/kura_tb_if.sv",
+      "tb/kura_tb_pkg.sv",
       "tb/kura_emt_tb.sv"
     ],
     "inc": [],
