@@ -6,7 +6,9 @@ export TMPDIR := /tmp
 
 all: ci
 
--include flow/flow.mk
+include flow/flow.mk
+include flow/scan.mk
+-include scripts/checks.mk
 
 ci:
 	bash scripts/ci.sh
