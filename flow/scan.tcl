@@ -198,12 +198,47 @@ proc port_net {name} {
   return [$port getNet]
 }
 
-proc remove_ties {net} {
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
+# A net is tied when buffers lead back from it to a tie cell or to nothing.
+proc tied {net} {
+  while {$net ne "NULL"} {
+    set term [driver $net]
+    if {$term eq ""} {
+      return 1
+    }
+    if {[string match *dbBTerm* $term]} {
+      return 0
+    }
+    set master [[[$term getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$term getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Removes the driver of a tied net, and the buffers and tie cell behind it once nothing else uses them.
+proc remove_tie {net} {
+  while {$net ne "NULL" && [tied $net]} {
+    set term [driver $net]
+    set input "NULL"
+    if {$term ne ""} {
+      set inst [$term getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm A] getNet]
+      }
       odb::dbInst_destroy $inst
     }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    if {$input eq "NULL" || [llength [$input getITerms]] > 1} {
+      break
+    }
+    set net $input
   }
 }
 
@@ -229,7 +264,10 @@ foreach chain $chains {
     }
   }
 
-  remove_ties $scan_out
+  if {![tied $scan_out]} {
+    error "scan_out\[$bit\] has a driver other than a tie cell"
+  }
+  remove_tie $scan_out
   set buffer [port_buffer scan_out_buffer_$bit [lindex [$scan_out getBTerms] 0]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $scan_out
@@ -249,11 +287,8 @@ foreach gate $gates {
   }
   set tie_net [[$gate findITerm SE] getNet]
   [$gate findITerm SE] disconnect
-  if {$tie_net ne "NULL"} {
-    remove_ties $tie_net
-    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
+    remove_tie $tie_net
   }
   [$gate findITerm SE] connect $enable
 }
