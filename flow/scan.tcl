@@ -3,7 +3,6 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level/settings.tcl
 source flow/platform.tcl
-set_thread_count $thread_count
 file mkdir $build_dir/reports
 read_db $build_dir/4_place.odb
 
