@@ -55,7 +55,7 @@ module kura_scan_shift_tb;
     return patterns[chain][position];
   endfunction
 
-  // walking one, alternating bits, then a pseudo-random tail
+  // a single one, alternating bits, then a pseudo-random tail
   task automatic build_pattern(int chain);
     logic [15:0] lfsr;
     lfsr = 16'hACE1 ^ 16'(chain);
