@@ -6,12 +6,12 @@ proc setting {name default} {
 }
 
 set level $::env(LEVEL)
-set corner [setting CORNER slow]
+set timing_corner [setting CORNER slow]
 set stage [setting STAGE 5_cts]
 set skew_db [setting SKEW_DB build/$level/$stage.odb]
 set skew_spef [setting SKEW_SPEF ""]
 set out_dir [setting SKEW_OUT build/checks/$level]
-set bank_file [setting SKEW_BANK_FILE build/checks/kura_bank/port_skew_$corner.txt]
+set bank_file [setting SKEW_BANK_FILE build/checks/kura_bank/port_skew_$timing_corner.txt]
 
 # port register groups
 # Each top group names its ports, except the banks, whose registers sit behind their clock pins.
@@ -49,7 +49,7 @@ proc finish {} {
   exit 0
 }
 
-puts "port_skew: $level, $corner corner, [file tail $skew_db]"
+puts "port_skew: $level, $timing_corner corner, [file tail $skew_db]"
 if {![file exists $skew_db]} {
   fail "missing $skew_db"
   finish
@@ -58,13 +58,13 @@ if {![file exists $skew_db]} {
 # libraries of the corner
 source flow/$level/settings.tcl
 source flow/platform.tcl
-set corner_map [dict get {slow {} fast {_SS_ _FF_ _slow.lib _fast.lib}} $corner]
+set corner_map [dict get {slow {} fast {_SS_ _FF_ _slow.lib _fast.lib}} $timing_corner]
 foreach lib [concat $slow_libs $macro_libs] {
   set lib [string map $corner_map $lib]
   if {![file exists $lib]} {
     fail "missing $lib"
   } elseif {[catch {read_liberty $lib} message]} {
-    fail "the $corner corner cannot load $lib: $message"
+    fail "the $timing_corner corner cannot load $lib: $message"
   }
 }
 if {$failures > 0} {
@@ -149,7 +149,7 @@ dict for {group definition} $groups {
   dict set samples $group {}
   if {$direction eq "block"} {
     if {![file exists $bank_file]} {
-      fail "missing $bank_file, the port register latency inside kura_bank at the $corner corner"
+      fail "missing $bank_file, the port register latency inside kura_bank at the $timing_corner corner"
       continue
     }
     set channel [open $bank_file]
@@ -231,7 +231,7 @@ if {$level eq "kura_bank"} {
     lappend times {*}[lmap sample $list {lindex $sample 1}]
   }
   file mkdir $out_dir
-  set channel [open $out_dir/port_skew_$corner.txt w]
+  set channel [open $out_dir/port_skew_$timing_corner.txt w]
   puts $channel "count [llength $times]"
   puts $channel [format "mean %.2f" $mean]
   puts $channel [format "min %.2f" [tcl::mathfunc::min {*}$times]]

@@ -1,0 +1,120 @@
+OPENROAD ?= openroad
+STA ?= sta
+CHECKS := build/checks
+PLACE_STAGE ?= 4_place
+SKEW_STAGE ?= 5_cts
+CHECK_QUIET := -e STA-1212 -e 'Warning 1212' -e '^OpenROAD ' -e '^Features included' -e 'licensed under'
+
+# $(1) log name, $(2) command; the log is kept and the check's own lines are printed
+run_check = ( mkdir -p $(dir $(CHECKS)/$(1)); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+  grep -v $(CHECK_QUIET) $(CHECKS)/$(1).log; exit $$status )
+
+# $(1) case name, $(2) command that must fail, $(3) the failure that it must report
+expect_fail = mkdir -p $(CHECKS)/cases; echo "== $(1)"; \
+  if ( $(2) ) > $(CHECKS)/cases/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi; \
+  grep -m 3 -e '$(3)' $(CHECKS)/cases/$(1).log || { echo "$(1): failed without '$(3)'"; exit 1; }
+
+# targets by stage
+targets-bank-place:
+	@$(call run_check,targets_bank_place,LEVEL=kura_bank STAGE=$(PLACE_STAGE) TARGETS="slvt hold_buffers utilization" \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
+
+targets-top-place:
+	@$(call run_check,targets_top_place,LEVEL=kura_emt STAGE=$(PLACE_STAGE) TARGETS="slvt hold_buffers channels cells srams" \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
+
+targets-final:
+	@$(call run_check,targets_bank_final,LEVEL=kura_bank $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
+	@$(call run_check,targets_top_final,LEVEL=kura_emt $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
+
+# port register skew after the clock tree, bank first for its latency
+port-skew-bank:
+	@status=0; \
+	$(call run_check,port_skew_bank_slow,LEVEL=kura_bank CORNER=slow STAGE=$(SKEW_STAGE) \
+	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
+	$(call run_check,port_skew_bank_fast,LEVEL=kura_bank CORNER=fast STAGE=$(SKEW_STAGE) \
+	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
+	exit $$status
+
+port-skew-top: port-skew-bank
+	@status=0; \
+	$(call run_check,port_skew_top_slow,LEVEL=kura_emt CORNER=slow STAGE=$(SKEW_STAGE) \
+	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
+	$(call run_check,port_skew_top_fast,LEVEL=kura_emt CORNER=fast STAGE=$(SKEW_STAGE) \
+	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
+	exit $$status
+
+# flat timing of the top and the four banks, each mode and corner in its own session
+define flat_timing_runs
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call run_check,flat_timing/$(1)_$${mode}_$${corner},FLAT_DATA=$(1) MODE=$$mode CORNER=$$corner \
+	      $(STA) -no_init -exit scripts/flat_timing.tcl) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+flat-timing:
+	$(call flat_timing_runs,final)
+
+# The placed netlists are written from the placed databases, and the run says that it has no parasitics.
+flat-netlists-place:
+	@for level in kura_bank kura_emt; do \
+	  test -f build/$$level/$(PLACE_STAGE).odb || { echo "FAIL: missing build/$$level/$(PLACE_STAGE).odb"; exit 1; }; \
+	  mkdir -p $(CHECKS)/$$level; rm -f $(CHECKS)/$$level/placed.v; \
+	  printf 'read_db build/%s/$(PLACE_STAGE).odb\nwrite_verilog %s/%s/placed.v\n' $$level $(CHECKS) $$level \
+	    | $(OPENROAD) -no_init -exit > $(CHECKS)/$$level/placed_netlist.log 2>&1; \
+	  test -s $(CHECKS)/$$level/placed.v || { echo "FAIL: no netlist from build/$$level/$(PLACE_STAGE).odb"; exit 1; }; \
+	done
+
+flat-timing-place: flat-netlists-place
+	$(call flat_timing_runs,place)
+
+# each check must fail on a bad input
+checks-bad: checks-bad-bank checks-bad-top
+
+checks-bad-bank:
+	@$(call expect_fail,slvt,$(OPENROAD) -no_init -exit tests/cases/targets_slvt.tcl && \
+	  LEVEL=kura_bank TARGETS=slvt TARGET_DB=$(CHECKS)/cases/targets_slvt.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL slvt:)
+	@$(call expect_fail,hold_buffers,$(OPENROAD) -no_init -exit tests/cases/targets_hold_buffers.tcl && \
+	  LEVEL=kura_bank TARGETS=hold_buffers TARGET_DB=$(CHECKS)/cases/targets_hold_buffers.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL hold_buffers:)
+	@$(call expect_fail,utilization,$(OPENROAD) -no_init -exit tests/cases/targets_utilization.tcl && \
+	  LEVEL=kura_bank TARGETS=utilization TARGET_FLOORPLAN_DB=$(CHECKS)/cases/targets_utilization.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL utilization: [0-9])
+	@$(call expect_fail,ir,LEVEL=kura_emt TARGETS=ir IR_BANK_REPORT=tests/cases/targets_ir_bank.json \
+	  IR_TOP_REPORT=tests/cases/targets_ir_top.json $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL ir: [0-9])
+	@$(call expect_fail,ir_missing,LEVEL=kura_emt TARGETS=ir IR_BANK_REPORT=tests/cases/targets_ir_bank.json \
+	  IR_TOP_REPORT=$(CHECKS)/cases/absent.json $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL ir: missing)
+	@$(call expect_fail,port_skew_no_tree,LEVEL=kura_bank STAGE=4_place SKEW_OUT=$(CHECKS)/cases \
+	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl,^FAIL: no clock tree)
+	@$(call expect_fail,port_skew_empty_group,LEVEL=kura_bank STAGE=4_place SKEW_OUT=$(CHECKS)/cases \
+	  SKEW_GROUPS=tests/cases/targets_port_skew_groups.tcl $(OPENROAD) -no_init -exit scripts/port_skew.tcl,^FAIL: group lookup)
+	@$(call expect_fail,flat_timing_missing,FLAT_DATA=final FLAT_RUNS=$(CHECKS)/cases/absent \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl,^FAIL: missing)
+	@$(call expect_fail,flat_timing_corner,FLAT_DATA=place CORNER=typical \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl,^FAIL: corner typical)
+
+# these need the placed top
+checks-bad-top: flat-netlists-place
+	@$(call expect_fail,flat_timing_unannotated,for level in kura_bank kura_emt; do \
+	  mkdir -p $(CHECKS)/cases/runs/$$level/layout $(CHECKS)/cases/runs/$$level/parasitics; \
+	  cp $(CHECKS)/$$level/placed.v $(CHECKS)/cases/runs/$$level/layout/final.v; \
+	  cp tests/cases/targets_flat_empty.spef $(CHECKS)/cases/runs/$$level/parasitics/slow.spef; done; \
+	  FLAT_DATA=final FLAT_RUNS=$(CHECKS)/cases/runs FLAT_OUT=$(CHECKS)/cases/flat_timing \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl,^FAIL: [0-9]* unannotated)
+	@$(call expect_fail,channels,$(OPENROAD) -no_init -exit tests/cases/targets_channels.tcl && \
+	  LEVEL=kura_emt TARGETS=channels TARGET_DB=$(CHECKS)/cases/targets_channels.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL channels: widest)
+	@$(call expect_fail,cells,$(OPENROAD) -no_init -exit tests/cases/targets_cells.tcl && \
+	  LEVEL=kura_emt STAGE=4_place TARGETS=cells TARGET_BANK_DB=$(CHECKS)/cases/targets_cells.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL cells: [0-9])
+	@$(call expect_fail,srams,$(OPENROAD) -no_init -exit tests/cases/targets_srams.tcl && \
+	  LEVEL=kura_emt STAGE=4_place TARGETS=srams TARGET_BANK_DB=$(CHECKS)/cases/targets_srams.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL srams: [0-9])
+
+.PHONY: targets-bank-place targets-top-place targets-final port-skew-bank port-skew-top flat-timing \
+  flat-netlists-place flat-timing-place checks-bad checks-bad-bank checks-bad-top

@@ -1,0 +1,150 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set timing_corner [setting CORNER slow]
+set mode [setting MODE func]
+set data [setting FLAT_DATA final]
+set runs [setting FLAT_RUNS build/signoff]
+set placed [setting FLAT_PLACED build/checks]
+set out_dir [setting FLAT_OUT build/checks/flat_timing]
+
+set failures 0
+proc fail {message} {
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+proc finish {} {
+  if {$::failures > 0} {
+    puts "flat_timing: $::failures failures"
+    exit 1
+  }
+  puts "flat_timing: passed"
+  exit 0
+}
+
+# netlists and parasitics of both levels
+switch $data {
+  final {
+    set top_netlist $runs/kura_emt/layout/final.v
+    set bank_netlist $runs/kura_bank/layout/final.v
+    set top_spef $runs/kura_emt/parasitics/$timing_corner.spef
+    set bank_spef $runs/kura_bank/parasitics/$timing_corner.spef
+    set inputs [list $top_netlist $bank_netlist $top_spef $bank_spef]
+    puts "flat_timing: $mode mode, $timing_corner corner, final netlists with extracted parasitics"
+  }
+  place {
+    set top_netlist $placed/kura_emt/placed.v
+    set bank_netlist $placed/kura_bank/placed.v
+    set inputs [list $top_netlist $bank_netlist]
+    puts "flat_timing: $mode mode, $timing_corner corner, PLACED NETLISTS WITHOUT PARASITICS AND WITH IDEAL CLOCKS (FLAT_DATA=place)"
+    puts "flat_timing: wires are not counted, so these figures are an estimate and no sign-off result"
+  }
+  default {
+    fail "FLAT_DATA is $data, either final or place"
+    finish
+  }
+}
+foreach path [concat $inputs constraints/kura_emt.$mode.sdc] {
+  if {![file exists $path]} {
+    fail "missing $path"
+  }
+}
+if {![dict exists {slow {} fast {}} $timing_corner]} {
+  fail "corner $timing_corner is neither slow nor fast"
+}
+if {$failures > 0} {
+  finish
+}
+
+# libraries of the corner, cells and the macros of both levels
+source flow/kura_bank/settings.tcl
+source flow/platform.tcl
+set libs [concat $slow_libs $macro_libs]
+source flow/kura_emt/settings.tcl
+foreach master $macro_masters {
+  lappend libs $platform_dir/lib/NLDM/$master.lib
+}
+set corner_map [dict get {slow {} fast {_SS_ _FF_}} $timing_corner]
+foreach lib $libs {
+  set lib [string map $corner_map $lib]
+  if {![file exists $lib]} {
+    fail "missing $lib"
+  } elseif {[catch {read_liberty $lib} message]} {
+    fail "the $timing_corner corner cannot load $lib: $message"
+  }
+}
+if {$failures > 0} {
+  finish
+}
+
+# the bank netlist stands in for the hardened block
+read_verilog $bank_netlist
+read_verilog $top_netlist
+if {[catch {link_design kura_emt} message]} {
+  fail "kura_emt does not link: $message"
+  finish
+}
+set banks [get_cells -filter "ref_name == kura_bank" *]
+puts "bank instances: [lsort [lmap bank $banks {get_full_name $bank}]]"
+if {[llength $banks] == 0} {
+  fail "no kura_bank instance in $top_netlist"
+  finish
+}
+
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach bank $::banks {
+    read_spef -path [get_full_name $bank] $::bank_spef
+  }
+}
+
+# The parasitics are read before the constraints, whose port budgets take the mean clock arrival, and again
+# after them, because a load that the constraints set later is timed wrongly until the SPEF is read again.
+if {$data eq "final"} {
+  read_parasitics
+  set ::clock_tree_built 1
+}
+read_sdc constraints/kura_emt.$mode.sdc
+file mkdir $out_dir
+set prefix $out_dir/${mode}_$timing_corner
+if {$data eq "final"} {
+  read_parasitics
+
+  # a net that no SPEF annotates would be timed without its wire
+  report_parasitic_annotation -report_unannotated > ${prefix}_annotation.rpt
+  set channel [open ${prefix}_annotation.rpt]
+  set annotation [read $channel]
+  close $channel
+  foreach {-> count kind} [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation] {
+    if {$count > 0} {
+      fail "$count $kind drivers, listed in ${prefix}_annotation.rpt"
+    }
+  }
+}
+
+# The top's constraints give the bank's SRAMs no derate of their own. They have a typical view only, so the
+# bank's 10% is applied here as it is in the bank's own constraints.
+set bank_srams [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 $bank_srams
+set_timing_derate -late -cell_delay 1.10 $bank_srams
+
+# slack and reports
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > ${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > ${prefix}_hold.rpt
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set passed [expr {$worst >= 0}]
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "%s %s: worst slack %.1f ps, TNS %.1f ps" [expr {$passed ? "PASS" : "FAIL"}] $check $worst $total]
+}
+puts "paths: ${prefix}_setup.rpt ${prefix}_hold.rpt"
+
+finish
