@@ -250,6 +250,16 @@ package kura_ref_pkg;
     key_t moved[$];
     bit draining;
 
+    // an upset that lands while a request runs, first tried before bank operation upset_op, or in the same edge
+    // as that operation's write to the upset row, where the macro model keeps the upset and drops the write
+    int upset_op = -1;
+    bit upset_collide;
+    key_t upset_key;
+    logic [127:0] upset_mask;
+    int operations;
+    bit upset_done;
+    logic [31:0] race_result;
+
     function new();
       reset();
     endfunction
@@ -416,10 +426,17 @@ package kura_ref_pkg;
       end
     endfunction
 
+    function void operation_boundary();
+      if (upset_op >= 0 && !upset_collide && !upset_done && operations >= upset_op)
+        upset_done = upset(upset_key, upset_mask);
+      operations++;
+    endfunction
+
     // a compare read of the key's four buckets, as a lookup or a probe makes it
     function void compare_events(key_t key);
       logic [3:0] corrected;
       logic [3:0] bad;
+      operation_boundary();
       for (int way = 0; way < WAYS; way++) begin
         int bucket = bucket_of(key, way);
         bucket_masks(way, bucket, corrected, bad);
@@ -448,7 +465,15 @@ package kura_ref_pkg;
     // engine
 
     function void write_entry(int way, int bucket, int slot, logic valid, key_t key, result_t result);
-      store(way, bucket, slot, valid ? encode(1'b1, key, result) : '0);
+      bit collide = upset_op >= 0 && upset_collide && !upset_done && operations == upset_op &&
+                    row[way][bucket][slot][119] && row[way][bucket][slot][118:15] == upset_key;
+      operation_boundary();
+      if (collide) begin
+        store(way, bucket, slot, row[way][bucket][slot] ^ upset_mask);
+        upset_done = 1;
+      end else begin
+        store(way, bucket, slot, valid ? encode(1'b1, key, result) : '0);
+      end
       write_event(way, bucket, slot);
       aging[way][bucket][slot] = valid;
     endfunction
@@ -535,6 +560,7 @@ package kura_ref_pkg;
         result_t victim_result;
 
         victim_slot = (victim_slot + 1) % SLOTS;
+        operation_boundary();
         corrected[slot] = entry_state[way][bucket][slot] == CORRECTED;
         bad[slot] = entry_state[way][bucket][slot] == BAD;
         read_event(way, bucket, corrected, bad);
@@ -628,6 +654,8 @@ package kura_ref_pkg;
       logic [31:0] status;
       healed.delete();
       moved.delete();
+      operations = 0;
+      upset_done = 0;
       case (operation)
         OP_INSERT: return insert(id, key, result);
         OP_DELETE: begin

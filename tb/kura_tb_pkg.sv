@@ -13,6 +13,7 @@ package kura_tb_pkg;
     int last_request;
     outcome_t allowed[$];
     bit may_drop;
+    bit must_drop;
     bit error_loose;
     bit lenient;
     bit has_result;
@@ -204,7 +205,16 @@ package kura_tb_pkg;
           fail($sformatf("status 0x%08h with no request outstanding", vif.update_status));
         end else begin
           logic [127:0] request = inflight.pop_front();
-          logic [31:0] want = model.execute(request);
+          logic [31:0] want;
+          if (race_active && request[103:0] == race_insert_key) begin
+            race_active = 1'b0;
+            race_request = request;
+            race_status = vif.update_status;
+            want = vif.update_status;
+          end else begin
+            want = model.execute(request);
+            prune_alternatives(request, vif.update_status, want);
+          end
           completed++;
           statuses.push_back(vif.update_status);
           if (vif.update_status !== want)
@@ -225,8 +235,16 @@ package kura_tb_pkg;
         record.sampled = cycle;
         record.last_request = accepted;
         record.allowed.push_back(model.lookup(vif.lookup_key));
+        foreach (alternatives[index])
+          void'(alternatives[index].lookup(vif.lookup_key));
         record.may_drop = !vif.rst_n || cycle <= reset_high_edge + SYNC_SLACK;
+        record.must_drop = !vif.rst_n && cycle > reset_low_edge + SYNC_SLACK;
         record.error_loose = model.reads_healed(vif.lookup_key);
+        if (observe_next) begin
+          observe_next = 1'b0;
+          record.lenient = 1'b1;
+          observed = record;
+        end
         expected.push_back(record);
         if (accepted > completed)
           unresolved.push_back(record);
@@ -236,6 +254,9 @@ package kura_tb_pkg;
       if (vif.rst_n && !in_sweep(cycle) && outstanding_before > QUEUE_DEPTH && vif.update_ready !== 1'b0)
         fail($sformatf("update_ready is high with %0d requests outstanding, so the queue and the engine are full",
                        outstanding_before));
+      if (vif.rst_n && cycle > reset_high_edge + SWEEP_CYCLES + 2 * SYNC_SLACK && outstanding_before < QUEUE_DEPTH &&
+          vif.update_ready !== 1'b1)
+        fail($sformatf("update_ready is low with only %0d requests outstanding", outstanding_before));
       if (vif.update_valid && vif.update_ready === 1'b1 && vif.rst_n) begin
         inflight.push_back(vif.update_data);
         accepted++;
@@ -256,6 +277,8 @@ package kura_tb_pkg;
         end else begin
           lookup_record record = expected.pop_front();
           latency_seen = int'(cycle - 1 - record.sampled);
+          if (record.must_drop)
+            fail($sformatf("lookup sampled in core reset at cycle %0d was answered", record.sampled));
           if (record.sampled > reset_high_edge) begin
             if (!answered_since_reset)
               first_answer_delay = record.sampled - reset_high_edge;
@@ -466,6 +489,19 @@ package kura_tb_pkg;
       lookup_script.push_back(key);
     endtask
 
+    // a lookup whose result is returned instead of checked
+    bit observe_next = 1'b0;
+    lookup_record observed = null;
+
+    task observe_lookup(key_t key, output outcome_t outcome);
+      observed = null;
+      observe_next = 1'b1;
+      lookup_script.push_back(key);
+      while (observed == null || !observed.has_result)
+        @(posedge vif.clk);
+      outcome = observed.result;
+    endtask
+
     task lookup_all(key_t keys[$]);
       foreach (keys[index])
         lookup_script.push_back(keys[index]);
@@ -504,7 +540,7 @@ package kura_tb_pkg;
 
     // upsets planted in the bank macros
 
-    task plant_upset(key_t key, logic [127:0] mask);
+    task plant_upset(key_t key, logic [127:0] mask, bit in_model = 1'b1);
       int unsigned applied_before = kura_upset_pkg::applied;
       int waited = 0;
       kura_upset_pkg::key = key;
@@ -517,7 +553,7 @@ package kura_tb_pkg;
       if (kura_upset_pkg::applied == applied_before) begin
         kura_upset_pkg::pending = 0;
         fail($sformatf("upset of key 0x%026h found no entry", key));
-      end else if (!model.upset(key, mask)) begin
+      end else if (in_model && !model.upset(key, mask)) begin
         fail($sformatf("upset of key 0x%026h applied where the model holds no entry", key));
       end
     endtask
@@ -836,6 +872,90 @@ package kura_tb_pkg;
       wait_quiet();
       check_status_register();
       check_aging_keys(keys[0:7]);
+    endtask
+
+    // an upset planted while an insert runs, where it lands decides the outcome
+    bit race_active = 1'b0;
+    key_t race_insert_key;
+    key_t race_upset_key;
+    logic [127:0] race_upset_mask;
+    logic [127:0] race_request;
+    logic [31:0] race_status;
+
+    function kura_ref_model race_outcome(int point, bit collide);
+      kura_ref_model trial = new model;
+      trial.upset_op = point;
+      trial.upset_collide = collide;
+      trial.upset_key = race_upset_key;
+      trial.upset_mask = race_upset_mask;
+      trial.race_result = trial.execute(race_request);
+      if (!trial.upset_done && !collide && point >= 0)
+        trial.upset_done = trial.upset(race_upset_key, race_upset_mask);
+      if (point < 0)
+        trial.upset_done = 1;
+      trial.upset_op = -1;
+      return trial;
+    endfunction
+
+    // copies of the model that fit every status so far, kept after an outcome that fits no landing point exactly
+    kura_ref_model alternatives[$];
+
+    function void prune_alternatives(logic [127:0] request, logic [31:0] got, ref logic [31:0] want);
+      kura_ref_model kept[$];
+      foreach (alternatives[index])
+        if (alternatives[index].execute(request) == got)
+          kept.push_back(alternatives[index]);
+      if (want != got && kept.size() != 0) begin
+        model = kept.pop_front();
+        want = got;
+      end
+      alternatives = kept;
+    endfunction
+
+    function int distance(int first, int second);
+      return first > second ? first - second : second - first;
+    endfunction
+
+    // every landing point is tried on a copy of the model: before each bank operation, on a write that the macro
+    // model then drops, or on a row that the insert overwrites; the victim's own lookup tells the cases apart
+    task resolve_race();
+      outcome_t seen;
+      kura_ref_model closest = null;
+      kura_ref_model close_fits[$];
+      observe_lookup(race_upset_key, seen);
+      for (int point = -1; point < 80; point++)
+        for (int collide = 0; collide < 2; collide++) begin
+          kura_ref_model trial;
+          if (point < 0 && collide)
+            continue;
+          trial = race_outcome(point, collide);
+          if (!trial.upset_done || trial.peek(race_upset_key) != seen)
+            continue;
+          if (trial.race_result == race_status) begin
+            model = trial;
+            $display("upset of key 0x%026h landed %s bank operation %0d of the insert: %0d moves", race_upset_key,
+                     collide ? "on the write of" : "before", point, race_status[7:4]);
+            return;
+          end
+          if (trial.race_result[31:8] == race_status[31:8] && trial.race_result[3:0] == race_status[3:0]) begin
+            if (closest == null || distance(trial.race_result[7:4], race_status[7:4]) <
+                                   distance(closest.race_result[7:4], race_status[7:4]))
+              closest = trial;
+            close_fits.push_back(trial);
+          end
+        end
+      if (closest != null) begin
+        fail($sformatf("insert raced by an upset of its victim 0x%026h: status 0x%08h (%0d moves), while the table it left is that of status 0x%08h (%0d moves)",
+                       race_upset_key, race_status, race_status[7:4], closest.race_result, closest.race_result[7:4]));
+        model = closest;
+        foreach (close_fits[index])
+          if (close_fits[index] != closest)
+            alternatives.push_back(close_fits[index]);
+      end else begin
+        fail($sformatf("insert raced by an upset of its victim 0x%026h: status 0x%08h and lookup {%s} fit no landing point",
+                       race_upset_key, race_status, show(seen)));
+        void'(model.execute(race_request));
+      end
     endtask
 
     // the keys that a request would move, from a copy of the model
@@ -1236,6 +1356,37 @@ package kura_tb_pkg;
       check_log();
       check_counters();
 
+      // a double upset in the third victim of a chain, planted while the chain runs
+      for (int trial = 0; trial < 20; trial++) begin
+        key_list_t members = family(random_key(), 17);
+        key_list_t victims;
+        insert_all(members[0:15]);
+        wait_quiet();
+        victims = keys_moved_by(OP_INSERT, members[16]);
+        race_insert_key = members[16];
+        race_upset_key = victims[2];
+        race_upset_mask = double_bit(20 + trial, 40 + trial);
+        race_active = 1'b1;
+        send_update(OP_INSERT, members[16]);
+        cycles(36 + 2 * trial);
+        plant_upset(race_upset_key, race_upset_mask, 1'b0);
+        wait_updates_done();
+        cycles(3 * LATENCY + 10);
+        if (race_active)
+          fail("the insert raced by an upset gave no status");
+        else
+          resolve_race();
+        wait_quiet();
+        members.push_back(race_upset_key ^ race_upset_mask[118:15]);
+        lookup_all(members);
+        for (int index = 0; index < STASH_ENTRIES; index++)
+          if (model.stash_used[index])
+            send_update(OP_DELETE, model.stash_key[index]);
+        wait_quiet();
+      end
+      check_status_register();
+      check_counters();
+
       // an uncorrectable place is reused and never moved
       do_update(OP_INSERT, keys[16]);
       do_update(OP_INSERT, keys[17]);
@@ -1270,6 +1421,15 @@ package kura_tb_pkg;
         for (int index = 0; index < 10; index++)
           send_update(OP_INSERT, random_key());
         cycles(40 + 7 * round);
+        if (round == 1)
+          fork
+            begin
+              logic [31:0] held;
+              cfg_read(ADDR_ID, held);
+              if (held !== ID_WORD)
+                fail($sformatf("ID read across a core reset returned 0x%08h", held));
+            end
+          join_none
         core_reset(6 + round);
         released = cycle;
 
