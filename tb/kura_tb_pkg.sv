@@ -196,9 +196,9 @@ package kura_tb_pkg;
         fail("update_ready has not risen after the reset sweep");
 
       // status words
-      if (status_held && (vif.update_status_valid !== 1'b1 || vif.update_status !== status_previous))
+      if (status_held && vif.rst_n && (vif.update_status_valid !== 1'b1 || vif.update_status !== status_previous))
         fail("update status changed while it waited for update_status_ready");
-      status_held = vif.update_status_valid === 1'b1 && vif.update_status_ready !== 1'b1;
+      status_held = vif.rst_n && vif.update_status_valid === 1'b1 && vif.update_status_ready !== 1'b1;
       status_previous = vif.update_status;
       if (vif.update_status_valid === 1'b1 && vif.update_status_ready === 1'b1 && vif.rst_n) begin
         if (inflight.size() == 0) begin
@@ -271,7 +271,9 @@ package kura_tb_pkg;
         if (!record.may_drop)
           fail($sformatf("no result for tag 0x%02h sampled at cycle %0d", record.tag, record.sampled));
       end
-      if (vif.result_valid === 1'b1) begin
+      if (!vif.rst_n && cycle <= reset_low_edge + SYNC_SLACK) begin
+        // outputs before the reset has acted are not judged
+      end else if (vif.result_valid === 1'b1) begin
         if (expected.size() == 0 || expected[0].sampled + LATENCY + 1 != cycle) begin
           fail($sformatf("unexpected result with tag 0x%02h", vif.result_tag));
         end else begin
