@@ -68,3 +68,21 @@ bank-check-floorplan-bad: build/kura_bank/4_place.odb
 	tail -n 1 build/kura_bank/check_floorplan_bad.log
 
 .PHONY: bank-check-floorplan-bad
+
+# bank views for the top, each corner in its own session
+# With several corners loaded, write_timing_model gives every view the slow clock-to-output.
+BANK_VIEW_STAGE ?= 4_scan
+bank_views := build/kura_bank/views
+
+$(bank_views)/kura_bank_%.lib: build/kura_bank/$(BANK_VIEW_STAGE).odb $(kura_bank_SDC) $(kura_bank_COMMON) flow/views.tcl
+	mkdir -p $(bank_views)
+	$(kura_bank_ENV) CORNERS=$* VIEW_STAGE=$(BANK_VIEW_STAGE) $(OPENROAD) -no_init -exit flow/views.tcl \
+	  > $(bank_views)/kura_bank_$*.log 2>&1 || { tail -n 20 $(bank_views)/kura_bank_$*.log; exit 1; }
+
+$(bank_views)/kura_bank.lef: $(bank_views)/kura_bank_slow.lib
+	test -s $@
+
+bank-views: $(bank_views)/kura_bank.lef $(bank_views)/kura_bank_slow.lib $(bank_views)/kura_bank_fast.lib \
+    $(bank_views)/kura_bank_typical.lib
+
+.PHONY: bank-views

@@ -15,16 +15,29 @@ foreach vt $vt_list {
 }
 
 set macro_lefs {}
-set macro_libs {}
+set sram_libs {}
 foreach master $macro_masters {
   lappend macro_lefs $platform_dir/lef/$master.lef
-  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+  lappend sram_libs $platform_dir/lib/NLDM/$master.lib
 }
+set macro_libs $sram_libs
 
 # hardened partitions, from their own flow
 if {[info exists block_masters]} {
   lappend macro_lefs {*}$block_lefs
   lappend macro_libs {*}$block_slow_libs
+}
+
+# libraries by corner
+# The SRAMs have a typical view only, which every corner reads.
+set corner_libs [dict create]
+foreach {corner tag} {slow SS fast FF typical TT} {
+  set libs [lmap lib $slow_libs {string map [list _SS_ _${tag}_] $lib}]
+  lappend libs {*}$sram_libs
+  if {[info exists block_masters]} {
+    lappend libs {*}[lmap lib $block_slow_libs {string map [list _slow.lib _$corner.lib] $lib}]
+  }
+  dict set corner_libs $corner $libs
 }
 
 # flops and clock buffers come from the first threshold voltage

@@ -5,8 +5,17 @@ source flow/platform.tcl
 set_thread_count $thread_count
 file mkdir $build_dir/reports
 
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+# corners
+# A stage loads the slow corner alone unless CORNERS names more, as the clock tree and routing stages do.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # A constraint that matches nothing, or an endpoint that no constraint reaches, stops the flow, because
