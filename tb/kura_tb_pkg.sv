@@ -1445,6 +1445,9 @@ package kura_tb_pkg;
             if (cfg_ack_cycle < released + SWEEP_CYCLES)
               fail($sformatf("register access acknowledged %0d cycles after core reset, inside the sweep",
                              cfg_ack_cycle - released));
+            cfg_read(ADDR_SCRUB_POSITION, data);
+            if (data > 32)
+              fail($sformatf("SCRUB_POSITION reads %0d just after the sweep, so the walk did not restart", data));
           end
           begin
             cycles(SWEEP_CYCLES + 40);
