@@ -133,6 +133,9 @@ Exceptions
 
 ``scan_en`` is held by case analysis: low in ``func``, so that the scan multiplexers pass functional data, and high
 in ``shift``, so that every scan flop loads from its chain.
+OpenSTA passes no clock edge through an ``ICGx1_ASAP7_75t_R`` whose SE is held high, so in ``shift`` its
+``check_setup`` lists the flops behind the clock gates as unconstrained (759 in the bank's scan netlist). The sign-off
+tool times them.
 
 Every path between ``core_clk`` and ``cfg_clk``, and from each reset pin into its synchronizer, is bounded by
 ``set_max_delay 833 -ignore_clock_latency`` and has its hold check removed by ``set_false_path -hold``. There is no
