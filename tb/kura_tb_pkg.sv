@@ -934,9 +934,14 @@ package kura_tb_pkg;
           if (!trial.upset_done || trial.peek(race_upset_key) != seen)
             continue;
           if (trial.race_result == race_status) begin
+            string place = collide ? "on the write of" : "before";
             model = trial;
-            $display("upset of key 0x%026h landed %s bank operation %0d of the insert: %0d moves", race_upset_key,
-                     collide ? "on the write of" : "before", point, race_status[7:4]);
+            if (point < 0)
+              $display("upset of key 0x%026h hit a row that the insert then overwrote: %0d moves", race_upset_key,
+                       race_status[7:4]);
+            else
+              $display("upset of key 0x%026h landed %s bank operation %0d of the insert: %0d moves", race_upset_key,
+                       place, point, race_status[7:4]);
             return;
           end
           if (trial.race_result[31:8] == race_status[31:8] && trial.race_result[3:0] == race_status[3:0]) begin
