@@ -288,6 +288,9 @@ proc check_cells {} {
   if {$top_unplaced + $bank_unplaced > 0} {
     append text ", [expr {$top_unplaced + $bank_unplaced}] cells not placed"
   }
+  if {$copies == 0} {
+    append text ", no kura_bank instance in the top"
+  }
   verdict cells [expr {$copies > 0 && $total <= $ceiling && $top_unplaced + $bank_unplaced == 0}] $text
 }
 
