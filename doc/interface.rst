@@ -549,7 +549,7 @@ Fault injection in simulation
 
 The testbench plants upsets through the package ``kura_upset_pkg``, which the bank macro models read. With ``pending``
 set to n, at each of the models' clock edges the first stored row whose valid bit is set and whose key field equals
-``key`` has ``mask`` XORed into it, and ``pending`` falls by one; ``applied`` counts the upsets made. A mask with one bit
+``key``, and that is not written at the same edge, has ``mask`` XORed into it, and ``pending`` falls by one; ``applied`` counts the upsets made. A mask with one bit
 set gives a single error and one with two bits gives a double error. The models of the register files have no upsets.
 
 Requests that meet

@@ -93,6 +93,18 @@ module kura_engine
   logic stash_full;
 
   probe_answer_t answer;
+
+  // answer fields as plain arrays, which Icarus can index by a variable
+  logic [WAYS-1:0] answer_hit;
+  logic [WAYS-1:0][SLOT_BITS-1:0] answer_hit_slot;
+  logic [WAYS-1:0][RESULT_BITS-1:0] answer_hit_result;
+  logic [WAYS*ENTRIES_PER_BUCKET-1:0] open_places;
+  logic [WAYS-1:0][BUCKET_BITS-1:0] answer_bucket;
+
+  assign answer_hit = answer.hit;
+  assign answer_hit_slot = answer.hit_slot;
+  assign answer_hit_result = answer.hit_result;
+  assign answer_bucket = answer.bucket;
   logic hit_found;
   logic [1:0] hit_way;
   logic [SLOT_BITS-1:0] hit_slot;
@@ -178,23 +190,25 @@ module kura_engine
   always_comb begin
     hit_way = '0;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (answer.hit[w]) begin
+      if (answer_hit[w]) begin
         hit_way = 2'(w);
       end
     end
   end
 
   assign hit_found = |answer.hit;
-  assign hit_slot = answer.hit_slot[hit_way];
-  assign hit_result = answer.hit_result[hit_way];
+  assign hit_slot = answer_hit_slot[hit_way];
+  assign hit_result = answer_hit_result[hit_way];
 
   // free place, lowest way then lowest slot
+  assign open_places = answer.free | answer.bad;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_has_place[w] = |(answer.free[w] | answer.bad[w]);
+      way_has_place[w] = |open_places[w * ENTRIES_PER_BUCKET +: ENTRIES_PER_BUCKET];
       way_place_slot[w] = '0;
       for (int s = ENTRIES_PER_BUCKET - 1; s >= 0; s--) begin
-        if (answer.free[w][s] || answer.bad[w][s]) begin
+        if (open_places[w * ENTRIES_PER_BUCKET + s]) begin
           way_place_slot[w] = SLOT_BITS'(s);
         end
       end
@@ -353,7 +367,7 @@ module kura_engine
                     op_valid <= 1'b1;
                     op_kind <= MAINT_ENTRY_WRITE;
                     op_way <= hit_way;
-                    op_bucket <= answer.bucket[hit_way];
+                    op_bucket <= answer_bucket[hit_way];
                     op_slot <= hit_slot;
                     op_bank_write <= hit_found;
                     op_stash_op <= answer.stash_hit ? STASH_REWRITE : STASH_KEEP;
@@ -368,7 +382,7 @@ module kura_engine
                     op_valid <= 1'b1;
                     op_kind <= MAINT_ENTRY_WRITE;
                     op_way <= place_way;
-                    op_bucket <= answer.bucket[place_way];
+                    op_bucket <= answer_bucket[place_way];
                     op_slot <= place_slot;
                     op_bank_write <= 1'b1;
                     op_stash_op <= STASH_KEEP;
@@ -391,7 +405,7 @@ module kura_engine
                     op_valid <= 1'b1;
                     op_kind <= MAINT_ENTRY_READ;
                     op_way <= '0;
-                    op_bucket <= answer.bucket[0];
+                    op_bucket <= answer_bucket[0];
                     op_slot <= victim_slot;
                     state <= STATE_READ;
                   end
@@ -402,7 +416,7 @@ module kura_engine
                     op_valid <= 1'b1;
                     op_kind <= MAINT_ENTRY_WRITE;
                     op_way <= hit_way;
-                    op_bucket <= answer.bucket[hit_way];
+                    op_bucket <= answer_bucket[hit_way];
                     op_slot <= hit_slot;
                     op_bank_write <= hit_found;
                     op_stash_op <= answer.stash_hit ? STASH_RELEASE : STASH_KEEP;
@@ -447,7 +461,7 @@ module kura_engine
                 op_valid <= 1'b1;
                 op_kind <= MAINT_ENTRY_WRITE;
                 op_way <= place_way;
-                op_bucket <= answer.bucket[place_way];
+                op_bucket <= answer_bucket[place_way];
                 op_slot <= place_slot;
                 op_bank_write <= 1'b1;
                 op_stash_op <= STASH_RELEASE;
@@ -469,7 +483,7 @@ module kura_engine
                 op_valid <= 1'b1;
                 op_kind <= MAINT_ENTRY_READ;
                 op_way <= victim_way;
-                op_bucket <= answer.bucket[victim_way];
+                op_bucket <= answer_bucket[victim_way];
                 op_slot <= victim_slot;
                 state <= STATE_READ;
               end
@@ -480,7 +494,7 @@ module kura_engine
                 op_valid <= 1'b1;
                 op_kind <= MAINT_ENTRY_WRITE;
                 op_way <= place_way;
-                op_bucket <= answer.bucket[place_way];
+                op_bucket <= answer_bucket[place_way];
                 op_slot <= place_slot;
                 op_bank_write <= 1'b1;
                 op_stash_op <= STASH_RELEASE;

@@ -11,11 +11,8 @@ else
   design="rtl/kura_pkg.sv rtl/kura_hash_pkg.sv $(ls rtl/*.sv | grep -v '_pkg\.sv$')"
 fi
 
-# Icarus cannot assign a package variable through its scope (kura_upset_pkg::pending = ...), so the
-# macro model is compiled without its upset counters. No upset is requested in this run.
-sed '/kura_upset_pkg::\(pending\|applied\) = /d' sim/fakeram_256x128.sv > "$out/fakeram_256x128.sv"
-
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s kura_xcheck_tb tb/kura_upset_pkg.sv "$out/fakeram_256x128.sv" \
+# Icarus cannot assign a package variable through its scope, so the RAM model is built without upsets.
+if ! iverilog -g2012 -DKURA_NO_UPSETS -o "$out/xcheck.vvp" -s kura_xcheck_tb tb/kura_upset_pkg.sv sim/fakeram_256x128.sv \
     sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv $design tb/kura_xcheck_tb.sv > "$out/iverilog.log" 2>&1; then
   grep -i 'error' "$out/iverilog.log" | head -20
   echo "XCHECK FAIL: Icarus cannot compile the design, so the four-state check did not run"

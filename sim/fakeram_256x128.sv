@@ -15,11 +15,13 @@ module fakeram_256x128 (
     if (ce_in && !we_in)
       rd_out <= mem[addr_in];
 
-    // upsets requested by the testbench; Icarus cannot assign a package variable, so the four-state run leaves them out
+    // upsets requested by the testbench, never on a row written at the same edge; Icarus cannot assign a package
+    // variable, so the four-state run leaves them out
 `ifndef KURA_NO_UPSETS
     if (kura_upset_pkg::pending != 0) begin
       for (int row = 0; row < 256; row++) begin
-        if (kura_upset_pkg::pending != 0 && mem[row][119] && mem[row][118:15] == kura_upset_pkg::key) begin
+        if (kura_upset_pkg::pending != 0 && mem[row][119] && mem[row][118:15] == kura_upset_pkg::key
+            && !(ce_in && we_in && addr_in == 8'(row))) begin
           mem[row] <= mem[row] ^ kura_upset_pkg::mask;
           kura_upset_pkg::pending = kura_upset_pkg::pending - 1;
           kura_upset_pkg::applied = kura_upset_pkg::applied + 1;
