@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the SS corner (0.63 V, 100 C) with 5% derates, 10% on the
+typical-only SRAM views and 25 ps setup uncertainty, at 833 ps. Placement figures use placement parasitics, and the SRAM
+figures rest on the kit's typical-only fakeram views, so they are estimates. A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - bank-A
+     - kura_bank
+     - bf94219
+     - placement
+     - +6.1
+     - 0
+     - -
+     - -
+     - -
+     - 9,551 (synthesis)
+     - -
+     - Bank placement
+   * - bank-B
+     - kura_bank
+     - ae8801f
+     - placement
+     - +6.7
+     - 0
+     - -
+     - -
+     - -
+     - 13,182
+     - -
+     - Bank placement
+   * - bank-C
+     - kura_bank
+     - 4c8fd7d
+     - placement
+     - +25.2
+     - 0
+     - -
+     - -
+     - -
+     - 13,132
+     - -
+     - Bank placement
+   * - bank-D
+     - kura_bank
+     - 4c8fd7d, trial flow option
+     - placement
+     - -30.3
+     - -199.2
+     - -
+     - -
+     - -
+     - 14,439
+     - -
+     - Bank placement
+   * - bank-E
+     - kura_bank
+     - cd50e61
+     - placement
+     - +22.0
+     - 0
+     - -
+     - -
+     - -
+     - 13,219
+     - 13,403
+     - Bank placement
