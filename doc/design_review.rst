@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. The table keeps each fault that they could show with a failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Slot n enters L0 at edge n, so its macro access (L3) is at edge n+3
+and its stash change (L8) at edge n+8. Runs named ``+test=NAME`` are runs of the top-level testbench; the Murphi models
+are described in Ordering model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Scrub reads of buckets 10 and 11 in slots 200 and 201, bucket 10 upset: the second read reopens the single
+       write-back window, and bucket 10's corrected entries are written into bucket 11.
+     - breaks function
+     - The scrubber keeps one scrub read outstanding, and issues the next only after the previous one's events have
+       returned and its write-back, if any, has passed L3.
+     - ``+test=scrub`` (upsets in neighbouring buckets of the walk, every entry checked after the write-back); the
+       pipeline model with the one-outstanding rule removed (``make -C model bad-outstanding``)
+   * - R2
+     - A lookup corrects slot 1 of (way 0, bucket 37), logged soft; an insert writes slot 3 and moves the entry to
+       replace; the next correction of slot 1 reports hard though slot 1 was never rewritten.
+     - breaks function
+     - Each log entry keeps the mask of corrected slots. Only a write-back, or entry writes covering every slot of
+       the mask, moves it to replace.
+     - ``+test=log`` (soft, replace only after the write-back, hard on a second upset, read through the LOG
+       registers); the message model
+   * - R3
+     - A probe's per-way hit, slot and free mask leave the bank at L7 toward the east strip, but the engine in the
+       south strip has no input from there, so no insert, rewrite, delete or move can choose a place.
+     - breaks function
+     - The probe answer leaves the merge at L9 on a registered path down the east strip to the engine.
+     - ``+test=table`` and ``+test=workload`` (inserts, rewrites, deletes and finds, each status word checked
+       against the reference model)
+   * - R4
+     - A key drained from the stash by a write in slot 700 is released before edge 708, so a lookup in slot 699 reads
+       the bank before the write and the stash after the release, and misses. An insert that probes only the banks
+       writes a second copy of a stash key.
+     - breaks function
+     - Stash entries are added and released at L8 of the slot that carries the matching table write, and probes
+       compare the stash and return its match.
+     - ``+test=chain`` (lookups of every moved and drained key in every slot around the moves, which must hit with
+       the right result); the pipeline model
+   * - R5
+     - Software reads aging row 44, the flow at bit 35 hits ten cycles later, and the separate clear erases the hit.
+       A move leaves the victim's set bit at its old place, so the new key inherits it.
+     - breaks function
+     - An AGING_LOW read is a read-and-clear in the core domain that keeps hits since the read. Every engine entry
+       write sets the bit of its place, and a delete clears it at its slot's L9.
+     - ``+test=aging`` (hits between a row read and its clear, and a move, checked against the model's aging bits)
+   * - R6
+     - Eight victims fill the stash, then an insert runs eight moves and its last victim has nowhere to go: dropping
+       it loses an acknowledged flow, and waiting deadlocks the engine.
+     - breaks function
+     - The engine reserves a free stash entry before the first move. With none free the insert ends at once with the
+       status table full and the table unchanged.
+     - ``+test=full`` (fills one set of buckets and the stash, expects table full, no lost key and a queue that keeps
+       draining); the message model
+   * - R7
+     - Lookups during the reset sweep read uninitialized rows, about half of which decode as corrected errors, and fill
+       the error log with soft entries that never leave.
+     - breaks function
+     - The sweep takes every slot for 512 cycles, and lookups in that time return a miss without reading the macros.
+     - ``+test=reset_core`` (lookups in the first cycles after reset, the log read back empty after the sweep); gate
+       level runs of every test from random starts
+   * - R8
+     - From the L1 registers in the west strip to the stash is about 520 um; wire, an eight-way fan-out, the XOR and
+       a 104-input AND tree in one cycle leave -80 to -240 ps at SS.
+     - blocks sign-off
+     - The key reaches the east strip at L2 on its own transport stage and is held there until L8, so the compare is
+       local.
+     - Placed timing at SS of the top, with the stash compare paths listed in the run record
+   * - R9
+     - The macros draw 1.5 W/mm2 in a bank; fed over its M6 pins the bank uses little of 2.0%, while the top carries
+       all the current from its sources, for which 1.0% is too little.
+     - blocks sign-off
+     - The split is 1.0% in the bank and 2.0% in the top. The top is fed at points standing for the chip grid above
+       its M7 straps, stated in the integration notes.
+     - ``signoff run`` ir at each level, and the project's own sum of the two drops
+   * - R10
+     - With the clock entering at one point of the south edge, the west and east port registers are about 510 um of
+       clock route farther than the south ones, and drift 65 ps apart at FF against 42 ps allowed.
+     - blocks sign-off
+     - The clock enters at the middle of the south edge, runs a trunk to the die centre and feeds the register groups
+       and bank clock pins through branches of equal wire length on M7.
+     - Port skew after clock tree synthesis at SS and FF, from the project's own script and the sign-off clocks check
+   * - R11
+     - An entry read with an uncorrectable error is chosen as a cuckoo victim and rewritten elsewhere with a fresh,
+       valid codeword, so a corrupted key becomes a live entry.
+     - breaks function
+     - An entry read with an uncorrectable error is never moved, and an insert may reuse its place.
+     - ``+test=upset`` (a double upset planted in the chosen victim before the chain reaches it)
