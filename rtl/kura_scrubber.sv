@@ -29,6 +29,8 @@ module kura_scrubber
   logic                      revisit_turn;
   logic                      revisit_found;
   logic [3:0]                revisit_index;
+  logic                      revisit_ready;
+  logic [3:0]                revisit_choice;
   logic [WAYS-1:0]           scrub_events;
   logic [WAYS-1:0]           pending;
 
@@ -41,6 +43,18 @@ module kura_scrubber
         revisit_found = 1'b1;
         revisit_index = revisit_pointer + 4'(k);
       end
+    end
+  end
+
+  // The choice is registered to keep the search and the bucket select in separate cycles. It lags the log by one
+  // cycle, and the pointer moves only as the state leaves SCRUB_IDLE for at least ten cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      revisit_ready <= 1'b0;
+      revisit_choice <= '0;
+    end else begin
+      revisit_ready <= revisit_found;
+      revisit_choice <= revisit_index;
     end
   end
 
@@ -64,9 +78,9 @@ module kura_scrubber
         SCRUB_IDLE: begin
           if (enable && sweep_done) begin
             state <= SCRUB_READ;
-            if (revisit_turn && revisit_found) begin
-              bucket <= log_bucket[revisit_index];
-              revisit_pointer <= revisit_index + 4'd1;
+            if (revisit_turn && revisit_ready) begin
+              bucket <= log_bucket[revisit_choice];
+              revisit_pointer <= revisit_choice + 4'd1;
               revisit_turn <= 1'b0;
             end else begin
               bucket <= position;
