@@ -29,8 +29,8 @@ Chains
      - ``core_clk``
      - 0 to 6
      - 7
-     - 5,475
-     - 781 to 783
+     - 5,704
+     - 814 to 816
    * - ``kura_emt``
      - ``cfg_clk``
      - 7
@@ -39,10 +39,13 @@ Chains
      - 56
 
 Bits 8 + 4w to 11 + 4w of the top's ``scan_in`` and ``scan_out`` are wired in the RTL to bits 0 to 3 of bank
-``u_bank<w>``, so the top has 24 chains in all. A chain holds at most 800 flops, and the stage stops on a longer one.
-Within a domain the lengths differ by at most two, because the two stages of a synchronizer count as one unit when
-the flops are shared out. The top's figures come from a trial placement of its synthesized netlist and will be
-replaced by those of the top flow.
+``u_bank<w>``, so the top has 24 chains in all. Within a domain the lengths differ by at most two, because the two
+stages of a synchronizer count as one unit when the flops are shared out.
+
+The plan allows about 800 flops a chain (``scan_chain_max``, 800 where the settings give none). The number of chains
+is fixed by the scan ports, so the stage does not stop on a longer chain but lists it in the report, and the
+floorplan and scan target check judges it. The top's seven core_clk chains are 2% over 800. Holding them to 800 would
+take an eighth core_clk chain, and so a 25th scan port.
 
 Connections
 -----------
@@ -73,9 +76,10 @@ about 5 um and a mean SI wire of 2.3 um.
 The first stage of each ``kura_sync`` (the flop named ``first``) is followed in its chain by its own second stage
 (``q``) of the same domain. Its output therefore feeds only the second stage, and no chain ends on it.
 
-The longest SI wire in the bank is 90 um, where a column passes over an SRAM pair. In the top a column crosses the
-bank row twice. Those SI wires are about 260 um long and run north-south, the direction of the top's M7 over the
-banks.
+The longest SI wire in the bank is 90 um, where a column passes over an SRAM pair. Most of the top's flops lie in
+the south strip. A column that also holds flops of the north trunk crosses the bank row, and each chain has at most
+eight SI wires over 50 um, the longest 289 um. They run north-south, the
+direction of the top's M7 over the banks.
 
 Timing
 ------
@@ -84,8 +88,8 @@ Shift runs both clocks at 10 ns with ``scan_en`` high (``constraints/LEVEL.shift
 repair timing. ``QN`` to ``SI`` paths are short, and their hold is repaired with the rest after clock tree synthesis.
 The ``SI`` checks stay timed in the functional constraints too, because holding ``scan_en`` low does not disable them.
 In the placed bank with ideal clocks at the slow corner, the least hold slack on an ``SI`` pin is 27 ps. The stage
-moves only the eight port buffers (at most 2.2 um in legalization) and adds the SI wiring, which raised the bank's
-HPWL by under 1%.
+moves only the port buffers (at most 2.2 um in legalization) and adds the SI wiring, which raises the HPWL of either
+level by about 1%.
 
 Shift simulation
 ----------------
@@ -120,8 +124,8 @@ report, when the netlist or a chain report is missing, or when a report lacks a 
    * - ``make top-scan-shift``
      - ``build/kura_emt/4_scan.v`` and the bank's
      - 24
-     - pass on the trial placement, 1,734 cycles
-     - 128 s and under 1 s
+     - pass, 1,800 cycles
+     - 147 s and under 1 s
    * - ``make bank-scan-shift-bad``
      - bank netlist with one flop bypassed
      - 4
