@@ -3,7 +3,8 @@ STA ?= sta
 CHECKS := build/checks
 PLACE_STAGE ?= 4_place
 SKEW_STAGE ?= 5_cts
-CHECK_QUIET := -e STA-1212 -e 'Warning 1212' -e '^OpenROAD ' -e '^Features included' -e 'licensed under'
+CHECK_QUIET := -e STA-1212 -e 'Warning 1212' -e '^OpenROAD ' -e '^Features included' -e 'licensed under' \
+  -e 'module TAPCELL_.* not found'
 
 # $(1) log name, $(2) command; the log is kept and the check's own lines are printed
 run_check = ( mkdir -p $(dir $(CHECKS)/$(1)); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
@@ -50,7 +51,7 @@ define flat_timing_runs
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(call run_check,flat_timing/$(1)_$${mode}_$${corner},FLAT_DATA=$(1) MODE=$$mode CORNER=$$corner \
-	      $(STA) -no_init -exit scripts/flat_timing.tcl) || status=1; \
+	      $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl) || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -94,9 +95,9 @@ checks-bad-bank:
 	@$(call expect_fail,port_skew_empty_group,LEVEL=kura_bank STAGE=4_place SKEW_OUT=$(CHECKS)/cases \
 	  SKEW_GROUPS=tests/cases/targets_port_skew_groups.tcl $(OPENROAD) -no_init -exit scripts/port_skew.tcl,^FAIL: group lookup)
 	@$(call expect_fail,flat_timing_missing,FLAT_DATA=final FLAT_RUNS=$(CHECKS)/cases/absent \
-	  $(STA) -no_init -exit scripts/flat_timing.tcl,^FAIL: missing)
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL: missing)
 	@$(call expect_fail,flat_timing_corner,FLAT_DATA=place CORNER=typical \
-	  $(STA) -no_init -exit scripts/flat_timing.tcl,^FAIL: corner typical)
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL: corner typical)
 
 # these need the placed top
 checks-bad-top: flat-netlists-place
@@ -105,7 +106,7 @@ checks-bad-top: flat-netlists-place
 	  cp $(CHECKS)/$$level/placed.v $(CHECKS)/cases/runs/$$level/layout/final.v; \
 	  cp tests/cases/targets_flat_empty.spef $(CHECKS)/cases/runs/$$level/parasitics/slow.spef; done; \
 	  FLAT_DATA=final FLAT_RUNS=$(CHECKS)/cases/runs FLAT_OUT=$(CHECKS)/cases/flat_timing \
-	  $(STA) -no_init -exit scripts/flat_timing.tcl,^FAIL: [0-9]* unannotated)
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL: [0-9]* unannotated)
 	@$(call expect_fail,channels,$(OPENROAD) -no_init -exit tests/cases/targets_channels.tcl && \
 	  LEVEL=kura_emt TARGETS=channels TARGET_DB=$(CHECKS)/cases/targets_channels.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL channels: widest)

@@ -103,6 +103,7 @@ if {![get_property $clock is_propagated]} {
 # registers of the clock, by instance name, with their clock pins
 set block [ord::get_db_block]
 set register_pins [dict create]
+set register_insts [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
@@ -112,6 +113,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   dict set register_pins [$inst getName] $pin
+  dict set register_insts [$inst getName] $inst
 }
 
 proc latency {pin} {
@@ -123,22 +125,20 @@ proc port_registers {direction patterns} {
   set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if {$direction in {inputs both} && [llength $inputs] > 0} {
-    foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
-      lappend found [[sta::sta_to_db_inst $cell] getName]
-    }
+    lappend found {*}[get_fanout -from $inputs -endpoints_only -only_cells]
   }
   if {$direction in {outputs both} && [llength $outputs] > 0} {
-    foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
-      lappend found [[sta::sta_to_db_inst $cell] getName]
-    }
+    lappend found {*}[get_fanin -to $outputs -startpoints_only -only_cells]
   }
+  # the top instance stands for ports among the start and end points
   set registers {}
-  foreach name [lsort -unique $found] {
-    if {[dict exists $::register_pins $name]} {
-      lappend registers $name
+  foreach cell $found {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [dict exists $::register_pins [$inst getName]]} {
+      lappend registers [$inst getName]
     }
   }
-  return $registers
+  return [lsort -unique $registers]
 }
 
 # samples are {label latency weight}; a weight of zero marks an extreme that counts for the skew only
@@ -173,7 +173,7 @@ dict for {group definition} $groups {
   } else {
     foreach name [port_registers $direction $patterns] {
       set pin [dict get $register_pins $name]
-      set net [[[$block findInst $name] findITerm [get_property $pin lib_pin_name]] getNet]
+      set net [[[dict get $register_insts $name] findITerm [get_property $pin lib_pin_name]] getNet]
       if {[llength [$net getBTerms]] > 0} {
         incr from_port
       }
