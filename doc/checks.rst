@@ -174,5 +174,5 @@ reason. The databases are written by the scripts in ``tests/cases`` from the pla
      - a sign-off folder without runs, then the corner ``typical``
      - missing files, then an unknown corner
    * - ``flat_timing_unannotated``
-     - the placed netlists with a SPEF that annotates no net
+     - the placed netlists with a SPEF that names no net of the design
      - unannotated drivers

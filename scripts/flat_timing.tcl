@@ -97,9 +97,15 @@ if {[llength $banks] == 0} {
 }
 
 proc read_parasitics {} {
-  read_spef $::top_spef
+  if {[catch {read_spef $::top_spef} message]} {
+    fail "$::top_spef cannot be read: $message"
+    finish
+  }
   foreach bank $::banks {
-    read_spef -path [get_full_name $bank] $::bank_spef
+    if {[catch {read_spef -path [get_full_name $bank] $::bank_spef} message]} {
+      fail "$::bank_spef cannot be read for [get_full_name $bank]: $message"
+      finish
+    }
   }
 }
 

@@ -9,7 +9,10 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [$east getLocation] x y
+set status [$east getPlacementStatus]
+$east setPlacementStatus PLACED
 $east setLocation [expr {$x + 8 * [$block getDbUnitsPerMicron]}] $y
+$east setPlacementStatus $status
 
 file mkdir build/checks/cases
 write_db build/checks/cases/targets_channels.odb
