@@ -25,25 +25,21 @@ targets-top-place:
 	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
 
 targets-final:
-	@$(call run_check,targets_bank_final,LEVEL=kura_bank $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
-	@$(call run_check,targets_top_final,LEVEL=kura_emt $(OPENROAD) -no_init -exit scripts/check_targets.tcl)
+	@status=0; \
+	$(call run_check,targets_bank_final,LEVEL=kura_bank $(OPENROAD) -no_init -exit scripts/check_targets.tcl) || status=1; \
+	$(call run_check,targets_top_final,LEVEL=kura_emt $(OPENROAD) -no_init -exit scripts/check_targets.tcl) || status=1; \
+	exit $$status
 
-# port register skew after the clock tree, bank first for its latency
+# port register skew after the clock tree, at both corners
+# The bank runs first, because the top adds the bank's inside latency, which the bank run writes even when it fails.
+port_skew_runs = $(foreach corner,slow fast,$(call run_check,port_skew_$(1)_$(corner),LEVEL=$(1) CORNER=$(corner) \
+  STAGE=$(SKEW_STAGE) $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1;)
+
 port-skew-bank:
-	@status=0; \
-	$(call run_check,port_skew_bank_slow,LEVEL=kura_bank CORNER=slow STAGE=$(SKEW_STAGE) \
-	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
-	$(call run_check,port_skew_bank_fast,LEVEL=kura_bank CORNER=fast STAGE=$(SKEW_STAGE) \
-	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
-	exit $$status
+	@status=0; $(call port_skew_runs,kura_bank) exit $$status
 
-port-skew-top: port-skew-bank
-	@status=0; \
-	$(call run_check,port_skew_top_slow,LEVEL=kura_emt CORNER=slow STAGE=$(SKEW_STAGE) \
-	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
-	$(call run_check,port_skew_top_fast,LEVEL=kura_emt CORNER=fast STAGE=$(SKEW_STAGE) \
-	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1; \
-	exit $$status
+port-skew-top:
+	@status=0; $(call port_skew_runs,kura_bank) $(call port_skew_runs,kura_emt) exit $$status
 
 # flat timing of the top and the four banks, each mode and corner in its own session
 define flat_timing_runs
