@@ -299,3 +299,50 @@ Clocks and modes
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is high. Every flop is on a
 scan chain of one clock domain, at most about 800 flops long.
+
+Physical targets
+----------------
+
+The targets below hold at every level of the hierarchy. Each is checked by the sign-off command where it measures it,
+and otherwise by the project's own checks (Target checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup
+     - SS, 0.63 V, 100 C, 833 ps, 25 ps uncertainty, 5% OCV (10% on typical-only SRAM views)
+   * - Hold
+     - SS and FF, 5 ps uncertainty (10 ps in Revision B)
+   * - Maximum transition
+     - 120 ps on signal nets (80 ps in Revision B), 60 ps on clock nets
+   * - SLVT cells
+     - at most 32% of cells at each level
+   * - Hold buffers
+     - under 10% of cell area at each level
+   * - Static IR drop
+     - 1.0% in the bank and 2.0% in the top, at most 3% per rail together, with 5 mW per ``fakeram_256x128`` and
+       3 mW per register file
+   * - Bank utilization
+     - 52% at the floorplan (cells, taps and macros over the core area)
+   * - Channels between banks
+     - at most 12 um
+   * - Routing layers
+     - M1 to M6 in the bank, supply pins on M6; M1 to M7 at the top, which crosses the banks only on M7
+   * - Scan chains
+     - one clock domain per chain, at most about 800 flops
+
+Main sizes
+----------
+
+A bank holds 8 x 1,404 um2 = 11,236 um2 of SRAM. With about 2,100 um2 of cells and taps at placement, 52% utilization
+gives a core of 111.0 x 226.8 um, and the die of the bank is 115.3 x 231.1 um. Four banks in a row with three channels
+of 10.4 um, a west and an east strip of 25.9 um, a north trunk of 17.3 um and a south strip of 38.9 um give a top die
+of 548.6 x 291.6 um, about 1.9:1. The strip widths and the bank placement are derived in Timing constraints and top
+floorplan.
+
+The IR-drop limit is shared out because the drops of the two levels add: the bank's grid carries its own macros and
+cells from its M6 pins, while the top carries the current of every level from its M7 straps, so the top takes the
+larger share. The top is fed at points standing for the chip grid above its M7 straps, one every 20 um along each
+strap (Integration notes).
