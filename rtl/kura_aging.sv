@@ -24,6 +24,9 @@ module kura_aging
   logic [6:0]   held_row;
   logic [63:0]  protect;
   logic [63:0]  read_data;
+  logic          arrived_valid;
+  logic          zeroing;
+  aging_update_t arrived;
   logic         update;
   logic         update_set;
   logic [6:0]   update_row;
@@ -37,20 +40,34 @@ module kura_aging
   logic [63:0]  write_mask;
 
   // pipeline update
-  assign update = aging_update_valid && (aging_update.op == AGING_SET || aging_update.op == AGING_CLEAR);
-  assign update_set = aging_update.op == AGING_SET;
-  assign update_row = {aging_update.way, aging_update.bucket[8:4]};
-  assign update_mask = 64'd1 << {aging_update.bucket[3:0], aging_update.slot};
+  // The update comes from the east strip and is registered here before any logic, because the wire takes most of a
+  // cycle. Every update is delayed alike, so slot order is kept. The sweep flag is registered with it and still
+  // leaves 128 cycles of zeroing inside the 512-cycle sweep.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid <= 1'b0;
+      zeroing <= 1'b0;
+    end else begin
+      arrived_valid <= aging_update_valid;
+      zeroing <= sweep_active;
+    end
+    arrived <= aging_update;
+  end
+
+  assign update = arrived_valid && (arrived.op == AGING_SET || arrived.op == AGING_CLEAR);
+  assign update_set = arrived.op == AGING_SET;
+  assign update_row = {arrived.way, arrived.bucket[8:4]};
+  assign update_mask = 64'd1 << {arrived.bucket[3:0], arrived.slot};
 
   // write port, in order of priority
-  assign clear = state != IDLE && !sweep_active && !update;
+  assign clear = state != IDLE && !zeroing && !update;
 
   always_comb begin
     write_enable = 1'b1;
     write_address = held_row;
     write_data = '0;
     write_mask = ~protect;
-    if (sweep_active) begin
+    if (zeroing) begin
       write_address = zero_row;
       write_mask = '1;
     end else if (update) begin
@@ -64,7 +81,7 @@ module kura_aging
 
   // A set that lands at the read edge is missing from the read data, so it is kept like any later one.
   assign compare_row = state == IDLE ? read_row : held_row;
-  assign kept = update && update_set && !sweep_active && update_row == compare_row ? update_mask : '0;
+  assign kept = update && update_set && update_row == compare_row ? update_mask : '0;
 
   assign read_ready = state == IDLE;
   assign low_word = read_data[31:0];
@@ -77,7 +94,7 @@ module kura_aging
       protect <= '0;
       high_word <= '0;
     end else begin
-      if (sweep_active)
+      if (zeroing)
         zero_row <= zero_row + 7'd1;
 
       case (state)
