@@ -21,11 +21,16 @@ module kura_error_log
   localparam int FIRST_FREE = 4;
 
   // stage 1: compare the incoming slot against the log
+  logic [WAYS-1:0]                                event_valid;
+  logic [BUCKET_BITS-1:0]                         event_bucket [WAYS];
+  logic [ENTRIES_PER_BUCKET-1:0]                  event_corrected [WAYS];
+  logic [ENTRIES_PER_BUCKET-1:0]                  event_bad [WAYS];
+  logic [WAYS-1:0]                                write_back_ways;
   logic [WAYS-1:0]                                corrected_event;
   logic [WAYS-1:0]                                uncorrectable_event;
   logic [WAYS-1:0]                                error_event;
   logic [LOG_ENTRIES-1:0]                         occupied;
-  logic [LOG_ENTRIES-1:0][WAYS-1:0]               way_select;
+  logic [WAYS-1:0]                                way_select [LOG_ENTRIES];
   logic [LOG_ENTRIES-1:0]                         read_match;
   logic [LOG_ENTRIES-1:0]                         write_match;
   logic [LOG_ENTRIES-1:0]                         write_back_match;
@@ -39,9 +44,9 @@ module kura_error_log
   logic [WAYS-1:0]                                applied_corrected_event;
   logic [WAYS-1:0]                                applied_uncorrectable_event;
   logic [WAYS-1:0]                                applied_error;
-  logic [WAYS-1:0][BUCKET_BITS-1:0]               applied_bucket;
-  logic [WAYS-1:0][ENTRIES_PER_BUCKET-1:0]        applied_corrected;
-  logic [WAYS-1:0][ENTRIES_PER_BUCKET-1:0]        applied_bad;
+  logic [BUCKET_BITS-1:0]                         applied_bucket [WAYS];
+  logic [ENTRIES_PER_BUCKET-1:0]                  applied_corrected [WAYS];
+  logic [ENTRIES_PER_BUCKET-1:0]                  applied_bad [WAYS];
   logic [LOG_ENTRIES-1:0]                         applied_read_match;
   logic [LOG_ENTRIES-1:0]                         applied_write_match;
   logic [LOG_ENTRIES-1:0]                         applied_write_back_match;
@@ -51,42 +56,50 @@ module kura_error_log
   logic [WAYS-1:0]                                applied_write_follows;
   logic [WAYS-1:0]                                applied_found;
   logic [WAYS-1:0]                                last_allocate;
-  logic [WAYS-1:0][LOG_ENTRIES-1:0]               last_allocated;
+  logic [LOG_ENTRIES-1:0]                         last_allocated [WAYS];
 
   logic [LOG_ENTRIES-1:0]                         followed_read;
   logic [LOG_ENTRIES-1:0]                         followed_write;
   logic [LOG_ENTRIES-1:0]                         read_hit;
   logic [LOG_ENTRIES-1:0]                         write_hit;
   logic [LOG_ENTRIES-1:0]                         write_back_hit;
-  logic [LOG_ENTRIES-1:0][ENTRIES_PER_BUCKET-1:0] hit_corrected;
-  logic [LOG_ENTRIES-1:0][ENTRIES_PER_BUCKET-1:0] hit_bad;
+  logic [ENTRIES_PER_BUCKET-1:0]                  hit_corrected [LOG_ENTRIES];
+  logic [ENTRIES_PER_BUCKET-1:0]                  hit_bad [LOG_ENTRIES];
   logic [WAYS-1:0]                                found;
   logic [WAYS-1:0]                                allocate;
   logic [WAYS-1:0]                                dropped;
-  logic [WAYS-1:0][1:0]                           allocate_rank;
-  logic [FIRST_FREE-1:0][LOG_ENTRIES-1:0]         nth_free;
-  logic [WAYS-1:0][LOG_ENTRIES-1:0]               allocated;
+  logic [1:0]                                     allocate_rank [WAYS];
+  logic [LOG_ENTRIES-1:0]                         nth_free [FIRST_FREE];
+  logic [LOG_ENTRIES-1:0]                         allocated [WAYS];
   logic [LOG_ENTRIES-1:0]                         allocated_entry;
-  bank_event_t [LOG_ENTRIES-1:0]                  entry_event;
 
-  logic [LOG_ENTRIES-1:0][1:0]                    next_state;
-  logic [LOG_ENTRIES-1:0]                         next_uncorrectable;
-  logic [LOG_ENTRIES-1:0][1:0]                    next_way;
-  logic [LOG_ENTRIES-1:0][BUCKET_BITS-1:0]        next_bucket;
-  logic [LOG_ENTRIES-1:0][ENTRIES_PER_BUCKET-1:0] next_mask;
+  logic [1:0]                                     next_state [LOG_ENTRIES];
+  logic                                           next_uncorrectable [LOG_ENTRIES];
+  logic [1:0]                                     next_way [LOG_ENTRIES];
+  logic [BUCKET_BITS-1:0]                         next_bucket [LOG_ENTRIES];
+  logic [ENTRIES_PER_BUCKET-1:0]                  next_mask [LOG_ENTRIES];
 
   // read events with errors
+  for (genvar w = 0; w < WAYS; w++) begin : g_event
+    assign event_valid[w] = bank_events[w].valid;
+    assign event_bucket[w] = bank_events[w].bucket;
+    assign event_corrected[w] = bank_events[w].corrected;
+    assign event_bad[w] = bank_events[w].bad;
+  end
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      corrected_event[w] = bank_events[w].valid && |bank_events[w].corrected;
-      uncorrectable_event[w] = bank_events[w].valid && |bank_events[w].bad;
+      corrected_event[w] = event_valid[w] && |event_corrected[w];
+      uncorrectable_event[w] = event_valid[w] && |event_bad[w];
       error_event[w] = corrected_event[w] || uncorrectable_event[w];
     end
   end
 
+  assign write_back_ways = log_write.write_back_ways;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++)
-      write_ways[w] = log_write_valid && (log_write.entry_write ? log_write.way == 2'(w) : log_write.write_back_ways[w]);
+      write_ways[w] = log_write_valid && (log_write.entry_write ? log_write.way == 2'(w) : write_back_ways[w]);
   end
 
   // entries that the slot finds
@@ -96,8 +109,7 @@ module kura_error_log
     for (int i = 0; i < LOG_ENTRIES; i++) begin
       occupied[i] = entry_state[i] != LOG_FREE && !release_entry[i];
       way_select[i] = WAYS'(1) << entry_way[i];
-      entry_event[i] = bank_events[entry_way[i]];
-      read_match[i] = occupied[i] && |(error_event & way_select[i]) && entry_event[i].bucket == entry_bucket[i];
+      read_match[i] = occupied[i] && |(error_event & way_select[i]) && event_bucket[entry_way[i]] == entry_bucket[i];
       write_match[i] = occupied[i] && log_write.entry_write && |(write_ways & way_select[i]) &&
                        log_write.bucket == entry_bucket[i];
       write_back_match[i] = occupied[i] && !log_write.entry_write && |(write_ways & way_select[i]) &&
@@ -115,7 +127,7 @@ module kura_error_log
   // bucket is marked here and takes the allocated entry in stage 2.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      read_follows[w] = error_event[w] && applied_error[w] && bank_events[w].bucket == applied_bucket[w];
+      read_follows[w] = error_event[w] && applied_error[w] && event_bucket[w] == applied_bucket[w];
       write_follows[w] = write_ways[w] && applied_error[w] && log_write.bucket == applied_bucket[w];
     end
   end
@@ -148,9 +160,9 @@ module kura_error_log
     applied_slot <= log_write.slot;
     applied_entry_write <= log_write.entry_write;
     for (int w = 0; w < WAYS; w++) begin
-      applied_bucket[w] <= bank_events[w].bucket;
-      applied_corrected[w] <= bank_events[w].corrected;
-      applied_bad[w] <= bank_events[w].bad;
+      applied_bucket[w] <= event_bucket[w];
+      applied_corrected[w] <= event_corrected[w];
+      applied_bad[w] <= event_bad[w];
     end
   end
 
@@ -198,9 +210,9 @@ module kura_error_log
 
   always_comb begin
     logic [LOG_ENTRIES-1:0] free;
-    logic [LOG_ENTRIES-1:0][FIRST_FREE:0] local_below;
-    logic [GROUPS-1:0][FIRST_FREE:0] group_total;
-    logic [GROUPS-1:0][FIRST_FREE:0] group_below;
+    logic [FIRST_FREE:0] local_below [LOG_ENTRIES];
+    logic [FIRST_FREE:0] group_total [GROUPS];
+    logic [FIRST_FREE:0] group_below [GROUPS];
     logic [FIRST_FREE:0] count;
     logic [FIRST_FREE:0] below;
 
@@ -223,10 +235,13 @@ module kura_error_log
       count = thermometer_add(count, group_total[g]);
     end
 
+    for (int n = 0; n < FIRST_FREE; n++)
+      nth_free[n] = '0;
     for (int i = 0; i < LOG_ENTRIES; i++) begin
       below = thermometer_add(group_below[i/4], local_below[i]);
       for (int n = 0; n < FIRST_FREE; n++)
-        nth_free[n][i] = free[i] && below[n] && !below[n+1];
+        if (free[i] && below[n] && !below[n+1])
+          nth_free[n] = nth_free[n] | (LOG_ENTRIES'(1) << i);
     end
   end
 
@@ -247,13 +262,16 @@ module kura_error_log
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_allocated <= '0;
-      last_allocate <= '0;
-    end else begin
-      last_allocated <= allocated;
-      last_allocate <= allocate;
+    for (int w = 0; w < WAYS; w++) begin
+      if (!rst_n)
+        last_allocated[w] <= '0;
+      else
+        last_allocated[w] <= allocated[w];
     end
+    if (!rst_n)
+      last_allocate <= '0;
+    else
+      last_allocate <= allocate;
   end
 
   // transitions
@@ -315,11 +333,13 @@ module kura_error_log
       entry_bucket <= '0;
       entry_mask <= '0;
     end else begin
-      entry_state <= next_state;
-      entry_uncorrectable <= next_uncorrectable;
-      entry_way <= next_way;
-      entry_bucket <= next_bucket;
-      entry_mask <= next_mask;
+      for (int i = 0; i < LOG_ENTRIES; i++) begin
+        entry_state[i] <= next_state[i];
+        entry_uncorrectable[i] <= next_uncorrectable[i];
+        entry_way[i] <= next_way[i];
+        entry_bucket[i] <= next_bucket[i];
+        entry_mask[i] <= next_mask[i];
+      end
     end
   end
 

@@ -114,7 +114,10 @@ module kura_registers
 
         // the read data arrive one cycle after the read
         AGING_WAIT: begin
-          state <= request ? ACKNOWLEDGE : IDLE;
+          if (request)
+            state <= ACKNOWLEDGE;
+          else
+            state <= IDLE;
         end
 
         ACKNOWLEDGE: begin

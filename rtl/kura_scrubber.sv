@@ -99,7 +99,10 @@ module kura_scrubber
         SCRUB_EVENTS: begin
           if (|scrub_events) begin
             ways <= pending;
-            state <= |pending ? SCRUB_WRITE_BACK : SCRUB_IDLE;
+            if (|pending)
+              state <= SCRUB_WRITE_BACK;
+            else
+              state <= SCRUB_IDLE;
           end
         end
 
