@@ -19,30 +19,29 @@ module kura_aging
     CLEAR
   } aging_state_t;
 
-  aging_state_t state;
-  logic [6:0]   zero_row;
-  logic [6:0]   held_row;
-  logic [63:0]  protect;
-  logic [63:0]  read_data;
+  aging_state_t  state;
+  logic [6:0]    zero_row;
+  logic [6:0]    held_row;
+  logic [63:0]   protect;
+  logic [63:0]   read_data;
   logic          arrived_valid;
-  logic          zeroing;
   aging_update_t arrived;
-  logic         update;
-  logic         update_set;
-  logic [6:0]   update_row;
-  logic [63:0]  update_mask;
-  logic [6:0]   compare_row;
-  logic [63:0]  kept;
-  logic         clear;
-  logic         write_enable;
-  logic [6:0]   write_address;
-  logic [63:0]  write_data;
-  logic [63:0]  write_mask;
+  logic          zeroing;
+  logic          update;
+  logic          update_set;
+  logic [6:0]    update_row;
+  logic [63:0]   update_mask;
+  logic [6:0]    compare_row;
+  logic [63:0]   kept;
+  logic          clear;
+  logic          write_enable;
+  logic [6:0]    write_address;
+  logic [63:0]   write_data;
+  logic [63:0]   write_mask;
 
   // pipeline update
-  // The update comes from the east strip and is registered here before any logic, because the wire takes most of a
-  // cycle. Every update is delayed alike, so slot order is kept. The sweep flag is registered with it and still
-  // leaves 128 cycles of zeroing inside the 512-cycle sweep.
+  // the update is registered before any logic because its wire from the east strip takes most of a cycle, and the
+  // sweep flag with it; every update is delayed alike, so slot order holds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived_valid <= 1'b0;
@@ -79,7 +78,8 @@ module kura_aging
     end
   end
 
-  // A set that lands at the read edge is missing from the read data, so it is kept like any later one.
+  // bits set since the read
+  // a set at the read edge itself is missing from the read data, so it is kept like any later one
   assign compare_row = state == IDLE ? read_row : held_row;
   assign kept = update && update_set && update_row == compare_row ? update_mask : '0;
 
@@ -130,7 +130,7 @@ module kura_aging
 
   kura_regfile_128x64 u_memory (
     .clk           (clk),
-    .read_enable   (read_request && state == IDLE),
+    .read_enable   (read_request),
     .read_address  (read_row),
     .read_data     (read_data),
     .write_enable  (write_enable),

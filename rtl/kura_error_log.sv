@@ -103,8 +103,7 @@ module kura_error_log
   end
 
   // entries that the slot finds
-  // An entry that a register write frees in this cycle is left out here, so stage 2 needs no second look at the
-  // log before it allocates.
+  // an entry that a register write frees in this cycle is left out, so stage 2 can allocate without a second look
   always_comb begin
     for (int i = 0; i < LOG_ENTRIES; i++) begin
       occupied[i] = entry_state[i] != LOG_FREE && !release_entry[i];
@@ -123,8 +122,8 @@ module kura_error_log
       read_found = read_found | (way_select[i] & {WAYS{read_match[i]}});
   end
 
-  // An entry that the slot in stage 2 allocates is not in the log yet, so a slot that meets it on the same way and
-  // bucket is marked here and takes the allocated entry in stage 2.
+  // forwarding from stage 2
+  // an entry that stage 2 allocates is not in the log yet, so a slot for the same way and bucket takes it from there
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       read_follows[w] = error_event[w] && applied_error[w] && event_bucket[w] == applied_bucket[w];
@@ -187,7 +186,7 @@ module kura_error_log
     end
   end
 
-  // A register write frees an entry after the slot in stage 2, unless the entry is hard or that slot makes it hard.
+  // a register write frees an entry after the slot in stage 2, unless the entry is or becomes hard
   always_comb begin
     for (int i = 0; i < LOG_ENTRIES; i++)
       release_entry[i] = free_valid && free_index == 4'(i) && entry_state[i] != LOG_FREE && entry_state[i] != LOG_HARD &&
@@ -195,8 +194,8 @@ module kura_error_log
   end
 
   // allocation in way order to the lowest free entries
-  // Free entries are counted in thermometer code (bit k set for k or more), which stops at four and maps to plain
-  // gates. Counts within groups of four entries and across the groups are formed side by side, then added.
+  // free entries below each entry are counted in thermometer code up to four, in groups of four, to keep adders
+  // out of this path
   function automatic logic [FIRST_FREE:0] thermometer_add(input logic [FIRST_FREE:0] a, input logic [FIRST_FREE:0] b);
     logic [FIRST_FREE:0] sum;
     sum = '0;
@@ -344,7 +343,7 @@ module kura_error_log
   end
 
   // saturating counters
-  // The counters take their increments one or two cycles late, to keep the adders off the allocation path.
+  // the increments are registered first, to keep the adders off the allocation path
   logic [2:0] corrected_step;
   logic [2:0] uncorrectable_step;
   logic [2:0] dropped_step;

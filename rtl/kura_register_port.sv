@@ -34,8 +34,8 @@ module kura_register_port (
   );
 
   // front end
-  // A new request waits for the synchronized acknowledge to be low. After a register port reset the core side
-  // may still be acknowledging the abandoned access, and that acknowledge must not complete the next one.
+  // a new request waits for the acknowledge to be low, because after a register port reset the core side may
+  // still acknowledge the abandoned access
   assign request_rise = cfg_req && !request && !acknowledge && !cfg_ack;
 
   always_ff @(posedge cfg_clk) begin
@@ -75,8 +75,7 @@ module kura_register_port (
     .q     (core_request)
   );
 
-  // The acknowledge synchronizer is left out of the register port reset, so that it keeps following the core side
-  // through that reset.
+  // no reset here, so that the acknowledge is still followed through a register port reset
   kura_sync u_acknowledge_sync (
     .clk   (cfg_clk),
     .rst_n (1'b1),

@@ -76,7 +76,7 @@ module kura_registers
       endcase
   end
 
-  // Accesses wait for the end of the sweep. Every access but an AGING_LOW read completes in its first cycle.
+  // access
   assign start = state == IDLE && request && sweep_done;
 
   assign log_free_valid = start && write && log_access;
@@ -103,8 +103,8 @@ module kura_registers
           end
         end
 
-        // A request that falls before its acknowledge is abandoned here, so that an access that starts after a
-        // register port reset is never acknowledged with the data of the one before.
+        // a request that falls before its acknowledge is dropped, so that an access after a register port reset
+        // never gets the acknowledge of the one before
         AGING_ISSUE: begin
           if (!request)
             state <= IDLE;

@@ -46,8 +46,7 @@ module kura_scrubber
     end
   end
 
-  // The choice is registered to keep the search and the bucket select in separate cycles. It lags the log by one
-  // cycle, and the pointer moves only as the state leaves SCRUB_IDLE for at least ten cycles.
+  // the choice is registered to split the search from the bucket select, so it lags the log by one cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       revisit_ready <= 1'b0;

@@ -24,9 +24,8 @@ module kura_update_queue
   logic [5:0]   fetch_address;
   logic [6:0]   level_next;
 
-  // The link is registered on both sides for its 415 ps budget, and an accepted word is written to the register
-  // file one cycle later. The data register loads in every cycle to keep update_valid off a 128-flop enable. The
-  // reset term keeps a transfer out of a reset cycle.
+  // link registers
+  // the data register loads every cycle to keep update_valid, which arrives 415 ps late, off a 128-flop enable
   assign update_ready = ready & rst_n;
   assign accept = update_valid & update_ready;
 
@@ -58,8 +57,8 @@ module kura_update_queue
   end
 
   // prefetch of the head
-  // A word written at an edge can be read from the next edge on, because the register file returns the old word
-  // on a read of a row that is written in the same cycle.
+  // a word is read no earlier than the edge after its write, since a read of a row written at the same edge
+  // returns the old word
   assign fetch_address = request_take ? read_pointer + 6'd1 : read_pointer;
   assign fetch = (!head_valid || request_take) && (level > 7'(request_take));
   assign request_valid = head_valid;
