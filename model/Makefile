@@ -31,6 +31,9 @@ BAD := bad-probe-stash bad-reserve bad-stash-order bad-replace bad-write-back-lo
 
 .PHONY: all bad clean $(CHECKS) $(BAD)
 
+# one thread searches breadth first, so each bad variant gives its shortest trace every time
+$(BAD): THREADS := 1
+
 all: $(CHECKS)
 
 # passes only when every bad variant is caught

@@ -180,6 +180,7 @@ begin
   case WRITE_BACK:
     for s: slot_t do
       if wb_mask[s] then
+        assert !isundefined(wb_data[s].valid) "scrub write-back found a window that no corrected read had loaded";
         assert same(bank[wb_bucket][s].entry, wb_data[s]) "scrub write-back overwrote a newer entry";
         bank[wb_bucket][s].entry := wb_data[s];
         bank[wb_bucket][s].upset := false;
