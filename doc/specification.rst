@@ -179,6 +179,8 @@ this.
 
 A delete's status is presented once its write has been granted, and the drain follows it. The next request is taken only after the status has been accepted and the drain is over. The status of a request that writes nothing (a find, a table full, a not found) is presented after its probe answer.
 
+A scrub write-back can restore an entry that a later read found uncorrectable. So when the first probe of a request finds no hit but an uncorrectable place while the scrubber has a scrub read or a write-back outstanding, the engine waits until the scrubber has neither and probes again, and the request goes on from the second probe. Without this, an insert of a key whose entry is restored would write a second copy of it.
+
 Every entry write of the engine also sets the aging bit of the place that it writes, and a delete clears the bit of
 the place that it empties, at L9 of the write's slot. Stash entries have no aging bits. The status word of a request is
 presented once the slot of its last write has been taken, so a lookup sampled after the status sees the outcome.
@@ -227,13 +229,13 @@ in access order. Events of one slot are applied together, and new entries are al
      - s leaves the mask; replace when the mask empties
      - s leaves the mask
      - s leaves the mask
-   * - Write-back
+   * - Write-back writing slots W
      - none
-     - replace, mask cleared
-     - mask cleared
-     - mask cleared
+     - W leaves the mask; replace when the mask empties
+     - W leaves the mask
+     - W leaves the mask
 
-A read with both corrected and uncorrectable slots acts as both rows. An event that finds no entry and no free entry is
+A read with both corrected and uncorrectable slots acts as both rows. The slots W that a write-back writes are the bank's window mask, which the log follows itself from the events it sees in order: all slots less the uncorrectable slots of the way's scrub read, less every slot that an entry write to the same way and bucket took after that scrub read. A write-back that skips a slot rewritten and corrupted again in the meantime therefore leaves that slot in the mask, and the entry stays soft. An event that finds no entry and no free entry is
 dropped and counted. The corrected and uncorrectable counters count read events with such slots, one per bank. A
 register write to a log entry frees it unless it is hard, and only a core reset frees a hard entry.
 
