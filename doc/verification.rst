@@ -122,8 +122,9 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
      - R5
    * - ``upset``
      - Single upsets on the parity, check, valid, key and result bits, a rewrite that heals an entry, double upsets
-       with ``result_error`` for every key that reads the bucket, a double upset planted in the third victim while its
-       chain runs, and the reuse of an uncorrectable place.
+       with ``result_error`` for every key that reads the bucket, a double upset planted before an insert in its first
+       victim's place and in a place that the first victim's probe finds, each followed by a plain chain, then twenty
+       inserts whose third victim takes a double upset while the chain runs, and the reuse of an uncorrectable place.
      - R11
    * - ``reset_core``
      - ``rst_n`` alone in the middle of lookups and updates, twice, with a single and a double upset in the table.
@@ -145,11 +146,23 @@ with Verilator at 0.833 ns.
 Upsets during a chain
 ---------------------
 
-An upset planted while a chain runs can land before any bank operation of the request. The bench tries each landing
-point on a copy of the model and keeps the one that gives the status word and the victim's own lookup. The macro
-model applies the upset with a nonblocking assignment after the write of the same edge, so an upset that lands in the
-edge where its row is written drops the write. The bench counts that as one more landing point. It also keeps the
-copies that fit the status but not its moves field, so that the rest of the run is still checked after a mismatch.
+A planted upset lands on the first row that holds its key and is not written in the same edge, so an upset aimed at a
+victim that is in the stash waits until the victim is written back into the table. The bench tries every landing
+point, just before each bank operation of the insert or after it, on every copy of the model that still fits, and keeps
+each copy that gives the status word and the victim's own lookup. The copies left are then narrowed by a lookup of every
+key of the family and of the corrupted key, the three counters and the error log.
+
+Some landing points cannot be told apart at the ports. An upset that lands before the probe of the second victim and
+one that lands between that probe and the entry read of the third victim give the same status, table, counters and log
+(the probe takes the uncorrectable place as free in the first case, step b takes it in the second), but the second one
+advances the victim slot counter once more. Both copies are kept until a later status decides, and after the twenty
+races a plain chain followed by a find of every key of its family must leave one counter value. The run then requires
+that at least one race is known to have ended in step b. States that differ only in which slot of a full bucket holds
+which key of a family are left open, because no output shows that until one of those keys is deleted.
+
+A double upset planted before the insert is always found by a probe, since every victim place lies in a bucket that the
+item's own probe has just read. Such a place is taken as free and the insert makes no move over it, which the two
+directed cases check with the exact status, table, log, counters and aging bits.
 
 Reading of the specification
 ----------------------------
@@ -161,6 +174,8 @@ The bench takes these points as follows.
 * The stash drain also runs after a delete that released a stash entry.
 * A status word transferred at an edge covers every write that a lookup sampled at that edge can see.
 * The error log allocates a free entry anywhere. Free entries are checked only for their state field.
+* An entry read reads the whole bucket and reports the corrected and uncorrectable slots of all four slots, as the
+  bank's event masks do for every read. Its own entry's state is reported apart (``event_entry_bad``).
 
 Four-state check
 ----------------

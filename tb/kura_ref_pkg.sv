@@ -250,15 +250,17 @@ package kura_ref_pkg;
     key_t moved[$];
     bit draining;
 
-    // an upset that lands while a request runs, first tried before bank operation upset_op, or in the same edge
-    // as that operation's write to the upset row, where the macro model keeps the upset and drops the write
+    // an upset that lands while a request runs, just before its bank operation upset_op
     int upset_op = -1;
-    bit upset_collide;
     key_t upset_key;
     logic [127:0] upset_mask;
     int operations;
     bit upset_done;
+    place_t upset_place;
     logic [31:0] race_result;
+
+    // entry reads of the chain that found the victim place uncorrectable (step b)
+    int uncorrectable_victims;
 
     function new();
       reset();
@@ -276,6 +278,7 @@ package kura_ref_pkg;
       foreach (log_table[index])
         log_table[index] = '0;
       victim_slot = 0;
+      uncorrectable_victims = 0;
       corrected_count = 0;
       uncorrectable_count = 0;
       dropped_count = 0;
@@ -403,12 +406,12 @@ package kura_ref_pkg;
         end
     endfunction
 
-    function void write_back_event(int way, int bucket);
+    function void write_back_event(int way, int bucket, logic [3:0] written);
       foreach (log_table[index])
         if (log_table[index].state != LOG_FREE && log_table[index].way == way && log_table[index].bucket == bucket) begin
-          if (log_table[index].state == LOG_SOFT)
+          log_table[index].mask &= ~written;
+          if (log_table[index].state == LOG_SOFT && log_table[index].mask == 0)
             log_table[index].state = LOG_REPLACE;
-          log_table[index].mask = '0;
         end
     endfunction
 
@@ -427,7 +430,7 @@ package kura_ref_pkg;
     endfunction
 
     function void operation_boundary();
-      if (upset_op >= 0 && !upset_collide && !upset_done && operations >= upset_op)
+      if (upset_op >= 0 && !upset_done && operations >= upset_op)
         upset_done = upset(upset_key, upset_mask);
       operations++;
     endfunction
@@ -458,22 +461,15 @@ package kura_ref_pkg;
             if (corrected[slot])
               store(way, bucket, slot, encode(entry_valid[way][bucket][slot], entry_key[way][bucket][slot],
                                               entry_result[way][bucket][slot]));
-          write_back_event(way, bucket);
+          write_back_event(way, bucket, ~bad);
         end
     endfunction
 
     // engine
 
     function void write_entry(int way, int bucket, int slot, logic valid, key_t key, result_t result);
-      bit collide = upset_op >= 0 && upset_collide && !upset_done && operations == upset_op &&
-                    row[way][bucket][slot][119] && row[way][bucket][slot][118:15] == upset_key;
       operation_boundary();
-      if (collide) begin
-        store(way, bucket, slot, row[way][bucket][slot] ^ upset_mask);
-        upset_done = 1;
-      end else begin
-        store(way, bucket, slot, valid ? encode(1'b1, key, result) : '0);
-      end
+      store(way, bucket, slot, valid ? encode(1'b1, key, result) : '0);
       write_event(way, bucket, slot);
       aging[way][bucket][slot] = valid;
     endfunction
@@ -554,18 +550,19 @@ package kura_ref_pkg;
       forever begin
         int bucket = bucket_of(item_key, way);
         int slot = victim_slot;
-        logic [3:0] corrected = '0;
-        logic [3:0] bad = '0;
+        logic [3:0] corrected;
+        logic [3:0] bad;
         key_t victim_key;
         result_t victim_result;
 
+        // the entry read reads the whole bucket and reports the errors of all four slots
         victim_slot = (victim_slot + 1) % SLOTS;
         operation_boundary();
-        corrected[slot] = entry_state[way][bucket][slot] == CORRECTED;
-        bad[slot] = entry_state[way][bucket][slot] == BAD;
+        bucket_masks(way, bucket, corrected, bad);
         read_event(way, bucket, corrected, bad);
 
         if (is_free(way, bucket, slot)) begin
+          uncorrectable_victims += bad[slot];
           note_write('{way, bucket, slot});
           write_entry(way, bucket, slot, 1'b1, item_key, item_result);
           if (item_in_stash)
@@ -677,9 +674,31 @@ package kura_ref_pkg;
           for (int slot = 0; slot < SLOTS; slot++)
             if (row[way][bucket][slot][119] && row[way][bucket][slot][118:15] == key) begin
               store(way, bucket, slot, row[way][bucket][slot] ^ mask);
+              upset_place = '{way, bucket, slot};
               return 1;
             end
       return 0;
+    endfunction
+
+    // whether two copies agree on every state that the ports can ever show
+    function bit same_state(kura_ref_model other);
+      if (victim_slot != other.victim_slot || corrected_count != other.corrected_count ||
+          uncorrectable_count != other.uncorrectable_count || dropped_count != other.dropped_count ||
+          aging_high != other.aging_high)
+        return 0;
+      foreach (log_table[index])
+        if (log_table[index] != other.log_table[index])
+          return 0;
+      foreach (stash_used[index])
+        if (stash_used[index] != other.stash_used[index] ||
+            (stash_used[index] && (stash_key[index] != other.stash_key[index] ||
+                                   stash_result[index] != other.stash_result[index])))
+          return 0;
+      foreach (row[way, bucket, slot])
+        if (row[way][bucket][slot] != other.row[way][bucket][slot] ||
+            aging[way][bucket][slot] != other.aging[way][bucket][slot])
+          return 0;
+      return 1;
     endfunction
 
     // aging memory, row {way, bucket[8:4]} and bit {bucket[3:0], slot}

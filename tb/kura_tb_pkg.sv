@@ -234,9 +234,13 @@ package kura_tb_pkg;
         record.tag = vif.lookup_tag;
         record.sampled = cycle;
         record.last_request = accepted;
-        record.allowed.push_back(model.lookup(vif.lookup_key));
-        foreach (alternatives[index])
-          void'(alternatives[index].lookup(vif.lookup_key));
+        if (observe_next && observe_detached)
+          record.allowed.push_back(model.peek(vif.lookup_key));
+        else
+          record.allowed.push_back(model.lookup(vif.lookup_key));
+        if (!(observe_next && observe_detached))
+          foreach (alternatives[index])
+            void'(alternatives[index].lookup(vif.lookup_key));
         record.may_drop = !vif.rst_n || cycle <= reset_high_edge + SYNC_SLACK;
         record.must_drop = !vif.rst_n && cycle > reset_low_edge + SYNC_SLACK;
         record.error_loose = model.reads_healed(vif.lookup_key);
@@ -491,12 +495,15 @@ package kura_tb_pkg;
       lookup_script.push_back(key);
     endtask
 
-    // a lookup whose result is returned instead of checked
+    // a lookup whose result is returned instead of checked; a detached one leaves the models alone, and the caller
+    // applies it
     bit observe_next = 1'b0;
+    bit observe_detached = 1'b0;
     lookup_record observed = null;
 
-    task observe_lookup(key_t key, output outcome_t outcome);
+    task observe_lookup(key_t key, output outcome_t outcome, input bit detached = 1'b0);
       observed = null;
+      observe_detached = detached;
       observe_next = 1'b1;
       lookup_script.push_back(key);
       while (observed == null || !observed.has_result)
@@ -542,13 +549,13 @@ package kura_tb_pkg;
 
     // upsets planted in the bank macros
 
-    task plant_upset(key_t key, logic [127:0] mask, bit in_model = 1'b1);
+    task plant_upset(key_t key, logic [127:0] mask, bit in_model = 1'b1, int limit = 20);
       int unsigned applied_before = kura_upset_pkg::applied;
       int waited = 0;
       kura_upset_pkg::key = key;
       kura_upset_pkg::mask = mask;
       kura_upset_pkg::pending = 1;
-      while (kura_upset_pkg::applied == applied_before && waited < 20) begin
+      while (kura_upset_pkg::applied == applied_before && waited < limit) begin
         @(posedge vif.clk);
         waited++;
       end
@@ -884,22 +891,20 @@ package kura_tb_pkg;
     logic [127:0] race_request;
     logic [31:0] race_status;
 
-    function kura_ref_model race_outcome(int point, bit collide);
-      kura_ref_model trial = new model;
+    // the upset lands just before bank operation point of the insert, or after the insert for a point past its last
+    function kura_ref_model race_outcome(kura_ref_model base, int point);
+      kura_ref_model trial = new base;
       trial.upset_op = point;
-      trial.upset_collide = collide;
       trial.upset_key = race_upset_key;
       trial.upset_mask = race_upset_mask;
       trial.race_result = trial.execute(race_request);
-      if (!trial.upset_done && !collide && point >= 0)
+      if (!trial.upset_done)
         trial.upset_done = trial.upset(race_upset_key, race_upset_mask);
-      if (point < 0)
-        trial.upset_done = 1;
       trial.upset_op = -1;
       return trial;
     endfunction
 
-    // copies of the model that fit every status so far, kept after an outcome that fits no landing point exactly
+    // copies of the model that fit every status so far, kept while the ports cannot tell them apart
     kura_ref_model alternatives[$];
 
     function void prune_alternatives(logic [127:0] request, logic [31:0] got, ref logic [31:0] want);
@@ -918,51 +923,120 @@ package kura_tb_pkg;
       return first > second ? first - second : second - first;
     endfunction
 
-    // every landing point is tried on a copy of the model: before each bank operation, on a write that the macro
-    // model then drops, or on a row that the insert overwrites; the victim's own lookup tells the cases apart
-    task resolve_race();
+    // Every landing point is tried on every copy that still fits. Landing points that agree on the status, the
+    // victim's own lookup and every register can still leave the victim slot counter apart (the probe or the entry
+    // read finds the place uncorrectable), so all of them are kept until a later status decides.
+    task resolve_race(key_t keys[$]);
       outcome_t seen;
+      kura_ref_model bases[$];
+      kura_ref_model fits[$];
       kura_ref_model closest = null;
-      kura_ref_model close_fits[$];
-      observe_lookup(race_upset_key, seen);
-      for (int point = -1; point < 80; point++)
-        for (int collide = 0; collide < 2; collide++) begin
-          kura_ref_model trial;
-          if (point < 0 && collide)
+
+      observe_lookup(race_upset_key, seen, 1'b1);
+      bases.push_back(model);
+      foreach (alternatives[index])
+        bases.push_back(alternatives[index]);
+      foreach (bases[base])
+        for (int point = 0; point < 80; point++) begin
+          kura_ref_model trial = race_outcome(bases[base], point);
+          bit fresh = 1;
+          if (!trial.upset_done || trial.lookup(race_upset_key) != seen) begin
+            if (point > trial.operations)
+              break;
             continue;
-          trial = race_outcome(point, collide);
-          if (!trial.upset_done || trial.peek(race_upset_key) != seen)
-            continue;
-          if (trial.race_result == race_status) begin
-            string place = collide ? "on the write of" : "before";
-            model = trial;
-            if (point < 0)
-              $display("upset of key 0x%026h hit a row that the insert then overwrote: %0d moves", race_upset_key,
-                       race_status[7:4]);
-            else
-              $display("upset of key 0x%026h landed %s bank operation %0d of the insert: %0d moves", race_upset_key,
-                       place, point, race_status[7:4]);
-            return;
           end
-          if (trial.race_result[31:8] == race_status[31:8] && trial.race_result[3:0] == race_status[3:0]) begin
-            if (closest == null || distance(trial.race_result[7:4], race_status[7:4]) <
-                                   distance(closest.race_result[7:4], race_status[7:4]))
+          if (trial.race_result != race_status) begin
+            if (trial.race_result[31:8] == race_status[31:8] && trial.race_result[3:0] == race_status[3:0] &&
+                (closest == null || distance(trial.race_result[7:4], race_status[7:4]) <
+                                    distance(closest.race_result[7:4], race_status[7:4])))
               closest = trial;
-            close_fits.push_back(trial);
+            if (point > trial.operations)
+              break;
+            continue;
           end
+          foreach (fits[index])
+            if (fits[index].same_state(trial))
+              fresh = 0;
+          if (fresh)
+            fits.push_back(trial);
+          if (point > trial.operations)
+            break;
         end
-      if (closest != null) begin
+
+      if (fits.size() != 0) begin
+        int first_count = fits.size();
+        observe_race(fits, keys);
+        model = fits.pop_front();
+        alternatives = fits;
+        $display("upset of key 0x%026h during an insert of %0d moves: %0d landing states fit the status, %0d the table and registers",
+                 race_upset_key, race_status[7:4], first_count, alternatives.size() + 1);
+        return;
+      end
+      if (closest != null)
         fail($sformatf("insert raced by an upset of its victim 0x%026h: status 0x%08h (%0d moves), while the table it left is that of status 0x%08h (%0d moves)",
                        race_upset_key, race_status, race_status[7:4], closest.race_result, closest.race_result[7:4]));
-        model = closest;
-        foreach (close_fits[index])
-          if (close_fits[index] != closest)
-            alternatives.push_back(close_fits[index]);
-      end else begin
+      else
         fail($sformatf("insert raced by an upset of its victim 0x%026h: status 0x%08h and lookup {%s} fit no landing point",
                        race_upset_key, race_status, show(seen)));
-        void'(model.execute(race_request));
+      void'(model.execute(race_request));
+      alternatives.delete();
+    endtask
+
+    // whether a copy of the model holds exactly the log entries that were read
+    function bit log_fits(kura_ref_model candidate, logic [31:0] words[LOG_ENTRIES]);
+      int held = 0;
+      foreach (words[index])
+        held += words[index][1:0] != LOG_FREE;
+      foreach (candidate.log_table[entry]) begin
+        log_entry_t want = candidate.log_table[entry];
+        bit found = 0;
+        if (want.state == LOG_FREE)
+          continue;
+        held--;
+        foreach (words[index])
+          if (words[index][17:0] == {want.mask, want.bucket, want.way, want.uncorrectable, want.state})
+            found = 1;
+        if (!found)
+          return 0;
       end
+      return held == 0;
+    endfunction
+
+    // Lookups of the keys around the race, the counters and the log drop the landing states that they contradict.
+    // A copy that fits the status but none of these leaves the ordinary checks to report the difference.
+    task observe_race(ref kura_ref_model fits[$], input key_t keys[$]);
+      kura_ref_model kept[$];
+      kura_ref_model first = fits[0];
+      logic [31:0] words[LOG_ENTRIES];
+      logic [31:0] corrected;
+      logic [31:0] uncorrectable;
+      logic [31:0] dropped;
+      outcome_t seen[$];
+
+      foreach (keys[index]) begin
+        outcome_t outcome;
+        observe_lookup(keys[index], outcome, 1'b1);
+        seen.push_back(outcome);
+      end
+      cycles(3 * LATENCY);
+      cfg_read(ADDR_CORRECTED, corrected);
+      cfg_read(ADDR_UNCORRECTABLE, uncorrectable);
+      cfg_read(ADDR_DROPPED, dropped);
+      for (int index = 0; index < LOG_ENTRIES; index++)
+        cfg_read(ADDR_LOG + 16'(index), words[index]);
+
+      foreach (fits[candidate]) begin
+        bit fits_all = 1;
+        foreach (keys[index])
+          if (fits[candidate].lookup(keys[index]) != seen[index])
+            fits_all = 0;
+        if (fits_all && fits[candidate].corrected_count == corrected && fits[candidate].uncorrectable_count == uncorrectable &&
+            fits[candidate].dropped_count == dropped && log_fits(fits[candidate], words))
+          kept.push_back(fits[candidate]);
+      end
+      if (kept.size() == 0)
+        kept.push_back(first);
+      fits = kept;
     endtask
 
     // the keys that a request would move, from a copy of the model
@@ -1363,9 +1437,66 @@ package kura_tb_pkg;
       check_log();
       check_counters();
 
-      // a double upset in the third victim of a chain, planted while the chain runs
+      // a double upset in the first victim's place before the insert: its probe takes the place as free
+      begin
+        key_list_t members = empty_family(17);
+        key_list_t victims;
+        insert_all(members[0:15]);
+        wait_quiet();
+        victims = keys_moved_by(OP_INSERT, members[16]);
+        plant_upset(victims[0], double_bit(33, 77));
+        do_update(OP_INSERT, members[16]);
+        if (statuses[$][25:23] != CODE_INSERTED || statuses[$][7:4] != 0)
+          fail($sformatf("insert over an uncorrectable first victim gave status 0x%08h, expected inserted with 0 moves",
+                         statuses[$]));
+        wait_quiet();
+        members.push_back(corrupted(victims[0], double_bit(33, 77)));
+        lookup_all(members);
+        wait_quiet();
+        check_log();
+        check_counters();
+        check_aging_keys(members[0:0]);
+        check_victim_counter();
+      end
+
+      // the same deeper in the chain: the first victim's own probe takes the place
+      begin
+        key_list_t members;
+        key_list_t neighbours;
+        key_list_t victims;
+        key_t target;
+        place_t place;
+        do begin
+          members = empty_family(13);
+          neighbours = family(key_in_bucket(0, bucket_of(members[0], 0)), 16);
+        end while (!ways_apart(members[0], neighbours[0]) || !buckets_empty(neighbours[0], 4'b1110));
+        insert_all(neighbours);
+        insert_all(members[0:11]);
+        wait_quiet();
+        victims = keys_moved_by(OP_INSERT, members[12]);
+        foreach (neighbours[index])
+          if (model.find_in_table(neighbours[index], place) && place.way == 2 && place.slot == 1)
+            target = neighbours[index];
+        plant_upset(target, double_bit(58, 101));
+        neighbours.push_back(corrupted(target, double_bit(58, 101)));
+        do_update(OP_INSERT, members[12]);
+        if (statuses[$][25:23] != CODE_INSERTED || statuses[$][7:4] != 1 || statuses[$][3])
+          fail($sformatf("insert whose first victim finds an uncorrectable place gave status 0x%08h, expected inserted with 1 move",
+                         statuses[$]));
+        wait_quiet();
+        lookup_all(members);
+        lookup_all(neighbours);
+        wait_quiet();
+        check_log();
+        check_counters();
+        check_aging_keys('{members[0], victims[0]});
+        check_victim_counter();
+      end
+
+      // a double upset in the third victim, planted while its chain runs, at offsets that put the landing before
+      // its probe, between the probe and the entry read (step b), before its overwrite, and on its moved copy
       for (int trial = 0; trial < 20; trial++) begin
-        key_list_t members = family(random_key(), 17);
+        key_list_t members = empty_family(17);
         key_list_t victims;
         insert_all(members[0:15]);
         wait_quiet();
@@ -1375,24 +1506,43 @@ package kura_tb_pkg;
         race_upset_mask = double_bit(20 + trial, 40 + trial);
         race_active = 1'b1;
         send_update(OP_INSERT, members[16]);
-        cycles(36 + 2 * trial);
-        plant_upset(race_upset_key, race_upset_mask, 1'b0);
+        cycles(40 + 3 * trial);
+        plant_upset(race_upset_key, race_upset_mask, 1'b0, 200);
         wait_updates_done();
         cycles(3 * LATENCY + 10);
+        members.push_back(corrupted(race_upset_key, race_upset_mask));
         if (race_active)
           fail("the insert raced by an upset gave no status");
         else
-          resolve_race();
+          resolve_race(members);
         wait_quiet();
-        members.push_back(race_upset_key ^ race_upset_mask[118:15]);
         lookup_all(members);
+        check_counters();
+        check_log();
         for (int index = 0; index < STASH_ENTRIES; index++)
           if (model.stash_used[index])
             send_update(OP_DELETE, model.stash_key[index]);
         wait_quiet();
       end
+      // states that differ only in which slot of a full bucket holds which key are left open, since no output shows
+      // that until a delete
+      check_victim_counter();
+      begin
+        int found_by_read = model.uncorrectable_victims;
+        foreach (alternatives[index]) begin
+          if (alternatives[index].victim_slot != model.victim_slot)
+            fail("the states that fit the racing upsets still differ in the victim slot counter after a plain chain");
+          if (alternatives[index].uncorrectable_victims < found_by_read)
+            found_by_read = alternatives[index].uncorrectable_victims;
+        end
+        $display("racing upsets: at least %0d found uncorrectable by the entry read of their victim, %0d states fit",
+                 found_by_read, alternatives.size() + 1);
+        if (found_by_read == 0)
+          fail("no racing upset is known to have landed between the probe and the entry read of its victim");
+      end
       check_status_register();
       check_counters();
+      check_log();
 
       // an uncorrectable place is reused and never moved
       do_update(OP_INSERT, keys[16]);
@@ -1403,6 +1553,50 @@ package kura_tb_pkg;
       check_log();
       check_counters();
       check_status_register();
+    endtask
+
+    function bit buckets_empty(key_t key, bit [WAYS-1:0] ways = 4'b1111);
+      for (int way = 0; way < WAYS; way++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (ways[way] && model.row[way][bucket_of(key, way)][slot] != '0)
+            return 0;
+      return 1;
+    endfunction
+
+    // keys that share four buckets that are still empty
+    function key_list_t empty_family(int count);
+      key_t base;
+      do
+        base = random_key();
+      while (!buckets_empty(base));
+      return family(base, count);
+    endfunction
+
+    // the key that a row holds after an upset of mask
+    function key_t corrupted(key_t key, logic [127:0] mask);
+      return key ^ mask[118:15];
+    endfunction
+
+    // whether the buckets of two keys differ in every way
+    function bit ways_apart(key_t first, key_t second);
+      for (int way = 1; way < WAYS; way++)
+        if (bucket_of(first, way) == bucket_of(second, way))
+          return 0;
+      return 1;
+    endfunction
+
+    // A plain chain in fresh buckets, then a find of each key: the key left in the stash shows the victim slot
+    // counter, which no other output gives.
+    task check_victim_counter();
+      key_list_t members = empty_family(17);
+      insert_all(members);
+      foreach (members[index])
+        send_update(OP_FIND, members[index]);
+      wait_updates_done();
+      for (int index = 0; index < STASH_ENTRIES; index++)
+        if (model.stash_used[index])
+          send_update(OP_DELETE, model.stash_key[index]);
+      wait_quiet();
     endtask
 
     task run_reset_core();
