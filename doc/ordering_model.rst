@@ -249,7 +249,7 @@ counterexamples below are those. Slot numbers count from the first slot of the r
 Results
 -------
 
-The figures below are from one ``make all`` on a 15-thread machine shared with other jobs (load about 8). Total time
+The figures below are from one ``make all`` on a 15-thread machine that was running other jobs at a load of about 8. Total time
 includes generating and compiling the verifier, which takes about 45 s for each size of the message model.
 
 .. list-table::
