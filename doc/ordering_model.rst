@@ -7,7 +7,7 @@ and drain steps of the engine and the states of the error log. Two models hold t
 (``model/kura_messages.m``) treats the engine, the stash, the banks, the scrubber and the error log as processes that
 exchange messages. The cycle model (``model/kura_pipeline.m``) clocks one bank through the real pipeline, stage by
 stage. Both follow the Kura-EMT specification and the Kura-EMT interface. They were written alongside the RTL, not
-before it, and the RTL as it stood was read only to compare the two findings below with it.
+before it.
 
 ``make model`` at the top, or ``make -C model all``, generates, compiles and runs every check and fails if any check
 finds an error or runs longer than 300 s. Build products and logs go to ``build/model``. Each verifier is generated
@@ -249,8 +249,9 @@ counterexamples below are those. Slot numbers count from the first slot of the r
 Results
 -------
 
-The figures below are from one ``make all`` on a 15-thread machine that was running other jobs at a load of about 8. Total time
-includes generating and compiling the verifier, which takes about 45 s for each size of the message model.
+The figures below are from one ``make all`` on a 15-thread machine that was running other jobs at a load of about 8.
+The whole run took 256 s. Generating and compiling the verifier takes about 45 s for each size of the message model
+and about 12 s for each size of the cycle model, so the message model needs about 220 s and the cycle model about 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -259,31 +260,25 @@ includes generating and compiling the verifier, which takes about 45 s for each 
      - States
      - Rules fired
      - Search (s)
-     - Total (s)
    * - ``messages-moves``
      - 2,007,932
      - 5,779,937
-     - 80, of which about 60 for the liveness property
-     - 127
+     - 77, of which about 60 for the liveness property
    * - ``messages-errors``
-     - 4,265,486
-     - 13,416,336
-     - 52
-     - 97
+     - 4,271,322
+     - 13,429,072
+     - 51
    * - ``pipeline-visibility``
      - 271,285
      - 340,768
      - 3
-     - 14
    * - ``pipeline-scrub``
      - 493,152
      - 1,574,936
      - 4
-     - 16
 
-The message model takes 224 s at both sizes together and the cycle model 30 s. The ten bad variants take 11 minutes
-in all with one thread, most of it in ``bad-reserve``, which must search every state before its liveness property
-fails.
+The ten bad variants take 11 minutes in all with one thread, most of it in ``bad-reserve``, which must search every
+state before its liveness property fails.
 
 Findings
 --------
@@ -294,22 +289,23 @@ Findings
    the inserted entry, and a lookup corrects it, so the log mask gains slot 0. The write-back writes slot 1 only, yet
    the specification's rule (section Error log, row Write-back) moves the entry to replace and clears the mask. The
    next lookup corrects slot 0 again, and the entry becomes hard, though slot 0 was never rewritten. This is R2
-   reached through the hazard window. The models take this rule instead: a write-back removes from the log mask the
-   slots that it wrote, and the entry moves to replace when the mask empties, as for entry writes. The bank's
-   write-back must then report its written slots to the log. The error log RTL as read clears the whole mask on a
-   write-back, so the finding applies to it.
+   reached through the hazard window. The rule that the model checks instead is that a write-back removes from the
+   log mask the slots that it wrote, and the entry moves to replace when the mask empties, as for entry writes. The
+   specification has since taken this rule (section Error log). The model passes the written slots from the bank to
+   the log, where the specification lets the log follow the window mask itself.
 
 2. A write-back restores an entry that a later read found uncorrectable. Key K has a single upset, a scrub read of
    its bucket loads the corrected entry, and a write-back is pending. A second upset makes K's entry uncorrectable.
    An insert of K probes, finds no hit and a free place, and writes K there. The write-back has meanwhile restored
    K's old entry from its buffer, so K is held twice. If the insert changed the result, lookups may return either
-   one, and a later delete removes only one copy. The hazard window covers entry writes but not reads. The
-   models take this fix: when the first probe of an insert finds no hit but an uncorrectable place while a scrub read
-   or write-back is outstanding, the engine waits until the scrubber has neither, then probes again. Dropping the slot
-   from the write-back mask when a later read finds it uncorrectable is not enough alone, because a read in either
-   of the two slots before the write-back reaches L5 only after the write-back has passed L3. A lookup in the same
-   case may still miss with ``result_error`` set and a later lookup find the restored entry. The models accept that.
-   The engine RTL as read has no such wait.
+   one, and a later delete removes only one copy. The hazard window covers entry writes but not reads. The fix that
+   the model checks is that when the first probe of an insert or a delete finds no hit but an uncorrectable place
+   while a scrub read or write-back is outstanding, the engine waits until the scrubber has neither, then probes
+   again. The specification has since taken this rule for every request (section Delete, find and stash drain).
+   Dropping the slot from the write-back mask when a later read finds it uncorrectable is not enough alone, because
+   a read in either of the two slots before the write-back reaches L5 only after the write-back has passed L3. A
+   lookup in the same case may still miss with ``result_error`` set and a later lookup find the restored entry. The
+   model accepts that.
 
 Decisions and limits
 --------------------

@@ -612,14 +612,18 @@ begin
     endfor;
   endif;
 
+  -- a write-back still to come may restore an entry that this probe found uncorrectable
+  if REPROBE_AFTER_SCRUB & (engine.step = STEP_INSERT | engine.step = STEP_DELETE)
+     & isundefined(hit_way) & !m.stash_hit
+     & (scrubber.phase = WAIT_EVENTS | scrubber.phase = WB_WAITING | scrubber.phase = WAIT_WB)
+     & exists w: way_t do exists s: slot_t do m.answer[w].bad[s] endexists endexists then
+    engine.phase := WAIT_SCRUB;
+    return;
+  endif;
+
   switch engine.step
   case STEP_INSERT:
-    -- a write-back still to come may restore an entry that this probe found uncorrectable
-    if REPROBE_AFTER_SCRUB & isundefined(hit_way)
-       & (scrubber.phase = WAIT_EVENTS | scrubber.phase = WB_WAITING | scrubber.phase = WAIT_WB)
-       & exists w: way_t do exists s: slot_t do m.answer[w].bad[s] endexists endexists then
-      engine.phase := WAIT_SCRUB;
-    elsif !isundefined(hit_way) then
+    if !isundefined(hit_way) then
       set_entry(e, engine.key, engine.result);
       engine_write(hit_way, m.answer[hit_way].hit_slot, e, STEP_FINISH, GHOST_SET);
       engine.status := UPDATED;
@@ -1045,7 +1049,7 @@ rule "probe again after the scrubber"
   engine.phase = WAIT_SCRUB & (scrubber.phase = SCRUB_IDLE | scrubber.phase = READ_WAITING)
 ==>
 begin
-  engine_probe(engine.key, STEP_INSERT);
+  engine_probe(engine.key, engine.step);
 end;
 
 rule "scrub read request"
