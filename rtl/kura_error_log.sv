@@ -22,6 +22,7 @@ module kura_error_log
 
   // stage 1: compare the incoming slot against the log
   logic [WAYS-1:0]                                event_valid;
+  logic [WAYS-1:0]                                event_scrub;
   logic [BUCKET_BITS-1:0]                         event_bucket [WAYS];
   logic [ENTRIES_PER_BUCKET-1:0]                  event_corrected [WAYS];
   logic [ENTRIES_PER_BUCKET-1:0]                  event_bad [WAYS];
@@ -36,6 +37,8 @@ module kura_error_log
   logic [LOG_ENTRIES-1:0]                         write_back_match;
   logic [WAYS-1:0]                                write_ways;
   logic [WAYS-1:0]                                read_follows;
+  logic [BUCKET_BITS-1:0]                         window_bucket [WAYS];
+  logic [ENTRIES_PER_BUCKET-1:0]                  window_mask [WAYS];
   logic [WAYS-1:0]                                read_found;
   logic [LOG_ENTRIES-1:0]                         release_entry;
   logic [WAYS-1:0]                                write_follows;
@@ -52,6 +55,7 @@ module kura_error_log
   logic [LOG_ENTRIES-1:0]                         applied_write_back_match;
   logic [SLOT_BITS-1:0]                           applied_slot;
   logic                                           applied_entry_write;
+  logic [ENTRIES_PER_BUCKET-1:0]                  applied_written [WAYS];
   logic [WAYS-1:0]                                applied_read_follows;
   logic [WAYS-1:0]                                applied_write_follows;
   logic [WAYS-1:0]                                applied_found;
@@ -65,6 +69,7 @@ module kura_error_log
   logic [LOG_ENTRIES-1:0]                         write_back_hit;
   logic [ENTRIES_PER_BUCKET-1:0]                  hit_corrected [LOG_ENTRIES];
   logic [ENTRIES_PER_BUCKET-1:0]                  hit_bad [LOG_ENTRIES];
+  logic [ENTRIES_PER_BUCKET-1:0]                  hit_written [LOG_ENTRIES];
   logic [WAYS-1:0]                                found;
   logic [WAYS-1:0]                                allocate;
   logic [WAYS-1:0]                                dropped;
@@ -82,6 +87,7 @@ module kura_error_log
   // read events with errors
   for (genvar w = 0; w < WAYS; w++) begin : g_event
     assign event_valid[w] = bank_events[w].valid;
+    assign event_scrub[w] = bank_events[w].scrub;
     assign event_bucket[w] = bank_events[w].bucket;
     assign event_corrected[w] = bank_events[w].corrected;
     assign event_bad[w] = bank_events[w].bad;
@@ -120,6 +126,23 @@ module kura_error_log
     read_found = '0;
     for (int i = 0; i < LOG_ENTRIES; i++)
       read_found = read_found | (way_select[i] & {WAYS{read_match[i]}});
+  end
+
+  // write-back windows
+  // each way rebuilds its bank's window mask from the events, and a write-back takes it here, ahead of later slots
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (!rst_n) begin
+        window_bucket[w] <= '0;
+        window_mask[w] <= '0;
+      end else if (event_valid[w] && event_scrub[w]) begin
+        window_bucket[w] <= event_bucket[w];
+        window_mask[w] <= ~event_bad[w];
+      end else if (write_ways[w] && log_write.entry_write && log_write.bucket == window_bucket[w]) begin
+        window_mask[w] <= window_mask[w] & ~(ENTRIES_PER_BUCKET'(1) << log_write.slot);
+      end
+      applied_written[w] <= window_mask[w];
+    end
   end
 
   // forwarding from stage 2
@@ -183,6 +206,7 @@ module kura_error_log
     for (int i = 0; i < LOG_ENTRIES; i++) begin
       hit_corrected[i] = applied_corrected[entry_way[i]];
       hit_bad[i] = applied_bad[entry_way[i]];
+      hit_written[i] = applied_written[entry_way[i]];
     end
   end
 
@@ -297,8 +321,8 @@ module kura_error_log
       end
 
       if (write_back_hit[i]) begin
-        next_mask[i] = '0;
-        if (entry_state[i] == LOG_SOFT)
+        next_mask[i] = entry_mask[i] & ~hit_written[i];
+        if (entry_state[i] == LOG_SOFT && next_mask[i] == '0)
           next_state[i] = LOG_REPLACE;
       end
 

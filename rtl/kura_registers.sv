@@ -54,8 +54,13 @@ module kura_registers
   assign aging_low = aging_access && !address[0];
   assign log_index = address[3:0];
 
-  assign log_word = 32'({log_mask[log_index], log_bucket[log_index], log_way[log_index], log_uncorrectable[log_index],
-                         log_state[log_index]});
+  // a freed entry keeps its old fields inside the log, so it reads as zero here
+  always_comb begin
+    log_word = '0;
+    if (log_state[log_index] != LOG_FREE)
+      log_word = 32'({log_mask[log_index], log_bucket[log_index], log_way[log_index], log_uncorrectable[log_index],
+                      log_state[log_index]});
+  end
 
   always_comb begin
     register_word = '0;
