@@ -17,6 +17,7 @@ module kura_engine
   input  probe_answer_t probe_answer,
   input  logic entry_answer_valid,
   input  entry_answer_t entry_answer,
+  input  logic scrub_outstanding,
   output logic busy,
   output logic [3:0] stash_count
 );
@@ -28,7 +29,8 @@ module kura_engine
     STATE_READ,
     STATE_WRITE,
     STATE_NEXT,
-    STATE_DRAIN
+    STATE_DRAIN,
+    STATE_HOLD
   } state_t;
 
   typedef enum logic [1:0] {
@@ -70,6 +72,9 @@ module kura_engine
   logic [SLOT_BITS-1:0] victim_slot;
   logic [SLOT_BITS-1:0] victim_slot_next;
   logic [STASH_INDEX_BITS:0] drain_index;
+  logic scrub_seen;
+  logic reprobed;
+  logic hold_for_scrub;
   logic [STASH_INDEX_BITS-1:0] drain_entry;
 
   logic [2:0] op_kind;
@@ -114,6 +119,11 @@ module kura_engine
   logic place_found;
   logic [1:0] place_way;
   logic [SLOT_BITS-1:0] place_slot;
+
+  // A scrub write-back may still restore an entry that this probe found uncorrectable, so the request probes
+  // again once the scrubber is idle.
+  assign hold_for_scrub = purpose == PURPOSE_REQUEST && !reprobed && scrub_seen && !hit_found
+                          && !answer.stash_hit && |answer.bad;
 
   // outputs
   assign request_take = state == STATE_IDLE && !status_valid && sweep_done && request_valid;
@@ -321,6 +331,8 @@ module kura_engine
       victim_slot <= '0;
       reserve_index <= '0;
       drain_index <= '0;
+      scrub_seen <= 1'b0;
+      reprobed <= 1'b0;
     end else begin
       if (status_valid && status_ready) begin
         status_valid <= 1'b0;
@@ -338,6 +350,8 @@ module kura_engine
             request_result <= request_data[118:104];
             item_empty <= request_data[127:125] == UPDATE_DELETE;
             moves <= '0;
+            reprobed <= 1'b0;
+            scrub_seen <= 1'b0;
             if (operation_known) begin
               op_valid <= 1'b1;
               op_kind <= MAINT_PROBE;
@@ -353,13 +367,28 @@ module kura_engine
         end
 
         STATE_PROBE: begin
+          if (scrub_outstanding) begin
+            scrub_seen <= 1'b1;
+          end
           if (probe_answer_valid) begin
             state <= STATE_DECIDE;
           end
         end
 
+        STATE_HOLD: begin
+          if (!scrub_outstanding) begin
+            op_valid <= 1'b1;
+            op_kind <= MAINT_PROBE;
+            scrub_seen <= 1'b0;
+            state <= STATE_PROBE;
+          end
+        end
+
         STATE_DECIDE: begin
-          case (purpose)
+          if (hold_for_scrub) begin
+            reprobed <= 1'b1;
+            state <= STATE_HOLD;
+          end else case (purpose)
             PURPOSE_REQUEST: begin
               case (request_operation)
                 UPDATE_INSERT: begin

@@ -80,6 +80,8 @@ module kura_maintenance
     .level         (queue_level)
   );
 
+  logic scrub_outstanding;
+
   kura_engine u_engine (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -97,6 +99,7 @@ module kura_maintenance
     .probe_answer       (probe_answer),
     .entry_answer_valid (entry_answer_valid),
     .entry_answer       (entry_answer),
+    .scrub_outstanding  (scrub_outstanding),
     .busy               (engine_busy),
     .stash_count        (stash_count)
   );
@@ -117,7 +120,8 @@ module kura_maintenance
     .op_valid    (scrub_op_valid),
     .op          (scrub_op),
     .op_grant    (scrub_grant),
-    .position    (scrub_position)
+    .position    (scrub_position),
+    .outstanding (scrub_outstanding)
   );
 
   kura_error_log u_error_log (

@@ -11,7 +11,8 @@ module kura_scrubber
   output logic                                    op_valid,
   output maint_op_t                               op,
   input  logic                                    op_grant,
-  output logic [BUCKET_BITS-1:0]                  position
+  output logic [BUCKET_BITS-1:0]                  position,
+  output logic                                    outstanding
 );
 
   typedef enum logic [2:0] {
@@ -56,6 +57,9 @@ module kura_scrubber
       revisit_choice <= revisit_index;
     end
   end
+
+  // from the edge after the read's grant until its write-back has passed L3
+  assign outstanding = state == SCRUB_EVENTS || state == SCRUB_WRITE_BACK || state == SCRUB_SETTLE;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
