@@ -88,7 +88,14 @@ module kura_registers
   assign log_free_index = log_index;
   assign aging_read_request = state == AGING_ISSUE && aging_read_ready;
   assign aging_read_row = address[7:1];
-  assign acknowledge = state == ACKNOWLEDGE;
+
+  // the acknowledge crosses to cfg_clk, so it leaves a flop and never a state decode
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      acknowledge <= 1'b0;
+    else
+      acknowledge <= state == ACKNOWLEDGE;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
