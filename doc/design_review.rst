@@ -97,3 +97,53 @@ are described in Ordering model.
      - breaks function
      - An entry read with an uncorrectable error is never moved, and an insert may reuse its place.
      - ``+test=upset`` (a double upset planted in the chosen victim before the chain reaches it)
+
+Faults found in later work
+--------------------------
+
+The same table, for the faults that the design work itself found in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Slot 1 of a bucket is corrected by a scrub read (soft, write-back pending); an insert writes slot 0, which the
+       hazard window takes out of the write-back; a new upset in slot 0 is corrected by a lookup; the write-back
+       writes slot 1 only, yet moves the entry to replace, and the next correction of slot 0 makes it hard though
+       slot 0 was never rewritten.
+     - breaks function
+     - A write-back frees only the log slots that it wrote, and the entry moves to replace when its mask empties. The
+       log follows the bank's window from the events that it sees in order.
+     - Message model (``make -C model bad-write-back-log`` shows the old rule failing); ``+test=log``
+   * - R13
+     - Key K has a single upset and a scrub read buffers its corrected entry; a second upset makes K uncorrectable; an
+       insert of K finds no hit and writes K elsewhere, and the pending write-back restores the old K, so K is held
+       twice.
+     - breaks function
+     - When the first probe of a request meets an uncorrectable place while a scrub read or write-back is
+       outstanding, the engine waits for the scrubber and probes again.
+     - Message model (``make -C model bad-reprobe``); ``+test=upset``
+   * - R14
+     - The plan puts syndrome and correction of each slot in L5. XNOR2 cells take 50 to 65 ps at SS, so the 64-input
+       syndrome trees and the correction left 5 ps after placement, with no room for the clock tree.
+     - costs margin
+     - The first syndrome levels move into L4, behind the SRAM read. Latency and ports are unchanged.
+     - Run bank-E (+129 ps on the correction path)
+   * - R15
+     - The top's seven core clock chains must hold its 5,704 core flops, 815 each, above the plan's about 800.
+     - costs margin
+     - Kept at seven chains within 2% of 800, since an eighth would add a port pair. The chain check holds the
+       chains to 820 flops.
+     - Scan stage report and the floorplan and scan check
+   * - R16
+     - The plan estimates 16,000 cells at the top; placement gives 30,189, because the stash and the engine's copy of
+       it, the error log and the transport registers are larger than planned.
+     - costs margin
+     - No change of function. The placed total (83,065) is reported against the plan's 112,000.
+     - Target check, total of placed cells
