@@ -73,7 +73,8 @@
       "+test=upset",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=registers"
+      "+test=registers",
+      "+test=restore"
     ]
   },
   "spec": "doc/specification.rst",

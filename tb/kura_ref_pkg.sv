@@ -262,6 +262,12 @@ package kura_ref_pkg;
     // entry reads of the chain that found the victim place uncorrectable (step b)
     int uncorrectable_victims;
 
+    // write-back buffer and hazard window of each bank
+    bit window_open [WAYS];
+    int window_bucket [WAYS];
+    logic [3:0] window_mask [WAYS];
+    logic [127:0] window_row [WAYS][SLOTS];
+
     function new();
       reset();
     endfunction
@@ -279,6 +285,8 @@ package kura_ref_pkg;
         log_table[index] = '0;
       victim_slot = 0;
       uncorrectable_victims = 0;
+      foreach (window_open[way])
+        window_open[way] = 0;
       corrected_count = 0;
       uncorrectable_count = 0;
       dropped_count = 0;
@@ -472,6 +480,37 @@ package kura_ref_pkg;
       store(way, bucket, slot, valid ? encode(1'b1, key, result) : '0);
       write_event(way, bucket, slot);
       aging[way][bucket][slot] = valid;
+      if (window_open[way] && window_bucket[way] == bucket)
+        window_mask[way][slot] = 1'b0;
+    endfunction
+
+    // a scrub read of one bucket index in all four ways; a way with a corrected slot keeps its corrected bucket
+    // for the write-back, less its uncorrectable slots
+    function void scrub_read(int bucket);
+      logic [3:0] corrected;
+      logic [3:0] bad;
+      for (int way = 0; way < WAYS; way++) begin
+        bucket_masks(way, bucket, corrected, bad);
+        read_event(way, bucket, corrected, bad);
+        window_open[way] = corrected != 0;
+        window_bucket[way] = bucket;
+        window_mask[way] = ~bad;
+        for (int slot = 0; slot < SLOTS; slot++)
+          window_row[way][slot] = encode(entry_valid[way][bucket][slot], entry_key[way][bucket][slot],
+                                         entry_result[way][bucket][slot]);
+      end
+    endfunction
+
+    function void scrub_write_back();
+      for (int way = 0; way < WAYS; way++) begin
+        if (!window_open[way])
+          continue;
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (window_mask[way][slot])
+            store(way, window_bucket[way], slot, window_row[way][slot]);
+        write_back_event(way, window_bucket[way], window_mask[way]);
+        window_open[way] = 0;
+      end
     endfunction
 
     function bit find_in_table(key_t key, output place_t place);

@@ -69,6 +69,11 @@ package kura_tb_pkg;
     longint ready_rise_delay = -1;
 
     // stimulus controls
+    bit hold_slots = 1'b0;
+    key_t quiet_keys[$];
+    bit plan_busy[$];
+    key_t plan_key[$];
+    longint plan_last_cycle;
     int lookup_percent = 0;
     int random_key_percent = 0;
     key_t lookup_pool[$];
@@ -187,7 +192,8 @@ package kura_tb_pkg;
         if (vif.update_status_valid !== 1'b0)
           fail("update_status_valid is not low in core reset");
       end
-      if ((!vif.rst_n && cycle > reset_low_edge + SYNC_SLACK) || (vif.rst_n && cycle < reset_high_edge + SWEEP_CYCLES))
+      if ((!vif.rst_n && cycle > reset_low_edge + SYNC_SLACK) ||
+          (vif.rst_n && cycle > reset_low_edge + SYNC_SLACK && cycle < reset_high_edge + SWEEP_CYCLES))
         if (vif.update_ready !== 1'b0)
           fail($sformatf("update_ready is high in core reset or sweep (%0d cycles after reset)", cycle - reset_high_edge));
       if (vif.rst_n && vif.update_ready === 1'b1 && ready_rise_delay < 0)
@@ -207,6 +213,7 @@ package kura_tb_pkg;
           logic [127:0] request = inflight.pop_front();
           logic [31:0] want;
           if (race_active && request[103:0] == race_insert_key) begin
+            race_status_cycle = cycle;
             race_active = 1'b0;
             race_request = request;
             race_status = vif.update_status;
@@ -314,9 +321,22 @@ package kura_tb_pkg;
         window_cycles++;
 
       // drive lookups
-      if (lookup_script.size() != 0) begin
+      if (plan_busy.size() != 0) begin
+        vif.lookup_valid <= plan_busy[0];
+        vif.lookup_key <= plan_busy[0] ? plan_key[0] : random_key();
+        vif.lookup_tag <= next_tag;
+        next_tag += plan_busy[0];
+        void'(plan_busy.pop_front());
+        void'(plan_key.pop_front());
+        plan_last_cycle = cycle;
+      end else if (lookup_script.size() != 0) begin
         vif.lookup_valid <= 1'b1;
         vif.lookup_key <= lookup_script.pop_front();
+        vif.lookup_tag <= next_tag;
+        next_tag++;
+      end else if (hold_slots) begin
+        vif.lookup_valid <= 1'b1;
+        vif.lookup_key <= quiet_keys[$urandom_range(quiet_keys.size() - 1)];
         vif.lookup_tag <= next_tag;
         next_tag++;
       end else if (lookup_percent != 0 && $urandom_range(99) < lookup_percent) begin
@@ -885,6 +905,7 @@ package kura_tb_pkg;
 
     // an upset planted while an insert runs, where it lands decides the outcome
     bit race_active = 1'b0;
+    longint race_status_cycle;
     key_t race_insert_key;
     key_t race_upset_key;
     logic [127:0] race_upset_mask;
@@ -1231,6 +1252,46 @@ package kura_tb_pkg;
       end
       check_log();
       adopt_counters(2);
+
+      // With one soft entry, which holds an uncorrectable slot only and so never leaves soft, the scrubber reads it
+      // once for every step of the walk. Each of those reads, and the walk's own read of its bucket, counts one
+      // uncorrectable event.
+      set_scrub(1'b0);
+      free_log();
+      begin
+        key_t stuck = random_key();
+        logic [31:0] first_position;
+        logic [31:0] last_position;
+        logic [31:0] first_count;
+        logic [31:0] last_count;
+        int steps;
+        int passes;
+        int revisits;
+        do_update(OP_INSERT, stuck);
+        plant_upset(stuck, double_bit(70, 71));
+        lookup_all('{stuck});
+        wait_quiet();
+        check_log();
+        check_counters();
+        cfg_read(ADDR_SCRUB_POSITION, first_position);
+        first_count = model.uncorrectable_count;
+        set_scrub(1'b1);
+        cycles(1500);
+        set_scrub(1'b0);
+        cycles(100);
+        cfg_read(ADDR_SCRUB_POSITION, last_position);
+        cfg_read(ADDR_UNCORRECTABLE, last_count);
+        steps = (int'(last_position[8:0]) - int'(first_position[8:0]) + BUCKETS) % BUCKETS;
+        passes = (bucket_of(stuck, 0) - int'(first_position[8:0]) + BUCKETS) % BUCKETS < steps;
+        revisits = int'(last_count) - int'(first_count) - passes;
+        $display("scrubber with one soft entry: %0d walk steps, %0d revisits", steps, revisits);
+        if (steps < 20 || revisits < steps - 1 || revisits > steps + 1)
+          fail($sformatf("with one soft entry the scrubber made %0d walk steps and %0d revisits, expected one revisit a step",
+                         steps, revisits));
+        model.uncorrectable_count = last_count;
+        check_log();
+        check_counters();
+      end
     endtask
 
     task run_log();
@@ -1242,7 +1303,32 @@ package kura_tb_pkg;
       int waited;
       logic [31:0] data;
 
+      for (int way = 0; way < WAYS; way++)
+        check_write_back_skips_slot(way);
       set_scrub(1'b0);
+
+      // two reads of one bucket in back-to-back slots, from an empty log, in every way: the second finds the entry
+      // that the first allocates
+      free_log();
+      for (int way = 0; way < WAYS; way++) begin
+        key_list_t members;
+        place_t place;
+        key_t target;
+        do
+          members = empty_family(16);
+        while (bucket_of(members[0], way) & 9'h004);
+        insert_all(members);
+        foreach (members[index])
+          if (model.find_in_table(members[index], place) && place.way == way && place.slot == way)
+            target = members[index];
+        plant_upset(target, single_bit(5 + way));
+        lookup_all('{target, target, members[0]});
+        wait_quiet();
+        check_log();
+        check_counters();
+        do_update(OP_INSERT, target);
+        free_log();
+      end
 
       // soft, an insert into another slot, replace by write-back, then hard
       insert_all(first[0:1]);
@@ -1307,6 +1393,37 @@ package kura_tb_pkg;
       model.log_register_write(entry);
       check_log();
 
+      // one read that finds the entry of one way and allocates the last free entry for another
+      begin
+        key_list_t members = empty_family(16);
+        key_t others[$];
+        place_t place;
+        int hard = 0;
+        insert_all(members);
+        foreach (model.log_table[entry])
+          hard += model.log_table[entry].state == LOG_HARD;
+        for (int index = 0; index < LOG_ENTRIES - 2 - hard; index++)
+          others.push_back(random_key());
+        insert_all(others);
+        foreach (members[index])
+          if (model.find_in_table(members[index], place) && place.way == 0 && place.slot == 1)
+            plant_upset(members[index], single_bit(11));
+        lookup_all(members[0:0]);
+        foreach (others[index])
+          plant_upset(others[index], single_bit(12));
+        lookup_all(others);
+        wait_quiet();
+        check_log();
+        foreach (members[index])
+          if (model.find_in_table(members[index], place) && place.way == 1 && place.slot == 2)
+            plant_upset(members[index], single_bit(13));
+        lookup_all(members[0:0]);
+        wait_quiet();
+        check_log();
+        check_counters();
+        free_log();
+      end
+
       // fill the log, then count what it drops
       for (int index = 0; index < LOG_ENTRIES + 2; index++)
         spread.push_back(random_key());
@@ -1321,6 +1438,21 @@ package kura_tb_pkg;
       wait_quiet();
       check_log();
       check_counters();
+      lookup_all(spread);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // an uncorrectable read that a full log drops sets no flag of an entry of its way
+      begin
+        key_t lost = random_key();
+        do_update(OP_INSERT, lost);
+        plant_upset(lost, double_bit(40, 41));
+        lookup_all('{lost});
+        wait_quiet();
+        check_log();
+        check_counters();
+      end
       entry = model_log_entry(0, bucket_of(spread[3], 0));
       if (entry < 0)
         entry = 1;
@@ -1389,9 +1521,37 @@ package kura_tb_pkg;
       if (data_word !== low || high !== model.aging_high)
         fail($sformatf("AGING_HIGH after a read of row %0d reads 0x%08h, expected 0x%08h", row, high, model.aging_high));
 
-      // moves set the bits of every place they write, and a delete clears its own
+      // a whole row set, then read twice: the second read returns nothing
+      begin
+        key_t row_keys[$];
+        int full_row;
+        bit empty;
+        do begin
+          full_row = $urandom_range(31);
+          empty = 1;
+          for (int bucket = 16 * full_row; bucket < 16 * full_row + 16; bucket++)
+            for (int slot = 0; slot < SLOTS; slot++)
+              empty &= model.row[0][bucket][slot] == '0;
+        end while (!empty);
+        for (int bucket = 16 * full_row; bucket < 16 * full_row + 16; bucket++)
+          for (int slot = 0; slot < SLOTS; slot++)
+            row_keys.push_back(key_in_bucket(0, bucket));
+        insert_all(row_keys);
+        wait_quiet();
+        check_aging_row(full_row);
+        check_aging_row(full_row);
+        lookup_all(row_keys);
+        wait_quiet();
+        check_aging_row(full_row);
+      end
+
+      // moves set the bits of every place they write, and a delete clears its own; a delete goes just before the
+      // chain, so that no write of the chain can take its clear
       insert_all(moving[0:15]);
-      check_aging_keys(moving[0:0]);
+      other = random_key();
+      do_update(OP_INSERT, other);
+      check_aging_keys('{moving[0], other});
+      do_update(OP_DELETE, other);
       do_update(OP_INSERT, moving[16]);
       wait_quiet();
       check_aging_keys(moving[0:0]);
@@ -1418,6 +1578,19 @@ package kura_tb_pkg;
       wait_quiet();
       check_log();
       check_counters();
+
+      // a single upset in every way and slot, each corrected by its own bank
+      begin
+        key_list_t members = empty_family(16);
+        int bits[16] = '{127, 120, 119, 100, 60, 20, 14, 3, 126, 118, 15, 0, 64, 90, 33, 7};
+        insert_all(members);
+        foreach (members[index])
+          plant_upset(members[index], single_bit(bits[index]));
+        lookup_all(members);
+        wait_quiet();
+        check_log();
+        check_counters();
+      end
 
       // a rewrite heals the entry
       do_update(OP_INSERT, spread[0], 15'h0777);
@@ -1577,6 +1750,256 @@ package kura_tb_pkg;
       return key ^ mask[118:15];
     endfunction
 
+    // slots driven one a cycle from now on: a lookup of key, or an idle slot for key null
+    string write_back_plan = "-+++++++-+++----++++++++++++";
+
+    task plan_slots(string pattern, key_t key = '0);
+      foreach (pattern[index]) begin
+        plan_busy.push_back(pattern[index] != "-");
+        plan_key.push_back(pattern[index] == "k" ? key : quiet_keys[$urandom_range(quiet_keys.size() - 1)]);
+      end
+    endtask
+
+    task wait_plan();
+      while (plan_busy.size() != 0)
+        @(posedge vif.clk);
+    endtask
+
+    // lookups that keep every slot busy and read only clean buckets away from the bucket under test
+    function void make_quiet_keys(int bucket);
+      quiet_keys.delete();
+      while (quiet_keys.size() < 16) begin
+        key_t key = random_key();
+        bit clean = 1;
+        for (int way = 0; way < WAYS; way++)
+          for (int slot = 0; slot < SLOTS; slot++)
+            if (bucket_of(key, way) == bucket || model.entry_state[way][bucket_of(key, way)][slot] != CLEAN)
+              clean = 0;
+        if (clean)
+          quiet_keys.push_back(key);
+      end
+    endfunction
+
+    // the status of the next request on key is taken, not executed, so that the caller can order the model
+    task hold_status(key_t key);
+      race_insert_key = key;
+      race_active = 1'b1;
+    endtask
+
+    task wait_held_status(int limit);
+      int waited = 0;
+      while (race_active && waited < limit) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+    endtask
+
+    // A write-back that skips a slot rewritten after its scrub read must leave that slot in the log mask (ordering
+    // model, finding 1). The slots are planned so that the insert's probe, the scrub read, the insert's write, a
+    // new upset with its lookup and the write-back come in that order.
+    task check_write_back_skips_slot(int way);
+      logic [31:0] position;
+      int bucket;
+      key_list_t members;
+      key_t held;
+      key_t key;
+      place_t place;
+      longint start;
+      logic [31:0] want;
+
+      // a full family whose bucket in this way is the walk's next one, with slot 0 of that bucket emptied
+      set_scrub(1'b0);
+      free_log();
+      cfg_read(ADDR_SCRUB_POSITION, position);
+      bucket = position[8:0];
+      do
+        members = family(key_in_bucket(way, bucket), 17);
+      while (!buckets_empty(members[0]));
+      insert_all(members[0:15]);
+      foreach (members[index])
+        if (index < 16 && model.find_in_table(members[index], place) && place.way == way && place.bucket == bucket) begin
+          if (place.slot == 0)
+            send_update(OP_DELETE, members[index]);
+          if (place.slot == 1)
+            held = members[index];
+        end
+      key = members[16];
+      wait_quiet();
+      plant_upset(held, single_bit(40));
+      make_quiet_keys(bucket);
+
+      // every slot busy while scrubbing starts and the insert waits for a slot
+      hold_slots = 1'b1;
+      cycles(20);
+      cfg_write_word(ADDR_CONTROL, 32'h1);
+      model.scrub_enable = 1;
+      hold_status(key);
+      send_update(OP_INSERT, key, 15'h0123);
+      while (update_queue.size() != 0)
+        @(posedge vif.clk);
+      cycles(20);
+
+      // probe, scrub read of the walk's bucket, then the insert's write before the read's events are back
+      start = cycle + 1;
+      plan_slots(write_back_plan);
+      wait_held_status(60);
+      if (race_active) begin
+        race_active = 1'b0;
+        fail("the insert's write did not take the slots planned between the scrub read and its write-back");
+        hold_slots = 1'b0;
+        return;
+      end
+      $display("finding 1: insert status %0d cycles after the planned probe slot", race_status_cycle - start);
+      model.scrub_read(bucket);
+      want = model.execute(race_request);
+      if (race_status !== want)
+        fail($sformatf("insert before a write-back: status 0x%08h, expected 0x%08h", race_status, want));
+
+      // a new upset in the inserted entry, corrected by a lookup, then the write-back, then more lookups
+      wait_plan();
+      plant_upset(key, single_bit(77));
+      plan_slots("kk++++++++++++++++", key);
+      wait_plan();
+      plan_slots("-++++++kkk+++", key);
+      while (plan_busy.size() > 10)
+        @(posedge vif.clk);
+      cycles(2);
+      model.scrub_write_back();
+      wait_plan();
+      cycles(LATENCY + 2);
+      if (model_log_entry(way, bucket) < 0 || model.log_table[model_log_entry(way, bucket)].state != LOG_SOFT)
+        fail("the planned slots did not leave the entry soft in the model");
+      check_log();
+      check_counters();
+
+      // the scrubber's revisit of the soft entry writes the slot back, and the walk goes on over clean buckets
+      hold_slots = 1'b0;
+      model.scrub_read(bucket);
+      model.scrub_write_back();
+      set_scrub(1'b0);
+      wait_quiet();
+      check_log();
+      check_counters();
+
+      // a rewrite of the key
+      do_update(OP_INSERT, key, 15'h0456);
+      lookup_all('{key, held});
+      wait_quiet();
+      check_log();
+      check_counters();
+    endtask
+
+    // An insert whose first probe meets its own key made uncorrectable, while a write-back that will restore the
+    // key is pending, must probe again and rewrite it (ordering model, finding 2). The insert follows a find, so
+    // that the scrub read takes the slot planned for it, and its probe lands before or after the write-back.
+    task check_restored_entry();
+      int reprobed[8] = '{default: 0};
+      for (int trial = 0; trial < 9; trial++) begin
+        logic [2:0] operation = trial % 3 == 0 ? OP_INSERT : trial % 3 == 1 ? OP_DELETE : OP_FIND;
+        logic [31:0] position;
+        logic [31:0] count;
+        int bucket;
+        key_t filler;
+        key_t key;
+        key_t other;
+        kura_ref_model early;
+        kura_ref_model late;
+        logic [31:0] want_early;
+        logic [31:0] want_late;
+        string gap = "";
+
+        set_scrub(1'b0);
+        cfg_read(ADDR_SCRUB_POSITION, position);
+        bucket = position[8:0];
+        filler = key_in_bucket(0, bucket);
+        key = key_in_bucket(0, bucket);
+        other = random_key();
+        do_update(OP_INSERT, filler);
+        do_update(OP_INSERT, key, 15'h1111);
+        do_update(OP_DELETE, filler);
+        do_update(OP_INSERT, other);
+        wait_quiet();
+        plant_upset(key, single_bit(3));
+        make_quiet_keys(bucket);
+
+        hold_slots = 1'b1;
+        cycles(20);
+        cfg_write_word(ADDR_CONTROL, 32'h1);
+        model.scrub_enable = 1;
+        hold_status(key);
+        send_update(OP_FIND, other);
+        send_update(operation, key, 15'h2222);
+        while (update_queue.size() != 0)
+          @(posedge vif.clk);
+        cycles(20);
+
+        // the find's probe, the scrub read, a second upset of the key, then free slots
+        for (int index = 0; index < 3 + trial % 6; index++)
+          gap = {gap, "+"};
+        plan_slots({"-", gap, "-+++"});
+        while (plan_busy.size() > 3)
+          @(posedge vif.clk);
+        model.scrub_read(bucket);
+        wait_plan();
+        plant_upset(key, single_bit(9), 1'b1, 4);
+        hold_slots = 1'b0;
+        wait_held_status(200);
+        if (race_active) begin
+          race_active = 1'b0;
+          fail("the insert of a key made uncorrectable before its write-back gave no status");
+          return;
+        end
+
+        // the probe came before the write-back and was repeated after it, or came after the write-back
+        early = new model;
+        early.compare_events(key);
+        early.scrub_write_back();
+        want_early = early.execute(race_request);
+        late = new model;
+        late.scrub_write_back();
+        want_late = late.execute(race_request);
+        wait_quiet();
+        cfg_read(ADDR_UNCORRECTABLE, count);
+        model = count == early.uncorrectable_count ? early : late;
+        reprobed[operation] += count == early.uncorrectable_count;
+        set_scrub(1'b0);
+
+        // one copy only: after a delete the key is gone
+        if (race_status !== want_late || race_status !== want_early) begin
+          fail($sformatf("request op %0d on key 0x%026h while a write-back that restores it is pending: status 0x%08h (code %0d), expected 0x%08h (code %0d)",
+                         operation, key, race_status, race_status[25:23], want_late, want_late[25:23]));
+          lookup_all('{key});
+          do_update(OP_DELETE, key);
+          lookup_all('{key});
+          return;
+        end
+        check_log();
+        check_counters();
+        lookup_all('{key});
+        if (operation != OP_DELETE)
+          do_update(OP_DELETE, key);
+        lookup_all('{key});
+        wait_quiet();
+        check_log();
+        check_counters();
+      end
+      $display("finding 2: probes repeated after the write-back for %0d inserts, %0d deletes and %0d finds of 3 each",
+               reprobed[OP_INSERT], reprobed[OP_DELETE], reprobed[OP_FIND]);
+      if (reprobed[OP_INSERT] == 0 || reprobed[OP_DELETE] == 0 || reprobed[OP_FIND] == 0)
+        fail("a request kind never probed its key between the scrub read and the write-back");
+    endtask
+
+    // every log entry that software can free
+    task free_log();
+      check_log();
+      for (int entry = 0; entry < LOG_ENTRIES; entry++)
+        if (model.log_table[entry].state != LOG_FREE && model.log_table[entry].state != LOG_HARD) begin
+          cfg_write_word(ADDR_LOG + 16'(log_index_of[entry]), 32'h0);
+          model.log_register_write(entry);
+        end
+      check_log();
+    endtask
+
     // whether the buckets of two keys differ in every way
     function bit ways_apart(key_t first, key_t second);
       for (int way = 1; way < WAYS; way++)
@@ -1606,6 +2029,12 @@ package kura_tb_pkg;
       for (int index = 0; index < 40; index++)
         keys.push_back(random_key());
       insert_all(keys);
+      begin
+        key_list_t members = empty_family(16);
+        insert_all(members);
+        foreach (members[index])
+          keys.push_back(members[index]);
+      end
       set_scrub(1'b0);
       plant_upset(keys[1], single_bit(50));
       plant_upset(keys[2], double_bit(50, 51));
@@ -1669,6 +2098,24 @@ package kura_tb_pkg;
         check_counters();
         check_status_register();
         set_scrub(1'b0);
+      end
+
+      // a core reset of one cycle in the middle of a chain, at offsets that catch stash changes in flight
+      for (int trial = 0; trial < 8; trial++) begin
+        key_list_t members = empty_family(17);
+        insert_all(members[0:15]);
+        wait_quiet();
+        send_update(OP_INSERT, members[16]);
+        cycles(100 + 3 * trial);
+        core_reset(0);
+        wait_sweep();
+        cycles(20);
+        wait_quiet();
+        check_status_register();
+        lookup_all(members);
+        wait_quiet();
+        check_log();
+        check_counters();
       end
     endtask
 
@@ -1814,6 +2261,7 @@ package kura_tb_pkg;
         "reset_core": run_reset_core();
         "reset_cfg": run_reset_cfg();
         "registers": run_registers();
+        "restore": check_restored_entry();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
 
