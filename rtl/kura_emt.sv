@@ -105,8 +105,14 @@ module kura_emt
     .q     (core_rst_n)
   );
 
-  always_ff @(posedge clk) begin
-    bank_rst_n <= {WAYS{core_rst_n}};
+  // bank resets
+  // Each bank gets its own reset flop, placed beside it. The keep attribute stops synthesis from merging the
+  // four copies into one flop that would have to reach across the die.
+  for (genvar way = 0; way < WAYS; way++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n[way] <= core_rst_n;
+    end
   end
 
   // reset sweep

@@ -11,13 +11,21 @@ module kura_sweep
   logic started;
 
   // The count starts one edge after reset so that the first slot sampled out of reset clears bucket 0.
+  // started equals the registered reset of each bank, and keep stops synthesis from merging it into one of them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       sweep_active <= 1'b1;
       sweep_bucket <= '0;
     end else begin
-      started <= 1'b1;
       if (started && sweep_active) begin
         sweep_bucket <= sweep_bucket + 1'b1;
         if (sweep_bucket == BUCKET_BITS'(BUCKETS - 1)) begin
