@@ -88,8 +88,30 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 source flow/$level/pins.tcl
 
 # constants
+# repair_tie_fanout puts each tie cell on its load pin. For a macro pin that is inside the macro, off the rows,
+# where check_power_grid finds the cell unconnected, so such tie cells are left for global placement.
 repair_tie_fanout -separation 0 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 0 [get_lib_pins */$tie_high_cell/H]
+set macro_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $tie_low_cell $tie_high_cell]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        $inst setPlacementStatus UNPLACED
+      }
+    }
+  }
+  if {![$inst isPlaced]} {
+    incr macro_ties
+  }
+}
+puts "tie cells of macro pins left for placement: $macro_ties"
 
 report_design_area
 write_db $build_dir/2_floorplan.odb
