@@ -1305,6 +1305,7 @@ package kura_tb_pkg;
 
       for (int way = 0; way < WAYS; way++)
         check_write_back_skips_slot(way);
+      check_write_back_skips_slot(1, 1'b1);
       set_scrub(1'b0);
 
       // two reads of one bucket in back-to-back slots, from an empty log, in every way: the second finds the entry
@@ -1462,6 +1463,25 @@ package kura_tb_pkg;
       wait_quiet();
       check_log();
       check_counters();
+
+      // with the log full, a lookup every cycle that reads a corrected slot in each way runs the corrected and
+      // dropped counters into saturation
+      begin
+        key_list_t members = empty_family(16);
+        place_t place;
+        insert_all(members);
+        foreach (members[index])
+          if (model.find_in_table(members[index], place) && place.slot == 0)
+            plant_upset(members[index], single_bit(2));
+        lookup_pool = members[0:0];
+        random_key_percent = 0;
+        lookup_percent = 100;
+        cycles(16500);
+        lookup_percent = 0;
+        wait_quiet();
+        check_counters();
+        check_log();
+      end
     endtask
 
     task run_aging();
@@ -1502,8 +1522,18 @@ package kura_tb_pkg;
           if (low !== want)
             fail($sformatf("aging row %0d read during hits gave 0x%08h, expected 0x%08h", row, low, want));
           void'(model.aging_read_low(row));
+
+          // a second read waits for the clear of the first, which waits for a cycle without hits
+          cfg_read(ADDR_AGING + 16'(2 * row), low);
+          want = model.aging_row(row);
+          if (low !== want)
+            fail($sformatf("aging row %0d read again after hits gave 0x%08h, expected 0x%08h", row, low, want));
+          void'(model.aging_read_low(row));
         end
-        cycles(60);
+        begin
+          cycles(150);
+          lookup_percent = 0;
+        end
       join
       cycles(200);
       lookup_percent = 0;
@@ -1559,6 +1589,37 @@ package kura_tb_pkg;
       do_update(OP_DELETE, moving[4]);
       wait_quiet();
       check_aging_keys(moving[0:0]);
+    endtask
+
+    // an insert whose chain meets a double upset of one of its victims, planted delay cycles after the request
+    task race_trial(int victim, int delay, logic [127:0] mask);
+      key_list_t members = empty_family(17);
+      key_list_t victims;
+      insert_all(members[0:15]);
+      wait_quiet();
+      victims = keys_moved_by(OP_INSERT, members[16]);
+      race_insert_key = members[16];
+      race_upset_key = victims[victim];
+      race_upset_mask = mask;
+      race_active = 1'b1;
+      send_update(OP_INSERT, members[16]);
+      cycles(delay);
+      plant_upset(race_upset_key, race_upset_mask, 1'b0, 200);
+      wait_updates_done();
+      cycles(3 * LATENCY + 10);
+      members.push_back(corrupted(race_upset_key, race_upset_mask));
+      if (race_active)
+        fail("the insert raced by an upset gave no status");
+      else
+        resolve_race(members);
+      wait_quiet();
+      lookup_all(members);
+      check_counters();
+      check_log();
+      for (int index = 0; index < STASH_ENTRIES; index++)
+        if (model.stash_used[index])
+          send_update(OP_DELETE, model.stash_key[index]);
+      wait_quiet();
     endtask
 
     task run_upset();
@@ -1668,35 +1729,12 @@ package kura_tb_pkg;
 
       // a double upset in the third victim, planted while its chain runs, at offsets that put the landing before
       // its probe, between the probe and the entry read (step b), before its overwrite, and on its moved copy
-      for (int trial = 0; trial < 20; trial++) begin
-        key_list_t members = empty_family(17);
-        key_list_t victims;
-        insert_all(members[0:15]);
-        wait_quiet();
-        victims = keys_moved_by(OP_INSERT, members[16]);
-        race_insert_key = members[16];
-        race_upset_key = victims[2];
-        race_upset_mask = double_bit(20 + trial, 40 + trial);
-        race_active = 1'b1;
-        send_update(OP_INSERT, members[16]);
-        cycles(40 + 3 * trial);
-        plant_upset(race_upset_key, race_upset_mask, 1'b0, 200);
-        wait_updates_done();
-        cycles(3 * LATENCY + 10);
-        members.push_back(corrupted(race_upset_key, race_upset_mask));
-        if (race_active)
-          fail("the insert raced by an upset gave no status");
-        else
-          resolve_race(members);
-        wait_quiet();
-        lookup_all(members);
-        check_counters();
-        check_log();
-        for (int index = 0; index < STASH_ENTRIES; index++)
-          if (model.stash_used[index])
-            send_update(OP_DELETE, model.stash_key[index]);
-        wait_quiet();
-      end
+      for (int trial = 0; trial < 20; trial++)
+        race_trial(2, 40 + 3 * trial, double_bit(20 + trial, 40 + trial));
+
+      // the same for the first victim, so that step b can meet the stash entry still unused
+      for (int trial = 0; trial < 6; trial++)
+        race_trial(0, 4 + 2 * trial, double_bit(60 + trial, 80 + trial));
       // states that differ only in which slot of a full bucket holds which key are left open, since no output shows
       // that until a delete
       check_victim_counter();
@@ -1751,7 +1789,11 @@ package kura_tb_pkg;
     endfunction
 
     // slots driven one a cycle from now on: a lookup of key, or an idle slot for key null
+    // The engine's write can take slot WRITE_SLOT after its probe at the earliest, and the write-back needs eight
+    // slots after its scrub read, so these plans put the write inside the window.
+    localparam int WRITE_SLOT = 12;
     string write_back_plan = "-+++++++-+++----++++++++++++";
+    string next_slot_plan = "-++++++++++--++++++++++++++";
 
     task plan_slots(string pattern, key_t key = '0);
       foreach (pattern[index]) begin
@@ -1797,7 +1839,7 @@ package kura_tb_pkg;
     // A write-back that skips a slot rewritten after its scrub read must leave that slot in the log mask (ordering
     // model, finding 1). The slots are planned so that the insert's probe, the scrub read, the insert's write, a
     // new upset with its lookup and the write-back come in that order.
-    task check_write_back_skips_slot(int way);
+    task check_write_back_skips_slot(int way, bit next_slot = 1'b0);
       logic [31:0] position;
       int bucket;
       key_list_t members;
@@ -1839,9 +1881,10 @@ package kura_tb_pkg;
         @(posedge vif.clk);
       cycles(20);
 
-      // probe, scrub read of the walk's bucket, then the insert's write before the read's events are back
+      // probe, scrub read of the walk's bucket, then the insert's write before the read's events are back; with
+      // next_slot the write takes the slot right after the read, which is the first slot that the probe answer allows
       start = cycle + 1;
-      plan_slots(write_back_plan);
+      plan_slots(next_slot ? next_slot_plan : write_back_plan);
       wait_held_status(60);
       if (race_active) begin
         race_active = 1'b0;
@@ -1849,7 +1892,10 @@ package kura_tb_pkg;
         hold_slots = 1'b0;
         return;
       end
-      $display("finding 1: insert status %0d cycles after the planned probe slot", race_status_cycle - start);
+      $display("write-back window: insert status %0d cycles after the planned probe slot", race_status_cycle - start);
+      if (next_slot && race_status_cycle - start != WRITE_SLOT + 3)
+        fail($sformatf("the insert's write did not take the slot right after the scrub read (status %0d cycles after the probe slot)",
+                       race_status_cycle - start));
       model.scrub_read(bucket);
       want = model.execute(race_request);
       if (race_status !== want)
@@ -1857,9 +1903,11 @@ package kura_tb_pkg;
 
       // a new upset in the inserted entry, corrected by a lookup, then the write-back, then more lookups
       wait_plan();
-      plant_upset(key, single_bit(77));
-      plan_slots("kk++++++++++++++++", key);
-      wait_plan();
+      if (!next_slot) begin
+        plant_upset(key, single_bit(77));
+        plan_slots("kk++++++++++++++++", key);
+        wait_plan();
+      end
       plan_slots("-++++++kkk+++", key);
       while (plan_busy.size() > 10)
         @(posedge vif.clk);
@@ -1867,15 +1915,18 @@ package kura_tb_pkg;
       model.scrub_write_back();
       wait_plan();
       cycles(LATENCY + 2);
-      if (model_log_entry(way, bucket) < 0 || model.log_table[model_log_entry(way, bucket)].state != LOG_SOFT)
-        fail("the planned slots did not leave the entry soft in the model");
+      if (model_log_entry(way, bucket) < 0 ||
+          model.log_table[model_log_entry(way, bucket)].state != (next_slot ? LOG_REPLACE : LOG_SOFT))
+        fail("the planned slots did not leave the expected log state in the model");
       check_log();
       check_counters();
 
-      // the scrubber's revisit of the soft entry writes the slot back, and the walk goes on over clean buckets
+      // the scrubber's revisit of a soft entry writes the slot back, and the walk goes on over clean buckets
       hold_slots = 1'b0;
-      model.scrub_read(bucket);
-      model.scrub_write_back();
+      if (!next_slot) begin
+        model.scrub_read(bucket);
+        model.scrub_write_back();
+      end
       set_scrub(1'b0);
       wait_quiet();
       check_log();
@@ -2150,6 +2201,35 @@ package kura_tb_pkg;
         cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL after register port reset");
         cfg_expect(ADDR_ID, ID_WORD, "ID after register port reset");
         cycles(50);
+      end
+
+      // a register port reset while an AGING_LOW read waits for the clear of the read before it
+      begin
+        int row = kura_ref_model::aging_row_of(0, bucket_of(keys[0], 0));
+        logic [31:0] low;
+        logic [31:0] want;
+        lookup_pool = '{keys[0]};
+        random_key_percent = 0;
+        lookup_percent = 100;
+        cycles(30);
+        want = model.aging_row(row);
+        cfg_read(ADDR_AGING + 16'(2 * row), low);
+        if (low !== want)
+          fail($sformatf("aging row %0d read during hits gave 0x%08h, expected 0x%08h", row, low, want));
+        void'(model.aging_read_low(row));
+        fork
+          begin
+            logic [31:0] unused;
+            cfg_read(ADDR_AGING + 16'(2 * row), unused);
+          end
+          begin
+            repeat (12) @(posedge vif.cfg_clk);
+            cfg_reset(3);
+          end
+        join
+        lookup_percent = 0;
+        wait_quiet();
+        check_aging_row(row);
       end
 
       // register port reset while idle
