@@ -4,6 +4,12 @@ OPENROAD ?= openroad
 # file lists of the design descriptions
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
+# hold and setup are repaired at both corners from the clock tree on
+TIMING_CORNERS := slow fast
+
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+ORFS_UTIL := /opt/orfs/flow/util
+
 kura_bank_RTL := $(call design_files,kura_bank)
 kura_bank_SDC := constraints/kura_bank.func.sdc
 
@@ -43,16 +49,65 @@ build/$(2)/reports/4_place.png: build/$(2)/4_place.odb flow/image.tcl
 	  || { tail -n 20 build/$(2)/4_image.log; exit 1; }
 	test -s $$@
 
+build/$(2)/5_1_cts.odb: build/$(2)/4_scan.odb $$($(2)_SDC) $$($(2)_COMMON) flow/cts.tcl
+	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/cts.tcl > build/$(2)/5_1_cts.log 2>&1 \
+	  || { tail -n 20 build/$(2)/5_1_cts.log; exit 1; }
+
+build/$(2)/5_cts.odb: build/$(2)/5_1_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/cts_repair.tcl flow/report.tcl
+	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/cts_repair.tcl > build/$(2)/5_cts.log 2>&1 \
+	  || { tail -n 20 build/$(2)/5_cts.log; exit 1; }
+	cat build/$(2)/reports/5_cts_macro_clocks.rpt build/$(2)/reports/5_cts_summary.rpt
+
+# global routing is judged from its own report before the detailed router starts
+build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl
+	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/global_route.tcl > build/$(2)/6_1_grt.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_1_grt.log; exit 1; }
+	grep -A 12 "Final congestion report" build/$(2)/6_1_grt.log | tail -n 11
+	cat build/$(2)/reports/6_1_grt_summary.rpt
+
+build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
+	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_2_route.log; exit 1; }
+	grep "Total number of violations" build/$(2)/6_2_route.log | tail -n 1
+
+build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \
+    $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/6_2_route.odb \
+    $$($(2)_SDC) $$($(2)_COMMON) flow/final.tcl flow/report.tcl
+	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/final.tcl > build/$(2)/6_final.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_final.log; exit 1; }
+	cat build/$(2)/reports/6_final_summary.rpt
+
+# KLayout reads the LEFs from the technology file, so a run-time copy names them by absolute path.
+build/$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/files.tcl flow/platform.tcl flow/$(2)/settings.tcl
+	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $$< --output $$@ --reference-dir build/$(2) \
+	  --lef-files $$(shell LEVEL=$(2) tclsh flow/files.tcl lefs)
+
+build/$(2)/6_final.gds: build/$(2)/6_final.def build/$(2)/klayout.lyt flow/files.tcl
+	klayout -zz -rd design_name=$(2) -rd in_def=$$(abspath build/$(2)/6_final.def) \
+	  -rd in_files="$$(shell LEVEL=$(2) tclsh flow/files.tcl gds)" -rd seal_file="" -rd out_file=$$(abspath $$@) \
+	  -rd tech_file=$$(abspath build/$(2)/klayout.lyt) -rd layer_map="" -rd allow_empty="fakeram.*" \
+	  -r $(ORFS_UTIL)/def2stream.py > build/$(2)/6_gds.log 2>&1 || { tail -n 20 build/$(2)/6_gds.log; exit 1; }
+	test -s $$@
+
+build/$(2)/reports/6_final.png: build/$(2)/6_final.odb flow/final_image.tcl
+	$$($(2)_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/final_image.tcl > build/$(2)/6_image.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_image.log; exit 1; }
+	test -s $$@
+
 $(1)-synth: build/$(2)/1_synth.v
 $(1)-floorplan: build/$(2)/2_floorplan.odb
 $(1)-pdn: build/$(2)/3_pdn.odb
 $(1)-place: build/$(2)/4_place.odb build/$(2)/reports/4_place.png
+$(1)-cts: build/$(2)/5_cts.odb
+$(1)-grt: build/$(2)/6_1_grt.odb
+$(1)-route: build/$(2)/6_2_route.odb
+$(1)-final: build/$(2)/6_final.odb build/$(2)/6_final.gds build/$(2)/reports/6_final.png
 
 $(1)-check-floorplan: build/$(2)/4_place.odb
 	LEVEL=$(2) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/$(2)/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep -v "STA-1212" build/$(2)/check_floorplan.log; exit $$$$status
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check-floorplan
 endef
 
 $(eval $(call flow_level,bank,kura_bank))
@@ -70,8 +125,9 @@ bank-check-floorplan-bad: build/kura_bank/4_place.odb
 .PHONY: bank-check-floorplan-bad
 
 # bank views for the top, each corner in its own session
-# With several corners loaded, write_timing_model gives every view the slow clock-to-output.
-BANK_VIEW_STAGE ?= 4_scan
+# With several corners loaded, write_timing_model gives every view the slow clock-to-output. The views come from the
+# final database and its extracted wires, or from the scan-stitched placement for an early top run.
+BANK_VIEW_STAGE ?= 6_final
 bank_views := build/kura_bank/views
 
 $(bank_views)/kura_bank_%.lib: build/kura_bank/$(BANK_VIEW_STAGE).odb $(kura_bank_SDC) $(kura_bank_COMMON) flow/views.tcl
@@ -85,4 +141,25 @@ $(bank_views)/kura_bank.lef: $(bank_views)/kura_bank_slow.lib
 bank-views: $(bank_views)/kura_bank.lef $(bank_views)/kura_bank_slow.lib $(bank_views)/kura_bank_fast.lib \
     $(bank_views)/kura_bank_typical.lib
 
-.PHONY: bank-views
+bank-views-early:
+	$(MAKE) bank-views BANK_VIEW_STAGE=4_scan
+
+# hand-off of the routed bank
+bank_handoff := $(bank_views)/kura_bank.v $(bank_views)/kura_bank.sdc $(bank_views)/kura_bank.gds \
+  $(foreach corner,slow fast typical,$(bank_views)/kura_bank_$(corner).spef)
+
+$(bank_views)/kura_bank.v: build/kura_bank/6_final.v
+	cp $< $@
+
+$(bank_views)/kura_bank.sdc: build/kura_bank/6_final.sdc
+	cp $< $@
+
+$(bank_views)/kura_bank.gds: build/kura_bank/6_final.gds
+	cp $< $@
+
+$(bank_views)/kura_bank_%.spef: build/kura_bank/6_final_%.spef
+	cp $< $@
+
+bank-handoff: bank-views $(bank_handoff) build/kura_bank/reports/6_final.png
+
+.PHONY: bank-views bank-views-early bank-handoff

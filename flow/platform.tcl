@@ -3,10 +3,14 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_suffix {RVT R LVT L SLVT SL}
 
 set cell_lefs {}
+set cell_gds {}
+set fill_cells {}
 set slow_libs {}
 foreach vt $vt_list {
   set tag [dict get $vt_suffix $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
   foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
                   OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
                   SEQ_${vt}_SS_nldm_220123.lib] {
@@ -29,11 +33,9 @@ if {[info exists block_masters]} {
 }
 
 # libraries by corner
-# The SRAMs have a typical view only, which every corner reads.
 set corner_libs [dict create]
 foreach {corner tag} {slow SS fast FF typical TT} {
   set libs [lmap lib $slow_libs {string map [list _SS_ _${tag}_] $lib}]
-  lappend libs {*}$sram_libs
   if {[info exists block_masters]} {
     lappend libs {*}[lmap lib $block_slow_libs {string map [list _slow.lib _$corner.lib] $lib}]
   }

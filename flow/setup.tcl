@@ -2,6 +2,9 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source flow/$level/settings.tcl
 source flow/platform.tcl
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
 set_thread_count $thread_count
 file mkdir $build_dir/reports
 
@@ -15,6 +18,23 @@ define_corners {*}$corners
 foreach corner $corners {
   foreach lib [dict get $corner_libs $corner] {
     read_liberty -corner $corner $lib
+  }
+}
+
+# The SRAMs have a typical view only, which every corner reads under a name of its own. A second read under the
+# same library name is dropped, and the fast corner then times an edited macro clock net with no slew.
+foreach corner $corners {
+  foreach lib $sram_libs {
+    set name [file rootname [file tail $lib]]
+    set copy $build_dir/lib/${name}_$corner.lib
+    file mkdir $build_dir/lib
+    set text [read [set channel [open $lib]]]
+    close $channel
+    regsub {library\s*\(\s*[^)]*\)} $text "library (${name}_$corner)" text
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    read_liberty -corner $corner $copy
   }
 }
 

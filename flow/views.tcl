@@ -12,7 +12,7 @@ set ::clock_tree_built [expr {$stage ni {4_place 4_scan}}]
 read_constraints
 
 # parasitics
-if {[file exists $build_dir/6_final_$corner.spef] && $stage eq "6_final"} {
+if {$stage eq "6_final"} {
   read_spef $build_dir/6_final_$corner.spef
 } else {
   source $platform_dir/setRC.tcl

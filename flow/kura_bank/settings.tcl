@@ -41,9 +41,28 @@ set macro_supply_layer M4
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_iterations 64
 
 # placement
 set place_density 0.60
 
 # scan
 set scan_chain_max 800
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_length 50
+# The SRAMs are clocked ahead of the register leaves, which meets their 50 ps input hold with few buffers and gives
+# the read path the same time. The offset is set at the slow corner and shrinks to about half at the fast one.
+set macro_clock_offset 50
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# repair
+# The margins leave Revision B (80 ps transition, 10 ps hold uncertainty) to a small ECO: 120 ps less 33% is 80 ps.
+set slew_margin 33
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_percent 20

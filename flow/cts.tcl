@@ -1,0 +1,147 @@
+source flow/setup.tcl
+read_db $build_dir/4_scan.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro clock pins
+# The tree builder gives macros a tree of their own, which clocks them far earlier than the registers. Their clock
+# pins are taken off the net here and hung on the register tree once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    lappend macros $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+
+# The macros push some branch buffers far from their leaves, whose clock slew then passes 100 ps.
+repair_clock_nets -max_wire_length $clock_wire_length
+detailed_placement
+
+# The macros are still off the tree, so the SDC is read without the checks of read_constraints.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# register leaves
+proc leaf_arrivals {} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+      set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+      set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+  list [expr {$slow / $count}] [expr {$fast / $count}]
+}
+
+proc distance {term x y} {
+  lassign [$term getAvgXY] found term_x term_y
+  expr {(abs($term_x - $x) + abs($term_y - $y)) / double($::dbu)}
+}
+
+proc term_pin {term} {
+  get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
+# macro taps
+# Each macro clock pin hangs on an ungated register tree net through two buffers, one at the tree pin nearest the
+# macro and one at the macro, so that the tree sees one buffer input and the long wire ends in another. The net
+# that best gives the planned offset at both corners is kept, the fast offset scaled by the ratio of the leaf
+# arrivals.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_.*clk_regs$} [$inst getName]]} {
+    lappend tree_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+  }
+}
+set tree_nets [lsort -unique $tree_nets]
+
+lassign [leaf_arrivals] leaf_slow leaf_fast
+set target_slow [expr {$leaf_slow - $macro_clock_offset}]
+set target_fast [expr {$leaf_fast - $macro_clock_offset * $leaf_fast / $leaf_slow}]
+puts [format "register leaves at %.1f ps slow, %.1f ps fast, macro targets %.1f and %.1f ps" \
+  $leaf_slow $leaf_fast $target_slow $target_fast]
+
+proc add_buffer {name master net location} {
+  global block db
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The two stages are estimated from the tree pin's arrival and the link length, fitted at both corners on this
+# floorplan. Timing of cells added in this session is not trusted, because the macro net then shows no slew.
+set stage_slow {68.0 0.35}
+set stage_fast {33.0 0.30}
+set link_length 150.0
+set index 0
+foreach inst $macros {
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best_error 1e9
+  foreach net $tree_nets {
+    set nearest [lindex [$net getITerms] 0]
+    foreach term [$net getITerms] {
+      if {[distance $term $pin_x $pin_y] < [distance $nearest $pin_x $pin_y]} {
+        set nearest $term
+      }
+    }
+    set length [distance $nearest $pin_x $pin_y]
+    if {$length > $link_length} {
+      continue
+    }
+    set pin [term_pin $nearest]
+    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $stage_slow 0] + [lindex $stage_slow 1] * $length}]
+    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $stage_fast 0] + [lindex $stage_fast 1] * $length}]
+    set error [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $nearest]
+    }
+  }
+
+  lassign $best net nearest
+  set macro_net [odb::dbNet_create $block macro_clock_$index]
+  set link_net [odb::dbNet_create $block macro_clock_link_$index]
+  $macro_net setSigType CLOCK
+  $link_net setSigType CLOCK
+  $clock_pin connect $macro_net
+  set step [expr {round(($macro_halo + 1.0) * $dbu)}]
+  set side [expr {$pin_x - [[$inst getBBox] xMin] < [[$inst getBBox] xMax] - $pin_x ? -1 : 1}]
+  set buffer [add_buffer macro_clock_buffer_$index $macro_clock_buffer $link_net \
+    [list [expr {$pin_x + $side * $step}] [expr {$pin_y - $step}]]]
+  [$buffer findITerm Y] connect $macro_net
+  lassign [$nearest getAvgXY] found x y
+  set tap [add_buffer macro_clock_tap_$index $clock_root_buffer $net [list $x $y]]
+  [$tap findITerm Y] connect $link_net
+  puts [format "%s taps %s, estimated %.1f ps off the targets" [$inst getName] [$net getName] $best_error]
+  incr index
+}
+
+# The macro clock buffers are legalized once and then held, so that later repairs cannot pull them away.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+write_db $build_dir/5_1_cts.odb

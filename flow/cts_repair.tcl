@@ -1,0 +1,68 @@
+source flow/setup.tcl
+read_db $build_dir/5_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+proc leaf_mean {edge} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      set total [expr {$total + [get_property $pin arrival_${edge}_rise]}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+# macro clock offsets
+set leaf_slow [leaf_mean max]
+set leaf_fast [leaf_mean min]
+set report [open $build_dir/reports/5_cts_macro_clocks.rpt w]
+puts $report [format "register leaves at %.1f ps slow, %.1f ps fast" $leaf_slow $leaf_fast]
+puts $report [format "%-26s %-30s %16s %16s" macro tap slow_offset_ps fast_offset_ps]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk]
+  set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  puts $report [format "%-26s %-30s %16.1f %16.1f" [$inst getName] [[[$tap findITerm A] getNet] getName] \
+    [expr {$leaf_slow - [get_property $pin arrival_max_rise]}] [expr {$leaf_fast - [get_property $pin arrival_min_rise]}]]
+}
+close $report
+
+# timing repair at both corners
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold is repaired with scan_en free, so that the shift paths into SI get their buffers too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# A second hold pass takes the input ports, whose first pass stops short on the port registers that sit on late
+# leaves.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build_dir/5_cts.odb
+
+# reports
+source flow/report.tcl
+stage_reports 5_cts
