@@ -13,7 +13,8 @@ injection in simulation.
    * - File
      - Contents
    * - ``tb/kura_ref_pkg.sv``
-     - Reference model: hash rows, check-bit code, table, stash, engine, error log, counters and aging bits
+     - Reference model: hash rows, check-bit code, table, stash, engine, error log, write-back windows, counters and
+       aging bits
    * - ``tb/kura_tb_pkg.sv``
      - Bench class: drivers, monitors, checks and the runs
    * - ``tb/kura_tb_if.sv``
@@ -38,7 +39,11 @@ same error log event as in the bank, and every lookup raises the events of its f
 counters and the aging bits follow from the same calls.
 
 A request is executed in the model when its status word is transferred. The model then knows every state that the
-table passes through at request boundaries.
+table passes through at request boundaries. Where a test fixes the order of a request against scrub operations, the
+status word is held instead, and the test applies the scrub read, the request and the write-back to the model in
+their slot order. The model keeps each bank's write-back buffer and window mask for this: a scrub read loads the
+corrected bucket and the mask of its correctable slots, a later entry write to that bucket clears its slot, and the
+write-back writes the slots left and frees them in the log.
 
 Checks
 ------
@@ -63,9 +68,9 @@ Checks
      - Equal to the model's status word, one per request, in order. The word must not change while it waits for
        ``update_status_ready``.
    * - ``update_ready``
-     - Low from 4 cycles into a core reset until 512 cycles after ``rst_n`` rises, and high at most 12 cycles later.
-       Low whenever 65 requests are outstanding (64 in the queue and one in the engine), and high whenever fewer than
-       64 are, outside the sweep.
+     - Low from the fifth cycle after ``rst_n`` falls until 512 cycles after it rises, and high at most 12 cycles
+       later. Low whenever 65 requests are outstanding (64 in the queue and one in the engine), and high whenever
+       fewer than 64 are, outside the sweep.
    * - ``cfg_ack``, ``cfg_rdata``
      - Four-phase rules: no rise without a request, no fall while the request is high, read data stable while the
        acknowledge is high. Low in a register port reset. An access made during a core reset or the sweep is
@@ -73,7 +78,7 @@ Checks
    * - Registers
      - Every register is read back against the model. The error log is compared as a set of entries, because the
        specification leaves the allocation index open. Aging rows are read only when no lookup or request is in flight,
-       except in the hit-between-read-and-clear case of ``+test=aging``.
+       except in the reads during a stream of hits in ``+test=aging`` and ``+test=reset_cfg``.
 
 Runs
 ----
@@ -108,40 +113,66 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
    * - ``scrub``
      - Two neighbouring buckets ahead of the walk with one of them upset, in each order, with every slot idle, then
        16 inserts and deletes in the bucket of a soft entry at offsets of 0 to 45 cycles after the lookup that makes
-       it soft, so that they meet the scrubber's revisit of the bucket.
+       it soft, so that they meet the scrubber's revisit of the bucket. Last, one soft entry that holds an
+       uncorrectable slot only, which the scrubber must revisit once for every step of its walk.
      - R1
    * - ``log``
-     - Soft, an insert to another slot (still soft), replace after the write-back, hard on a second upset, a hard
-       entry that survives a register write, replace by entry writes covering the mask, the uncorrectable flag, a
-       full log and the dropped count, and a freed entry reused.
-     - R2
+     - A write-back that skips a slot rewritten after its scrub read, in every way, and a write in the slot right
+       after the scrub read (both with slot plans). Two reads of one bucket in back-to-back slots in every way. Soft, an
+       insert to another slot (still soft), replace after the write-back, hard on a second upset, a hard entry that
+       survives a register write, replace by entry writes covering the mask, the uncorrectable flag, one read that
+       finds one way's entry and takes the last free entry for another, a full log with the dropped count and no
+       flag set by a dropped event, a freed entry reused, and the corrected and dropped counters saturated.
+     - R1, R2, R12
    * - ``aging``
      - Bits in both halves of their rows, a row read during a stream of hits to one of its bits (the hit after the read
-       is kept and the others are cleared), ``AGING_HIGH`` after another row's read, the bits of every place a chain
-       writes and the bit a delete clears.
+       is kept and the others are cleared) and a second read behind its pending clear, ``AGING_HIGH`` after another
+       row's read, a whole row set and read twice, the bits of every place a chain writes just after a delete, and the
+       bit a delete clears.
      - R5
    * - ``upset``
-     - Single upsets on the parity, check, valid, key and result bits, a rewrite that heals an entry, double upsets
-       with ``result_error`` for every key that reads the bucket, a double upset planted before an insert in its first
-       victim's place and in a place that the first victim's probe finds, each followed by a plain chain, then twenty
-       inserts whose third victim takes a double upset while the chain runs, and the reuse of an uncorrectable place.
+     - Single upsets on the parity, check, valid, key and result bits and in every way and slot, a rewrite that heals
+       an entry, double upsets with ``result_error`` for every key that reads the bucket, a double upset planted before
+       an insert in its first victim's place and in a place that the first victim's probe finds, each followed by a
+       plain chain, then 20 inserts whose third victim and 6 whose first victim takes a double upset while the chain
+       runs, and the reuse of an uncorrectable place.
      - R11
    * - ``reset_core``
-     - ``rst_n`` alone in the middle of lookups and updates, twice, with a single and a double upset in the table.
-       Lookups in every cycle across the reset, an update and a register access from the first cycle after it, and a
-       register access held across the reset. The log and the counters read back empty after the sweep.
+     - ``rst_n`` alone in the middle of lookups and updates, twice, with a single and a double upset in the table and
+       entries in all four ways. Lookups in every cycle across the reset, an update and a register access from the
+       first cycle after it, and a register access held across the reset. The log and the counters read back empty
+       after the sweep. Then eight resets of one cycle in the middle of a chain, each followed by an empty stash and
+       an empty table.
      - R7
    * - ``reset_cfg``
-     - ``cfg_rst_n`` alone three times during lookups, finds and a register read, and once while idle, each followed by
-       an access in the first cycle after it. Registers, log and counters keep their values.
+     - ``cfg_rst_n`` alone three times during lookups, finds and a register read, once while an ``AGING_LOW`` read
+       waits behind the clear of the one before, and once while idle, each followed by an access in the first cycle
+       after it. Registers, log and counters keep their values, and the abandoned read clears nothing.
      -
    * - ``registers``
      - Every register, writes to every read-only and to ten unmapped addresses, ``CONTROL`` and the scrub walk, and
        all 128 aging rows.
      -
+   * - ``restore``
+     - An insert, a delete or a find of a key whose entry a second upset made uncorrectable while a write-back that
+       restores it is pending, nine times at slot offsets that put the request's first probe before or after the
+       write-back. The status, the log and the counters must fit a repeated probe, and after a delete the key is gone.
+     - R13
 
-R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The run time is 0.1 to 1.6 s a run
-with Verilator at 0.833 ns.
+R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The twelve runs take 0.1 to 5.1 s
+each and about 19 s together with Verilator at 0.833 ns.
+
+Slot plans
+----------
+
+Tests that need a request and the scrubber in a given order keep every slot busy with lookups of keys whose buckets
+are clean and away from the bucket under test, and open idle slots one at a time. An idle slot goes to the first
+waiting operation in the specification's order (sweep, write-back, engine, scrub read), so the engine's probe, the
+scrub read of the walk's next bucket, the engine's write and the write-back can each be given their own slot. The
+plans rest on two figures of the design as built: the engine's write can take slot 12 after its probe at the
+earliest, and a write-back can go no earlier than eight slots after its scrub read. The test reads the cycle of the
+request's status word and fails when the write missed its planned slot, so a change of the pipeline shows as a
+failed plan and never as a silent pass.
 
 Upsets during a chain
 ---------------------
@@ -155,14 +186,47 @@ key of the family and of the corrupted key, the three counters and the error log
 Some landing points cannot be told apart at the ports. An upset that lands before the probe of the second victim and
 one that lands between that probe and the entry read of the third victim give the same status, table, counters and log
 (the probe takes the uncorrectable place as free in the first case, step b takes it in the second), but the second one
-advances the victim slot counter once more. Both copies are kept until a later status decides, and after the twenty
-races a plain chain followed by a find of every key of its family must leave one counter value. The run then requires
-that at least one race is known to have ended in step b. States that differ only in which slot of a full bucket holds
-which key of a family are left open, because no output shows that until one of those keys is deleted.
+advances the victim slot counter once more. Both copies are kept until a later status decides, and after the races a
+plain chain followed by a find of every key of its family must leave one counter value. The run then requires that at
+least one race is known to have ended in step b. States that differ only in which slot of a full bucket holds which key
+of a family are left open, because no output shows that until one of those keys is deleted.
 
 A double upset planted before the insert is always found by a probe, since every victim place lies in a bucket that the
 item's own probe has just read. Such a place is taken as free and the insert makes no move over it, which the two
 directed cases check with the exact status, table, log, counters and aging bits.
+
+Ordering-model counterexamples
+------------------------------
+
+Each counterexample of the ordering models (Kura-EMT ordering models, section Properties) has a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Test
+   * - Finding 1 (R12, a write-back frees only its written slots)
+     - ``+test=log``: in each way, a single upset in slot 1, the insert's probe, the scrub read, the insert's write of
+       slot 0 before the write-back, an upset of the new entry and its lookup, then the write-back. The entry must stay
+       soft with slot 0 in its mask, and become replace only when the scrubber's revisit writes slot 0 back.
+   * - Finding 2 (R13, a probe that meets an entry which a pending write-back restores is repeated)
+     - ``+test=restore``, as in the runs table. Before the engine repeated such a probe, the insert gave the status
+       inserted (code 0) where updated (code 1) was due, and after a delete of the key a lookup still found the old
+       result.
+   * - ``bad-window``
+     - ``+test=log``: the insert's write in the slot right after the scrub read of its bucket, and the key found after
+       the write-back; ``+test=scrub``: entry writes at offsets around a revisit
+   * - ``bad-outstanding``
+     - ``+test=scrub``: two neighbouring buckets with one upset and every slot idle, with a lookup of every key of both
+       buckets after the write-back
+   * - ``bad-stash-order``, ``bad-stash-early``, ``bad-stash-late``
+     - ``+test=chain``: lookups of each victim and drained key in the slots around its move
+   * - ``bad-probe-stash``
+     - ``+test=chain``: inserts, finds and deletes of keys held in the stash
+   * - ``bad-replace``
+     - ``+test=log``: soft, an insert to another slot, still soft
+   * - ``bad-reserve``
+     - ``+test=full``: table full with the stash full, and the queue keeps draining
 
 Reading of the specification
 ----------------------------
@@ -176,6 +240,36 @@ The bench takes these points as follows.
 * The error log allocates a free entry anywhere. Free entries are checked only for their state field.
 * An entry read reads the whole bucket and reports the corrected and uncorrectable slots of all four slots, as the
   bank's event masks do for every read. Its own entry's state is reported apart (``event_entry_bad``).
+* A scrub read that already waits for a slot when ``CONTROL`` bit 0 is cleared may still be issued. The tests clear
+  the bit only with idle slots, or model that read.
+
+Mutants and coverage
+--------------------
+
+Over the twelve runs, 27 of 30 drawn mutants and 18 of 20 control mutants are caught, and the RTL reaches 99.6% of
+its lines and 99.3% of its branches. The mutants that survive are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - ``kura_error_log``, forwarding of entry 0 to a read in the next slot
+     - Two reads of one bucket one slot apart report the same slots, so the lost mask update repeats one already made.
+       Only an upset landing between the two reads would show it.
+   * - Read enable of the update queue's high half held high
+     - The read address holds the oldest request until the engine takes it, so the extra reads return the same word.
+   * - Aging memory read on the falling edge
+     - Shows only for a hit written in the cycle between the read's request and its data, which no port can aim at.
+   * - ``operation_known`` held low in the status code
+     - The status code of a known operation is written again before its status word is presented.
+   * - Reset of the east strip's compare flags lost
+     - Stale flags leave the pipeline during the reset sweep, whose lookups miss without reading the macros.
+
+Three uncovered points remain. The ``default`` items of the state machines of ``kura_aging`` and ``kura_scrubber``
+cannot be reached, since both state registers are reset and hold only their named codes. The fall of a request in the
+one cycle that an ``AGING_LOW`` read spends in ``kura_registers`` between its issue and its data can be reached only by
+a register port reset in exactly that core cycle, which the bench does not aim at.
 
 Four-state check
 ----------------
@@ -192,9 +286,11 @@ Not covered
 -----------
 
 * Scan shift and the ``shift`` mode are left to the scan simulation.
-* The moment at which the hazard window of a bank is hit is not visible at the ports, so ``+test=scrub`` sweeps the
-  offsets instead of aiming at a given slot.
 * Upsets outside the bank macros (stash, queue and aging memory) are not planted, since only the bank macro models
   have the hook.
 * The counters after a scrub walk are checked only for a lower bound of the corrected count, because the number of
-  scrub reads of a bucket depends on the slots that the lookups leave free.
+  scrub reads of a bucket depends on the slots that the lookups leave free. The revisit check of ``+test=scrub``
+  counts the uncorrectable events of a walk exactly.
+* Requests that meet an uncorrectable place while the scrubber is busy are sent only by ``+test=restore``, which
+  models the repeated probe. No other run sends a request into a bucket with an uncorrectable place while scrubbing
+  is on.

@@ -373,14 +373,23 @@ package kura_tb_pkg;
     bit cfg_read_open = 1'b0;
     logic [31:0] cfg_rdata_seen;
 
+    // the register port outputs are judged only once a reset has acted on them
+    bit cfg_reset_acted = 1'b0;
+
     task cfg_edge();
       if (!vif.cfg_rst_n) begin
         cfg_reset_edges++;
-        if (cfg_reset_edges > SYNC_SLACK && vif.cfg_ack !== 1'b0)
-          fail("cfg_ack is not low in register port reset");
+        if (cfg_reset_edges > SYNC_SLACK) begin
+          cfg_reset_acted = 1'b1;
+          if (vif.cfg_ack !== 1'b0)
+            fail("cfg_ack is not low in register port reset");
+        end
         cfg_in_reset = 1'b1;
         cfg_ack_seen = 1'b0;
         cfg_read_open = 1'b0;
+      end else if (!cfg_reset_acted) begin
+        cfg_ack_seen = 1'b0;
+        cfg_req_seen = 1'b0;
       end else begin
         if (cfg_in_reset)
           cfg_reset_edges = 0;
@@ -2322,10 +2331,13 @@ package kura_tb_pkg;
         end
       join_none
 
+      // both resets last long enough for their synchronizers to act, which takes several cfg_clk edges
       vif.rst_n = 1'b0;
       vif.cfg_rst_n = 1'b0;
       cycles(8);
+      repeat (SYNC_SLACK + 2) @(posedge vif.cfg_clk);
       vif.cfg_rst_n <= 1'b1;
+      @(posedge vif.clk);
       vif.rst_n <= 1'b1;
       wait_sweep();
 
