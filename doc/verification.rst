@@ -159,8 +159,8 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        write-back. The status, the log and the counters must fit a repeated probe, and after a delete the key is gone.
      - R13
 
-R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The twelve runs take 0.1 to 5.1 s
-each and about 19 s together with Verilator at 0.833 ns.
+R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The twelve runs take 0.1 to 3.5 s
+each and about 13 s together with Verilator at 0.833 ns.
 
 Slot plans
 ----------
@@ -258,13 +258,16 @@ its lines and 99.3% of its branches. The mutants that survive are listed below.
      - Two reads of one bucket one slot apart report the same slots, so the lost mask update repeats one already made.
        Only an upset landing between the two reads would show it.
    * - Read enable of the update queue's high half held high
-     - The read address holds the oldest request until the engine takes it, so the extra reads return the same word.
+     - The read address stays on the request that the queue's output holds until the engine takes it, so the extra
+       reads return the same word.
    * - Aging memory read on the falling edge
-     - Shows only for a hit written in the cycle between the read's request and its data, which no port can aim at.
+     - The read moves by half a cycle, which changes its data only when an update writes the same row in that cycle.
+       No port can aim a hit at that cycle.
    * - ``operation_known`` held low in the status code
      - The status code of a known operation is written again before its status word is presented.
    * - Reset of the east strip's compare flags lost
-     - Stale flags leave the pipeline during the reset sweep, whose lookups miss without reading the macros.
+     - The flags qualify only the results, answers and events of slots that the reset itself drops, so stale values
+       reach no output.
 
 Three uncovered points remain. The ``default`` items of the state machines of ``kura_aging`` and ``kura_scrubber``
 cannot be reached, since both state registers are reset and hold only their named codes. The fall of a request in the
