@@ -271,7 +271,7 @@ its lines and 99.3% of its branches. The mutants that survive are listed below.
 
 Three uncovered points remain. The ``default`` items of the state machines of ``kura_aging`` and ``kura_scrubber``
 cannot be reached, since both state registers are reset and hold only their named codes. The fall of a request in the
-one cycle that an ``AGING_LOW`` read spends in ``kura_registers`` between its issue and its data can be reached only by
+one cycle that an ``AGING_LOW`` read spends in ``kura_registers`` waiting for its data can be reached only by
 a register port reset in exactly that core cycle, which the bench does not aim at.
 
 Four-state check
