@@ -76,8 +76,7 @@ module kura_front
     end
   end
 
-  // The unused key of a slot is loaded as zero, so the hash input is a plain OR and no select sits in front of the
-  // XOR trees.
+  // A slot without a lookup loads a zero key, so the lookup key needs no mask in front of the XOR trees.
   always_ff @(posedge clk) begin
     lookup_key_l0 <= lookup_valid ? lookup_key : '0;
     lookup_tag_l0 <= lookup_tag;
@@ -99,9 +98,7 @@ module kura_front
   // An entry write carries its stash key on the key path, because the key delay line of the east strip feeds the stash.
   always_ff @(posedge clk) begin
     engine_kind <= engine_op.kind;
-    if (lookup_valid) begin
-      engine_key <= '0;
-    end else if (engine_op.kind == MAINT_ENTRY_WRITE) begin
+    if (engine_op.kind == MAINT_ENTRY_WRITE) begin
       engine_key <= engine_op.stash_key;
     end else begin
       engine_key <= engine_op.key;
@@ -131,7 +128,9 @@ module kura_front
   assign compare = (lookup_valid_l0 && !sweep_active) || engine_probe;
 
   // hashes
-  assign hash_key = lookup_key_l0 | engine_key;
+  // A lookup slot masks the engine's key here rather than at its register, so that lookup_valid reaches only the
+  // key input registers at the pins.
+  assign hash_key = lookup_key_l0 | (lookup_valid_l0 ? '0 : engine_key);
   assign hashed = lookup_valid_l0 || engine_probe;
 
   kura_hash u_hash (
