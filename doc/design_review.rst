@@ -96,7 +96,9 @@ are described in Ordering model.
        valid codeword, so a corrupted key becomes a live entry.
      - breaks function
      - An entry read with an uncorrectable error is never moved, and an insert may reuse its place.
-     - ``+test=upset`` (a double upset planted in the chosen victim before the chain reaches it)
+     - ``+test=upset`` (double upsets timed to land on a chain's victim between its probe and its entry read, at least
+       one of them ending in step b; a double upset planted before the insert is found by the insert's own probe
+       instead, and is checked too)
 
 Faults found in later work
 --------------------------
@@ -128,7 +130,8 @@ The same table, for the faults that the design work itself found in the plan.
      - breaks function
      - When the first probe of a request meets an uncorrectable place while a scrub read or write-back is
        outstanding, the engine waits for the scrubber and probes again.
-     - Message model (``make -C model bad-reprobe``); ``+test=upset``
+     - Message model (``make -C model bad-reprobe``); ``+test=restore`` (insert, delete and find meeting an entry that
+       a pending write-back restores)
    * - R14
      - The plan puts syndrome and correction of each slot in L5. XNOR2 cells take 50 to 65 ps at SS, so the 64-input
        syndrome trees and the correction left 5 ps after placement, with no room for the clock tree.

@@ -340,7 +340,7 @@ Tests
      - ``+test=log``: upset in slot 1, scrub read, insert to slot 0 before the write-back, upset in the new entry and a
        lookup, then the write-back. The entry must stay soft until slot 0 is rewritten and must never become hard.
    * - Finding 2
-     - ``+test=upset``: single upset on key K, scrub read of its bucket, second upset on the same row, insert of K with
+     - ``+test=restore``: single upset on key K, scrub read of its bucket, second upset on the same row, insert of K with
        a new result at offsets around the write-back. Status updated, and every later lookup of K returns the new
        result.
    * - ``bad-window``, ``bad-outstanding``
