@@ -30,9 +30,9 @@ repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
 
 # The macros are still off the tree, so the SDC is read without the checks of read_constraints.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 
 # register leaves
 proc leaf_arrivals {} {

@@ -1,12 +1,15 @@
 source flow/setup.tcl
 read_db $build_dir/5_1_cts.odb
-set ::clock_tree_built 1
-read_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
 estimate_parasitics -placement
+
+# The port delays count from the register that the SDC finds at the mean clock arrival, so the wires must be there
+# when it is read, or the port paths are timed from another register than at sign-off.
+set ::clock_tree_built 1
+read_constraints
 
 set block [ord::get_db_block]
 proc leaf_mean {edge} {
@@ -42,21 +45,13 @@ close $report
 # timing repair at both corners
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold
 
-# Hold is repaired with scan_en free, so that the shift paths into SI get their buffers too.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
-
+# second pass after legalization
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
-# A second hold pass takes the input ports, whose first pass stops short on the port registers that sit on late
-# leaves.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

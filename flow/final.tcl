@@ -23,11 +23,12 @@ foreach corner {slow fast typical} {
 }
 
 # timing on extracted wires
-set ::clock_tree_built 1
-read_constraints
+# The SPEF is read ahead of the SDC, whose port delays count from the register at the mean clock arrival.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
+set ::clock_tree_built 1
+read_constraints
 write_sdc -no_timestamp $build_dir/6_final.sdc
 
 source flow/report.tcl

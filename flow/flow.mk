@@ -82,10 +82,11 @@ build/$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/files.tcl flow/pl
 	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $$< --output $$@ --reference-dir build/$(2) \
 	  --lef-files $$(shell LEVEL=$(2) tclsh flow/files.tcl lefs)
 
+# The fakeram macros have no layout in the kit and stay empty cells, which the merge is told to accept.
 build/$(2)/6_final.gds: build/$(2)/6_final.def build/$(2)/klayout.lyt flow/files.tcl
-	klayout -zz -rd design_name=$(2) -rd in_def=$$(abspath build/$(2)/6_final.def) \
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(2) -rd in_def=$$(abspath build/$(2)/6_final.def) \
 	  -rd in_files="$$(shell LEVEL=$(2) tclsh flow/files.tcl gds)" -rd seal_file="" -rd out_file=$$(abspath $$@) \
-	  -rd tech_file=$$(abspath build/$(2)/klayout.lyt) -rd layer_map="" -rd allow_empty="fakeram.*" \
+	  -rd tech_file=$$(abspath build/$(2)/klayout.lyt) -rd layer_map="" \
 	  -r $(ORFS_UTIL)/def2stream.py > build/$(2)/6_gds.log 2>&1 || { tail -n 20 build/$(2)/6_gds.log; exit 1; }
 	test -s $$@
 

@@ -1,7 +1,5 @@
 source flow/setup.tcl
 read_db $build_dir/5_cts.odb
-set ::clock_tree_built 1
-read_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -14,13 +12,13 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
 
 # repair on routed wires
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
