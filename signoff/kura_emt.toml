@@ -34,6 +34,13 @@ sdc = ["constraints/kura_emt.func.sdc"]
 name = "shift"
 sdc = ["constraints/kura_emt.shift.sdc"]
 
+# scan ports in functional mode, where scan_en holds their paths off; the budget is derived in the constraints document
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
