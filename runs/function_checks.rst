@@ -1,0 +1,48 @@
+Function checks
+===============
+
+The sign-off command's function checks were run on the RTL of both levels with the top-level testbench, which has
+twelve runs. Figures are from the command's reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Commit
+     - Result
+   * - bench
+     - kura_emt
+     - a164ee5
+     - 12 of 12 runs pass in 11.8 s of simulation; lookups per cycle 1.0, latency 10 cycles
+   * - coverage
+     - kura_emt
+     - a164ee5
+     - 99.6% of lines (1,236 of 1,241), 99.3% of branches (404 of 407)
+   * - mutants
+     - kura_emt
+     - a164ee5
+     - 27 of 30 caught (3 proved equivalent), 18 of 20 control mutants caught
+   * - coverage
+     - kura_bank
+     - d4d0964
+     - 100% of lines (194) and branches (75)
+   * - mutants
+     - kura_bank
+     - d4d0964
+     - 25 of 30 and 11 of 20 control mutants caught, against bars of 26 and 14: open
+
+The first draw of the top's mutants left survivors in the aging memory, the error log's allocation, the scrubber's
+revisit rate and the reset of the banks. Each got a test (a full aging row read twice, back-to-back allocation, a full
+log, the revisit rate, entries in all four ways swept by a core reset), which brought the draw to the figures above.
+The survivors that remain, and why no test reaches them, are listed in the verification plan.
+
+The bank's mutants that survive change outputs that the top never observes in the cycles concerned, such as
+``event_valid`` held high when no read result is due, or ``event_entry_key`` changing on reads other than entry reads.
+The top-level bench cannot see them, so a bench of the bank alone is being written. Until it lands, the bank's mutants
+stand in the pending list.
+
+Two bench faults were found and fixed on the way, with the check shown to fail on the fault that it guards: the
+upset run picked the first of two landing points of a racing upset that give the same table, which put the model's
+victim slot counter out of step (it now keeps every model state that fits), and the first register port reset lasted
+one ``cfg_clk`` edge, too short for the reset synchronizer, which failed the netlist runs from random starts.
