@@ -274,6 +274,95 @@ cannot be reached, since both state registers are reset and hold only their name
 one cycle that an ``AGING_LOW`` read spends in ``kura_registers`` waiting for its data can be reached only by
 a register port reset in exactly that core cycle, which the bench does not aim at.
 
+Bank testbench
+--------------
+
+``kura_bank_tb`` drives one ``kura_bank`` (instance ``dut``) alone through its ports, with the timing of the interface
+document, section Bank partition ports: an operation presented at edge t reaches the macros at edge t+1 and its outputs
+are registered at edge t+5. Its reference model ``kura_bank_ref_pkg`` holds the 128-bit row of every place of one way,
+decodes it with the code of the section Entries and check bits, and keeps the write-back buffer and window mask of the
+section The write-back buffer and its hazard window. Upsets are planted through ``kura_upset_pkg`` and the model applies
+each one to the row that the macro models search for, so every planted key must match exactly one row. The bench is a
+class for the same reason as the top-level bench. It is an extra bench of the bank's sign-off configuration and runs
+in about 0.4 s for all four runs with Verilator at 0.833 ns.
+
+Every output is compared with the model in every cycle from the second edge of the first reset on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - With a read result due
+     - Otherwise, and during a core reset
+   * - ``match_hit``, ``match_result``, ``match_free``, ``match_bad``
+     - The compare's outcome, zero for entry and scrub reads
+     - Zero
+   * - ``match_slot``
+     - The slot of the hit, zero for entry and scrub reads, not checked on a miss
+     - Zero
+   * - ``event_valid``, ``event_scrub``, ``event_pending``, ``event_bucket``, ``event_corrected``, ``event_bad``
+     - The read's outcome, for every kind of read
+     - Zero
+   * - ``event_entry_bad``, ``event_entry_valid``
+     - Entry reads only, ``event_entry_valid`` only when the entry is correctable
+     - Zero
+   * - ``event_entry_key``, ``event_entry_result``
+     - Entry reads of a correctable entry only
+     - Not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``random``
+     - 6,000 cycles on eight buckets in both macro halves: compares of stored and absent keys, entry reads, entry writes
+       of valid, empty, invalid and corrupted codewords, clears, scrub reads with write-backs 6 to 18 edges later,
+       entry writes into the open window, single and double upsets, and unused input fields random in every cycle.
+   * - ``upsets``
+     - Four valid entries in every bucket and one single upset per bucket, so that every bit of every slot is flipped
+       once. Each bucket is compared, entry-read and scrubbed, with reads of the next bucket between the scrub read and
+       its write-back, and every key is compared again after the write-backs.
+   * - ``window``
+     - A corrected, a clean and an uncorrectable slot written at offsets 1 to 11 after the scrub read (1 is the slot
+       right after it), with the write-back at offset 6 or 10 and a write of the same slot of the next bucket. Then a
+       second upset that heals the uncorrectable slot after the read, an upset of a clean slot after the read, clears of
+       the bucket and of another bucket inside the window, a bucket with no corrected slot and one with four.
+   * - ``reset``
+     - Core resets of 1 to 8 cycles every 75 to 150 cycles of random traffic, resets between a scrub read and its
+       write-back, and resets at every distance from reads in flight. The first operation after each reset is sampled
+       at the edge after the one that samples ``rst_n`` high.
+
+Every run starts with a clear of all 512 buckets, and each case ends with its bucket read back by compares of every
+key, entry reads of every slot and a scrub read. The bench takes these points of the interface document as follows.
+
+* No port says what ``match_*`` carries for an entry or scrub read, nor what the event fields carry when no read result
+  is due. The bench expects zero in both cases, except for ``event_entry_key`` and ``event_entry_result``, which it does
+  not check outside an entry read.
+* For an uncorrectable entry only ``event_entry_bad`` is checked, because the entry read answers with the flag alone.
+* ``event_pending`` follows the corrected slots of the scrub read, also when a clear has closed the window before the
+  events leave.
+* A write-back after the window was closed by a clear or a core reset writes nothing.
+* ``write_bucket`` carries the window's bucket with every write-back.
+* The model drops uncorrectable slots and closes an uncorrected window at the read itself. This cannot be told apart at
+  the ports, because the write-back always follows the read's events.
+
+With the bank testbench added, 29 of 30 drawn mutants and 17 of 20 control mutants of the bank are caught, against 25
+and 11 with the top-level bench alone, and the bank's lines and branches stay fully covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Surviving mutant
+     - Why no test catches it
+   * - ``parity_error`` held high in the correction of one data bit of slot 0
+     - The bit flips only in a row whose syndrome points at it with no parity error, which is uncorrectable. Such a row
+       is dropped from the write-back and its entry read answers with the flag alone.
+   * - ``event_entry_key`` and ``event_entry_result`` loaded by every read
+     - Their value outside an entry read is not specified.
+   * - Macro read enable held high while the bank is idle
+     - The extra reads reach no output, because every output is qualified by the read operation that carried its data.
+
 Four-state check
 ----------------
 

@@ -183,7 +183,7 @@ package kura_bank_ref_pkg;
       window_open = 0;
     endfunction
 
-    // Rows that an upset of this key would land on, as the macro models search them.
+    // rows that an upset of this key would land on
     function int upset_targets(logic [KEY_BITS-1:0] key, output int target_bucket, output int target_slot);
       int count = 0;
       target_bucket = -1;

@@ -98,7 +98,7 @@ package kura_bank_bench_pkg;
       return ROW_BITS'(1) << index;
     endfunction
 
-    // macro access at edge_number of the operation sampled one edge earlier
+    // macro access of the previous edge's operation
     function void access(bank_op_t op);
       if (op.read_op != READ_NONE && op.write_op != WRITE_NONE)
         fail("bench presented a read and a write in one cycle");
@@ -152,7 +152,7 @@ package kura_bank_bench_pkg;
         fail($sformatf("%s is %0h, expected %0h", name, actual, expected));
     endfunction
 
-    // every output in every cycle; with no read result due, all but the entry key and result are zero
+    // checks of every output in every cycle
     function void check_ports();
       outcome_t outcome = '0;
       bit read_due = due.exists(edge_number);
@@ -230,7 +230,7 @@ package kura_bank_bench_pkg;
       written_slots.delete(edge_number);
     endtask
 
-    // the operation and reset level sampled at the next edge
+    // inputs for the next edge
     task present(bank_op_t op, bit reset_level = 1'b1);
       if ((!reset_level || in_reset(edge_number + 1)) && (op.read_op != READ_NONE || op.write_op != WRITE_NONE))
         fail("bench presented an operation during reset");
@@ -268,7 +268,7 @@ package kura_bank_bench_pkg;
       tick();
     endtask
 
-    // lands at the next edge; no write may land on its row there
+    // upset landing at the next edge
     task plant(logic [KEY_BITS-1:0] key, logic [ROW_BITS-1:0] mask);
       kura_upset_pkg::key = key;
       kura_upset_pkg::mask = mask;
@@ -277,7 +277,7 @@ package kura_bank_bench_pkg;
       upset_mask[edge_number + 1] = mask;
     endtask
 
-    // operation builders; fields that an operation does not use are random
+    // operation builders with unused fields random
     function bank_op_t noise();
       bank_op_t op;
       op.read_bucket = BUCKET_BITS'($urandom());
@@ -342,7 +342,7 @@ package kura_bank_bench_pkg;
       return decoded.row[KEY_LSB +: KEY_BITS];
     endfunction
 
-    // random traffic on a few buckets of both macro halves
+    // random traffic
     int pool [8] = '{5, 6, 130, 255, 256, 257, 400, 511};
 
     function row_t random_row();
@@ -386,7 +386,6 @@ package kura_bank_bench_pkg;
       if (choice < 52)
         return entry_read_op(bucket, slot);
       if (choice < 62 && !scrub_busy && next_edge >= scrub_allowed_edge) begin
-        // the write-back goes 0 to 12 edges after the events
         write_back_edge = next_edge + 6 + ($urandom_range(0, 1) != 0 ? 0 : $urandom_range(1, 12));
         return scrub_op(bucket);
       end
@@ -397,7 +396,7 @@ package kura_bank_bench_pkg;
       return write_op(bucket, slot, random_row());
     endfunction
 
-    // an upset on a random valid row of the pool, never on a row written at the same edge
+    // random upset
     task random_upset();
       int bucket = pool[$urandom_range(0, 7)];
       int slot = $urandom_range(0, 3);
@@ -443,7 +442,7 @@ package kura_bank_bench_pkg;
         issue(clear_op(bucket));
     endtask
 
-    // every key of the bucket, every slot by entry read, and a scrub read with its write-back
+    // bucket read-back
     task read_bucket(int bucket);
       for (int slot = 0; slot < ENTRIES_PER_BUCKET; slot++)
         issue(compare_op(bucket, stored_key(bucket, slot)));
@@ -452,8 +451,7 @@ package kura_bank_bench_pkg;
       scrub_and_write_back(bucket, '{default: '0}, '{default: 0}, 6);
     endtask
 
-    // Scrub read at offset 0, the given operations at their offsets, reads of a filler bucket in the other slots,
-    // and the write-back at write_back_offset if the read corrected anything.
+    // scrub read with planned operations and its write-back
     int filler_bucket = 300;
 
     task scrub_and_write_back(int bucket, bank_op_t ops [16], bit planned [16], int write_back_offset);
@@ -481,7 +479,7 @@ package kura_bank_bench_pkg;
         idle(read_edge + 6 - edge_number - 1);
     endtask
 
-    // four valid entries, then single and double upsets on the chosen slots, in the check or result bits for doubles
+    // four entries with planted upsets
     task fill_bucket(int bucket, logic [3:0] singles, logic [3:0] doubles,
                                output logic [KEY_BITS-1:0] keys [4], output logic [ROW_BITS-1:0] double_masks [4]);
       for (int slot = 0; slot < ENTRIES_PER_BUCKET; slot++) begin
@@ -508,7 +506,7 @@ package kura_bank_bench_pkg;
         read_bucket(pool[index]);
     endtask
 
-    // a single upset in every bit of every slot, one bucket each
+    // single upsets in every bit of every slot
     task run_upsets();
       logic [KEY_BITS-1:0] keys [BUCKETS][ENTRIES_PER_BUCKET];
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
@@ -524,7 +522,7 @@ package kura_bank_bench_pkg;
       end
       idle(1);
 
-      // reads of the next bucket fill the slots between each scrub read and its write-back
+      // scrub, fillers and write-back per bucket
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
         int slot = bucket / ROW_BITS;
         int next = (bucket + 1) % BUCKETS;
@@ -549,7 +547,7 @@ package kura_bank_bench_pkg;
         read_bucket(bucket);
     endtask
 
-    // buckets of the directed cases, with their upper neighbours kept off the filler and the fixed buckets
+    // buckets of the directed cases
     function int next_bucket(int bucket);
       do
         bucket = (bucket + 67) % (BUCKETS - 1);
@@ -557,7 +555,7 @@ package kura_bank_bench_pkg;
       return bucket;
     endfunction
 
-    // entry writes at each offset after a scrub read, to a corrected, a clean and an uncorrectable slot
+    // entry writes around a scrub read
     task run_window();
       logic [KEY_BITS-1:0] keys [4];
       logic [ROW_BITS-1:0] double_masks [4];
@@ -634,7 +632,7 @@ package kura_bank_bench_pkg;
         end
       end
 
-      // nothing corrected: no write-back pending; every slot corrected in the upper half
+      // no corrected slot, then four
       bucket = 291;
       fill_bucket(bucket, 4'b0000, 4'b1111, keys, double_masks);
       read_bucket(bucket);
@@ -644,7 +642,7 @@ package kura_bank_bench_pkg;
       read_bucket(bucket);
     endtask
 
-    // core resets in the middle of traffic and of a pending write-back
+    // core resets in traffic
     task run_reset();
       logic [KEY_BITS-1:0] keys [4];
       logic [ROW_BITS-1:0] double_masks [4];
@@ -663,7 +661,7 @@ package kura_bank_bench_pkg;
         read_bucket(pool[length]);
       end
 
-      // reads in flight at every distance from the reset
+      // reads in flight at each distance from a reset
       for (int distance = 1; distance <= 6; distance++) begin
         fill_bucket(pool[0], 4'b0001, 4'b0000, keys, double_masks);
         issue(compare_op(pool[0], keys[0]));
