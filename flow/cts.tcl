@@ -136,10 +136,97 @@ foreach inst $macros {
   incr index
 }
 
-# The macro clock buffers are legalized once and then held, so that later repairs cannot pull them away.
+# port register leaves
+# The result registers at the north edge end the longest branches and run about 45 ps behind the mean at the slow
+# corner, past the 5% that port registers may stray. Each of their leaves is fed from a tap buffer on the tree net
+# that puts its registers nearest the mean at both corners, where that beats its present place.
+proc driver_inst {net} {
+  set term [$net getFirstOutput]
+  expr {$term eq "NULL" ? "" : [$term getInst]}
+}
+set port_registers {}
+foreach cell [get_fanin -to [get_ports $balanced_outputs] -startpoints_only -only_cells] {
+  lappend port_registers [sta::sta_to_db_inst $cell]
+}
+set port_leaves {}
+foreach inst [lsort -unique $port_registers] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set leaf [driver_inst [$clock getNet]]
+  if {$leaf ne "" && [string match clkbuf_leaf* [$leaf getName]]} {
+    lappend port_leaves $leaf
+  }
+}
+set port_leaves [lsort -unique $port_leaves]
+set upper_nets [lsearch -all -inline -not -regexp [lmap net $tree_nets {$net getName}] {leaf}]
+set tap_slow {25.0 0.15}
+set tap_fast {15.0 0.12}
+set index 0
+foreach leaf $port_leaves {
+  set input [$leaf findITerm A]
+  lassign [$input getAvgXY] found pin_x pin_y
+  set input_pin [get_pins [$leaf getName]/A]
+  set slow_total 0.0
+  set fast_total 0.0
+  set loads 0
+  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set pin [term_pin $term]
+      set slow_total [expr {$slow_total + [get_property $pin arrival_max_rise]}]
+      set fast_total [expr {$fast_total + [get_property $pin arrival_min_rise]}]
+      incr loads
+    }
+  }
+  set want_slow [expr {[get_property $input_pin arrival_max_rise] - ($slow_total / $loads - $leaf_slow)}]
+  set want_fast [expr {[get_property $input_pin arrival_min_rise] - ($fast_total / $loads - $leaf_fast)}]
+  set current [[$input getNet] getName]
+  set best ""
+  set best_error 1e9
+  foreach name $upper_nets {
+    set net [$block findNet $name]
+    if {$name eq $current} {
+      continue
+    }
+    set nearest [lindex [$net getITerms] 0]
+    foreach term [$net getITerms] {
+      if {[distance $term $pin_x $pin_y] < [distance $nearest $pin_x $pin_y]} {
+        set nearest $term
+      }
+    }
+    set length [distance $nearest $pin_x $pin_y]
+    set pin [term_pin $nearest]
+    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $tap_slow 0] + [lindex $tap_slow 1] * $length}]
+    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $tap_fast 0] + [lindex $tap_fast 1] * $length}]
+    set error [expr {abs($slow - $want_slow) + abs($fast - $want_fast)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $nearest]
+    }
+  }
+  set stay_error [expr {abs([get_property $input_pin arrival_max_rise] - $want_slow) \
+    + abs([get_property $input_pin arrival_min_rise] - $want_fast)}]
+  if {$best eq "" || $best_error >= $stay_error} {
+    continue
+  }
+  lassign $best net nearest
+  set link_net [odb::dbNet_create $block port_clock_link_$index]
+  $link_net setSigType CLOCK
+  $input disconnect
+  $input connect $link_net
+  lassign [$nearest getAvgXY] found x y
+  set tap [add_buffer port_clock_tap_$index $clock_root_buffer $net [list $x $y]]
+  [$tap findITerm Y] connect $link_net
+  puts [format "%s moves to %s, estimated %.1f ps off the mean against %.1f" [$leaf getName] [$net getName] \
+    $best_error $stay_error]
+  incr index
+}
+
+# The macro and port clock buffers are legalized once and then held, so that later repairs cannot pull them away.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match macro_clock_* [$inst getName]]} {
+  if {[regexp {^(macro|port)_clock_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -59,6 +59,7 @@ set clock_wire_length 50
 # the read path the same time. The offset is set at the slow corner and shrinks to about half at the fast one.
 set macro_clock_offset 50
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set balanced_outputs {match_*}
 
 # repair
 # The margins leave Revision B (80 ps transition, 10 ps hold uncertainty) to a small ECO: 120 ps less 33% is 80 ps.
