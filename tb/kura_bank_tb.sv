@@ -78,7 +78,7 @@ package kura_bank_bench_pkg;
 
     function void fail(string message);
       errors++;
-      $display("BENCH FAIL at %0t ns, edge %0d: %s", $realtime, edge_number, message);
+      $display("BENCH FAIL at edge %0d: %s", edge_number, message);
       if (errors >= 20) begin
         $display("BENCH FAIL: too many errors");
         $finish;
