@@ -30,7 +30,11 @@ twelve runs. Figures are from the command's reports.
    * - mutants
      - kura_bank
      - d4d0964
-     - 25 of 30 and 11 of 20 control mutants caught, against bars of 26 and 14: open
+     - top bench alone: 25 of 30 and 11 of 20 control mutants caught, against bars of 26 and 14
+   * - mutants
+     - kura_bank
+     - 354ce93
+     - with the bank-alone bench: 29 of 30 and 17 of 20 control mutants caught
 
 The first draw of the top's mutants left survivors in the aging memory, the error log's allocation, the scrubber's
 revisit rate and the reset of the banks. Each got a test (a full aging row read twice, back-to-back allocation, a full
@@ -39,8 +43,10 @@ The survivors that remain, and why no test reaches them, are listed in the verif
 
 The bank's mutants that survive change outputs that the top never observes in the cycles concerned, such as
 ``event_valid`` held high when no read result is due, or ``event_entry_key`` changing on reads other than entry reads.
-The top-level bench cannot see them, so a bench of the bank alone is being written. Until it lands, the bank's mutants
-stand in the pending list.
+The top-level bench cannot see them, so a bench of the bank alone (``kura_bank_tb``) now checks every output of the
+bank in every cycle against its own model, and runs as an extra bench of the bank's configuration. Note that an extra
+bench does not count at a release, where the design's own bench alone binds: there the bank's control mutants stand at
+11 of 20, so the bank is not ready for a release run on this point.
 
 Two bench faults were found and fixed on the way, with the check shown to fail on the fault that it guards: the
 upset run picked the first of two landing points of a racing upset that give the same table, which put the model's
