@@ -81,3 +81,15 @@ figure.
      - 13,219
      - 13,403
      - Bank placement
+   * - bank-F
+     - kura_bank
+     - 37e1637
+     - GDS, sign-off run
+     - +3.0
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 17,200
+     - 2,444 (cells)
+     - Bank back end and first sign-off run
