@@ -7,25 +7,42 @@ partition `kura_bank` (one way each, eight `fakeram_256x128`) under the top `kur
 stash, the insert and cuckoo-move engine, the scrubber, the error log, the aging memory and the update queue (three
 1R1W register files), 35 SRAMs in all.
 
-<img src="runs/kura_bank_place.png" width="150" alt="placed kura_bank">
+<img src="runs/kura_bank_final.png" width="150" alt="routed kura_bank">
 
-The placed bank partition (run bank-E): each slot's select, correction and compare logic sits in the channel between
+The routed bank partition (run bank-F): each slot's select, correction and compare logic sits in the channel between
 its face-to-face pair of SRAMs.
 
 ## Status
 
-This is the trial netlist: full RTL, testbench and reference model, constraints, and the flow through placement. The
-design is not signed off. Clock trees, routing, GDS and the sign-off runs of both levels are open.
+The design is not signed off. The RTL, the reference model and the testbench are complete, the ordering rules are
+model-checked, and the function checks of both levels pass in CI. The bank partition is routed to GDS, and its first
+whole sign-off run failed only on port register skew (49.7 ps against 41.65 ps) and static IR drop (1.005% against
+1.0%), besides the record row it has yet to write. The top is synthesized and placed, but its placed setup slack is
+not yet within 5% of the period, and it has not been through clock tree, routing or a whole sign-off run. Revision B
+has not been started.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Bank setup at SS, placed | no worse than -42 ps at this stage | +22.0 ps, TNS 0 | bank-E, cd50e61 |
-| Top setup at SS, placed | no worse than -42 ps at this stage | open | |
-| Lookups per cycle (workload) | at least 1.0 | 1.000 | bench workload, b8fb269 |
-| Lookup latency | at most 12 cycles | 10 | bench workload, b8fb269 |
-| SLVT share, bank | at most 32% | 1.9% | bank-E, cd50e61 |
+| Lookups per cycle (workload) | at least 1.0 | 1.0 | sign-off bench, a164ee5 |
+| Lookup latency | at most 12 cycles | 10 | sign-off bench, a164ee5 |
+| Bank setup at SS, routed | 0 | +3.0 ps | bank-F, 37e1637 |
+| Bank hold at FF, routed | 0 | +0.8 ps | bank-F, 37e1637 |
+| Bank port register skew | 41.65 ps (5%) | 49.7 ps, open | bank-F, 37e1637 |
+| Bank static IR drop | 1.0% | 1.005%, open | bank-F, 37e1637 |
+| Bank DRC, LVS, routing | clean | clean | bank-F, 37e1637 |
+| Bank SLVT share | at most 32% | 1.9% (placed) | bank-E, cd50e61 |
+| Bank hold buffers | under 10% of cell area | 8.0% | bank-F, 37e1637 |
 | Bank starting utilization | 52% | 52.0% | bank-E, cd50e61 |
-| Hold, transition, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
+| Channels between banks | at most 12 um | 10.4 um | top placement, 6878d68 |
+| Top setup at SS, placed | about -42 ps at this stage | -151 ps, open | top placement, 6878d68 |
+| Coverage, lines and branches | 90% | 99.6%, 99.3% (top); 100% (bank) | sign-off coverage, a164ee5 |
+| Mutants | 26 of 30, 14 of 20 control | 27, 18 (top); 29, 17 (bank) | sign-off mutants, a164ee5 and 354ce93 |
+| Placed cells, SRAMs | about 112,000, 35 | 83,065 at placement, 35 | target check, 6878d68 |
+| Top hold, transition, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
+
+Figures from placement use placement parasitics, and every figure rests on the kit's typical-only SRAM views, so they
+are estimates. The records behind each figure are in `runs/`. `signoff/pending` lists the misses of the bank's
+whole run.
 
 ## Building and testing
 
