@@ -93,3 +93,15 @@ figure.
      - 17,200
      - 2,444 (cells)
      - Bank back end and first sign-off run
+   * - top-A
+     - kura_emt
+     - 31a7819
+     - placement
+     - -151.1
+     - -2,361.5
+     - -
+     - -
+     - -
+     - 30,189
+     - 112,334 (with macros)
+     - Top placement

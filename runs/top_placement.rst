@@ -1,0 +1,35 @@
+Top placement
+=============
+
+The top was synthesized with the four banks as hardened blocks (their early views from the scan-stitched bank),
+floorplanned at 548.6 x 291.6 um with the banks in a row, and placed (run top-A, build of 00:04 on the RTL of
+commit 31a7819).
+
+.. code-block:: text
+
+   worst slack max -151.1
+   tns max -2361.5
+   Design area 112334 um^2 72% utilization.
+   SLVT 6.8% of 30189 cells, limit 32%
+
+The channels between the banks are 10.4 um, and the placed total is 83,065 cells with 35 SRAMs (the target check at
+commit 6878d68).
+
+Worst paths
+-----------
+
+Every path worse than -50 ps runs from the lookup key input registers (``u_front.lookup_key_l0``) to the bucket
+index registers of L1 (``u_front.read_bucket``): the key register drives about 18 hash rows, so placement puts a
+buffer tree on each key bit, then the mask of the unused key, six levels of XNOR2 at 50 to 65 ps each at SS, and the
+operation select. The stage holds about 330 ps of XOR tree alone, and the fan-out buffering and the wire from the pins
+take the rest.
+
+Later trials (in scratch folders, none committed as a flow change) found two more causes. With ``lookup_valid``
+zeroing the key registers, the ``lookup_valid`` pin drove 208 loads and its input path reached -194 ps; commit d93cc30
+masks the engine's key at the hash input instead, so the pin loads only the key input registers. Fences of the strips
+scattered the engine's control logic along the south strip, which put 250 to 360 ps of repeated wire inside one
+engine stage (-359 ps), so fences as tried are not the answer.
+
+Open: the hash stage needs to be split across two cycles, or its rows rebalanced so that each key bit drives fewer XOR
+trees; the latency stays 10 because the L1 to L2 transport can start from a registered partial hash in the west strip
+only if the remaining XOR level fits the trunk budget. No top placement has met the 5% bound yet.
