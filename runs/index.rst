@@ -95,7 +95,7 @@ figure.
      - Bank back end and first sign-off run
    * - top-A
      - kura_emt
-     - 31a7819
+     - 3d48146
      - placement
      - -151.1
      - -2,361.5

@@ -2,8 +2,8 @@ Top placement
 =============
 
 The top was synthesized with the four banks as hardened blocks (their early views from the scan-stitched bank),
-floorplanned at 548.6 x 291.6 um with the banks in a row, and placed (run top-A, build of 00:04 on the RTL of
-commit 31a7819).
+floorplanned at 548.6 x 291.6 um with the banks in a row, and placed (run top-A, synthesized from the working tree at commit 3d48146, with
+the south strip's changes of that hour not yet committed).
 
 .. code-block:: text
 
@@ -30,6 +30,6 @@ masks the engine's key at the hash input instead, so the pin loads only the key 
 scattered the engine's control logic along the south strip, which put 250 to 360 ps of repeated wire inside one
 engine stage (-359 ps), so fences as tried are not the answer.
 
-Open: the hash stage needs to be split across two cycles, or its rows rebalanced so that each key bit drives fewer XOR
-trees; the latency stays 10 because the L1 to L2 transport can start from a registered partial hash in the west strip
-only if the remaining XOR level fits the trunk budget. No top placement has met the 5% bound yet.
+Open: the hash stage has to be split, with a registered partial hash in the west strip and the last XOR level moved
+into a later stage, or its rows rebalanced so that each key bit drives fewer XOR trees. A split keeps the latency at
+10 only if the last level fits the budget of the L1 to L2 transport. No top placement has met the 5% bound yet.

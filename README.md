@@ -33,8 +33,8 @@ has not been started.
 | Bank SLVT share | at most 32% | 1.9% (placed) | bank-E, cd50e61 |
 | Bank hold buffers | under 10% of cell area | 8.0% | bank-F, 37e1637 |
 | Bank starting utilization | 52% | 52.0% | bank-E, cd50e61 |
-| Channels between banks | at most 12 um | 10.4 um | top-A, 31a7819 |
-| Top setup at SS, placed | about -42 ps at this stage | -151 ps, open | top-A, 31a7819 |
+| Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
+| Top setup at SS, placed | about -42 ps at this stage | -151 ps, open | top-A, 3d48146 |
 | Coverage, lines and branches | 90% | 99.6%, 99.3% (top); 100% (bank) | sign-off coverage, a164ee5 |
 | Mutants | 26 of 30, 14 of 20 control | 27, 18 (top); 29, 17 (bank) | sign-off mutants, a164ee5 and 354ce93 |
 | Placed cells, SRAMs | about 112,000, 35 | 83,065 at placement, 35 | target check, 6878d68 |
