@@ -529,6 +529,8 @@ the bank one edge after that.
      - south
      - Entry read: the entry is uncorrectable
 
+When no compare result is due, every ``match_*`` output is zero, and ``match_slot`` is zero on a miss; of two slots that hold the key, the lower is reported. When no read result is due, ``event_valid`` is low and the other event outputs are zero, except ``event_entry_key`` and ``event_entry_result``, which keep the values of the last entry read. For an uncorrectable entry read only ``event_entry_bad`` is defined. A write-back with the window closed writes nothing, and a write-back uses the window's bucket, whatever ``write_bucket`` holds.
+
 A bank presents either a read or a write in one cycle, never both. Slot s of bucket b is held in macro 2s for b below
 256 and in macro 2s+1 otherwise, at row b[7:0]. A clear writes the all-zero row to every slot of its bucket. A
 write-back writes, from the bank's write-back buffer, the slots that are still in its mask.
