@@ -41,6 +41,7 @@ module kura_emt
   logic [WAYS-1:0] bank_rst_n;
 
   logic sweep_active;
+  logic front_sweep_active;
   logic sweep_done;
   logic [BUCKET_BITS-1:0] sweep_bucket;
 
@@ -117,11 +118,12 @@ module kura_emt
 
   // reset sweep
   kura_sweep u_sweep (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .sweep_active (sweep_active),
-    .sweep_done   (sweep_done),
-    .sweep_bucket (sweep_bucket)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .sweep_active       (sweep_active),
+    .front_sweep_active (front_sweep_active),
+    .sweep_done         (sweep_done),
+    .sweep_bucket       (sweep_bucket)
   );
 
   // west strip
@@ -131,7 +133,7 @@ module kura_emt
     .lookup_valid      (lookup_valid),
     .lookup_key        (lookup_key),
     .lookup_tag        (lookup_tag),
-    .sweep_active      (sweep_active),
+    .sweep_active      (front_sweep_active),
     .engine_op_valid   (engine_op_valid),
     .engine_op         (engine_op),
     .engine_grant      (engine_grant),

@@ -4,6 +4,7 @@ module kura_sweep
   input  logic clk,
   input  logic rst_n,
   output logic sweep_active,
+  output logic front_sweep_active,
   output logic sweep_done,
   output logic [BUCKET_BITS-1:0] sweep_bucket
 );
@@ -21,6 +22,7 @@ module kura_sweep
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b1;
@@ -32,6 +34,17 @@ module kura_sweep
           sweep_active <= 1'b0;
         end
       end
+    end
+  end
+
+  // The scheduler in the west strip has its own copy of sweep_active, and the original serves the south strip.
+  // Both are kept, because synthesis would merge the two equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_sweep_active <= 1'b1;
+    end else if (started && sweep_active && (sweep_bucket == BUCKET_BITS'(BUCKETS - 1))) begin
+      front_sweep_active <= 1'b0;
     end
   end
 
