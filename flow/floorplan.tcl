@@ -113,5 +113,10 @@ foreach inst [$block getInsts] {
 }
 puts "tie cells of macro pins left for placement: $macro_ties"
 
+# strip fences
+if {[file exists flow/$level/fences.tcl]} {
+  source flow/$level/fences.tcl
+}
+
 report_design_area
 write_db $build_dir/2_floorplan.odb

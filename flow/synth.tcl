@@ -23,14 +23,27 @@ foreach pattern $dont_use {
 }
 
 # read
+# A level that keeps its modules is mapped module by module and flattened at the end, so that every cell keeps
+# its module's name for fences and cell counts. Registers are then never merged across modules.
+if {![info exists synth_keep_modules]} {
+  set synth_keep_modules 0
+}
+set slang_args {}
+if {$synth_keep_modules} {
+  lappend slang_args --keep-hierarchy
+}
 foreach lib [concat $synth_libs $macro_libs] {
   read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
 }
-read_slang -D SYNTHESIS --top $design {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --top $design {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # generic synthesis
-synth -top $design -flatten -noabc
+if {$synth_keep_modules} {
+  synth -top $design -noabc
+} else {
+  synth -top $design -flatten -noabc
+}
 yosys rename -wire
 opt -purge
 
@@ -61,6 +74,12 @@ check -assert -mapped
 set stat_args $liberty_args
 foreach lib $macro_libs {
   lappend stat_args -liberty $lib
+}
+if {$synth_keep_modules} {
+  tee -o $build_dir/reports/synth_modules.txt stat {*}$stat_args
+  yosys rename -enumerate
+  flatten
+  opt_clean -purge
 }
 tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

@@ -1,10 +1,11 @@
 set design kura_emt
 set clock_period 833
 set clock_port clk
-set thread_count 4
+set thread_count 8
 
 # synthesis
 set vt_list {LVT RVT SLVT}
+set synth_keep_modules 1
 set slvt_limit 0.32
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 4
@@ -25,6 +26,8 @@ set bank_channel 10.368
 set macro_halo 2.0
 set queue_channel 13.24
 set tap_distance 25
+set west_trunk_end 64.8
+set trunk_middle_width 64.8
 
 # pins
 set horizontal_pin_layer M4
