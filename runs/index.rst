@@ -105,3 +105,15 @@ figure.
      - 30,189
      - 112,334 (with macros)
      - Top placement
+   * - top-B
+     - kura_emt
+     - d9def9c
+     - placement
+     - -9.1
+     - -33.3
+     - -
+     - -
+     - -
+     - 34,238
+     - 112,766 (with macros)
+     - Top placement

@@ -32,4 +32,24 @@ engine stage (-359 ps), so fences as tried are not the answer.
 
 Open: the hash stage has to be split, with a registered partial hash in the west strip and the last XOR level moved
 into a later stage, or its rows rebalanced so that each key bit drives fewer XOR trees. A split keeps the latency at
-10 only if the last level fits the budget of the L1 to L2 transport. No top placement has met the 5% bound yet.
+10 only if the last level fits the budget of the L1 to L2 transport. 
+
+Fenced first placement (run top-B)
+----------------------------------
+
+The cause of top-A's scattered paths was that a flat synthesis loses the module names, so nothing tied the strip,
+trunk and engine registers to their places. Synthesis now keeps the modules and flattens them after, so every cell
+carries its module's name, and the floorplan stage runs a fenced first placement that fixes the west and east strip,
+trunk, bank-result, bank-reset and engine registers where the floorplan puts them; the final placement then runs
+unfenced around them (commit d9def9c).
+
+.. code-block:: text
+
+   worst slack max -9.1
+   tns max -33.3
+   Design area 112766 um^2 72% utilization.
+   SLVT 3.1% of 34238 cells, limit 32%
+
+The three paths left under zero all started at ``u_sweep.sweep_active``, which fed the error log across the die
+through twelve gates; commit 79cc3b2 gives the west strip's scheduler its own kept copy of the flag. The next paths are
+in the error log's state update at +7 ps. The top is within the 5% bound (-42 ps) at placement.
