@@ -17,9 +17,9 @@ its face-to-face pair of SRAMs.
 The design is not signed off. The RTL, the reference model and the testbench are complete, the ordering rules are
 model-checked, and the function checks of both levels pass in CI. The bank partition is routed to GDS, and its first
 whole sign-off run failed only on port register skew (49.7 ps against 41.65 ps) and static IR drop (1.005% against
-1.0%), besides the record row it has yet to write. The top is synthesized and placed within 5% of the period (-9.1 ps at SS), but it
-has not been through clock tree, routing or a whole sign-off run. Revision B
-has not been started.
+1.0%), besides the record row it has yet to write. The top is synthesized and placed within 5% of the period
+(-9.1 ps at SS), but it has not been through clock tree, routing or a whole sign-off run. Revision B has not been
+started, and RTL freeze has not been declared.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
