@@ -53,3 +53,9 @@ unfenced around them (commit d9def9c).
 The three paths left under zero all started at ``u_sweep.sweep_active``, which fed the error log across the die
 through twelve gates; commit 79cc3b2 gives the west strip's scheduler its own kept copy of the flag. The next paths are
 in the error log's state update at +7 ps. The top is within the 5% bound (-42 ps) at placement.
+
+.. image:: kura_emt_place.png
+   :width: 600
+
+The placed top of run top-B: the four banks in a row with channels of 10.4 um, the two update queue register files
+face to face and the aging register file in the south strip. At this scale the standard cells do not show.
