@@ -32,6 +32,10 @@ set trunk_middle_width 64.8
 # pins
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
+set west_pins {lookup_*}
+set east_pins {result_*}
+set south_pins {clk rst_n update_* cfg_* scan_*}
+set north_pins {}
 
 # routing
 set min_routing_layer M2
@@ -53,3 +57,6 @@ set straps {
 set macro_supply_layer M4
 set block_supply_layer M6
 set via_cut_pitch {0.34 0.08}
+
+# scan
+set scan_chain_max 800
