@@ -175,8 +175,8 @@ Top floorplan
 
 The four banks stand in one row from west to east (``u_bank0`` to ``u_bank3``), all in R0, so that their north-edge
 pins face the trunk and their south-edge pins face the south strip. The die is built around the row from the bank
-master's size, so every figure below follows the bank. They are given for the bank that its floorplan script gives
-from the first bank synthesis, 115.344 x 231.12 um, and are estimates until the bank's abstract replaces it.
+master's size, so every figure below follows the bank. They are given for the bank's abstract, 115.344 x 231.12 um,
+which is the size that the bank's floorplan script gave from its first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +244,58 @@ turned west toward the register port and the error log. Each register file start
      - south
      - 75% to 95%
      - M5
+
+Strip placement
+~~~~~~~~~~~~~~~
+
+Left alone, global placement pulls the east strip and the stash into the trunk over the middle banks and the west
+strip into the first bank channel, because every transport stage pulls its two ends together. The floorplan stage
+therefore places the design once with a fence for each group below and fixes every register outside the south strip
+where that placement leaves it. The fences are then removed, so that the placement stage can put repair buffers
+anywhere, and the fixed registers hold the groups in place. Fences follow the row and site grid and keep one halo
+from the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Area
+     - Contents
+   * - West strip
+     - x 2.16 to 26.03 um, y 38.88 to 224.64 um
+     - ``u_front`` and the scheduler's copy of the sweep flag
+   * - West trunk end
+     - x 2.16 to 26.03 um, y 224.64 um to the core top
+     - the L1 registers ``u_front.read_*`` and ``u_front.slot_*``, which drive the trunk
+   * - Trunk middle
+     - 64.8 um wide at the die centre, from one halo above the banks to the core top
+     - the east strip's first delay-line registers, loaded from the L1 registers
+   * - Bank results
+     - no fence, moved into the trunk after the first placement
+     - each bank's L8 registers, halfway between its match pins and the east strip
+   * - East strip
+     - x 522.61 to 546.48 um, y 38.88 um to the core top
+     - the rest of ``u_east`` with the stash
+   * - Bank resets
+     - 5.4 x 2.16 um over each bank's ``rst_n`` pin, one halo above the bank
+     - the bank's reset flop and its inverter
+   * - Engine
+     - x 2.16 to 152.17 um, y 2.16 to 38.88 um, west of the update queue
+     - ``u_maintenance.u_engine``
+   * - South strip
+     - the rest of the core below 38.88 um
+     - every other cell, left free after the first placement
+
+The groups are found by the cells' module names, which the top keeps because it is synthesized module by module and
+flattened after mapping. The key and the slot state cross the 520 um from the west strip to the east strip in two
+stages of about 260 um, L1 to L2 at the trunk middle and L2 to L3 in the east strip, with the latency unchanged. In
+the same way each bank's result covers half of its way to the merge before its L8 register and half after it. The
+south strip's registers are not fixed, because its modules reach across the whole width and the first placement
+does not weigh timing. Placement repair resizes fixed registers in place, so the first placement leaves six sites
+free on the right of every register, the width that an ``SDFHx1`` gains as an ``SDFHx4``.
+
+Routing
+~~~~~~~
 
 Signals route on M2 to M7 and clocks on M4 to M7. The banks block M1 to M6, so the top crosses them only on M7,
 north-south. The power grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch in the strips, the trunk and
