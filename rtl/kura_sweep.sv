@@ -10,6 +10,7 @@ module kura_sweep
 );
 
   logic started;
+  logic last_bucket;
 
   // The count starts one edge after reset so that the first slot sampled out of reset clears bucket 0.
   // started equals the registered reset of each bank, and keep stops synthesis from merging it into one of them.
@@ -37,17 +38,28 @@ module kura_sweep
     end
   end
 
-  // The scheduler in the west strip has its own copy of sweep_active, and the original serves the south strip.
-  // Both are kept, because synthesis would merge the two equal flops.
+  // copies
+  // The scheduler in the west strip has its own copy of sweep_active, and sweep_done is a flop of its own, so that
+  // the register port and the queue in the south strip get it from beside them. The copies are kept, because
+  // synthesis would merge them.
+  assign last_bucket = started && sweep_active && (sweep_bucket == BUCKET_BITS'(BUCKETS - 1));
+
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_sweep_active <= 1'b1;
-    end else if (started && sweep_active && (sweep_bucket == BUCKET_BITS'(BUCKETS - 1))) begin
+    end else if (last_bucket) begin
       front_sweep_active <= 1'b0;
     end
   end
 
-  assign sweep_done = !sweep_active;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_done <= 1'b0;
+    end else if (last_bucket) begin
+      sweep_done <= 1'b1;
+    end
+  end
 
 endmodule
