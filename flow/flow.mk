@@ -68,7 +68,7 @@ build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/g
 build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
 	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_2_route.log; exit 1; }
-	grep "Total number of violations" build/$(2)/6_2_route.log | tail -n 1
+	grep "Number of violations" build/$(2)/6_2_route.log | tail -n 1
 
 build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \
     $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/6_2_route.odb \

@@ -16,14 +16,27 @@ set ::clock_tree_built 1
 read_constraints
 
 # repair on routed wires
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Long nets are buffered and setup keeps a margin here, because a few nets detour over the macros in detailed
+# routing and the port paths lose a few ps there.
+proc reroute_changes {} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+reroute_changes
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
+reroute_changes
+
+# second round for the slews and setup that the hold buffers and legalization disturbed
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+reroute_changes
 check_placement -verbose
-estimate_parasitics -global_routing
 
 # The kit's technology LEF has no antenna rules, so this check is a guard against a changed LEF.
 check_antennas -report_file $build_dir/reports/6_1_antennas.rpt

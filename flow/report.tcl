@@ -4,11 +4,14 @@ proc count_endpoints {corner delay slack_limit} {
 }
 
 proc worst_slack {corner delay} {
-  set path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $path] == 0} {
-    return 0.0
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [get_property [lindex $path 0] slack]
+  return [expr {$worst eq "" ? 0.0 : $worst}]
 }
 
 proc total_negative_slack {corner} {

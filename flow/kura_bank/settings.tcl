@@ -67,3 +67,5 @@ set slew_margin 33
 set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
+set route_setup_margin 5
+set max_wire_length 80
