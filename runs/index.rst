@@ -117,3 +117,15 @@ figure.
      - 34,238
      - 112,766 (with macros)
      - Top placement
+   * - top-C
+     - kura_emt
+     - 38607eb
+     - placement
+     - -1.6
+     - -5.4
+     - +15.8 (ideal clocks)
+     - -
+     - -
+     - 34,282
+     - -
+     - Top placement

@@ -59,3 +59,38 @@ in the error log's state update at +7 ps. The top is within the 5% bound (-42 ps
 
 The placed top of run top-B: the four banks in a row with channels of 10.4 um, the two update queue register files
 face to face and the aging register file in the south strip. At this scale the standard cells do not show.
+
+From a fresh build (run top-C)
+------------------------------
+
+With a kept copy of ``sweep_active`` for the scheduler (79cc3b2) and ``sweep_done`` from a flop of its own beside the
+register port and the error log (38607eb), ``make top-synth top-floorplan top-pdn top-place`` was run from an empty
+build with the bank views written from the routed bank. It took 18 min 52 s (synthesis 38 s, floorplan 96 s, grid
+150 s, placement 843 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-C
+   * - Worst setup slack, SS
+     - -1.6 ps
+   * - Total negative slack
+     - -5.4 ps
+   * - Hold slack at placement (ideal clocks)
+     - +15.8 ps
+   * - Placed cells
+     - 34,282 (24,102 at synthesis)
+   * - SLVT share
+     - 3.1%
+   * - Utilization at floorplan
+     - 71.4% of a 544.3 x 287.3 um core
+
+Two identical runs before it gave -4.3 and -9.2 ps, so the figure varies by about 5 ps between runs. The worst path is
+the core reset fanning out from its synchronizer to the east strip's reset flops. The stash compare (design review R8)
+has +77.1 ps, from the key held in the east strip through the compare and the result select, with no long wire on it.
+The transport stages have +108 to +278 ps.
+
+Not yet resolved at this stage: 75 pins over the 120 ps transition limit (worst 190 ps), left by the last
+legalization after the last slew repair, and transport wires estimated at the platform's average RC rather than on
+M5 to M7.

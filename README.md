@@ -18,7 +18,7 @@ The design is not signed off. The RTL, the reference model and the testbench are
 model-checked, and the function checks of both levels pass in CI. The bank partition is routed to GDS, and its first
 whole sign-off run failed only on port register skew (49.7 ps against 41.65 ps) and static IR drop (1.005% against
 1.0%), besides the record row it has yet to write. The top is synthesized and placed within 5% of the period
-(-9.1 ps at SS), but it has not been through clock tree, routing or a whole sign-off run. Revision B has not been
+(-1.6 ps at SS), but it has not been through clock tree, routing or a whole sign-off run. Revision B has not been
 started, and RTL freeze has not been declared.
 
 | Target (requirements) | Limit | Measured | Run, commit |
@@ -34,7 +34,7 @@ started, and RTL freeze has not been declared.
 | Bank hold buffers | under 10% of cell area | 8.0% | bank-F, 37e1637 |
 | Bank starting utilization | 52% | 52.0% | bank-E, cd50e61 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
-| Top setup at SS, placed | about -42 ps at this stage | -9.1 ps, TNS -33 ps | top-B, d9def9c |
+| Top setup at SS, placed | about -42 ps at this stage | -1.6 ps, TNS -5.4 ps | top-C, 38607eb |
 | Coverage, lines and branches | 90% | 99.6%, 99.3% (top); 100% (bank) | sign-off coverage, a164ee5 |
 | Mutants | 26 of 30, 14 of 20 control | 27, 18 (top); 29, 17 (bank) | sign-off mutants, a164ee5 and 354ce93 |
 | Placed cells, SRAMs | about 112,000, 35 | 83,065 at placement, 35 | target check, 6878d68 |
