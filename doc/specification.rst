@@ -56,7 +56,7 @@ scheduler fills it with one maintenance operation. Each stage sits in one part o
      - Four hashes give the bucket index of each way. Key, tag and operation registered.
    * - L2
      - n+2
-     - banks, east strip
+     - banks, trunk middle, east strip
      - Transport on the north trunk into the bank input registers, and of the key into the east strip.
    * - L3
      - n+3
