@@ -32,9 +32,12 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_hold
 reroute_changes
 
-# second round for the slews and setup that the hold buffers and legalization disturbed
+# second round for what the hold buffers and legalization disturbed
+# Its hold buffers leave the setup margin alone, because detailed routing takes about a picosecond from the input
+# ports whose hold and setup windows are narrowest.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_hold $route_setup_margin
 reroute_changes
 check_placement -verbose
 

@@ -40,12 +40,12 @@ foreach corner $corners {
 
 # Hold is repaired with scan_en free, so that the shift paths into SI get their buffers too. The buffers are SLVT,
 # whose delay grows least from the fast to the slow corner, because the input ports have little setup to spare.
-proc repair_hold {} {
+proc repair_hold {{setup_guard 0}} {
   global hold_margin hold_buffer_percent dont_use
   set other_buffers {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
   unset_case_analysis [get_ports scan_en]
   set_dont_use $other_buffers
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent $hold_buffer_percent
   unset_dont_use $other_buffers
   set_dont_use $dont_use
   set_case_analysis 0 [get_ports scan_en]
