@@ -71,3 +71,43 @@ Revision B margin: at global route 18 nets were over 80 ps and 96 hold endpoints
 
 .. image:: kura_bank_final.png
    :width: 300
+
+Second whole run (run bank-G)
+-----------------------------
+
+Commit 0996473 fed the match registers' leaves from earlier tree nets, and commits a4f3c55 and 066306a buffered long
+nets at global route, added a second repair round after the hold buffers, and kept a 5 ps setup margin while hold was
+repaired. A route-stage repair with incremental rerouting broke connectivity on many nets and was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-F
+     - bank-G
+   * - Setup slack, SS
+     - +3.0 ps
+     - +4.9 ps
+   * - Hold slack, SS / FF
+     - - / +0.8 ps
+     - +9.5 / +1.4 ps
+   * - Port register skew
+     - 49.7 ps
+     - 21.7 ps
+   * - Static IR drop, VSS
+     - 1.005%
+     - 1.013%
+   * - Cells, cell area
+     - 17,200, 2,444 um2
+     - 17,163, 2,450 um2
+   * - Hold buffers, SLVT
+     - 8.0%, -
+     - 8.2% of cell area, 18.1% of cells
+
+Setup and hold pass in every mode and corner, and DRC, LVS and routing are clean. The run still fails the IR drop and
+the record row. The SRAMs are clocked 44 to 57 ps ahead of the register leaves at SS on six macros, and 69 and 76 ps on
+``g_ram[2]`` and ``g_ram[3]``, which tap the tree through long links. The input port windows keep only a few ps of both
+setup and hold.
+
+Revision B margin on the final database: 180 nets over 80 ps and 296 hold endpoints under 10 ps at FF (59 under 5 ps),
+about 239 cells at one a fix against 343 (2% of cells).

@@ -129,3 +129,15 @@ figure.
      - 34,282
      - -
      - Top placement
+   * - bank-G
+     - kura_bank
+     - 066306a
+     - GDS, sign-off run
+     - +4.9
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 17,163
+     - 2,450 (cells)
+     - Bank back end and first sign-off run

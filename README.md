@@ -16,8 +16,8 @@ its face-to-face pair of SRAMs.
 
 The design is not signed off. The RTL, the reference model and the testbench are complete, the ordering rules are
 model-checked, and the function checks of both levels pass in CI. The bank partition is routed to GDS, and its first
-whole sign-off run failed only on port register skew (49.7 ps against 41.65 ps) and static IR drop (1.005% against
-1.0%), besides the record row it has yet to write. The top is synthesized and placed within 5% of the period
+latest whole sign-off run fails only on static IR drop (1.013% against 1.0%) and the record row it has yet to
+write. The top is synthesized and placed within 5% of the period
 (-1.6 ps at SS), but it has not been through clock tree, routing or a whole sign-off run. Revision B has not been
 started, and RTL freeze has not been declared.
 
@@ -25,13 +25,13 @@ started, and RTL freeze has not been declared.
 | --- | --- | --- | --- |
 | Lookups per cycle (workload) | at least 1.0 | 1.0 | sign-off bench, a164ee5 |
 | Lookup latency | at most 12 cycles | 10 | sign-off bench, a164ee5 |
-| Bank setup at SS, routed | 0 | +3.0 ps | bank-F, 37e1637 |
-| Bank hold at FF, routed | 0 | +0.8 ps | bank-F, 37e1637 |
-| Bank port register skew | 41.65 ps (5%) | 49.7 ps, open | bank-F, 37e1637 |
-| Bank static IR drop | 1.0% | 1.005%, open | bank-F, 37e1637 |
-| Bank DRC, LVS, routing | clean | clean | bank-F, 37e1637 |
+| Bank setup at SS, routed | 0 | +4.9 ps | bank-G, 066306a |
+| Bank hold at FF, routed | 0 | +1.4 ps | bank-G, 066306a |
+| Bank port register skew | 41.65 ps (5%) | 21.7 ps | bank-G, 066306a |
+| Bank static IR drop | 1.0% | 1.013%, open | bank-G, 066306a |
+| Bank DRC, LVS, routing | clean | clean | bank-G, 066306a |
 | Bank SLVT share | at most 32% | 1.9% (placed) | bank-E, cd50e61 |
-| Bank hold buffers | under 10% of cell area | 8.0% | bank-F, 37e1637 |
+| Bank hold buffers | under 10% of cell area | 8.2% | bank-G, 066306a |
 | Bank starting utilization | 52% | 52.0% | bank-E, cd50e61 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
 | Top setup at SS, placed | about -42 ps at this stage | -1.6 ps, TNS -5.4 ps | top-C, 38607eb |
