@@ -217,7 +217,7 @@ queue holds 64 requests.
      - Meaning
    * - 127:125
      - operation
-     - 1 insert, 2 delete, 3 find; other codes are answered with the status bad operation
+     - 1 insert, 2 delete, 3 find, 4 age; other codes are answered with the status bad operation
    * - 124:119
      - identifier
      - Returned in the status word
@@ -230,7 +230,9 @@ queue holds 64 requests.
 
 Requests are executed one at a time in the order of acceptance, and each gives exactly one status word. An insert of a
 key that is already present rewrites its result in place (status updated). A delete removes the key's entry and clears
-its aging bit. A find leaves the table as it is and reports the stored result.
+its aging bit. A find leaves the table as it is and reports the stored result. An age request reports the stored
+result like a find, together with the aging bit of the key's place, which it clears (a key in the stash is reported as
+used). Because the bit is found by key, it stays with the flow when the engine moves the entry.
 
 Update status
 -------------
@@ -260,7 +262,10 @@ While the word is not taken the engine waits, and the update queue fills.
      - stash
      - Inserted: the chain ended with an entry left in the stash. Found, updated, deleted: the key was in the stash.
        Otherwise zero
-   * - 2:0
+   * - 2
+     - used
+     - Age, found: the aging bit that the request read and cleared, or one for a key in the stash. Otherwise zero
+   * - 1:0
      - reserved
      - Zero
 
@@ -327,6 +332,8 @@ afterwards. Reads of unmapped addresses return zero and writes to them are ignor
 An aging bit is addressed by way w, bucket b and slot s as row {w, b[8:4]} and bit {b[3:0], s}. A hit on a table
 entry sets its bit. A hit on a stash entry sets none. An AGING_LOW read is a read-and-clear in the core domain: it
 clears the bits that it returned, except those set again by a hit or an entry write after the read. No hit is lost.
+Because the engine moves entries on its own, the bit at a place can belong to another flow by the time software acts
+on it. The age update request reads and clears the bit of a key wherever it stands.
 
 Entries and check bits
 ----------------------
@@ -581,9 +588,15 @@ Requests that meet
    * - Two updates to one key
      - Executed in the order of acceptance, one at a time
    * - Register access during a core reset or the reset sweep
-     - Held, and acknowledged after the sweep ends
+     - Held, and performed and acknowledged after the sweep ends. One whose ``cfg_ack`` had risen before the reset is
+       not repeated
    * - Register access during a register port reset
-     - Abandoned. A write that had reached the core domain may still take effect
+     - Abandoned. A write that the core domain had performed stands, an AGING_LOW read that it had not acknowledged
+       clears nothing, and the next access is answered by its own acknowledge
+   * - Age request against a cuckoo move or drain of its key
+     - Never meet, since the engine carries out one request at a time
+   * - Age request against an AGING_LOW read of the same row
+     - Each bit is returned by the first of the two reads and cleared by it
    * - Update request during a core reset or the reset sweep
      - Not accepted, since ``update_ready`` is low
    * - Lookup during a core reset

@@ -181,6 +181,28 @@ A delete's status is presented once its write has been granted, and the drain fo
 
 A scrub write-back can restore an entry that a later read found uncorrectable. So when the first probe of a request finds no hit but an uncorrectable place while the scrubber has a scrub read or a write-back outstanding, the engine waits until the scrubber has neither and probes again, and the request goes on from the second probe. Without this, an insert of a key whose entry is restored would write a second copy of it.
 
+Uncorrectable places in the key's buckets
+-----------------------------------------
+
+An uncorrectable entry can hold a stale copy of the request's key, and a marginal cell that later reads correctly, or a
+single upset that a scrub then corrects, would bring the copy back beside the current one. So an insert or a delete,
+after its last probe of the key (the second one where the engine re-probes), overwrites every uncorrectable place of
+the key's four buckets with the empty entry, lowest way first and then lowest slot, before its own writes. An insert
+skips the place that it writes itself in its step 2. These writes clear the places' aging bits like a delete, and
+each removes its slot from the error log's mask like any entry write. A find and the probes of a cuckoo chain or a
+stash drain write nothing of this kind. The status word follows the last write as usual, so a not found delete that
+cleared a place is presented after that write.
+
+Aging query
+-----------
+
+An age request probes the key. If a table entry holds it, the engine reads that place's aging bit through the aging
+memory's read port and clears it, keeping a set that a hit makes after the read, and reports the bit read in the
+status word. A stash entry has no aging bit and is reported as recently used. The status is found, with the stored
+result, or not found. Because the engine carries out requests one at a time, no cuckoo move or drain falls between the
+probe and the read, so the bit belongs to the key even after the engine has moved it. A bit is returned by exactly one
+of an age request and an AGING_LOW read, whichever reads it first, and is cleared by that one.
+
 Every entry write of the engine also sets the aging bit of the place that it writes, and a delete clears the bit of
 the place that it empties, at L9 of the write's slot. Stash entries have no aging bits. The status word of a request is
 presented once the slot of its last write has been taken, so a lookup sampled after the status sees the outcome.
@@ -244,9 +266,10 @@ Aging memory
 
 The aging memory holds one hit bit per table entry in a ``fakeregfile_128x64``. Its write port takes, in order of
 priority, the reset sweep's zero rows, the pipeline's update at L9 (a lookup's hit, or an engine write's set or clear,
-at most one a slot) with a one-hot bit mask, and the register port's clear. An AGING_LOW read reads the row through the
+at most one a slot) with a one-hot bit mask, and the register port's clear. An AGING_LOW read, or an age request, reads the row through the
 read port, and the clear that follows is written in the first cycle with no other write. It clears only the bits that
-the read returned, less those that a pipeline update has set since the read.
+the read returned (one bit for an age request), less those that a pipeline update has set since the read. The read
+port serves one read at a time, and the register port's read and the engine's wait for each other in turn.
 
 Update queue
 ------------
@@ -261,7 +284,15 @@ The ``cfg_clk`` front end registers ``cfg_req`` and, when it rises, ``cfg_write`
 registered request crosses to ``clk`` through a two-flop synchronizer. The core side performs the access, loads its read
 data register, and raises its acknowledge, which crosses back through a two-flop synchronizer. The front end then loads
 ``cfg_rdata`` from the held read data and raises ``cfg_ack``. The falling edges follow the same path. The address, data
-and read data cross as held data, qualified by the synchronized request or acknowledge.
+and read data cross as held data, qualified by the synchronized request or acknowledge. A third synchronizer brings
+the core side's ready flag to the front end. The flag is a register that is low in a core reset and rises once the
+reset sweep is done.
+
+The front end passes a request to the core side only while the synchronized acknowledge is low and the synchronized
+ready flag is high. ``cfg_ack`` falls only once ``cfg_req`` and the synchronized acknowledge are both low. The core
+side starts an access only after it has seen the request low since its reset, and drops an access whose request falls
+before the acknowledge rises. An AGING_LOW read that is dropped after its row was read writes no clear, so the row
+keeps its bits.
 
 Resets
 ------
@@ -273,12 +304,22 @@ A core reset alone clears every core register: the pipeline, the queue, the stas
 the counters and CONTROL. Lookups in flight are lost, and lookups sampled during the reset give no result. The SRAMs
 are not cleared by reset. When the reset ends, the sweep takes every slot for 512 cycles, writes the empty entry to
 every row of every bank macro and zero to every aging row, and lookups in that time return a miss without reading the
-macros, so they raise no error events. ``update_ready`` stays low until the sweep is done, and a register access waits
-for it. The register port domain is not touched.
+macros, so they raise no error events. ``update_ready`` stays low until the sweep is done. The register port domain
+is not reset, and its handshake ends as follows. The core side's acknowledge and ready flag fall. While the front end
+sees the ready flag low it holds its request to the core low. An access whose ``cfg_ack`` has not risen waits, and is
+passed again and performed once the ready flag rises, against the reset register values. An access whose ``cfg_ack``
+has risen is complete, and ``cfg_ack`` stays high until ``cfg_req`` falls, so the access is not repeated. An access
+that the core side performed but whose acknowledge had not reached the front end before the reset is therefore
+performed again after the sweep. Every register write sets a value that the reset has just cleared, and the swept
+aging memory reads zero, so the repeat leaves the registers as the requester wrote them.
 
-A register port reset alone clears the front end: ``cfg_ack`` falls and an access in progress is abandoned. The core
-domain finishes any access that it had started, sees the request fall and lowers its acknowledge. Lookups, updates and
-every register value go on unchanged.
+A register port reset alone clears the front end: ``cfg_ack`` and the request to the core fall, and an access in
+progress is abandoned. The core side sees the request fall and drops the access, or lowers its acknowledge if it had
+raised it. A write that the core side had already performed stands. An AGING_LOW read that it had not acknowledged
+clears nothing. The front end passes the next request only once the synchronized acknowledge is low, so the
+acknowledge of the abandoned access is never taken for it. The request's fall reaches the core side before any new
+request can rise, because the front end's reset and its restart take at least two ``cfg_clk`` cycles, longer than the
+core side's synchronizer. Lookups, updates and every other register value go on unchanged.
 
 Clocks and modes
 ----------------
