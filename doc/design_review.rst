@@ -150,3 +150,46 @@ The same table, for the faults that the design work itself found in the plan.
      - costs margin
      - No change of function. The placed total (83,065) is reported against the plan's 112,000.
      - Target check, total of placed cells
+
+Faults from a second review of the plan
+---------------------------------------
+
+A second reading of the requirements and the plan gave three more cases. The design as it stood already ended most of
+the first one correctly, and the table says which part needed a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The plan leaves open what a reset of one domain does to the register handshake. A register port reset while an
+       AGING_LOW read waits behind a clear lets the core finish the old read after a new write has started, and the
+       front end takes its acknowledge for the write. A core reset after a write was acknowledged, with the request
+       still high, makes the core perform the write again after the sweep.
+     - breaks function
+     - The front end passes a request only while the synchronized acknowledge is low and a synchronized core ready
+       flag is high, holds its request low while the flag is low, and lowers ``cfg_ack`` only after ``cfg_req``. The
+       core starts an access only after seeing the request low since its reset, drops an access whose request falls,
+       and a dropped AGING_LOW read clears nothing. The first part (the front end waiting for the acknowledge, and
+       the core dropping a fallen request) was in the design already.
+     - ``+test=reset_handshake``
+   * - R18
+     - K sits in way 0 with a double error and misses. An insert of K writes it to another free place. A marginal cell
+       later reads correctly, a scrub corrects the row, and K is held twice with two results. A delete of the
+       unreadable K leaves the stale copy to return the same way.
+     - breaks function
+     - An insert or a delete overwrites every uncorrectable place of the key's four buckets with the empty entry
+       before its own write.
+     - ``+test=stale_copy``
+   * - R19
+     - Aging bits are read by place, but the engine moves entries on its own, so software that maps a place to the
+       key it last wrote there can take an active flow for an idle one and delete it.
+     - breaks function
+     - An age update request reads and clears the hit bit of a key wherever it stands, and reports a key in the stash
+       as used.
+     - ``+test=age``
