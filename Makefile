@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci model xcheck signoff-fast clean
+.PHONY: all ci model xcheck signoff-fast signoff signoff-bank signoff-top clean
 
 all: ci
 
@@ -23,6 +23,29 @@ xcheck:
 signoff-fast:
 	signoff run signoff/kura_bank.toml -j $(THREADS) --only lock,design,bench --out build/signoff/fast_kura_bank
 	signoff run signoff/kura_emt.toml -j $(THREADS) --only lock,design,bench --out build/signoff/fast_kura_emt
+
+# every level from RTL to GDS, the sign-off command on each, then the project's own checks
+# The bank's whole run comes before the top's, whose configuration reads the bank's report. Every step runs, and the
+# summary fails if any one did. RECORD=1 adds the record row of each passing run to runs/signoff.csv.
+SIGNOFF_STEPS := bank-final bank-handoff signoff-bank top-final signoff-top targets-final port-skew-top flat-timing \
+  bank-scan-shift top-scan-shift xcheck
+RECORD ?= 0
+signoff_flags = -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
+
+signoff:
+	@mkdir -p build/signoff; rm -f build/signoff/steps.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> build/signoff/steps.txt; \
+	  else echo "FAIL $$step" >> build/signoff/steps.txt; fi; \
+	done; \
+	cat build/signoff/steps.txt; ! grep -q '^FAIL' build/signoff/steps.txt
+
+signoff-bank:
+	signoff run signoff/kura_bank.toml $(signoff_flags)
+
+signoff-top:
+	signoff run signoff/kura_emt.toml $(signoff_flags)
 
 hash-pkg:
 	python3 scripts/gen_hash_pkg.py
