@@ -376,6 +376,19 @@ and otherwise by the project's own checks (Target checks).
    * - Scan chains
      - one clock domain per chain, at most about 800 flops
 
+Revision B margin
+-----------------
+
+Revision B is an engineering change on the routed databases of Revision A that may add or resize 2% of the cells and
+move 1%. Revision A is therefore repaired as if Revision B's limits applied, where this costs little. Transitions are
+repaired with a 33% margin on the 120 ps limit, which is 80 ps. Hold is repaired with 10 ps of margin at both corners,
+and hold buffers may take up to 20% of the cell area in that repair before it stops. Routing then loses part of both
+margins, so the change must still fix what routing took back. After routing, the bank of run bank-G had 180 nets over
+80 ps and 296 hold endpoints under 10 ps of slack at FF (59 of them under 5 ps). Since one buffer or one resize
+usually mends a net, and one hold buffer an endpoint group that shares a driver, about 239 cell changes cover them,
+against the 343 (2% of 17,163 cells) that the change may make. The top uses the same margins, and its counts come from
+its own first routed run.
+
 Main sizes
 ----------
 
