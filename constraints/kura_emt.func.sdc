@@ -100,13 +100,15 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # scan chains, south edge
-# Chain 7 holds the register port flops and is timed against cfg_clk, the other chains against core_clk.
+# The top's own chains come before the sixteen of the banks. The last of them holds the register port flops
+# and is timed against cfg_clk, the others against core_clk.
 # scan_in is held low in functional mode. The short budget leaves room for the top's wire to the bank
 # scan ports within the 600 ps that the banks allow outside their pins.
+set cfg_chain [expr {[llength [get_ports {scan_in[*]}]] - 16 - 1}]
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
-  if {$chain != 7} {
+  if {$chain != $cfg_chain} {
     lappend core_scan_inputs scan_in[$chain]
     lappend core_scan_outputs scan_out[$chain]
   }
@@ -115,10 +117,10 @@ set_input_delay {*}$outside -max 200 [get_ports $core_scan_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$outside -max 200 [get_ports $core_scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$cfg_outside -max 200 [get_ports {scan_in[7]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside -max 200 [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$cfg_outside -max 200 [get_ports scan_in\[$cfg_chain\]]
+set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in\[$cfg_chain\]]
+set_output_delay {*}$cfg_outside -max 200 [get_ports scan_out\[$cfg_chain\]]
+set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out\[$cfg_chain\]]
 
 # resets
 # The reset pins carry a zero input delay only so that their paths start from a clock. The bounds above

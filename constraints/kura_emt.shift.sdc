@@ -101,11 +101,13 @@ set_output_delay {*}$cfg_outside -max $shift_outside $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # scan chains, south edge
-# Chain 7 holds the register port flops and is timed against cfg_clk, the other chains against core_clk.
+# The top's own chains come before the sixteen of the banks. The last of them holds the register port flops
+# and is timed against cfg_clk, the others against core_clk.
+set cfg_chain [expr {[llength [get_ports {scan_in[*]}]] - 16 - 1}]
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
-  if {$chain != 7} {
+  if {$chain != $cfg_chain} {
     lappend core_scan_inputs scan_in[$chain]
     lappend core_scan_outputs scan_out[$chain]
   }
@@ -114,10 +116,10 @@ set_input_delay {*}$outside -max $shift_outside [get_ports $core_scan_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$outside -max $shift_outside [get_ports $core_scan_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$cfg_outside -max $shift_outside [get_ports {scan_in[7]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside -max $shift_outside [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$cfg_outside -max $shift_outside [get_ports scan_in\[$cfg_chain\]]
+set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in\[$cfg_chain\]]
+set_output_delay {*}$cfg_outside -max $shift_outside [get_ports scan_out\[$cfg_chain\]]
+set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out\[$cfg_chain\]]
 
 # resets
 # The reset pins carry a zero input delay only so that their paths start from a clock. The bounds above

@@ -10,6 +10,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# a level with a clock structure of its own builds it in its own script
+if {[file exists flow/$level/clock_tree.tcl]} {
+  source flow/$level/clock_tree.tcl
+  write_db $build_dir/5_1_cts.odb
+  exit
+}
+
 # macro clock pins
 # The tree builder gives macros a tree of their own, which clocks them far earlier than the registers. Their clock
 # pins are taken off the net here and hung on the register tree once it is built.

@@ -16,7 +16,24 @@ if {![info exists scan_chain_max]} {
 # clock port, clock name and scan bits of each domain
 set chain_plans {
   kura_bank {clk {core_clk {0 1 2 3}}}
-  kura_emt {clk {core_clk {0 1 2 3 4 5 6}} cfg_clk {cfg_clk {7}}}
+}
+
+# The top's own chains take the scan bits below those of the banks, and the last of them is the register port's.
+if {$level eq "kura_emt"} {
+  set scan_bits [llength [lsearch -all -glob [lmap port [$block getBTerms] {$port getName}] {scan_in*}]]
+  set bank_bits 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $block_masters} {
+      incr bank_bits [llength [lsearch -all -glob [lmap term [$master getMTerms] {$term getName}] {scan_in*}]]
+    }
+  }
+  set top_chains [expr {$scan_bits - $bank_bits}]
+  set core_bits {}
+  for {set bit 0} {$bit < $top_chains - 1} {incr bit} {
+    lappend core_bits $bit
+  }
+  dict set chain_plans kura_emt [list clk [list core_clk $core_bits] cfg_clk [list cfg_clk [expr {$top_chains - 1}]]]
 }
 set chain_plan [dict get $chain_plans $level]
 

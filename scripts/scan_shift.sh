@@ -27,16 +27,20 @@ chain_lengths() {
   awk '$1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { print $1, $3 }' "$1"
 }
 
-if [ -z "$bank_netlist" ]; then
-  chains=4
-  defines=()
-  chain_lengths "$report" > "$work/lengths.txt"
-else
-  chains=24
+# the chain count is the width of the netlist's scan ports, and the banks' bits follow the top's own chains
+chains=$(grep -m 1 -oE 'input +\[[0-9]+:0\] +scan_in' "$netlist" | grep -oE '[0-9]+' | head -n 1 || true)
+if [ -z "$chains" ]; then
+  echo "FAIL: $netlist declares no scan_in bus"
+  exit 1
+fi
+chains=$((chains + 1))
+chain_lengths "$report" > "$work/lengths.txt"
+defines=()
+if [ -n "$bank_netlist" ]; then
+  top_chains=$(wc -l < "$work/lengths.txt")
   defines=(+define+KURA_SCAN_TOP)
-  chain_lengths "$report" > "$work/lengths.txt"
   for way in 0 1 2 3; do
-    chain_lengths "$bank_report" | awk -v base=$((8 + 4 * way)) '$1 < 4 { print base + $1, $2 }' >> "$work/lengths.txt"
+    chain_lengths "$bank_report" | awk -v base=$((top_chains + 4 * way)) '$1 < 4 { print base + $1, $2 }' >> "$work/lengths.txt"
   done
 fi
 
@@ -65,7 +69,7 @@ sources=(tb/kura_scan_shift_tb.sv "$work/cells.v" "$netlist" ${bank_netlist:+"$b
          sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/fakeregfile_64x64.sv)
 start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
-  +define+KURA_NO_UPSETS "${defines[@]}" --top-module kura_scan_shift_tb -Mdir "$work/obj" -j 4 \
+  +define+KURA_NO_UPSETS "${defines[@]}" -GCHAINS=$chains --top-module kura_scan_shift_tb -Mdir "$work/obj" -j 4 \
   "${sources[@]}" > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; echo "FAIL: build"; exit 1; }
 built=$(date +%s)
 

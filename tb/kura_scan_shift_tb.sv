@@ -1,12 +1,10 @@
 `timescale 1ns / 1ps
 
-module kura_scan_shift_tb;
+// the script sets CHAINS from the chain reports
+module kura_scan_shift_tb #(
+  parameter int CHAINS = 4
+);
 
-`ifdef KURA_SCAN_TOP
-  localparam int CHAINS = 24;
-`else
-  localparam int CHAINS = 4;
-`endif
   localparam int PATTERN_BITS = 96;
   localparam int CHAIN_OFFSET = 3;
 
