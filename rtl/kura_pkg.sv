@@ -29,7 +29,7 @@ package kura_pkg;
 
   // scan chains
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 9;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + WAYS * BANK_SCAN_CHAINS;
 
   // bank read operations (read_op)

@@ -7,7 +7,7 @@ module kura_emt_tb;
   real period_ns = 0.833;
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic [23:0] scan_out;
+  logic [kura_pkg::SCAN_CHAINS-1:0] scan_out;
 
   kura_tb_if bus (
     .clk     (clk),
@@ -40,7 +40,7 @@ module kura_emt_tb;
     .cfg_ack             (bus.cfg_ack),
     .cfg_rdata           (bus.cfg_rdata),
     .scan_en             (1'b0),
-    .scan_in             (24'b0),
+    .scan_in             ('0),
     .scan_out            (scan_out)
   );
 

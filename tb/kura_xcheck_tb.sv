@@ -27,7 +27,7 @@ module kura_xcheck_tb;
   wire [31:0] update_status;
   wire cfg_ack;
   wire [31:0] cfg_rdata;
-  wire [23:0] scan_out;
+  wire [kura_pkg::SCAN_CHAINS-1:0] scan_out;
 
   kura_emt dut (
     .clk                 (clk),
@@ -55,7 +55,7 @@ module kura_xcheck_tb;
     .cfg_ack             (cfg_ack),
     .cfg_rdata           (cfg_rdata),
     .scan_en             (1'b0),
-    .scan_in             (24'b0),
+    .scan_in             ('0),
     .scan_out            (scan_out)
   );
 
