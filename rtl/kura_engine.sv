@@ -18,11 +18,16 @@ module kura_engine
   input  logic entry_answer_valid,
   input  entry_answer_t entry_answer,
   input  logic scrub_outstanding,
+  output logic aging_read_request,
+  output logic [6:0] aging_read_row,
+  output logic [5:0] aging_read_bit,
+  input  logic aging_read_grant,
+  input  logic aging_read_value,
   output logic busy,
   output logic [3:0] stash_count
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_PROBE,
     STATE_DECIDE,
@@ -30,7 +35,10 @@ module kura_engine
     STATE_WRITE,
     STATE_NEXT,
     STATE_DRAIN,
-    STATE_HOLD
+    STATE_HOLD,
+    STATE_CLEAN,
+    STATE_AGE,
+    STATE_AGE_READ
   } state_t;
 
   typedef enum logic [1:0] {
@@ -39,15 +47,17 @@ module kura_engine
     PURPOSE_DRAIN
   } purpose_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     AFTER_STATUS,
     AFTER_DELETE,
     AFTER_CHAIN,
-    AFTER_DRAIN
+    AFTER_DRAIN,
+    AFTER_CLEAN
   } after_t;
 
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(ENTRIES_PER_BUCKET - 1);
   localparam logic [STASH_INDEX_BITS:0] DRAIN_END = (STASH_INDEX_BITS + 1)'(STASH_ENTRIES);
+  localparam int PLACES = WAYS * ENTRIES_PER_BUCKET;
 
   state_t state;
   purpose_t purpose;
@@ -89,6 +99,16 @@ module kura_engine
   logic [2:0] status_code;
   logic [RESULT_BITS-1:0] status_result;
   logic status_stash;
+  logic status_used;
+
+  logic cleaned;
+  logic clean_needed;
+  logic [PLACES-1:0] own_place;
+  logic [PLACES-1:0] bad_places;
+  logic [PLACES-1:0] clean_places;
+  logic [PLACES-1:0] clean_lowest;
+  logic [1:0] clean_way;
+  logic [SLOT_BITS-1:0] clean_slot;
 
   logic [STASH_ENTRIES-1:0] copy_used;
   logic [KEY_BITS-1:0] copy_key [STASH_ENTRIES];
@@ -114,6 +134,7 @@ module kura_engine
   logic [1:0] hit_way;
   logic [SLOT_BITS-1:0] hit_slot;
   logic [RESULT_BITS-1:0] hit_result;
+  logic [BUCKET_BITS-1:0] hit_bucket;
   logic [WAYS-1:0] way_has_place;
   logic [WAYS-1:0][SLOT_BITS-1:0] way_place_slot;
   logic place_found;
@@ -128,7 +149,8 @@ module kura_engine
   // outputs
   assign request_take = state == STATE_IDLE && !status_valid && sweep_done && request_valid;
   assign busy = state != STATE_IDLE || status_valid;
-  assign status = {request_identifier, status_code, status_result, moves, status_stash, 3'b000};
+  assign status = {request_identifier, status_code, status_result, moves, status_stash, status_used, 2'b00};
+  assign aging_read_request = state == STATE_AGE;
 
   assign op.kind = op_kind;
   assign op.key = item_key;
@@ -160,9 +182,11 @@ module kura_engine
     end
   end
 
-  // the answer is only used in the cycle after it arrives, so it is captured without an enable
+  // the answer is held, because a request that cleans uncorrectable places decides again after the writes
   always_ff @(posedge clk) begin
-    answer <= probe_answer;
+    if (probe_answer_valid) begin
+      answer <= probe_answer;
+    end
   end
 
   // item to place
@@ -209,6 +233,7 @@ module kura_engine
   assign hit_found = |answer.hit;
   assign hit_slot = answer_hit_slot[hit_way];
   assign hit_result = answer_hit_result[hit_way];
+  assign hit_bucket = answer_bucket[hit_way];
 
   // free place, lowest way then lowest slot
   assign open_places = answer.free | answer.bad;
@@ -236,6 +261,32 @@ module kura_engine
 
   assign place_found = |way_has_place;
   assign place_slot = way_place_slot[place_way];
+
+  // uncorrectable places to clean, less the one that an insert writes itself
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      own_place[place] = request_operation == UPDATE_INSERT && !hit_found && !answer.stash_hit && place_found
+                         && place_way == 2'(place / ENTRIES_PER_BUCKET)
+                         && place_slot == SLOT_BITS'(place % ENTRIES_PER_BUCKET);
+    end
+  end
+
+  assign bad_places = answer.bad & ~own_place;
+  assign clean_needed = purpose == PURPOSE_REQUEST && !cleaned && |bad_places
+                        && (request_operation == UPDATE_INSERT || request_operation == UPDATE_DELETE);
+
+  always_comb begin
+    clean_way = '0;
+    clean_slot = '0;
+    clean_lowest = '0;
+    for (int place = PLACES - 1; place >= 0; place--) begin
+      if (clean_places[place]) begin
+        clean_way = 2'(place / ENTRIES_PER_BUCKET);
+        clean_slot = SLOT_BITS'(place % ENTRIES_PER_BUCKET);
+        clean_lowest = PLACES'(1) << place;
+      end
+    end
+  end
 
   // lowest free stash entry
   always_comb begin
@@ -268,7 +319,7 @@ module kura_engine
   assign victim_slot_next = victim_slot == LAST_SLOT ? '0 : victim_slot + 1'b1;
   assign drain_entry = drain_index[STASH_INDEX_BITS-1:0];
   assign operation_known = request_data[127:125] == UPDATE_INSERT || request_data[127:125] == UPDATE_DELETE
-                           || request_data[127:125] == UPDATE_FIND;
+                           || request_data[127:125] == UPDATE_FIND || request_data[127:125] == UPDATE_AGE;
 
   // stash copy
   always_ff @(posedge clk) begin
@@ -325,6 +376,7 @@ module kura_engine
       status_code <= '0;
       status_result <= '0;
       status_stash <= 1'b0;
+      status_used <= 1'b0;
       item_empty <= 1'b0;
       moves <= '0;
       victim_way <= '0;
@@ -333,6 +385,8 @@ module kura_engine
       drain_index <= '0;
       scrub_seen <= 1'b0;
       reprobed <= 1'b0;
+      cleaned <= 1'b0;
+      clean_places <= '0;
     end else begin
       if (status_valid && status_ready) begin
         status_valid <= 1'b0;
@@ -352,6 +406,8 @@ module kura_engine
             moves <= '0;
             reprobed <= 1'b0;
             scrub_seen <= 1'b0;
+            cleaned <= 1'b0;
+            status_used <= 1'b0;
             if (operation_known) begin
               op_valid <= 1'b1;
               op_kind <= MAINT_PROBE;
@@ -388,6 +444,10 @@ module kura_engine
           if (hold_for_scrub) begin
             reprobed <= 1'b1;
             state <= STATE_HOLD;
+          end else if (clean_needed) begin
+            clean_places <= bad_places;
+            item_empty <= 1'b1;
+            state <= STATE_CLEAN;
           end else case (purpose)
             PURPOSE_REQUEST: begin
               case (request_operation)
@@ -456,6 +516,30 @@ module kura_engine
                     status_stash <= answer.stash_hit;
                     after_write <= AFTER_DELETE;
                     state <= STATE_WRITE;
+                  end else begin
+                    status_code <= STATUS_NOT_FOUND;
+                    status_result <= '0;
+                    status_stash <= 1'b0;
+                    status_valid <= 1'b1;
+                    state <= STATE_IDLE;
+                  end
+                end
+
+                UPDATE_AGE: begin
+                  if (hit_found) begin
+                    aging_read_row <= {hit_way, hit_bucket[8:4]};
+                    aging_read_bit <= {hit_bucket[3:0], hit_slot};
+                    status_code <= STATUS_FOUND;
+                    status_result <= hit_result;
+                    status_stash <= 1'b0;
+                    state <= STATE_AGE;
+                  end else if (answer.stash_hit) begin
+                    status_code <= STATUS_FOUND;
+                    status_result <= answer.stash_result;
+                    status_stash <= 1'b1;
+                    status_used <= 1'b1;
+                    status_valid <= 1'b1;
+                    state <= STATE_IDLE;
                   end else begin
                     status_code <= STATUS_NOT_FOUND;
                     status_result <= '0;
@@ -579,12 +663,49 @@ module kura_engine
               AFTER_CHAIN: begin
                 state <= STATE_NEXT;
               end
+              AFTER_CLEAN: begin
+                if (|clean_places) begin
+                  state <= STATE_CLEAN;
+                end else begin
+                  cleaned <= 1'b1;
+                  item_empty <= request_operation == UPDATE_DELETE;
+                  state <= STATE_DECIDE;
+                end
+              end
               default: begin
                 drain_index <= drain_index + 1'b1;
                 state <= STATE_DRAIN;
               end
             endcase
           end
+        end
+
+        // the codeword register reads empty one cycle after item_empty is set, so the writes leave from this state
+        STATE_CLEAN: begin
+          op_valid <= 1'b1;
+          op_kind <= MAINT_ENTRY_WRITE;
+          op_way <= clean_way;
+          op_bucket <= answer_bucket[clean_way];
+          op_slot <= clean_slot;
+          op_bank_write <= 1'b1;
+          op_stash_op <= STASH_KEEP;
+          op_aging_op <= AGING_CLEAR;
+          clean_places <= clean_places & ~clean_lowest;
+          after_write <= AFTER_CLEAN;
+          state <= STATE_WRITE;
+        end
+
+        STATE_AGE: begin
+          if (aging_read_grant) begin
+            state <= STATE_AGE_READ;
+          end
+        end
+
+        // the row arrives one cycle after the grant
+        STATE_AGE_READ: begin
+          status_used <= aging_read_value;
+          status_valid <= 1'b1;
+          state <= STATE_IDLE;
         end
 
         STATE_NEXT: begin

@@ -57,7 +57,13 @@ module kura_maintenance
   logic [3:0]                                     log_free_index;
   logic                                           aging_read_request;
   logic [6:0]                                     aging_read_row;
-  logic                                           aging_read_ready;
+  logic                                           aging_read_grant;
+  logic                                           aging_read_cancel;
+  logic                                           engine_aging_request;
+  logic [6:0]                                     engine_aging_row;
+  logic [5:0]                                     engine_aging_bit;
+  logic                                           engine_aging_grant;
+  logic                                           engine_aging_value;
   logic [31:0]                                    aging_low_word;
   logic [31:0]                                    aging_high_word;
   logic                                           core_request;
@@ -65,6 +71,7 @@ module kura_maintenance
   logic [15:0]                                    core_address;
   logic                                           core_write_data;
   logic                                           core_acknowledge;
+  logic                                           core_ready;
   logic [31:0]                                    core_read_data;
 
   kura_update_queue u_update_queue (
@@ -100,6 +107,11 @@ module kura_maintenance
     .entry_answer_valid (entry_answer_valid),
     .entry_answer       (entry_answer),
     .scrub_outstanding  (scrub_outstanding),
+    .aging_read_request (engine_aging_request),
+    .aging_read_row     (engine_aging_row),
+    .aging_read_bit     (engine_aging_bit),
+    .aging_read_grant   (engine_aging_grant),
+    .aging_read_value   (engine_aging_value),
     .busy               (engine_busy),
     .stash_count        (stash_count)
   );
@@ -143,16 +155,22 @@ module kura_maintenance
   );
 
   kura_aging u_aging (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .sweep_active       (sweep_active),
-    .aging_update_valid (aging_update_valid),
-    .aging_update       (aging_update),
-    .read_request       (aging_read_request),
-    .read_row           (aging_read_row),
-    .read_ready         (aging_read_ready),
-    .low_word           (aging_low_word),
-    .high_word          (aging_high_word)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .sweep_active          (sweep_active),
+    .aging_update_valid    (aging_update_valid),
+    .aging_update          (aging_update),
+    .register_read_request (aging_read_request),
+    .register_read_row     (aging_read_row),
+    .register_read_grant   (aging_read_grant),
+    .register_read_cancel  (aging_read_cancel),
+    .engine_read_request   (engine_aging_request),
+    .engine_read_row       (engine_aging_row),
+    .engine_read_bit       (engine_aging_bit),
+    .engine_read_grant     (engine_aging_grant),
+    .engine_read_value     (engine_aging_value),
+    .low_word              (aging_low_word),
+    .high_word             (aging_high_word)
   );
 
   kura_register_port u_register_port (
@@ -171,6 +189,7 @@ module kura_maintenance
     .core_address     (core_address),
     .core_write_data  (core_write_data),
     .core_acknowledge (core_acknowledge),
+    .core_ready       (core_ready),
     .core_read_data   (core_read_data)
   );
 
@@ -183,6 +202,7 @@ module kura_maintenance
     .address             (core_address),
     .write_data          (core_write_data),
     .acknowledge         (core_acknowledge),
+    .ready               (core_ready),
     .read_data           (core_read_data),
     .scrub_enable        (scrub_enable),
     .engine_busy         (engine_busy),
@@ -201,7 +221,8 @@ module kura_maintenance
     .log_free_index      (log_free_index),
     .aging_read_request  (aging_read_request),
     .aging_read_row      (aging_read_row),
-    .aging_read_ready    (aging_read_ready),
+    .aging_read_grant    (aging_read_grant),
+    .aging_read_cancel   (aging_read_cancel),
     .aging_low_word      (aging_low_word),
     .aging_high_word     (aging_high_word)
   );

@@ -48,6 +48,7 @@ package kura_pkg;
   localparam logic [2:0] UPDATE_INSERT = 3'd1;
   localparam logic [2:0] UPDATE_DELETE = 3'd2;
   localparam logic [2:0] UPDATE_FIND = 3'd3;
+  localparam logic [2:0] UPDATE_AGE = 3'd4;
 
   // update status codes
   localparam logic [2:0] STATUS_INSERTED = 3'd0;

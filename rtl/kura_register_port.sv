@@ -17,12 +17,14 @@ module kura_register_port (
   output logic [15:0] core_address,
   output logic        core_write_data,
   input  logic        core_acknowledge,
+  input  logic        core_ready,
   input  logic [31:0] core_read_data
 );
 
   logic cfg_reset_n;
   logic request;
   logic acknowledge;
+  logic ready;
   logic request_rise;
 
   // register port reset
@@ -36,8 +38,10 @@ module kura_register_port (
   // front end
   // a new request waits for the acknowledge to be low, because after a register port reset the core side may
   // still acknowledge the abandoned access
-  assign request_rise = cfg_req && !request && !acknowledge && !cfg_ack;
+  assign request_rise = cfg_req && !request && !acknowledge && ready && !cfg_ack;
 
+  // While the core side is in reset or sweeping, the request is held low. An access that was not yet
+  // acknowledged rises again once ready returns, while cfg_ack stays high over one that was.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       request <= 1'b0;
@@ -46,13 +50,13 @@ module kura_register_port (
     end else begin
       if (request_rise)
         request <= 1'b1;
-      else if (!cfg_req)
+      else if (!cfg_req || !ready)
         request <= 1'b0;
 
       if (request && acknowledge && !cfg_ack) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= core_read_data;
-      end else if (!request && !acknowledge) begin
+      end else if (!cfg_req && !request && !acknowledge) begin
         cfg_ack <= 1'b0;
       end
     end
@@ -75,12 +79,19 @@ module kura_register_port (
     .q     (core_request)
   );
 
-  // no reset here, so that the acknowledge is still followed through a register port reset
+  // no reset here, so that the acknowledge and ready are still followed through a register port reset
   kura_sync u_acknowledge_sync (
     .clk   (cfg_clk),
     .rst_n (1'b1),
     .d     (core_acknowledge),
     .q     (acknowledge)
+  );
+
+  kura_sync u_ready_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (core_ready),
+    .q     (ready)
   );
 
 endmodule

@@ -9,6 +9,7 @@ module kura_registers
   input  logic [15:0]                                    address,
   input  logic                                           write_data,
   output logic                                           acknowledge,
+  output logic                                           ready,
   output logic [31:0]                                    read_data,
   output logic                                           scrub_enable,
   input  logic                                           engine_busy,
@@ -27,7 +28,8 @@ module kura_registers
   output logic [3:0]                                     log_free_index,
   output logic                                           aging_read_request,
   output logic [6:0]                                     aging_read_row,
-  input  logic                                           aging_read_ready,
+  input  logic                                           aging_read_grant,
+  output logic                                           aging_read_cancel,
   input  logic [31:0]                                    aging_low_word,
   input  logic [31:0]                                    aging_high_word
 );
@@ -40,6 +42,7 @@ module kura_registers
   } access_state_t;
 
   access_state_t state;
+  logic          armed;
   logic          start;
   logic          log_access;
   logic          aging_access;
@@ -82,19 +85,28 @@ module kura_registers
   end
 
   // access
-  assign start = state == IDLE && request && sweep_done;
+  // An access starts only once the request has been seen low after a core reset. The request synchronizer
+  // itself reads low in reset, so the low is taken only after the sweep.
+  assign start = state == IDLE && armed && request && sweep_done;
 
   assign log_free_valid = start && write && log_access;
   assign log_free_index = log_index;
-  assign aging_read_request = state == AGING_ISSUE && aging_read_ready;
+  assign aging_read_request = state == AGING_ISSUE && request;
   assign aging_read_row = address[7:1];
+  assign aging_read_cancel = state == AGING_WAIT && !request;
 
-  // the acknowledge crosses to cfg_clk, so it leaves a flop and never a state decode
+  // the acknowledge and ready cross to cfg_clk, so they leave flops and never a decode
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       acknowledge <= 1'b0;
-    else
+      ready <= 1'b0;
+      armed <= 1'b0;
+    end else begin
       acknowledge <= state == ACKNOWLEDGE;
+      ready <= sweep_done;
+      if (!request && sweep_done)
+        armed <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -120,11 +132,11 @@ module kura_registers
         AGING_ISSUE: begin
           if (!request)
             state <= IDLE;
-          else if (aging_read_ready)
+          else if (aging_read_grant)
             state <= AGING_WAIT;
         end
 
-        // the read data arrive one cycle after the read
+        // the read data arrive one cycle after the read, and a request that has fallen by then cancels the clear
         AGING_WAIT: begin
           if (request)
             state <= ACKNOWLEDGE;
