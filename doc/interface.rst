@@ -170,19 +170,19 @@ Top-level ports
      - Scan shift enable, low in functional mode
    * - ``scan_in``
      - in
-     - 24
+     - 25
      - 
      - south
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 25
      - 
      - south
      - Scan chain outputs
 
-Scan chain bits 0 to 6 belong to the top's core clock domain, bit 7 to the register port domain, and bits 8 + 4w to
-11 + 4w to bank ``u_bank<w>``. In functional mode ``scan_en`` and ``scan_in`` are held low.
+Scan chain bits 0 to 7 belong to the top's core clock domain, bit 8 to the register port domain, and bits 9 + 4w to
+12 + 4w to bank ``u_bank<w>``. In functional mode ``scan_en`` and ``scan_in`` are held low.
 
 Lookups and results
 -------------------

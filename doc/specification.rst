@@ -268,7 +268,9 @@ The aging memory holds one hit bit per table entry in a ``fakeregfile_128x64``. 
 priority, the reset sweep's zero rows, the pipeline's update at L9 (a lookup's hit, or an engine write's set or clear,
 at most one a slot) with a one-hot bit mask, and the register port's clear. An AGING_LOW read, or an age request, reads the row through the
 read port, and the clear that follows is written in the first cycle with no other write. It clears only the bits that
-the read returned (one bit for an age request), less those that a pipeline update has set since the read. The read
+the read returned (one bit for an age request), less those that a pipeline update has set since the read. AGING_HIGH
+holds bits 63:32 of the last AGING_LOW read that was performed; an age request and a dropped AGING_LOW read leave it
+as it was. The read
 port serves one read at a time, and the register port's read and the engine's wait for each other in turn.
 
 Update queue
@@ -290,9 +292,10 @@ reset sweep is done.
 
 The front end passes a request to the core side only while the synchronized acknowledge is low and the synchronized
 ready flag is high. ``cfg_ack`` falls only once ``cfg_req`` and the synchronized acknowledge are both low. The core
-side starts an access only after it has seen the request low since its reset, and drops an access whose request falls
+side starts an access only after it has seen the request low since the reset sweep ended, and drops an access whose request falls
 before the acknowledge rises. An AGING_LOW read that is dropped after its row was read writes no clear, so the row
-keeps its bits.
+keeps its bits. Once the core side has found the request still high when the row arrives, the read is performed and
+its clear stands, even if the request falls before the acknowledge.
 
 Resets
 ------
