@@ -35,6 +35,12 @@ set straps {
   {M5 0.12 0.072 5.4 0.600}
   {M6 0.288 0.096 5.4 0.513}
 }
+# The regular M5 pattern meets the VSS rails of the east slot channels (x 78.4 to 94.3) only at x 83.8 and 89.2,
+# because its straps at 78.4 and 94.6 lie on or past the row ends, so 5 um of rail at each end has no via stack.
+# One more pair stands inside each end, at x 79.5 and 93.2 (layer, width, spacing, pitch, offset, count).
+set channel_straps {
+  {M5 0.12 0.072 13.7 77.34 2}
+}
 set macro_supply_layer M4
 
 # routing
