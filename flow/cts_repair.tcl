@@ -30,15 +30,20 @@ set leaf_fast [leaf_mean min]
 set report [open $build_dir/reports/5_cts_macro_clocks.rpt w]
 puts $report [format "register leaves at %.1f ps slow, %.1f ps fast" $leaf_slow $leaf_fast]
 puts $report [format "%-26s %-30s %16s %16s" macro tap slow_offset_ps fast_offset_ps]
+if {![info exists macro_clock_pins]} {
+  set macro_clock_pins clk
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
-  set pin [get_pins [$inst getName]/clk]
-  set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-  set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
-  puts $report [format "%-26s %-30s %16.1f %16.1f" [$inst getName] [[[$tap findITerm A] getNet] getName] \
-    [expr {$leaf_slow - [get_property $pin arrival_max_rise]}] [expr {$leaf_fast - [get_property $pin arrival_min_rise]}]]
+  foreach clock_pin $macro_clock_pins {
+    set pin [get_pins [$inst getName]/$clock_pin]
+    set buffer [[[[$inst findITerm $clock_pin] getNet] getFirstOutput] getInst]
+    set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    puts $report [format "%-26s %-30s %16.1f %16.1f" [$inst getName] [[[$tap findITerm A] getNet] getName] \
+      [expr {$leaf_slow - [get_property $pin arrival_max_rise]}] [expr {$leaf_fast - [get_property $pin arrival_min_rise]}]]
+  }
 }
 close $report
 

@@ -42,6 +42,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set top_supply_layer M7
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
+set route_iterations 64
 
 # placement
 set place_density 0.60
@@ -60,3 +62,22 @@ set via_cut_pitch {0.34 0.08}
 
 # scan
 set scan_chain_max 800
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_length 50
+set clock_hub_buffer BUFx16f_ASAP7_75t_L
+set clock_stage_buffer BUFx12f_ASAP7_75t_L
+set clock_stage_length 70.0
+set macro_clock_offset 50
+set macro_clock_pins {rclk wclk}
+
+# repair
+set slew_margin 33
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_percent 20
+set route_setup_margin 5
+set max_wire_length 80
