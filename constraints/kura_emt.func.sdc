@@ -64,6 +64,10 @@ set_false_path -hold -from $held_request -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.u_acknowledge_sync.first*/D]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins $register_port.u_acknowledge_sync.first*/D]
 
+# the core side's ready flag returns to cfg_clk through a two-flop synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.u_ready_sync.first*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins $register_port.u_ready_sync.first*/D]
+
 # the core read data are held while the acknowledge is high, so cfg_rdata loads them only after
 # the synchronized acknowledge has risen
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $register_port.cfg_rdata*/D]
