@@ -14,6 +14,7 @@ package kura_ref_pkg;
   localparam logic [2:0] OP_INSERT = 3'd1;
   localparam logic [2:0] OP_DELETE = 3'd2;
   localparam logic [2:0] OP_FIND = 3'd3;
+  localparam logic [2:0] OP_AGE = 3'd4;
 
   localparam logic [2:0] CODE_INSERTED = 3'd0;
   localparam logic [2:0] CODE_UPDATED = 3'd1;
@@ -174,8 +175,9 @@ package kura_ref_pkg;
     end
   endfunction
 
-  function automatic logic [31:0] status_word(logic [5:0] id, logic [2:0] code, result_t result, int moves, bit stash);
-    return {id, code, result, 4'(moves), stash, 3'b000};
+  function automatic logic [31:0] status_word(logic [5:0] id, logic [2:0] code, result_t result, int moves, bit stash,
+                                              bit used = 1'b0);
+    return {id, code, result, 4'(moves), stash, used, 2'b00};
   endfunction
 
   // basis of the keys that leave the buckets of the chosen ways unchanged
@@ -549,6 +551,21 @@ package kura_ref_pkg;
         healed.push_back(place);
     endfunction
 
+    // An insert or a delete empties every uncorrectable place of its key's buckets before its own writes, because
+    // such a place may hold a stale copy of the key that a later correction would bring back.
+    function void clear_bad_places(key_t key, bit skip_valid = 1'b0, place_t skip = '{0, 0, 0});
+      for (int way = 0; way < WAYS; way++) begin
+        int bucket = bucket_of(key, way);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (entry_state[way][bucket][slot] != BAD)
+            continue;
+          if (skip_valid && skip.way == way && skip.bucket == bucket && skip.slot == slot)
+            continue;
+          write_entry(way, bucket, slot, 1'b0, '0, '0);
+        end
+      end
+    endfunction
+
     function logic [31:0] insert(logic [5:0] id, key_t key, result_t result);
       place_t place;
       int stash_index;
@@ -561,15 +578,18 @@ package kura_ref_pkg;
 
       compare_events(key);
       if (find_in_table(key, place)) begin
+        clear_bad_places(key);
         write_entry(place.way, place.bucket, place.slot, 1'b1, key, result);
         return status_word(id, CODE_UPDATED, result, 0, 0);
       end
       stash_index = find_in_stash(key);
       if (stash_index >= 0) begin
+        clear_bad_places(key);
         stash_result[stash_index] = result;
         return status_word(id, CODE_UPDATED, result, 0, 1);
       end
       if (find_free(key, place)) begin
+        clear_bad_places(key, 1'b1, place);
         note_write(place);
         write_entry(place.way, place.bucket, place.slot, 1'b1, key, result);
         return status_word(id, CODE_INSERTED, result, 0, 0);
@@ -638,6 +658,7 @@ package kura_ref_pkg;
       place_t place;
       int stash_index;
       compare_events(key);
+      clear_bad_places(key);
       removed = 1;
       if (find_in_table(key, place)) begin
         write_entry(place.way, place.bucket, place.slot, 1'b0, '0, '0);
@@ -681,6 +702,23 @@ package kura_ref_pkg;
       return status_word(id, CODE_NOT_FOUND, '0, 0, 0);
     endfunction
 
+    // an age request reads and clears the hit bit of the key's place; a stash entry counts as used
+    function logic [31:0] age(logic [5:0] id, key_t key);
+      place_t place;
+      int stash_index;
+      bit used;
+      compare_events(key);
+      if (find_in_table(key, place)) begin
+        used = aging[place.way][place.bucket][place.slot];
+        aging[place.way][place.bucket][place.slot] = 0;
+        return status_word(id, CODE_FOUND, entry_result[place.way][place.bucket][place.slot], 0, 0, used);
+      end
+      stash_index = find_in_stash(key);
+      if (stash_index >= 0)
+        return status_word(id, CODE_FOUND, stash_result[stash_index], 0, 1, 1'b1);
+      return status_word(id, CODE_NOT_FOUND, '0, 0, 0);
+    endfunction
+
     function logic [31:0] execute(logic [127:0] request);
       logic [2:0] operation = request[127:125];
       logic [5:0] id = request[124:119];
@@ -701,6 +739,7 @@ package kura_ref_pkg;
           return status;
         end
         OP_FIND: return find(id, key);
+        OP_AGE: return age(id, key);
         default: return status_word(id, CODE_BAD_OPERATION, '0, 0, 0);
       endcase
     endfunction

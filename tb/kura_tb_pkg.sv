@@ -58,7 +58,15 @@ package kura_tb_pkg;
     int accepted = 0;
     int completed = 0;
     logic [127:0] inflight[$];
+    longint inflight_cycle[$];
     logic [31:0] statuses[$];
+
+    // With lookups running beside age requests, a hit can land on either side of the engine's aging read, so the
+    // used bit of such a request is taken as read and the key's bit is known again only after its next clean read.
+    bit age_races = 1'b0;
+    bit aging_loose[key_t];
+    longint last_lookup[key_t];
+    int ages_loose = 0;
 
     // reset bookkeeping, in core edges
     longint reset_low_edge = 0;
@@ -153,9 +161,34 @@ package kura_tb_pkg;
         unresolved[index].lenient = 1'b1;
       unresolved.delete();
       inflight.delete();
+      inflight_cycle.delete();
+      aging_loose.delete();
       update_queue.delete();
       accepted = 0;
       completed = 0;
+    endfunction
+
+    function bit age_in_flight(key_t key);
+      foreach (inflight[index])
+        if (inflight[index][127:125] == OP_AGE && inflight[index][103:0] == key)
+          return 1;
+      return 0;
+    endfunction
+
+    // A lookup sampled two cycles before the request was accepted already has its hit in the aging memory by the
+    // time the engine's probe answers, so only later ones race the read.
+    function void judge_age_race(key_t key, longint accepted_cycle, ref logic [31:0] want);
+      bit raced = last_lookup.exists(key) && last_lookup[key] >= accepted_cycle - 2;
+      if (want[25:23] != CODE_FOUND || want[3])
+        return;
+      if (raced || aging_loose.exists(key)) begin
+        want[2] = vif.update_status[2];
+        ages_loose++;
+      end
+      if (raced)
+        aging_loose[key] = 1'b1;
+      else
+        aging_loose.delete(key);
     endfunction
 
     // core domain monitor and drivers
@@ -181,6 +214,7 @@ package kura_tb_pkg;
         first_answer_delay = -1;
         ready_rise_delay = -1;
         inflight.delete();
+        inflight_cycle.delete();
         accepted = 0;
         completed = 0;
       end
@@ -211,6 +245,7 @@ package kura_tb_pkg;
           fail($sformatf("status 0x%08h with no request outstanding", vif.update_status));
         end else begin
           logic [127:0] request = inflight.pop_front();
+          longint accepted_cycle = inflight_cycle.pop_front();
           logic [31:0] want;
           if (race_active && request[103:0] == race_insert_key) begin
             race_status_cycle = cycle;
@@ -221,6 +256,8 @@ package kura_tb_pkg;
           end else begin
             want = model.execute(request);
             prune_alternatives(request, vif.update_status, want);
+            if (age_races && request[127:125] == OP_AGE)
+              judge_age_race(request[103:0], accepted_cycle, want);
           end
           completed++;
           statuses.push_back(vif.update_status);
@@ -235,6 +272,11 @@ package kura_tb_pkg;
       end
 
       // lookups
+      if (vif.lookup_valid && age_races) begin
+        last_lookup[vif.lookup_key] = cycle;
+        if (aging_loose.exists(vif.lookup_key) && model.peek(vif.lookup_key).hit && !age_in_flight(vif.lookup_key))
+          aging_loose.delete(vif.lookup_key);
+      end
       if (vif.lookup_valid) begin
         lookup_record record = new();
         record.key = vif.lookup_key;
@@ -270,6 +312,7 @@ package kura_tb_pkg;
         fail($sformatf("update_ready is low with only %0d requests outstanding", outstanding_before));
       if (vif.update_valid && vif.update_ready === 1'b1 && vif.rst_n) begin
         inflight.push_back(vif.update_data);
+        inflight_cycle.push_back(cycle);
         accepted++;
         void'(update_queue.pop_front());
       end
@@ -376,8 +419,22 @@ package kura_tb_pkg;
     // the register port outputs are judged only once a reset has acted on them
     bit cfg_reset_acted = 1'b0;
 
+    // The request is registered, crosses two flops each way and is performed in between, so an acknowledge seen
+    // fewer than three edges after its request belongs to an earlier access.
+    localparam int CFG_MIN_EDGES = 3;
+    localparam int CORE_RESET_ACK_CYCLES = 30;
+    longint cfg_edges = 0;
+    longint cfg_req_rise_edge = 0;
+    longint cfg_reset_last_edge = 0;
+    bit cfg_req_previous = 1'b0;
+
     task cfg_edge();
+      cfg_edges++;
+      if (vif.cfg_req === 1'b1 && !cfg_req_previous)
+        cfg_req_rise_edge = cfg_edges;
+      cfg_req_previous = vif.cfg_req === 1'b1;
       if (!vif.cfg_rst_n) begin
+        cfg_reset_last_edge = cfg_edges;
         cfg_reset_edges++;
         if (cfg_reset_edges > SYNC_SLACK) begin
           cfg_reset_acted = 1'b1;
@@ -396,10 +453,25 @@ package kura_tb_pkg;
         cfg_in_reset = 1'b0;
         if (vif.cfg_ack !== 1'b0 && vif.cfg_ack !== 1'b1)
           fail("cfg_ack is unknown");
-        if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && !cfg_req_seen)
-          fail("cfg_ack rose without a request");
-        if (vif.cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen)
-          fail("cfg_ack fell while cfg_req was high");
+
+        // a short reset reaches the front end only through its synchronizer, so the edges just after it are left out
+        if (cfg_edges > cfg_reset_last_edge + SYNC_SLACK) begin
+          if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && !cfg_req_seen)
+            fail("cfg_ack rose without a request");
+          if (vif.cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen)
+            fail("cfg_ack fell while cfg_req was high");
+        end
+        if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && cfg_edges > cfg_reset_last_edge + SYNC_SLACK) begin
+          if (cfg_edges - cfg_req_rise_edge < CFG_MIN_EDGES)
+            fail($sformatf("cfg_ack rose %0d cfg_clk edges after cfg_req, too soon to belong to this access",
+                           cfg_edges - cfg_req_rise_edge));
+
+          // an acknowledge already crossing when the core reset began may still arrive
+          if (reset_low_edge > 0 && cycle > reset_low_edge + CORE_RESET_ACK_CYCLES &&
+              (core_in_reset || cycle < reset_high_edge + SWEEP_CYCLES))
+            fail($sformatf("cfg_ack rose %0d cycles after rst_n fell, while the core domain was in reset or sweeping",
+                           cycle - reset_low_edge));
+        end
         if (cfg_read_open && vif.cfg_ack === 1'b1 && cfg_req_seen && vif.cfg_rdata !== cfg_rdata_seen)
           fail("cfg_rdata changed while cfg_ack was high");
         cfg_read_open = vif.cfg_ack === 1'b1 && vif.cfg_req && !vif.cfg_write;
@@ -413,6 +485,19 @@ package kura_tb_pkg;
 
     bit cfg_busy = 1'b0;
     bit cfg_abandon = 1'b0;
+    bit cfg_acked = 1'b0;
+
+    // After a register port reset cfg_ack can stay high for a few edges, until the reset has passed its
+    // synchronizer, so every access starts only once cfg_ack is seen low.
+    task wait_cfg_ack_low();
+      int waited = 0;
+      do begin
+        @(posedge vif.cfg_clk);
+        waited++;
+      end while (vif.cfg_ack !== 1'b0 && waited < 1000);
+      if (vif.cfg_ack !== 1'b0)
+        fail("cfg_ack stayed high with no request");
+    endtask
     longint cfg_ack_cycle;
 
     task cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -422,8 +507,9 @@ package kura_tb_pkg;
         @(posedge vif.cfg_clk);
       cfg_busy = 1'b1;
       cfg_abandon = 1'b0;
+      cfg_acked = 1'b0;
       read_data = 'x;
-      @(posedge vif.cfg_clk);
+      wait_cfg_ack_low();
       vif.cfg_req <= 1'b1;
       vif.cfg_write <= write;
       vif.cfg_addr <= address;
@@ -437,6 +523,7 @@ package kura_tb_pkg;
         end
       end while (vif.cfg_ack !== 1'b1 && !cfg_abandon);
       if (!cfg_abandon) begin
+        cfg_acked = 1'b1;
         cfg_ack_cycle = cycle;
         read_data = vif.cfg_rdata;
         vif.cfg_req <= 1'b0;
@@ -794,6 +881,7 @@ package kura_tb_pkg;
           chain_keys.push_back(more_chain_keys[index]);
 
       // line rate with updates in the idle slots
+      age_races = 1'b1;
       lookup_percent = 99;
       random_key_percent = 10;
       status_ready_percent = 90;
@@ -826,15 +914,17 @@ package kura_tb_pkg;
             send_update(OP_INSERT, lookup_pool[$urandom_range(lookup_pool.size() - 1)]);
           end else if (choice < 85) begin
             send_update(OP_DELETE, lookup_pool[$urandom_range(lookup_pool.size() - 1)]);
-          end else if (choice < 96) begin
+          end else if (choice < 90) begin
             send_update(OP_FIND, lookup_pool[$urandom_range(lookup_pool.size() - 1)]);
+          end else if (choice < 97) begin
+            send_update(OP_AGE, $urandom_range(9) ? lookup_pool[$urandom_range(lookup_pool.size() - 1)] : random_key());
           end else begin
-            send_update(3'($urandom_range(1) ? 0 : $urandom_range(7, 4)), random_key());
+            send_update(3'($urandom_range(1) ? 0 : $urandom_range(7, 5)), random_key());
           end
         end
       end
-      $display("line-rate stretch: %0d requests completed, %0d chain keys sent, %0d upsets", completed, chain_next - 16,
-               upset_buckets.size());
+      $display("line-rate stretch: %0d requests completed, %0d chain keys sent, %0d upsets, %0d age requests raced by hits",
+               completed, chain_next - 16, upset_buckets.size(), ages_loose);
 
       // finish the updates at a lower rate
       lookup_percent = 60;
@@ -883,6 +973,7 @@ package kura_tb_pkg;
       wait_updates_done();
 
       // random operations with stalls on the status channel
+      age_races = 1'b1;
       status_ready_percent = 40;
       for (int index = 0; index < 80; index++) begin
         key_t other = random_key();
@@ -896,8 +987,10 @@ package kura_tb_pkg;
           send_update(OP_INSERT, other);
         else if (choice < 75)
           send_update(OP_DELETE, other);
-        else
+        else if (choice < 88)
           send_update(OP_FIND, other);
+        else
+          send_update(OP_AGE, other);
         if (update_queue.size() > 8)
           cycles($urandom_range(40));
       end
@@ -2299,6 +2392,508 @@ package kura_tb_pkg;
         check_aging_row(row);
     endtask
 
+    // register handshake across one-domain resets
+
+    // one access with its own timing: the request rises at the next edge and stays high for hold edges after cfg_ack
+    task held_access(input bit write, input logic [15:0] address, input logic [31:0] data, input int hold,
+                     output longint ack_cycle, output logic [31:0] read_data);
+      int waited = 0;
+      while (cfg_busy)
+        @(posedge vif.cfg_clk);
+      cfg_busy = 1'b1;
+      ack_cycle = -1;
+      read_data = 'x;
+      wait_cfg_ack_low();
+      vif.cfg_req <= 1'b1;
+      vif.cfg_write <= write;
+      vif.cfg_addr <= address;
+      vif.cfg_wdata <= data;
+      do begin
+        @(posedge vif.cfg_clk);
+        waited++;
+      end while (vif.cfg_ack !== 1'b1 && waited < 1000);
+      if (vif.cfg_ack !== 1'b1) begin
+        fail($sformatf("no cfg_ack for the held access to 0x%04h", address));
+      end else begin
+        ack_cycle = cycle;
+        read_data = vif.cfg_rdata;
+      end
+      repeat (hold) @(posedge vif.cfg_clk);
+      vif.cfg_req <= 1'b0;
+      waited = 0;
+      do begin
+        @(posedge vif.cfg_clk);
+        waited++;
+      end while (vif.cfg_ack !== 1'b0 && waited < 1000);
+      if (vif.cfg_ack !== 1'b0)
+        fail($sformatf("cfg_ack stayed high after the held access to 0x%04h", address));
+      vif.cfg_write <= 1'b0;
+      vif.cfg_addr <= 16'($urandom);
+      vif.cfg_wdata <= $urandom;
+      cfg_busy = 1'b0;
+    endtask
+
+    task run_reset_handshake();
+      key_t keys[$];
+      int row;
+      int before_reset = 0;
+      int after_sweep = 0;
+      int read_kept = 0;
+      int read_cleared = 0;
+
+      // keys in one aging row, whose hits keep the row's clear waiting
+      row = $urandom_range(31);
+      for (int index = 0; index < 8; index++)
+        keys.push_back(key_in_bucket(0, 16 * row + 2 * index));
+      insert_all(keys);
+      wait_quiet();
+
+      // an AGING_LOW read stuck behind the clear of the read before it, abandoned by a register port reset
+      for (int round = 0; round < 4; round++) begin
+        int offsets[4] = '{40, 1, 3, 60};
+        logic [31:0] low;
+        logic [31:0] want;
+        logic [31:0] control = 32'(round % 2);
+        longint started;
+        bit answered = 1'b0;
+
+        lookup_pool = keys;
+        random_key_percent = 0;
+        lookup_percent = 100;
+        cycles(30);
+        want = model.aging_row(row);
+        cfg_read(ADDR_AGING + 16'(2 * row), low);
+        if (low !== want)
+          fail($sformatf("aging row %0d read during hits gave 0x%08h, expected 0x%08h", row, low, want));
+        void'(model.aging_read_low(row));
+        started = cycle;
+        fork
+          begin
+            logic [31:0] unused;
+            cfg_read(ADDR_AGING + 16'(2 * row), unused);
+            answered = cfg_acked;
+          end
+          begin
+            repeat (offsets[round]) @(posedge vif.cfg_clk);
+            cfg_reset(3);
+          end
+        join
+        if (answered)
+          fail("an AGING_LOW read was answered while the clear of the read before it waited for a cycle without hits");
+        $display("reset_handshake round %0d: register port reset %0d cycles into the waiting AGING_LOW read", round,
+                 cycle - started);
+
+        // the first accesses after the reset, while the hits still hold the clear back
+        cfg_write_word(ADDR_CONTROL, control);
+        model.scrub_enable = control[0];
+        cfg_expect(ADDR_CONTROL, control, "CONTROL written just after a register port reset");
+        cfg_expect(ADDR_ID, ID_WORD, "ID read just after a register port reset");
+        cycles(100);
+        lookup_percent = 0;
+        wait_quiet();
+
+        // the abandoned read cleared nothing, so the hits after the first read are still there
+        check_aging_row(row);
+        check_aging_row(row);
+      end
+
+      // The hits stop around a register port reset, so that the clear before the waiting read is written and the
+      // read takes its row near the moment its request falls. Whether the core side had acknowledged it by then
+      // cannot be seen at the ports, so the row may be cleared or not, but it must be cleared if cfg_ack rose.
+      // The model clears a row only when the read returns, after the hardware did, so the hits last long enough
+      // for every key to hit again.
+      for (int trial = 0; trial < 20; trial++) begin
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [63:0] kept;
+        bit answered = 1'b0;
+
+        lookup_pool = keys;
+        random_key_percent = 0;
+        lookup_percent = 100;
+        cycles(30);
+        cfg_read(ADDR_AGING + 16'(2 * row), low);
+        void'(model.aging_read_low(row));
+        fork
+          begin
+            logic [31:0] unused;
+            cfg_read(ADDR_AGING + 16'(2 * row), unused);
+            answered = cfg_acked;
+          end
+          begin
+            repeat (30) @(posedge vif.cfg_clk);
+            fork
+              begin
+                repeat (6) @(posedge vif.cfg_clk);
+                cfg_reset(1 + trial % 3);
+              end
+              begin
+                cycles(2 * trial);
+                lookup_percent = 0;
+              end
+            join
+          end
+        join
+
+        // the core side may have acknowledged the abandoned read, so the accesses right after the reset must not
+        // take that acknowledge
+        cfg_write_word(ADDR_CONTROL, 32'(trial % 2));
+        model.scrub_enable = trial % 2;
+        cfg_expect(ADDR_CONTROL, 32'(trial % 2), "CONTROL written just after a register port reset");
+        wait_quiet();
+        kept = model.aging_row(row);
+        cfg_read(ADDR_AGING + 16'(2 * row), low);
+        cfg_read(ADDR_AGING + 16'(2 * row + 1), high);
+        if ({high, low} === kept && !answered)
+          read_kept++;
+        else if ({high, low} === 64'h0)
+          read_cleared++;
+        else
+          fail($sformatf("aging row %0d after a read abandoned as its row was read: 0x%016h, expected 0x%016h%s", row,
+                         {high, low}, kept, answered ? "" : " or zero"));
+        void'(model.aging_read_low(row));
+      end
+      $display("reset_handshake: reads abandoned as their row was read left %0d rows kept and %0d cleared", read_kept,
+               read_cleared);
+
+      // an ID read abandoned by a short reset at every edge of its handshake, and a CONTROL read right after
+      for (int trial = 0; trial < 16; trial++) begin
+        logic [31:0] control = 32'(trial % 2);
+        cfg_write_word(ADDR_CONTROL, control);
+        model.scrub_enable = control[0];
+        fork
+          begin
+            logic [31:0] unused;
+            cfg_read(ADDR_ID, unused);
+          end
+          begin
+            repeat (1 + trial / 2) @(posedge vif.cfg_clk);
+            cfg_reset(1 + trial % 2);
+          end
+        join
+        cfg_expect(ADDR_CONTROL, control, "CONTROL read just after a register port reset");
+      end
+
+      // a request raised during a register port reset waits for the reset to end
+      begin
+        longint ack_cycle;
+        longint released;
+        logic [31:0] unused;
+        @(posedge vif.cfg_clk);
+        vif.cfg_rst_n <= 1'b0;
+        repeat (2) @(posedge vif.cfg_clk);
+        fork
+          held_access(1'b1, ADDR_CONTROL, 32'h0, 2, ack_cycle, unused);
+          begin
+            repeat (SYNC_SLACK + 4) @(posedge vif.cfg_clk);
+            vif.cfg_rst_n <= 1'b1;
+            @(posedge vif.cfg_clk);
+            released = cycle;
+          end
+        join
+        model.scrub_enable = 0;
+        if (ack_cycle >= 0 && ack_cycle < released)
+          fail("cfg_ack rose for a request made while the register port was in reset");
+        cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL written by a request held through a register port reset");
+      end
+
+      // a core reset at offsets around the acknowledge of a CONTROL write whose request stays high past the sweep;
+      // an access acknowledged before the reset stays done, one that was not is performed after the sweep
+      for (int trial = 0; trial < 12; trial++) begin
+        longint ack_cycle;
+        longint released;
+        logic [31:0] unused;
+        logic [31:0] want;
+        fork
+          held_access(1'b1, ADDR_CONTROL, 32'h0, 150, ack_cycle, unused);
+          begin
+            @(posedge vif.clk);
+            while (vif.cfg_req !== 1'b1)
+              @(posedge vif.clk);
+            cycles(3 * trial);
+            core_reset(2 + trial % 3);
+            released = cycle;
+          end
+        join
+        wait_sweep();
+        if (ack_cycle >= 0 && ack_cycle < released + SWEEP_CYCLES) begin
+          want = 32'h1;
+          before_reset++;
+        end else begin
+          want = 32'h0;
+          after_sweep++;
+        end
+        cfg_expect(ADDR_CONTROL, want, $sformatf("CONTROL after a core reset %0d cycles into its write", 3 * trial));
+        model.scrub_enable = want[0];
+      end
+      $display("reset_handshake: %0d writes acknowledged before the core reset, %0d performed after the sweep",
+               before_reset, after_sweep);
+
+      // an access from the first cycle after a core reset, and lookups and hits around it
+      lookup_pool = keys;
+      lookup_percent = 50;
+      core_reset(4);
+      cfg_write_word(ADDR_CONTROL, 32'h0);
+      model.scrub_enable = 0;
+      if (cfg_ack_cycle < reset_high_edge + SWEEP_CYCLES)
+        fail("a write made just after a core reset was acknowledged inside the sweep");
+      cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL written in the first cycle after a core reset");
+      lookup_percent = 0;
+      insert_all(keys);
+      lookup_all(keys);
+      wait_quiet();
+      check_aging_row(row);
+      check_status_register();
+    endtask
+
+    // stale copies behind uncorrectable places
+
+    task run_stale_copy();
+      set_scrub(1'b0);
+      for (int round = 0; round < 2; round++) begin
+        key_t key;
+        key_t filler;
+        place_t place;
+        logic [127:0] mask = double_bit(45, 3);
+        int unsigned applied_before;
+
+        // the key in slot 1 of its way 0 bucket, with slot 0 free
+        do
+          key = random_key();
+        while (!buckets_empty(key));
+        filler = key_in_bucket(0, bucket_of(key, 0));
+        do_update(OP_INSERT, filler);
+        do_update(OP_INSERT, key, 15'h1111);
+        do_update(OP_DELETE, filler);
+        wait_quiet();
+        if (!model.find_in_table(key, place) || place.way != 0 || place.slot != 1)
+          fail("the key did not land in slot 1 of its way 0 bucket");
+
+        // a key bit and a result bit flip, then an insert with a new result or a delete
+        plant_upset(key, mask);
+        lookup_all('{key});
+        if (round == 0)
+          do_update(OP_INSERT, key, 15'h2222);
+        else
+          do_update(OP_DELETE, key);
+        wait_quiet();
+        check_log();
+        check_counters();
+
+        // the key bit flips back, which only a row left in place can take
+        applied_before = kura_upset_pkg::applied;
+        kura_upset_pkg::key = corrupted(key, mask);
+        kura_upset_pkg::mask = single_bit(45);
+        kura_upset_pkg::pending = 1;
+        cycles(20);
+        kura_upset_pkg::pending = 0;
+        if (kura_upset_pkg::applied != applied_before)
+          fail($sformatf("round %0d: the uncorrectable copy of key 0x%026h was left in place and reads correctly again",
+                         round, key));
+
+        // a scrub pass over the key's bucket, then lookups and a delete
+        set_scrub(1'b1);
+        settle_scrub();
+        set_scrub(1'b0);
+        lookup_all('{key});
+        if (round == 0) begin
+          do_update(OP_DELETE, key);
+          lookup_all('{key});
+        end
+        wait_quiet();
+        check_log();
+        check_counters();
+        check_aging_keys('{key});
+      end
+
+      // the insert writes its own uncorrectable place and empties the other one in its bucket
+      begin
+        key_list_t members = empty_family(2);
+        insert_all(members, 16'h0100);
+        plant_upset(members[0], double_bit(20, 21));
+        plant_upset(members[1], double_bit(30, 31));
+        lookup_all(members);
+        do_update(OP_INSERT, members[0], 15'h0333);
+        if (statuses[$][25:23] != CODE_INSERTED)
+          fail($sformatf("insert over its own uncorrectable place gave status 0x%08h", statuses[$]));
+        lookup_all(members);
+        wait_quiet();
+        check_log();
+        check_counters();
+        check_aging_keys(members);
+        do_update(OP_DELETE, members[0]);
+        lookup_all(members);
+        wait_quiet();
+        check_log();
+      end
+
+      // Every log entry in use, each with one corrected slot in way 0, then an uncorrectable slot beside the first
+      // one and another that the full log drops. The deletes that follow empty the places one by one, so every
+      // entry index must follow its own entry writes and no other.
+      begin
+        key_t keys[$];
+        key_t beside;
+        key_t lost;
+        free_log();
+        while (keys.size() < LOG_ENTRIES) begin
+          key_t key = random_key();
+          bit fresh = buckets_empty(key);
+          foreach (keys[index])
+            fresh &= bucket_of(keys[index], 0) != bucket_of(key, 0);
+          if (fresh)
+            keys.push_back(key);
+        end
+        insert_all(keys);
+        foreach (keys[index])
+          plant_upset(keys[index], single_bit(16 + 6 * index));
+        lookup_all(keys);
+        wait_quiet();
+        check_log();
+
+        beside = key_in_bucket(0, bucket_of(keys[0], 0));
+        do
+          lost = random_key();
+        while (!buckets_empty(lost));
+        do_update(OP_INSERT, beside);
+        do_update(OP_INSERT, lost);
+        plant_upset(beside, double_bit(60, 61));
+        plant_upset(lost, double_bit(62, 63));
+        lookup_all('{beside, lost});
+        wait_quiet();
+        check_log();
+        check_counters();
+
+        foreach (keys[index]) begin
+          do_update(OP_DELETE, keys[index]);
+          if (index % 4 == 3) begin
+            wait_quiet();
+            check_log();
+          end
+        end
+        do_update(OP_DELETE, beside);
+        do_update(OP_DELETE, lost);
+        lookup_all('{beside, lost});
+        wait_quiet();
+        check_log();
+        check_counters();
+      end
+    endtask
+
+    // aging by key
+
+    task expect_age(key_t key, logic [2:0] code, bit used, string what);
+      do_update(OP_AGE, key);
+      if (statuses[$][25:23] != code || statuses[$][2] != used)
+        fail($sformatf("age of %s: status 0x%08h (code %0d used %0d), expected code %0d used %0d", what, statuses[$],
+                       statuses[$][25:23], statuses[$][2], code, used));
+    endtask
+
+    task hit_only(key_t key, int length);
+      lookup_pool = '{key};
+      random_key_percent = 0;
+      lookup_percent = 60;
+      cycles(length);
+      lookup_percent = 0;
+      wait_quiet();
+    endtask
+
+    function bit same_place(place_t first, place_t second);
+      return first.way == second.way && first.bucket == second.bucket && first.slot == second.slot;
+    endfunction
+
+    task run_age();
+      key_t moving;
+      key_t inserted;
+      key_list_t members;
+      key_t fillers[$];
+      key_list_t moved;
+      place_t from;
+      place_t to;
+      place_t landed;
+      int row_from;
+      int row_to;
+      int first_slot = model.victim_slot;
+
+      // the moving key in its way 0 bucket at the victim slot, with every bucket of the inserted key full
+      do begin
+        members = empty_family(16);
+        moving = key_in_bucket(0, bucket_of(members[0], 0));
+      end while (!buckets_empty(moving, 4'b1110) || !ways_apart(moving, members[0]));
+      inserted = members[0];
+      for (int index = 1; index <= first_slot; index++)
+        fillers.push_back(members[index]);
+      insert_all(fillers);
+      do_update(OP_INSERT, moving, 15'h0a0a);
+      insert_all(members[first_slot + 1:15]);
+      wait_quiet();
+      void'(model.find_in_table(moving, from));
+      moved = keys_moved_by(OP_INSERT, inserted);
+      if (moved.size() != 1 || moved[0] != moving || from.way != 0 || from.slot != first_slot)
+        fail($sformatf("the chain of the inserted key moves %0d keys, not the key at way 0 slot %0d", moved.size(),
+                       first_slot));
+
+      // one move: the inserted key takes the place and the moved key goes to a free place of its own
+      do_update(OP_INSERT, inserted, 15'h0b0b);
+      wait_quiet();
+      void'(model.find_in_table(moving, to));
+      void'(model.find_in_table(inserted, landed));
+      if (statuses[$][7:4] != 1 || !same_place(landed, from) || same_place(to, from))
+        fail($sformatf("the insert made %0d moves and left the inserted key at way %0d slot %0d", statuses[$][7:4],
+                       landed.way, landed.slot));
+      row_from = kura_ref_model::aging_row_of(from.way, from.bucket);
+      row_to = kura_ref_model::aging_row_of(to.way, to.bucket);
+
+      // the writes of the move set both bits, which the AGING_LOW reads return and clear
+      check_aging_row(row_from);
+      check_aging_row(row_to);
+
+      // hits on the moved key alone: its bit follows it, the inserted key's stays clear, and each bit is read once
+      hit_only(moving, 200);
+      expect_age(moving, CODE_FOUND, 1'b1, "the moved key after hits");
+      expect_age(inserted, CODE_FOUND, 1'b0, "the key in its old place without hits");
+      expect_age(moving, CODE_FOUND, 1'b0, "the moved key again");
+      check_aging_row(row_from);
+      check_aging_row(row_to);
+
+      // an AGING_LOW read first takes the bit, so the age request after it finds none
+      hit_only(moving, 100);
+      check_aging_row(row_to);
+      expect_age(moving, CODE_FOUND, 1'b0, "the moved key after an AGING_LOW read of its row");
+
+      // an age request first takes the bit, and hits after its read are kept for the next read
+      hit_only(moving, 100);
+      expect_age(moving, CODE_FOUND, 1'b1, "the moved key after new hits");
+      check_aging_row(row_to);
+      lookup_pool = '{moving};
+      lookup_percent = 60;
+      cycles(50);
+      do_update(OP_AGE, moving);
+      cycles(100);
+      lookup_percent = 0;
+      wait_quiet();
+      if (statuses[$][25:23] != CODE_FOUND || statuses[$][2] != 1'b1)
+        fail($sformatf("age of a key hit before and during the request: status 0x%08h", statuses[$]));
+      check_aging_row(row_to);
+      check_aging_row(row_from);
+
+      // a key in the stash counts as used, and absent keys are not found
+      begin
+        key_list_t chain = empty_family(17);
+        insert_all(chain);
+        for (int index = 0; index < STASH_ENTRIES; index++)
+          if (model.stash_used[index])
+            expect_age(model.stash_key[index], CODE_FOUND, 1'b1, "a key in the stash");
+        if (model.stash_count() == 0)
+          fail("the chain left no key in the stash");
+        check_status_register();
+      end
+      expect_age(random_key(), CODE_NOT_FOUND, 1'b0, "an absent key");
+      do_update(OP_DELETE, moving);
+      expect_age(moving, CODE_NOT_FOUND, 1'b0, "a deleted key");
+      check_aging_row(row_to);
+      check_aging_keys('{inserted});
+    endtask
+
     function void report_statuses();
       int codes[8];
       int moved = 0;
@@ -2354,6 +2949,9 @@ package kura_tb_pkg;
         "reset_cfg": run_reset_cfg();
         "registers": run_registers();
         "restore": check_restored_entry();
+        "reset_handshake": run_reset_handshake();
+        "stale_copy": run_stale_copy();
+        "age": run_age();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
 
