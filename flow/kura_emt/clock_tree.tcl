@@ -257,9 +257,17 @@ puts [format "clock hub at (%.1f, %.1f) um, %d trunk stages, %d stages on every 
 
 set branch_stages [dict create]
 set tap_nets {}
-# A gated register sits a gate and a second tree below its branch, so the branches of the gates start two stages short.
+# A gated register sits a gate and a second tree below its branch, so the branches of the gates start two stages
+# short. A bank's own tree is about half of the top's insertion delay, so its branch takes the shortest path with
+# stages half as long again as the others, and sets the arrival that every other branch is brought to.
 dict for {name path} $paths {
-  set count [expr {[string match *_gates $name] ? $stages - 2 : $stages}]
+  if {[string match bank_* $name]} {
+    set count [expr {max(2, int(ceil([path_length $path] / (1.5 * $stage_step))) + 1)}]
+  } elseif {[string match *_gates $name]} {
+    set count [expr {$stages - 2}]
+  } else {
+    set count $stages
+  }
   set tap [build_branch $name [stage_positions $path $count]]
   foreach term [dict get $branch_sinks $name] {
     $term connect $tap
@@ -398,9 +406,10 @@ proc branch_arrivals {} {
 }
 
 # balance
-# Every branch is brought to the latest register branch by a chain of buffers in front of its tap, which adds
-# about the same delay at both corners. A branch that must come earlier than its stages allow is built again
-# with fewer stages first.
+# Every branch is brought to the latest register or bank branch by a chain of buffers in front of its tap. The
+# chains gain less from the fast corner than the banks' own trees, whose delay has more wire in it, so the count
+# splits the error evenly between the corners. A branch that must come earlier than its stages allow is built
+# again with fewer stages first.
 proc set_delay {name count} {
   global block clock_stage_buffer branch_stages
   set last [$block findInst clock_${name}_[expr {[dict get $branch_stages $name] - 1}]]
@@ -437,7 +446,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$round == 1} {
     set target_slow ""
     dict for {name figures} $measured {
-      if {$name ne "" && [dict get $branch_kind $name] eq "group"} {
+      if {$name ne "" && ![string match memory_* $name]} {
         lassign $figures slow fast
         if {$target_slow eq "" || $slow > $target_slow} {
           set target_slow $slow
@@ -485,8 +494,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set best $count
     set best_error ""
     for {set new 0} {$new <= 30} {incr new} {
-      set error [expr {abs($slow + ($new - $count) * $step_slow - $target_slow) \
-        + abs($fast + ($new - $count) * $step_fast - $target_fast)}]
+      set error [expr {max(abs($slow + ($new - $count) * $step_slow - $target_slow), \
+        abs($fast + ($new - $count) * $step_fast - $target_fast))}]
       if {$best_error eq "" || $error < $best_error} {
         set best_error $error
         set best $new

@@ -12,9 +12,14 @@ set clock_gate_min_flops 4
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # hardened bank, from the bank flow's views
+# BANK_VIEWS points a trial run at views written elsewhere, for example from an unrouted bank.
 set block_masters {kura_bank}
-set block_lefs {build/kura_bank/views/kura_bank.lef}
-set block_slow_libs {build/kura_bank/views/kura_bank_slow.lib}
+set bank_views build/kura_bank/views
+if {[info exists ::env(BANK_VIEWS)]} {
+  set bank_views $::env(BANK_VIEWS)
+}
+set block_lefs [list $bank_views/kura_bank.lef]
+set block_slow_libs [list $bank_views/kura_bank_slow.lib]
 
 # floorplan
 set die_margin 2.16
