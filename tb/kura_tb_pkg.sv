@@ -2502,7 +2502,7 @@ package kura_tb_pkg;
       // cannot be seen at the ports, so the row may be cleared or not, but it must be cleared if cfg_ack rose.
       // The model clears a row only when the read returns, after the hardware did, so the hits last long enough
       // for every key to hit again.
-      for (int trial = 0; trial < 20; trial++) begin
+      for (int trial = 0; trial < 40; trial++) begin
         logic [31:0] low;
         logic [31:0] high;
         logic [63:0] kept;
@@ -2528,7 +2528,7 @@ package kura_tb_pkg;
                 cfg_reset(1 + trial % 3);
               end
               begin
-                cycles(2 * trial);
+                cycles(16 + trial);
                 lookup_percent = 0;
               end
             join
