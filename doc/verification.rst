@@ -34,7 +34,10 @@ The model holds the 128-bit row of every place (way, bucket, slot) and decodes i
 document, section Entries and check bits, so that single upsets are corrected and double upsets make a place
 uncorrectable exactly as the banks see it. The hash rows are typed from the section Hash rows. The engine follows the
 specification, sections Insert and cuckoo moves and Delete, find and stash drain, step by step, including the victim
-slot counter, the reserved stash entry and the drain after a delete. Every probe, entry read and entry write raises the
+slot counter, the reserved stash entry and the drain after a delete. An insert or a delete first empties every
+uncorrectable place of its key's buckets, lowest way and slot first, except the place that the insert itself writes,
+and an age request reads and clears the bit of the place that holds its key (section Uncorrectable places in the key's
+buckets and section Aging query). Every probe, entry read and entry write raises the
 same error log event as in the bank, and every lookup raises the events of its four buckets, so the log, the three
 counters and the aging bits follow from the same calls.
 
@@ -66,15 +69,23 @@ Checks
        reset sweep must miss with ``result_error`` clear.
    * - ``update_status``
      - Equal to the model's status word, one per request, in order. The word must not change while it waits for
-       ``update_status_ready``.
+       ``update_status_ready``. In ``+test=workload`` and ``+test=table`` a hit can land on either side of the
+       engine's aging read, so the used bit of an age request is taken as read when a lookup of its key was sampled
+       from two cycles before the request was accepted until its status. The key's bit is then treated as unknown
+       until a lookup hits it with no age request of the key outstanding, or an age request finds it with no hit
+       beside it.
    * - ``update_ready``
      - Low from the fifth cycle after ``rst_n`` falls until 512 cycles after it rises, and high at most 12 cycles
        later. Low whenever 65 requests are outstanding (64 in the queue and one in the engine), and high whenever
        fewer than 64 are, outside the sweep.
    * - ``cfg_ack``, ``cfg_rdata``
      - Four-phase rules: no rise without a request, no fall while the request is high, read data stable while the
-       acknowledge is high. Low in a register port reset. An access made during a core reset or the sweep is
-       acknowledged after the sweep.
+       acknowledge is high. Low in a register port reset. A rise fewer than three ``cfg_clk`` edges after the request
+       rose is the acknowledge of an earlier access and fails. No rise from 30 core cycles after ``rst_n`` falls
+       until 512 cycles after it rises, because an access made during a core reset or the sweep is acknowledged only
+       after the sweep. The 30 cycles leave room for an acknowledge that was already crossing when the reset began. The
+       rules are not applied in the four edges after ``cfg_rst_n`` is seen low, because a short reset reaches the front
+       end only through its synchronizer.
    * - Registers
      - Every register is read back against the model. The error log is compared as a set of entries, because the
        specification leaves the allocation index open. Aging rows are read only when no lookup or request is in flight,
@@ -93,13 +104,15 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
      - What it does
      - Design review
    * - ``workload``
-     - 10,000 cycles of lookups at 99 in 100 cycles with inserts, rewrites, deletes, finds, bad operations, cuckoo
+     - 10,000 cycles of lookups at 99 in 100 cycles with inserts, rewrites, deletes, finds, age requests, bad
+       operations, cuckoo
        chains of two key families, stash drains, single upsets and the scrubber in the idle slots; then 2,000 cycles
        of back-to-back lookups. Prints ``FIGURE lookups_per_cycle``, ``FIGURE latency_cycles`` and ``FIGURE cycles``.
      - R3
    * - ``table``
-     - One key through find, insert, rewrite, delete and every bad operation code, then 300 random requests on 80 keys
-       with the status channel stalled, each status and lookup against the model.
+     - One key through find, insert, rewrite, delete, age and every bad operation code, then 300 random inserts,
+       deletes, finds and age requests on 80 keys with the status channel stalled, each status and lookup against the
+       model.
      - R3
    * - ``chain``
      - Fills four buckets and runs eight chains of eight moves. During each chain the victims that the model
@@ -158,9 +171,44 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        restores it is pending, nine times at slot offsets that put the request's first probe before or after the
        write-back. The status, the log and the counters must fit a repeated probe, and after a delete the key is gone.
      - R13
+   * - ``reset_handshake``
+     - Eight keys in one aging row are hit in every cycle, so the clear of a first ``AGING_LOW`` read waits and a
+       second read of the row waits behind it. ``cfg_rst_n`` pulses 1, 3, 40 and 60 ``cfg_clk`` edges into the second
+       read (up to about 300 core cycles), and a ``CONTROL`` write and reads of ``CONTROL`` and ``ID`` follow from the
+       first edge after the reset while the hits go on. The write must take effect and the reads return current
+       data, and after the hits stop the row still holds every hit since the first read. Then 40 resets of 1 to 3 edges
+       with the hits stopping from about 18 cycles before to 22 cycles after the reset begins, so that the second read
+       takes its row near the fall of its request, each followed at once by a ``CONTROL`` write and read. Then 16
+       ``ID`` reads cut by a reset of 1 or 2 edges at every edge of their handshake, each followed by a ``CONTROL``
+       read. Then a ``CONTROL`` write whose request rises during a register port reset, and 12 core resets at 0 to
+       33 cycles after the rise of a ``CONTROL`` write whose request stays high for 150 edges after ``cfg_ack``. A
+       write acknowledged before the sweep ended must not be performed again (``CONTROL`` reads its reset value), and
+       one acknowledged after it must have been performed once. Last, a write from the first cycle after a core
+       reset.
+     - R17
+   * - ``stale_copy``
+     - A key in slot 1 of its way 0 bucket, with slot 0 free, takes a double upset (a key bit and a result bit), and
+       then an insert of the key with a new result or a delete of it. The key bit is flipped back through the upset
+       hook, which finds a row only if the uncorrectable place was left in place, and a scrub pass follows. Lookups
+       must return the new result only, and after a delete the key must be absent. Then two keys of one bucket both
+       uncorrectable, and an insert of the first that writes its own place and empties the other. Last, all 16 log
+       entries in use with one corrected slot each, an uncorrectable slot beside the first and one that the full log
+       drops, and a delete of every key, with the log read after every fourth.
+     - R18
+   * - ``age``
+     - A key in way 0 at the victim slot, moved to way 1 by the one-move chain of a key whose buckets are full, so
+       that the inserted key takes its place. After hits on the moved key alone, age requests return used 1 for it,
+       0 for the inserted key and 0 for the moved key again, and the ``AGING_LOW`` reads of both rows return neither
+       bit again. An ``AGING_LOW`` read before an age request takes the bit, and an age request during hits returns 1
+       and leaves the later hits for the next read. A key in the stash is found with used 1, and an absent and a
+       deleted key are not found.
+     - R19
 
-R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The twelve runs take 0.1 to 3.5 s
-each and about 13 s together with Verilator at 0.833 ns.
+R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The design description holds the
+first twelve runs, the most that a bench may have, so the last three stand as an extra bench of the top's sign-off
+configuration. The sign-off bench check runs only the twelve, while the coverage and mutant checks run all fifteen, and
+a run that fails with no mutant on fails the mutant check. The runs take 0.2 to 8 s each and about 27 s together with
+Verilator at 0.833 ns.
 
 Slot plans
 ----------
@@ -242,12 +290,21 @@ The bench takes these points as follows.
   bank's event masks do for every read. Its own entry's state is reported apart (``event_entry_bad``).
 * A scrub read that already waits for a slot when ``CONTROL`` bit 0 is cleared may still be issued. The tests clear
   the bit only with idle slots, or model that read.
+* An insert that finds its key in a table entry or in the stash also empties the uncorrectable places of the key's
+  buckets, since the rule names every insert. An insert that goes on to a chain has no such place, because an
+  uncorrectable place counts as free.
+* An age request that finds its key in the stash sets the stash bit of the status word as a find does.
+* An ``AGING_LOW`` read whose request falls as the core side takes its row may leave the row cleared or not, unless
+  ``cfg_ack`` rose for it, because whether the core side had found the request still high cannot be seen at the
+  ports.
+* The requester drops ``cfg_req`` with its own reset, and waits for ``cfg_ack`` to be low before every request, also
+  after a register port reset, when ``cfg_ack`` can stay high until the reset has passed the synchronizer.
 
 Mutants and coverage
 --------------------
 
-Over the twelve runs, 27 of 30 drawn mutants and 18 of 20 control mutants are caught, and the RTL reaches 99.6% of
-its lines and 99.3% of its branches. The mutants that survive are listed below.
+Over the fifteen runs, 26 of 30 drawn mutants and 17 of 20 control mutants are caught, and the RTL reaches 99.6% of
+its lines and 99.1% of its branches. The mutants that survive are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +325,18 @@ its lines and 99.3% of its branches. The mutants that survive are listed below.
    * - Reset of the east strip's compare flags lost
      - The flags qualify only the results, answers and events of slots that the reset itself drops, so stale values
        reach no output.
+   * - ``kura_error_log``, the occupied, entry-write and way terms of ``write_match`` inverted for one entry
+     - Not found yet. The draw does not name the entry, and with the mutant on every log read of ``+test=stale_copy``,
+       whose last case gives each of the 16 entries its own entry write, returns the same words as without it.
+   * - Reset of the aging memory's turn flag lost
+     - The flag decides only which of a waiting ``AGING_LOW`` read and a waiting age request reads first. The order is
+       free, since a bit goes to whichever reads it first, and no run makes both wait across a core reset.
 
-Three uncovered points remain. The ``default`` items of the state machines of ``kura_aging`` and ``kura_scrubber``
-cannot be reached, since both state registers are reset and hold only their named codes. The fall of a request in the
-one cycle that an ``AGING_LOW`` read spends in ``kura_registers`` waiting for its data can be reached only by
-a register port reset in exactly that core cycle, which the bench does not aim at.
+Four uncovered points remain. The ``default`` items of the state machines of ``kura_aging``, ``kura_scrubber`` and
+``kura_engine`` cannot be reached, since the state registers are reset and hold only their named codes. No run makes an age
+request wait for the aging memory's read port. The port is busy only while the clear of an ``AGING_LOW`` read waits
+for a cycle without a pipeline update, and the probe of the age request takes an idle slot, whose L9 cycle has no
+update, so the clear can be written in it.
 
 Bank testbench
 --------------
@@ -386,3 +450,10 @@ Not covered
 * Requests that meet an uncorrectable place while the scrubber is busy are sent only by ``+test=restore``, which
   models the repeated probe. No other run sends a request into a bucket with an uncorrectable place while scrubbing
   is on.
+* The front end's wait for the synchronized acknowledge after a register port reset cannot be shown at the ports at
+  these clock periods. A requester drops ``cfg_req`` with its reset, so the core side's acknowledge has fallen and
+  crossed back before the front end leaves its own synchronized reset. A copy of the RTL without that wait passed
+  ``reset_handshake``, ``reset_cfg``, ``reset_core`` and ``registers``.
+* The line-rate stretch of ``+test=workload`` completes about 15 requests, so it sends an age request only now and
+  then. The 37 or so age requests of ``+test=table`` and the directed ones of ``+test=age`` carry the age checks.
+* The used bit of an age request that a hit races is not checked (see Checks).
