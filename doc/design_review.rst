@@ -177,7 +177,7 @@ the first one correctly, and the table says which part needed a change.
        core starts an access only after seeing the request low since its reset, drops an access whose request falls,
        and a dropped AGING_LOW read clears nothing. The first part (the front end waiting for the acknowledge, and
        the core dropping a fallen request) was in the design already.
-     - ``+test=reset_handshake``
+     - ``+test=reset_core`` (its ``reset_handshake`` part)
    * - R18
      - K sits in way 0 with a double error and misses. An insert of K writes it to another free place. A marginal cell
        later reads correctly, a scrub corrects the row, and K is held twice with two results. A delete of the
@@ -185,11 +185,11 @@ the first one correctly, and the table says which part needed a change.
      - breaks function
      - An insert or a delete overwrites every uncorrectable place of the key's four buckets with the empty entry
        before its own write.
-     - ``+test=stale_copy``
+     - ``+test=restore`` (its ``stale_copy`` part)
    * - R19
      - Aging bits are read by place, but the engine moves entries on its own, so software that maps a place to the
        key it last wrote there can take an active flow for an idle one and delete it.
      - breaks function
      - An age update request reads and clears the hit bit of a key wherever it stands, and reports a key in the stash
        as used.
-     - ``+test=age``
+     - ``+test=aging`` (its ``age`` part)

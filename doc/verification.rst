@@ -204,11 +204,11 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        deleted key are not found.
      - R19
 
-R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. The design description holds the
-first twelve runs, the most that a bench may have, so the last three stand as an extra bench of the top's sign-off
-configuration. The sign-off bench check runs only the twelve, while the coverage and mutant checks run all fifteen, and
-a run that fails with no mutant on fails the mutant check. The runs take 0.2 to 8 s each and about 27 s together with
-Verilator at 0.833 ns.
+R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. A bench may have twelve runs at
+most, so the last three cases go on inside earlier runs after those runs' own checks: ``+test=reset_core`` continues
+with ``reset_handshake``, ``+test=restore`` with ``stale_copy`` and ``+test=aging`` with ``age``. Each can still be run
+alone under its own name. The twelve runs take about 59 s with the build in the sign-off bench check (Verilator at
+0.833 ns).
 
 Slot plans
 ----------

@@ -50,9 +50,3 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 [power]
 workload = "test=workload"
 
-# the design description holds twelve runs, the most a bench may have, so the runs for the one-domain resets, stale
-# copies and aging by key stand here
-[[extra_bench]]
-top = "kura_emt_tb"
-files = ["tb/kura_upset_pkg.sv", "tb/kura_ref_pkg.sv", "tb/kura_tb_if.sv", "tb/kura_tb_pkg.sv", "tb/kura_emt_tb.sv"]
-plusargs = ["+test=reset_handshake", "+test=stale_copy", "+test=age"]

@@ -2943,12 +2943,25 @@ package kura_tb_pkg;
         "full": run_full();
         "scrub": run_scrub();
         "log": run_log();
-        "aging": run_aging();
+        // the bench may hold twelve runs, so three of them go on with the later review cases
+        "aging": begin
+          run_aging();
+          wait_quiet();
+          run_age();
+        end
         "upset": run_upset();
-        "reset_core": run_reset_core();
+        "reset_core": begin
+          run_reset_core();
+          wait_quiet();
+          run_reset_handshake();
+        end
         "reset_cfg": run_reset_cfg();
         "registers": run_registers();
-        "restore": check_restored_entry();
+        "restore": begin
+          check_restored_entry();
+          wait_quiet();
+          run_stale_copy();
+        end
         "reset_handshake": run_reset_handshake();
         "stale_copy": run_stale_copy();
         "age": run_age();
