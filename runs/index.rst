@@ -141,3 +141,15 @@ figure.
      - 17,163
      - 2,450 (cells)
      - Bank back end and first sign-off run
+   * - bank-H
+     - kura_bank
+     - f255c86
+     - GDS, sign-off run
+     - +3.4
+     - 0
+     - -4.5 (FF)
+     - 0
+     - 0
+     - 17,185
+     - 2,456 (cells)
+     - Bank back end and first sign-off run
