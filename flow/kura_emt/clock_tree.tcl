@@ -42,10 +42,11 @@ set north_band [expr {($bank_top + $halo + [$core yMax]) / 2}]
 set south_band [expr {$bank_bottom - $halo - 2 * $row_height}]
 
 # register groups
-# Registers west and east of the bank row form the strip groups, the rest split at the hub into the north trunk
-# and four columns of the south strip.
+# Registers west and east of the bank row form the strip groups, the rest split at the hub into four columns of
+# the north trunk and four of the south strip. Columns keep the few bank reset flops off the leaves of distant
+# registers, whose wire then broke the clock slew limit.
 proc group_of {x y} {
-  global bank_west bank_east hub_x hub_y core
+  global bank_west bank_east hub_y core
   set half [expr {$y > $hub_y ? "north" : "south"}]
   if {$x < $bank_west} {
     return west_$half
@@ -53,10 +54,7 @@ proc group_of {x y} {
   if {$x > $bank_east} {
     return east_$half
   }
-  if {$half eq "north"} {
-    return [expr {$x < $hub_x ? "north_west" : "north_east"}]
-  }
-  return south_[expr {min(3, int(4.0 * ($x - [$core xMin]) / [$core dx]))}]
+  return ${half}_[expr {min(3, int(4.0 * ($x - [$core xMin]) / [$core dx]))}]
 }
 
 # paths and stages
