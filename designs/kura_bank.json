@@ -21,48 +21,19 @@
     "sync": true
   },
   "bench": {
-    "top": "kura_emt_tb",
+    "top": "kura_bank_tb",
     "files": [
-      "rtl/kura_hash_pkg.sv",
-      "rtl/kura_aging.sv",
-      "rtl/kura_east.sv",
-      "rtl/kura_emt.sv",
-      "rtl/kura_engine.sv",
-      "rtl/kura_error_log.sv",
-      "rtl/kura_front.sv",
-      "rtl/kura_hash.sv",
-      "rtl/kura_maintenance.sv",
-      "rtl/kura_regfile_128x64.sv",
-      "rtl/kura_regfile_64x64.sv",
-      "rtl/kura_register_port.sv",
-      "rtl/kura_registers.sv",
-      "rtl/kura_scrubber.sv",
-      "rtl/kura_south.sv",
-      "rtl/kura_stash.sv",
-      "rtl/kura_sweep.sv",
-      "rtl/kura_sync.sv",
-      "rtl/kura_update_queue.sv",
       "tb/kura_upset_pkg.sv",
-      "tb/kura_ref_pkg.sv",
-      "tb/kura_tb_if.sv",
-      "tb/kura_tb_pkg.sv",
-      "tb/kura_emt_tb.sv"
+      "tb/kura_bank_ref_pkg.sv",
+      "tb/kura_bank_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_bank0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=table",
-      "+test=chain",
-      "+test=full",
-      "+test=scrub",
-      "+test=log",
-      "+test=aging",
-      "+test=upset",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=registers"
+      "+test=random",
+      "+test=upsets",
+      "+test=window",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -347,8 +347,9 @@ are registered at edge t+5. Its reference model ``kura_bank_ref_pkg`` holds the 
 decodes it with the code of the section Entries and check bits, and keeps the write-back buffer and window mask of the
 section The write-back buffer and its hazard window. Upsets are planted through ``kura_upset_pkg`` and the model applies
 each one to the row that the macro models search for, so every planted key must match exactly one row. The bench is a
-class for the same reason as the top-level bench. It is an extra bench of the bank's sign-off configuration and runs
-in about 0.4 s for all four runs with Verilator at 0.833 ns.
+class for the same reason as the top-level bench. It is the bench of the bank's design description, so the bank's sign-off
+runs it for the bench, coverage, mutant and gate-level checks, and its run ``random`` gives the activity for power and
+IR drop. The four runs take about 0.4 s with Verilator at 0.833 ns.
 
 Every output is compared with the model in every cycle from the second edge of the first reset on.
 

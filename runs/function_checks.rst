@@ -44,9 +44,11 @@ The survivors that remain, and why no test reaches them, are listed in the verif
 The bank's mutants that survive change outputs that the top never observes in the cycles concerned, such as
 ``event_valid`` held high when no read result is due, or ``event_entry_key`` changing on reads other than entry reads.
 The top-level bench cannot see them, so a bench of the bank alone (``kura_bank_tb``) now checks every output of the
-bank in every cycle against its own model, and runs as an extra bench of the bank's configuration. Note that an extra
-bench does not count at a release, where the design's own bench alone binds: there the bank's control mutants stand at
-11 of 20, so the bank is not ready for a release run on this point.
+bank in every cycle against its own model. It first ran as an extra bench of the bank's configuration, which does not
+count at a release: with the top-level bench alone the bank's mutants stood at 25 of 30 and 11 of 20 control
+(``--only mutants`` on a copy of the configuration without the extra bench, commit bce164d). The bank's design
+description now names ``kura_bank_tb`` as its bench, with the run ``random`` as the power workload, and the
+bank's function checks give 29 of 30 and 17 of 20 control, 100% coverage (``--only design,bench,coverage,mutants``).
 
 Two bench faults were found and fixed on the way, with the check shown to fail on the fault that it guards: the
 upset run picked the first of two landing points of a racing upset that give the same table, which put the model's

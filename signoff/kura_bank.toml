@@ -60,11 +60,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
 
-# the bank alone, whose outputs the top's bench cannot see in every cycle
-[[extra_bench]]
-top = "kura_bank_tb"
-files = ["tb/kura_upset_pkg.sv", "tb/kura_bank_ref_pkg.sv", "tb/kura_bank_tb.sv"]
-plusargs = ["+test=random", "+test=upsets", "+test=window", "+test=reset"]
-
 [power]
-workload = "test=workload"
+workload = "test=random"
