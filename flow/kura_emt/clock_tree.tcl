@@ -511,10 +511,3 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 close $report
 puts [read [open $build_dir/reports/5_1_cts_branches.rpt]]
-
-# The trunk and branch buffers are legalized once and then held, so that later repairs cannot pull them away.
-foreach inst [$block getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
