@@ -1,0 +1,151 @@
+source flow/setup.tcl
+read_db $build_dir/6_2_route.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# parasitics of the routed wires
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_3_eco_route.spef
+}
+set ::clock_tree_built 1
+read_constraints
+
+source flow/report.tcl
+
+# cells as routed
+set block [ord::get_db_block]
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [$inst getMaster]
+}
+
+# hold repair on extracted wires
+global_route -start_incremental
+set hold_margin $eco_hold_margin
+repair_hold $eco_setup_margin
+
+# endpoints left under the margin
+# A hold buffer costs about twice its FF delay at SS, so repair_timing stops where the SS setup slack is less than
+# one more buffer, as on the input port paths. There the hold buffers of the path are moved from SLVT to LVT one at a
+# time, which adds a few ps at FF, for as long as the SS setup slack keeps its margin.
+set short_endpoints {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+  set buffers {}
+  foreach point [get_property $path points] {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst ne "" && [string match hold* [get_name $inst]]
+        && [string match *_SL [get_name [get_property $inst liberty_cell]]]} {
+      lappend buffers [get_name $inst]
+    }
+  }
+  lappend short_endpoints [get_full_name [get_property $path endpoint]] [lsort -unique $buffers]
+}
+set swaps 0
+foreach {endpoint buffers} $short_endpoints {
+  foreach buffer $buffers {
+    set hold [get_property [find_timing_paths -path_delay min -scenes fast -to [get_pins $endpoint]] slack]
+    if {$hold >= $eco_hold_margin} {
+      break
+    }
+    set master [get_name [get_property [get_cells $buffer] liberty_cell]]
+    replace_cell $buffer [regsub {_SL$} $master _L]
+    if {[worst_slack slow max] < $eco_setup_margin} {
+      replace_cell $buffer $master
+      break
+    }
+    incr swaps
+  }
+}
+puts "hold buffers moved from SLVT to LVT: $swaps"
+
+# new cells
+# A threshold voltage swap keeps the footprint and pins, so only added cells, or cells resized to another width,
+# are placed and routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_masters $name]
+      || [[dict get $routed_masters $name] getWidth] != [[$inst getMaster] getWidth]} {
+    lappend changed $inst
+  }
+}
+puts "cells added or resized: [llength $changed]"
+
+# legalize the changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# reroute the nets of changed cells
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets rerouted: [llength $touched]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+
+# detailed route
+# The router can stop with DRT-1231 on a pin of an untouched net that a new cell now crowds. Those nets lose
+# their wires too and the route is run once more.
+set route_log $build_dir/6_3_eco_route.log
+set route_command [list detailed_route -droute_end_iter $route_iterations \
+  -output_drc $build_dir/reports/6_3_eco_drc.rpt -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set text [read [set channel [open $route_log]]]
+  close $channel
+  set blocked {}
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend blocked [$net getName]
+  }
+  puts "DRT-1231 on [llength $blocked] nets, routed again: $blocked"
+  tee -file $route_log -append $route_command
+}
+check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
+
+write_db $build_dir/6_3_eco.odb
+
+# timing on the new wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_3_eco.spef
+}
+stage_reports 6_3_eco
