@@ -186,3 +186,90 @@ Revision B margin on the final database (the flow's own report): 167 nets over 8
 10 ps at FF, of which 112 are under 5 ps, and one endpoint under 5 ps at SS. Counted as for bank-G, one change per net
 and one per endpoint under 5 ps, that is about 279 cells against 343 (2% of 17,185 cells), before the change also
 mends the 21 endpoints that miss today.
+
+Hold ECO on the routed bank (run bank-I)
+----------------------------------------
+
+The hold miss of bank-H was taken to an ECO stage on its routed database (flow at commit af8070e, run on bank-H's
+routing of commit f255c86). The stages up to routing were not run again.
+
+Most of the 21 endpoints that miss at FF had met the 10 ps margin at global route and lost it in detailed routing. The
+repair did not fail on them. ``g_slot[2].u_slot.write_back_row[47]`` into ``entry_l5[47]`` (scan input) read
++11.3 ps at FF on global-route parasitics and -3.6 ps in sign-off. Its launch register hangs behind clock gate
+``_14997_``, whose branch came out faster on the routed wires (clock pin at 226.9 ps estimated, 201.4 ps in sign-off),
+while the capture leaf moved only from 269.0 to 255.7 ps. The skew between them grew by 12 ps. These paths have over
+600 ps of setup at SS. The input port ``write_op[0]`` into ``write_op_l2[0]`` went from +16.9 ps to -4.5 ps. The AND
+gate in front of the register fell from 38.2 to 27.1 ps once its wire was routed, and the port's reference register
+moved with the mean arrival, which put the capture leaf 54.6 ps after it in place of 47.3 ps.
+
+The input registers ``key_l2`` and ``reset_n_l2`` are limited by setup at SS instead. An SLVT ``BUFx2`` hold buffer adds
+about 9 ps at FF and 17 to 18 ps at SS on those paths. At global route the first repair round stopped at +0.19 ps (RSZ-0064), and the
+second, which keeps 5 ps of setup, placed 4 buffers and stopped at -1.56 ps on ``key_l2[81]``, which had 23.7 ps of SS
+setup in the global-route estimate.
+
+The ECO stage reads the routed database, extracts it, repairs hold at SS, FF and TT to 8 ps with 2 ps of setup kept at
+SS, and legalizes only the new cells with every other cell locked. Where one more buffer would break SS setup, the
+path's hold buffers are moved from SLVT to LVT one at a time. The flow read FF hold 0.7 ps better than sign-off on
+bank-H, so 8 ps in the flow leave about 7 ps in sign-off for the 4 to 6 ps that the top's flat timing takes from a
+block. The repair itself worked:
+
+.. code-block:: text
+
+           0 |       0 |       0 |            0 |    +0.0% |  -3.825 | -40.824 | write_op_l2[0]$_SDFF_PN0_/D
+       final |       0 |     224 |            0 |    +0.1% |   2.740 |   0.000 | reset_n_l2$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   hold buffers moved from SLVT to LVT: 67
+
+The repair left 38 input endpoints under 8 ps with 12.4 to 18.2 ps of SS setup, and the swaps took all but
+``reset_n_l2`` (4.7 ps at FF, 5.7 ps of setup) to the margin.
+
+The detailed route of the ECO failed. The router took every net again (163,294 guides, track assignment on 127,276
+wires, against 126,347 in the first route) with the old wires still in place. Its first pass ended with 562,804
+violations, the router reported pins not visited on about 2,000 nets, and the process stopped with a segmentation
+fault 12 minutes into the stage:
+
+.. code-block:: text
+
+       Completing 100% with 562804 violations.
+   Error: checkConnectivity break, net write_codeword[62]
+   /bin/bash: line 1: 13642 Segmentation fault      ... openroad -no_init -exit flow/eco.tcl
+
+The run was limited to one routing attempt and was stopped there. The run set ``eco_hold_margin`` to 8 and
+``eco_setup_margin`` to 2 in the bank's settings, which were then restored. The ECO stage is therefore not switched on
+for the bank, and the final database, the hand-off views and the sign-off result are still those of bank-H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own, extracted wires)
+     - bank-H final
+     - bank-I after repair, before routing
+   * - Hold slack, FF / TT / SS
+     - -3.8 / -3.1 / -1.9 ps
+     - +4.7 / +14.6 / +25.0 ps
+   * - Setup slack, SS
+     - +3.7 ps
+     - +3.0 ps
+   * - Hold endpoints at FF under 10 ps / under 5 ps
+     - 343 / 112
+     - 123 / 1
+   * - Nets over 80 ps
+     - 167
+     - 167
+   * - Cells, hold buffers
+     - 17,185, 8.3% of cell area
+     - 17,409, 8.9% of cell area
+   * - Sign-off hold, FF
+     - -4.5 ps
+     - not run
+
+The figures after the repair have no wires on the 224 new buffers' nets and are optimistic by the wire delay of those
+nets. No ECO database was written. Nothing of bank-I was extracted on new wires, signed off or checked for DRC, LVS
+and equivalence, and ``make bank-final`` was not run from a clean checkout with the stage in the chain.
+
+The Revision B counts on the final database are unchanged from bank-H: 167 nets over 80 ps, and 343 hold endpoints
+under 10 ps at FF, of which 112 are under 5 ps. After the repair, before routing, they would be 167, 123 and 1, against
+348 cells (2% of 17,409).
+
+The sign-off command's notes on closing (asap7) report an ECO route on a routed block that destroyed every wire and
+kept the guides, in 20 minutes with slack within 7 ps. That was not tried here.

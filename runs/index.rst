@@ -153,3 +153,15 @@ figure.
      - 17,185
      - 2,456 (cells)
      - Bank back end and first sign-off run
+   * - bank-I
+     - kura_bank
+     - af8070e, on bank-H's routing
+     - ECO hold repair, detailed route crashed
+     - +3.0 (before ECO route)
+     - 0
+     - +4.7 (FF, before ECO route)
+     - -
+     - 562,804 (first pass, then crash)
+     - 17,409
+     - 2,472 (cells)
+     - Bank back end and first sign-off run
