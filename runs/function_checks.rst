@@ -23,6 +23,24 @@ twelve runs. Figures are from the command's reports.
      - kura_emt
      - a164ee5
      - 27 of 30 caught (3 proved equivalent), 18 of 20 control mutants caught
+   * - bench
+     - kura_emt
+     - bce164d
+     - 12 of 12 runs pass after the changes for R17 to R19, whose cases go on inside ``reset_core``, ``restore`` and
+       ``aging``; lookups per cycle 1.0, latency 10 cycles
+   * - coverage
+     - kura_emt
+     - bce164d
+     - 99.5% of lines (1,329 of 1,336), 98.9% of branches (433 of 438)
+   * - mutants
+     - kura_emt
+     - bce164d
+     - 26 of 30 caught (3 proved equivalent), 17 of 20 control mutants caught
+   * - bench, coverage, mutants
+     - kura_bank
+     - bbba9fb
+     - the bank-alone bench as the design description's bench: 4 of 4 runs pass, 100% coverage, 29 of 30 and 17 of
+       20 control mutants caught
    * - coverage
      - kura_bank
      - d4d0964
