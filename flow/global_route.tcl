@@ -5,6 +5,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
 
+# a level whose blocks leave no east-west layer over them clears its nets first
+if {[file exists flow/$level/route_prepare.tcl]} {
+  source flow/$level/route_prepare.tcl
+}
+
 # global route
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -21,6 +26,9 @@ read_constraints
 proc reroute_changes {} {
   global build_dir
   global_route -start_incremental
+  if {[llength [info procs clear_bank_crossings]] > 0} {
+    clear_bank_crossings
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
   estimate_parasitics -global_routing
