@@ -165,3 +165,27 @@ figure.
      - 17,409
      - 2,472 (cells)
      - Bank back end and first sign-off run
+   * - top-D
+     - kura_emt
+     - 0559cf8, bank views of its clock-tree database
+     - global route, stopped
+     - -5.4 (clock tree)
+     - -
+     - +9.9 (FF, clock tree)
+     - 11,476
+     - -
+     - 45,831
+     - 6,242 (cells)
+     - Top scan, clock tree and global route
+   * - top-E
+     - kura_emt
+     - 53abd67
+     - global route
+     - -1.3 (clock tree)
+     - -1.3
+     - +10.0 (FF, clock tree)
+     - 1,956 (trial)
+     - -
+     - 45,253
+     - 6,206 (cells)
+     - Top scan, clock tree and global route

@@ -1,0 +1,156 @@
+Top scan, clock tree and global route
+=====================================
+
+The top was taken twice from synthesis through scan and the clock tree. Run top-D used the RTL of commit 0559cf8
+with the bank's early views and served to bring up the clock tree and route scripts. Run top-E used the RTL of
+53abd67 (register handshake, engine cleaning writes and the age operation), the bank's early views through
+placement, and its final views, written from the routed bank at 08:20, from the clock tree on. Both runs used 8
+threads and read the RTL from a copy taken at their commit.
+
+Scan
+----
+
+With nine top chains in the RTL (4df5aff), the scan stage counts the top's own chains from the scan ports and gives
+the last one to ``cfg_clk``. The stitched top of run top-E:
+
+.. code-block:: text
+
+   chain domain    length   wire_um longest_um
+   0     core_clk     754    2657.3      102.7
+   ...
+   7     core_clk     755    1615.7       70.4
+   8     cfg_clk       58     146.2       23.8
+
+The eight core chains hold 754 to 756 flops, under the limit of 800 (design review R15). The shift simulation of
+run top-D passed on all 25 chains over 1,683 cycles (``make top-scan-shift``, 210 s to build). The floorplan and scan
+check passes every chain length but fails its chain count ("9 chains for 25 scan inputs"), because it counts the 16
+scan inputs that go into the banks as unstitched chains.
+
+Clock tree
+----------
+
+The clock tree follows design review R10. A trunk of three ``BUFx12f`` runs from the ``clk`` pin up the middle channel
+to a ``BUFx16f`` hub at the die centre. From the hub, every register group (four columns of the north trunk, four of
+the south strip, and the two halves of each side strip), the clock gates of each group, each register file and each
+bank clock pin get a branch of their own. Group branches have eight stages and about 464 um of wire each, folding back
+on their own path where the group is nearer. The stock tree builder then builds a tree below each group tap, and every
+branch is brought to the latest register or bank branch by a chain of buffers in front of its tap. The register files
+are clocked the planned 50 ps early.
+
+Four faults of the first version were found on run top-D:
+
+- ``repair_clock_nets`` cut every branch stage in two with a ``BUFx3``, which doubled the branch delay. It is no longer
+  run on the top.
+- The hub drove 22 branch inputs spread 90 um up and down the channel, and its net took 200 ps. Every branch now starts
+  with a buffer at the hub.
+- Gated registers sit a clock gate and a second tree below their tap, and those of the engine arrived up to 275 ps
+  after the register mean. The gates of each group now have their own branch, two stages shorter.
+- Two bank reset flops shared a leaf with registers 155 um away, and their clock slew reached 162 ps. The north trunk
+  is now split into four columns.
+
+.. image:: kura_emt_cts.png
+   :width: 600
+
+The clock-tree database of run top-E (drawn by ``flow/kura_emt/clock_image.tcl``): the hub at the die centre with the
+trunk below it in the middle channel, the branch and delay buffers in green along the north trunk, the strips and the
+row under the banks, and the trees that the tree builder added below the taps in yellow.
+
+Placement repair resizes the fixed registers in place, and a held delay buffer beside ``bank_rst_n[3]`` then overlapped
+it and stopped the repair stage of run top-E (DPL-0033). The clock buffers are now left movable.
+
+The banks' own trees are about half of the top's insertion delay. The bank's final views give 261 to 378 ps of clock
+tree path at SS and 163 to 240 ps at FF, and the top takes the middle of that range (320 and 201 ps). Views written
+from the bank's clock-tree database gave 388 and 264 ps, so only the final views will do. The middle of the range is
+still 18 ps (SS) and 12 ps (FF) short of the bank's port registers, which the port skew check puts at 337.6 and 213.1 ps
+on the routed bank, because the range starts at the SRAM clock pins, which are clocked early. The chains gain less from FF than the banks' trees, so the top's branches are set 8 to 27 ps late at SS
+and 14 to 36 ps early at FF against the banks. Run top-E after the clock tree:
+
+.. code-block:: text
+
+   round 3: target 665.0 ps slow, 400.6 ps fast, hub 138.3 and 74.5 ps
+     branch             stages  delay  sinks   slow_ps   fast_ps
+     east_north              8      8    748     +14.1     -22.0
+     south_0_gates           6     10   1086     +26.6     -36.4
+     bank_19                 5      0      1      -1.6      -1.3
+
+.. code-block:: text
+
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow         -1.3       -1.3     11.2              0              0
+   fast        161.6        0.0     10.0              0              0
+   clock pin slew at most 49.7 ps
+   cells 45253, area 6205.8 um2, clock buffers 714, hold buffers 6351 (7.5% of cell area)
+
+The project's port skew check on this database misses at both corners (``scripts/port_skew.tcl``, placement
+wires):
+
+.. code-block:: text
+
+   group    registers   earliest     latest      worst
+   lookup         113      738.9      752.9      +20.0
+   result          26      726.5      754.9      +22.0
+   update         162      717.8      768.8      +35.9
+   bank          1700      696.1      775.9      +43.0
+   FAIL: mean 732.9 ps, worst 43.0 ps from the mean, limit 41.7 ps (5% of 833 ps)
+
+At FF the worst is 46.3 ps (update). The bank group includes each bank's own range of port registers, and the bank
+pins differ by 31 ps, since ``u_bank1`` and ``u_bank2`` have the shorter branches. The check estimates clock wires
+with the platform's average RC and not the M5 figure that the flow uses, and its mean arrivals are 68 ps (SS) and
+99 ps (FF) later than the flow's targets.
+
+Global route
+------------
+
+The first global route of run top-D ended with 11,476 overflow, 9,474 of it on M2, and was stopped after 27 of 100
+extra iterations. The overflow lay inside the banks. Long-wire repair had placed buffers along straight lines between
+the trunk middle and the east strip, legalization had dropped them into the bank channels, and 49 nets from one
+channel to the next had to cross a bank east-west, where only M7 north-south is free. The route stage now moves such
+buffers into the north trunk or the south strip before routing and after each repair (70 on run top-E). A trial route of
+run top-E's clock-tree database then ended with 1,956 overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1050684        291188           27.71%             3 /  0 / 300
+   M4             1521793        359321           23.61%             7 /  0 / 974
+   M6             1083801        168401           15.54%             5 /  0 / 649
+   Total          8126650       1422600           17.51%            17 /  5 / 1956
+
+Nine tenths of what remains lies in the south strip at x 150 to 200 um and 350 to 400 um, around the pins of the
+update queue halves, which face each other across 13.24 um, and of the aging memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-D
+     - top-E
+   * - RTL
+     - 0559cf8
+     - 53abd67
+   * - Bank views at the clock tree
+     - bank clock-tree database
+     - final
+   * - Placed worst setup, SS
+     - -110.3 ps
+     - -81.7 ps
+   * - Worst setup after the clock tree, SS
+     - -5.4 ps
+     - -1.3 ps
+   * - Worst hold after the clock tree, SS / FF
+     - +10.9 / +9.9 ps
+     - +11.2 / +10.0 ps
+   * - Clock pin slew
+     - 161.9 ps
+     - 49.7 ps
+   * - Hold buffers
+     - 8.2% of cell area
+     - 7.5% of cell area
+   * - Global route overflow
+     - 11,476, stopped
+     - 1,956 (trial)
+
+The placed worst path of top-D was the register port's new ready flag, which entered ``cfg_clk`` unbounded; commit
+1d45d5d gives it the crossing bound. The placed worst path of top-E (``u_front.read_op[7]`` into ``u_bank3``) is timed
+against the early view, whose clock tree path is wrong before the bank has a tree; after the clock tree no path into a
+bank is among the ten worst.
