@@ -47,7 +47,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set top_supply_layer M7
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
+set route_adjustments {M2 0.3 M3 0.2 M4 0.05 M5 0.1 M6 0.05 M7 0.05}
 set route_iterations 64
 
 # placement
