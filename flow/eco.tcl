@@ -26,7 +26,6 @@ foreach inst [$block getInsts] {
 }
 
 # hold repair on extracted wires
-global_route -start_incremental
 set hold_margin $eco_hold_margin
 repair_hold $eco_setup_margin
 
@@ -67,7 +66,7 @@ puts "hold buffers moved from SLVT to LVT: $swaps"
 
 # new cells
 # A threshold voltage swap keeps the footprint and pins, so only added cells, or cells resized to another width,
-# are placed and routed again.
+# are placed again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -93,52 +92,28 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# reroute the nets of changed cells
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
+# full reroute
+# read_db does not restore the global router's state, so an incremental route after an edit gives guides for every
+# net while their old wires stay in place, and the detailed router then fails on its own shorts. Every signal wire is
+# removed instead and the block is routed again from a full global route of the ECO placement.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
 }
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets rerouted: [llength $touched]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
+puts "signal wires removed: $removed"
 
-# detailed route
-# The router can stop with DRT-1231 on a pin of an untouched net that a new cell now crowds. Those nets lose
-# their wires too and the route is run once more.
-set route_log $build_dir/6_3_eco_route.log
-set route_command [list detailed_route -droute_end_iter $route_iterations \
-  -output_drc $build_dir/reports/6_3_eco_drc.rpt -verbose 1]
-if {[catch {tee -file $route_log $route_command} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set text [read [set channel [open $route_log]]]
-  close $channel
-  set blocked {}
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend blocked [$net getName]
-  }
-  puts "DRT-1231 on [llength $blocked] nets, routed again: $blocked"
-  tee -file $route_log -append $route_command
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt -verbose
+
+detailed_route -droute_end_iter $route_iterations -output_drc $build_dir/reports/6_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
+global_connect
 
 write_db $build_dir/6_3_eco.odb
 

@@ -75,3 +75,9 @@ set hold_margin 10
 set hold_buffer_percent 20
 set route_setup_margin 5
 set max_wire_length 80
+
+# hold eco
+# The ECO reroutes every net, which moves hold by up to about 7 ps either way, so it repairs to 10 ps. The setup
+# guard stays at 2 ps because the input port paths have only a few ps of SS setup to give.
+set eco_hold_margin 10
+set eco_setup_margin 2
