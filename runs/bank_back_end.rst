@@ -273,3 +273,90 @@ under 10 ps at FF, of which 112 are under 5 ps. After the repair, before routing
 
 The sign-off command's notes on closing (asap7) report an ECO route on a routed block that destroyed every wire and
 kept the guides, in 20 minutes with slack within 7 ps. That was not tried here.
+
+Hold ECO with a full reroute (run bank-J)
+-----------------------------------------
+
+The ECO stage was run again on bank-H's routing with the flow at commit eb1cf14. After the hold repair and the locked
+legalization, the stage now removes the wires of every signal net (17,939 nets, clock nets included) and routes the
+block again from a full global route of the ECO placement, with the same layer adjustments and congestion iterations
+as the global route stage. This is the recipe that the sign-off command's notes on closing (asap7) report as working
+on a routed block. Because ``read_db`` does not restore the global router's state, the incremental route of bank-I
+had produced guides for every net while the old wires stayed in place. The route stage does no fill, so the ECO
+database gets its fill in the final stage, as before.
+
+``eco_hold_margin`` was set to 10 ps in the bank's settings, because the same notes report slack moving by up to about
+7 ps through a complete reroute, and ``eco_setup_margin`` stays at 2 ps. The repair inserted 287 hold buffers and moved
+126 of them from SLVT to LVT. The global route ended with no overflow, and the detailed route reached no violation in
+25.6 minutes (2,982, 587, 397, 13 and 0 violations after its passes, against 3,115 to 0 in eight passes of the first
+route). ``check_antennas`` found no violation. The whole stage took 33 minutes on 8 threads.
+
+The settings change puts every bank stage that reads the settings out of date. The stages up to ``6_2_route`` were
+marked current with ``make -t``, and ``4_scan.v`` and the scan chain report were touched with them, because none of
+these stages reads the ECO settings. Their files are content-identical to a clean build at this commit and 8 threads,
+since after f255c86 only the bench list of the design description, a report line of the clock tree repair stage and
+top-level files changed. The final stage, the GDS, the picture and the views were then rebuilt by ``make
+bank-handoff``, and a whole sign-off run was made on the result.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 287 hold buffers.
+   hold buffers moved from SLVT to LVT: 126
+   signal wires removed: 17939
+   [INFO DRT-0199]   Number of violations = 0.
+   fail setup/func/SS: -0.000378 ns (at least 0), read_key[89] to key_l2[89]$_DFF_P_/D; 1 of 6553 endpoints miss, by 0.000378 ns in all
+   fail synth/test=random: fails from seed1, ones: BENCH FAIL at edge 2: event_valid is 1, expected 0
+   SIGNOFF FAIL kura_bank (not signed off): 25 passed; failed: gatesim, slack; open: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run)
+     - bank-H
+     - bank-J
+   * - Setup slack, SS
+     - +3.4 ps
+     - -0.4 ps (1 endpoint)
+   * - Hold slack, SS / TT / FF
+     - -1.7 / -3.5 / -4.5 ps
+     - +22.7 / +11.3 / +4.7 ps
+   * - Port register skew
+     - 30.3 ps
+     - 22.6 ps
+   * - Static IR drop, worst net
+     - 0.467%
+     - 0.449%
+   * - Cells, cell area
+     - 17,185, 2,456 um2
+     - 17,472, 2,476 um2
+   * - Hold buffers (flow's report)
+     - 8.3% of cell area
+     - 9.1% of cell area
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0
+   * - Power (workload)
+     - 78.7 mW
+     - 82.2 mW, of which 67.0 mW in the SRAMs
+
+Hold now passes at every corner in both modes, with its worst path a register copy in slot 0 (``write_back_row[12]``
+into ``entry_l5[53]``) at +4.7 ps at FF. The flow read the same FF hold. Setup misses by 0.4 ps at SS on one input
+port path, ``read_key[89]`` into ``key_l2[89]``. The repair had kept 2 ps of SS setup on these paths, but the reroute
+moved the clock tree and with it the port reference register (clocked at 368.6 ps at SS in sign-off). The flow read
++0.9 ps after the ECO route and -0.6 ps at the final stage, against +3.7 ps on bank-H. The miss stands in the pending
+list. A further ECO round was not run within this run.
+
+Gate-level simulation fails on all four runs, on the synthesis netlist as well as on the final one. Every run stops at
+edge 2 with ``event_valid`` and the other ``event_*`` outputs not at 0, from the start states seed1 and ones. This
+follows from the bench change of commit bbba9fb, which made the bank-alone bench the bank's bench, and not from the
+ECO, because the same synthesis netlist passed gate-level simulation in bank-H with the earlier bench. It stands in the pending list too. The power
+figure comes from that bench's random workload, so it is not comparable with bank-H's. DRC, LVS, routing,
+equivalence, the IR drop, the benches and the mutants pass (29 of 30, 17 of 20 control). No record row was written,
+because the run failed.
+
+Revision B margin on the final database (the flow's own report): 182 nets over 80 ps and 35 hold endpoints under
+10 ps at FF, of which 1 is under 5 ps, and none under 10 ps at SS. Counted as before, that is about 183 cells against
+349 (2% of 17,472 cells).
+
+The picture is the final stage's image (``flow/final_image.tcl``), scaled to 300 pixels wide. ``make bank-final``
+was not run from a clean checkout with the ECO stage in the chain, and the top has not been timed on these views.

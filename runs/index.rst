@@ -165,6 +165,18 @@ figure.
      - 17,409
      - 2,472 (cells)
      - Bank back end and first sign-off run
+   * - bank-J
+     - kura_bank
+     - eb1cf14, on bank-H's routing
+     - ECO with full reroute, GDS, sign-off run
+     - -0.4
+     - -0.4
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 17,472
+     - 2,476 (cells)
+     - Bank back end and first sign-off run
    * - top-D
      - kura_emt
      - 0559cf8, bank views of its clock-tree database
