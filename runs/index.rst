@@ -196,7 +196,7 @@ figure.
      - -1.3 (clock tree)
      - -1.3
      - +10.0 (FF, clock tree)
-     - 1,956 (trial)
+     - 0
      - -
      - 45,253
      - 6,206 (cells)

@@ -21,10 +21,16 @@ the last one to ``cfg_clk``. The stitched top of run top-E:
    7     core_clk     755    1615.7       70.4
    8     cfg_clk       58     146.2       23.8
 
-The eight core chains hold 754 to 756 flops, under the limit of 800 (design review R15). The shift simulation of
-run top-D passed on all 25 chains over 1,683 cycles (``make top-scan-shift``, 210 s to build). The floorplan and scan
-check passes every chain length but fails its chain count ("9 chains for 25 scan inputs"), because it counts the 16
-scan inputs that go into the banks as unstitched chains.
+The eight core chains hold 754 to 756 flops, under the limit of 800 (design review R15). The shift simulation passed
+on all 25 chains over 1,683 cycles, on the netlists of both runs with the bank's stitched netlist in every bank (194 s
+to build). It takes the chain count from the width of the netlist's scan ports, and it rejected a top chain report
+with chain 3 left out ("the chain reports give 23 of 25 chains"). The floorplan and scan check passes every chain
+length but fails its chain count ("9 chains for 25 scan inputs"), because it counts the 16 scan inputs that go into
+the banks as unstitched chains.
+
+The sign-off command's early run passes lock, sdc, constrained and exceptions with the top's constraints on the
+synthesized netlist of run top-E, and the tap rule as well on its stitched placement. The register port's ready
+synchronizer needed a crossing bound of its own (commit 1d45d5d), like the acknowledge.
 
 Clock tree
 ----------
@@ -117,7 +123,20 @@ run top-E's clock-tree database then ended with 1,956 overflow:
    Total          8126650       1422600           17.51%            17 /  5 / 1956
 
 Nine tenths of what remains lies in the south strip at x 150 to 200 um and 350 to 400 um, around the pins of the
-update queue halves, which face each other across 13.24 um, and of the aging memory.
+update queue halves, which face each other across 13.24 um, and of the aging memory. The full stage with the stock
+adjustments (0.5 on M2, 0.2 above) still had overflow after 38 of 100 extra iterations and was stopped. With 0.3 on M2,
+0.2 on M3, 0.1 on M5 and 0.05 on M4, M6 and M7 (commit cdba6b5) the global route of run top-E ended with none after 15:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1471341        324122           22.03%             0 /  0 /  0
+   M4             1855772        325877           17.56%             0 /  0 /  0
+   M7             1207458          7247            0.60%             0 /  0 /  0
+   Total          9406211       1305341           13.88%             0 /  0 /  0
+
+The banks are crossed on M7 alone, because their abstracts block M1 to M6. The smaller adjustments leave the detailed
+router less room around the register file pins, where the demand was highest.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +167,7 @@ update queue halves, which face each other across 13.24 um, and of the aging mem
      - 7.5% of cell area
    * - Global route overflow
      - 11,476, stopped
-     - 1,956 (trial)
+     - 0 (1,956 with the stock adjustments)
 
 The placed worst path of top-D was the register port's new ready flag, which entered ``cfg_clk`` unbounded; commit
 1d45d5d gives it the crossing bound. The placed worst path of top-E (``u_front.read_op[7]`` into ``u_bank3``) is timed
