@@ -696,6 +696,9 @@ package kura_bank_bench_pkg;
         if (bit_at_position(code_position(index)) != index)
           fail($sformatf("model: code position of bit %0d does not map back", index));
 
+      // edges are counted from the first rising edge, because a clock that starts high from a random state falls at
+      // time zero
+      @(posedge vif.clk);
       hold_reset(6);
       resets = 0;
       clear_all();
