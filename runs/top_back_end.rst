@@ -173,3 +173,17 @@ The placed worst path of top-D was the register port's new ready flag, which ent
 1d45d5d gives it the crossing bound. The placed worst path of top-E (``u_front.read_op[7]`` into ``u_bank3``) is timed
 against the early view, whose clock tree path is wrong before the bank has a tree; after the clock tree no path into a
 bank is among the ten worst.
+
+Open
+----
+
+The repair half of run top-E's global route stage (long-wire and slew repair, timing and hold repair on the routed
+wires) had run 40 minutes in its first ``repair_design`` when this record was written, so the top has no routed
+database, fill, SPEF, GDS or picture yet, and no whole sign-off run. The make rule for the GDS merges neither the
+bank's GDS nor allows the empty register file cells (it allows ``fakeram.*`` only), so the top's GDS will need both.
+
+Not checked: the clock tree on routed wires, hold after routing, and the clock slew and port skew at sign-off. The
+port skew check misses by 1.3 ps (SS) and 4.6 ps (FF) on placement wires and stands in the pending list. The top's
+insertion delay of 665 ps at SS, set by the banks' own 320 to 340 ps, costs about 5% of each divergent clock path in
+derate, and gave 6,351 hold buffers after the clock tree.
+
