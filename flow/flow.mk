@@ -22,6 +22,8 @@ define flow_level
 $(2)_ENV = LEVEL=$(2) BUILD_DIR=build/$(2) SDC_FILE=$$($(2)_SDC)
 $(2)_COMMON = flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
 $(2)_ECO := $(shell grep -s -q '^set eco_hold_margin' flow/$(2)/settings.tcl && echo yes)
+$(2)_SWAP := $(shell grep -s -q '^set swap_setup_guard' flow/$(2)/settings.tcl && echo yes)
+$(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,6_3_eco)
 
 build/$(2)/1_synth.v: $$($(2)_RTL) flow/synth.tcl flow/platform.tcl flow/$(2)/settings.tcl
 	mkdir -p build/$(2)
@@ -80,13 +82,22 @@ build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) fl
 	grep "Number of violations" build/$(2)/6_3_eco.log | tail -n 1
 	cat build/$(2)/reports/6_3_eco_summary.rpt
 
+ifeq ($$($(2)_SWAP),yes)
+# threshold voltage swaps on the ECO's routed wires, for a level whose settings set swap_setup_guard
+build/$(2)/6_4_swap.odb: build/$(2)/6_3_eco.odb $$($(2)_SDC) $$($(2)_COMMON) flow/vt_swap.tcl flow/report.tcl
+	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/vt_swap.tcl > build/$(2)/6_4_swap.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_4_swap.log; exit 1; }
+	grep "moved to SLVT" build/$(2)/6_4_swap.log
+	cat build/$(2)/reports/6_4_swap_summary.rpt
+endif
+
 # final.tcl reads 6_2_route.odb of its build folder, so after an ECO it runs in a folder of its own where that name
-# stands for the ECO database, and its outputs are moved up.
+# stands for the last routed database, and its outputs are moved up.
 build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \
-    $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/6_3_eco.odb \
+    $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/$$($(2)_ROUTED).odb \
     $$($(2)_SDC) $$($(2)_COMMON) flow/final.tcl flow/report.tcl
 	mkdir -p build/$(2)/eco_final
-	ln -sfn ../6_3_eco.odb build/$(2)/eco_final/6_2_route.odb
+	ln -sfn ../$$($(2)_ROUTED).odb build/$(2)/eco_final/6_2_route.odb
 	ln -sfn ../reports build/$(2)/eco_final/reports
 	$$($(2)_ENV) BUILD_DIR=build/$(2)/eco_final CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/final.tcl \
 	  > build/$(2)/6_final.log 2>&1 || { tail -n 20 build/$(2)/6_final.log; exit 1; }
@@ -128,13 +139,14 @@ $(1)-cts: build/$(2)/5_cts.odb
 $(1)-grt: build/$(2)/6_1_grt.odb
 $(1)-route: build/$(2)/6_2_route.odb
 $(1)-eco: $$(if $$($(2)_ECO),build/$(2)/6_3_eco.odb)
+$(1)-swap: $$(if $$($(2)_SWAP),build/$(2)/6_4_swap.odb)
 $(1)-final: build/$(2)/6_final.odb build/$(2)/6_final.gds build/$(2)/reports/6_final.png
 
 $(1)-check-floorplan: build/$(2)/4_place.odb
 	LEVEL=$(2) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/$(2)/check_floorplan.log 2>&1; \
 	  status=$$$$?; grep -v "STA-1212" build/$(2)/check_floorplan.log; exit $$$$status
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-swap $(1)-final \
   $(1)-check-floorplan
 endef
 

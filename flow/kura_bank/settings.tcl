@@ -81,3 +81,9 @@ set max_wire_length 80
 # guard stays at 2 ps because the input port paths have only a few ps of SS setup to give.
 set eco_hold_margin 10
 set eco_setup_margin 2
+
+# threshold voltage swap
+# The full reroute of the hold ECO moves the port reference register by a few ps, so the input port paths that the
+# ECO left at its 2 ps setup guard are taken back to 1.5 ps by SLVT swaps on the routed wires.
+set swap_setup_guard 1.5
+set swap_hold_floor 3
