@@ -2,11 +2,10 @@ source flow/setup.tcl
 read_db $build_dir/6_3_eco.odb
 
 # parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_4_swap.spef
+# The ECO stage's own extraction is read, because extracting here rewrites the wires and drops the router's
+# patches from the database that this stage writes, which the GDS then lacks.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_4_swap.spef
+  read_spef -corner $corner $build_dir/6_3_eco.spef
 }
 set ::clock_tree_built 1
 read_constraints
