@@ -177,9 +177,14 @@ bank is among the ten worst.
 Open
 ----
 
-The repair half of run top-E's global route stage (long-wire and slew repair, timing and hold repair on the routed
-wires) had run 40 minutes in its first ``repair_design`` when this record was written, so the top has no routed
-database, fill, SPEF, GDS or picture yet, and no whole sign-off run. The make rule for the GDS merges neither the
+Run top-E's global route stage was stopped in its first timing repair. Its ``repair_design`` on the routed wires
+took 25 minutes (1,404 slew violations, 1,149 long wires, 2,901 buffers), and the timing repair then started from
+-315.6 ps at SS on 680 endpoints, against -1.3 ps on placement wires after the clock tree. The worst endpoint is
+``u_east.bank_free[3]``, loaded from ``u_bank0/match_free[3]`` on the bank's north edge. The floorplan stage fixed the
+``bank_free`` registers at y = 37.8 um in the south strip, at the x that it computes for the bank results in the north
+trunk, so the path runs about 240 um around the banks, which placement wires do not see (+16.7 ps there). The
+fenced first placement in ``flow/kura_emt/fences.tcl`` has to be checked for where it leaves the bank results before
+the next run. The top therefore has no routed database, fill, SPEF, GDS or picture yet, and no whole sign-off run. The make rule for the GDS merges neither the
 bank's GDS nor allows the empty register file cells (it allows ``fakeram.*`` only), so the top's GDS will need both.
 
 Not checked: the clock tree on routed wires, hold after routing, and the clock slew and port skew at sign-off. The
