@@ -2,10 +2,11 @@ Top scan, clock tree and global route
 =====================================
 
 The top was taken twice from synthesis through scan and the clock tree. Run top-D used the RTL of commit 0559cf8
-with the bank's early views and served to bring up the clock tree and route scripts. Run top-E used the RTL of
+with the bank's early views, and views written from the bank's clock-tree database for its clock tree, and served to
+bring up the clock tree and route scripts. Run top-E used the RTL of
 53abd67 (register handshake, engine cleaning writes and the age operation), the bank's early views through
 placement, and its final views, written from the routed bank at 08:20, from the clock tree on. Both runs used 8
-threads and read the RTL from a copy taken at their commit.
+threads up to the clock tree and read the RTL from a copy taken at their commit.
 
 Scan
 ----
@@ -41,9 +42,9 @@ the south strip, and the two halves of each side strip), the clock gates of each
 bank clock pin get a branch of their own. Group branches have eight stages and about 464 um of wire each, folding back
 on their own path where the group is nearer. The stock tree builder then builds a tree below each group tap, and every
 branch is brought to the latest register or bank branch by a chain of buffers in front of its tap. The register files
-are clocked the planned 50 ps early.
+are aimed 50 ps early and come 27 to 40 ps early at SS.
 
-Four faults of the first version were found on run top-D:
+Four faults of the first version were found on a trial on the floorplan-stage placement and on run top-D:
 
 - ``repair_clock_nets`` cut every branch stage in two with a ``BUFx3``, which doubled the branch delay. It is no longer
   run on the top.
