@@ -75,8 +75,8 @@ sign-off tool. Before the tree that is the clock edge itself. The ``-min`` delay
      - ``cfg_clk``
      - 2,000 ps
      - 3,000 ps
-   * - Scan, chain 7
-     - ``scan_in[7]``, ``scan_out[7]``
+   * - Scan, chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
      - ``cfg_clk``
      - 200 ps
      - 3,000 ps
@@ -166,6 +166,9 @@ port budgets so that the timing update inside ``at_mean_arrival`` never meets an
    * - ``core_clk``
      - ``u_acknowledge_sync`` first stage
      - Acknowledge into ``cfg_clk`` through a two-flop synchronizer
+   * - ``core_clk``
+     - ``u_ready_sync`` first stage
+     - Core side's ready flag into ``cfg_clk`` through a two-flop synchronizer
    * - ``core_clk``
      - ``cfg_rdata`` registers
      - Core read data, held while the acknowledge is high and loaded only after the synchronized acknowledge has risen

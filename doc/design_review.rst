@@ -141,9 +141,8 @@ The same table, for the faults that the design work itself found in the plan.
    * - R15
      - The top's seven core clock chains must hold its 5,704 core flops, 815 each, above the plan's about 800.
      - costs margin
-     - Open. The chain check holds the chains to 800 flops and fails on the stitched top, until an eighth core
-       chain and its port pair are added.
-     - Scan stage report and the floorplan and scan check
+     - An eighth core_clk chain and a 25th scan port pair. The top's core chains hold 754 to 756 flops.
+     - Scan stage report (run top-E) and the floorplan and scan check (``make check-scan``)
    * - R16
      - The plan estimates 16,000 cells at the top; placement gives 30,189, because the stash and the engine's copy of
        it, the error log and the transport registers are larger than planned.

@@ -46,8 +46,8 @@ the block's 2.0% share of the static drop to hold. The banks' own share is 1.0%.
 Scan
 ----
 
-The block has 24 scan chains: bits 0 to 6 in the core clock domain of the top, bit 7 in the register port domain, and
-bits 8 to 23 in the four banks, four each. Every scan flop has an inverting output, so a chain inverts the shifted
+The block has 25 scan chains: bits 0 to 7 in the core clock domain of the top, bit 8 in the register port domain, and
+bits 9 to 24 in the four banks, four each. Every scan flop has an inverting output, so a chain inverts the shifted
 value at every flop. Chain lengths and order are given in Scan chains. Shift runs at 100 MHz with ``scan_en`` high.
 
 Revisions

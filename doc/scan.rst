@@ -27,25 +27,27 @@ Chains
      - 680 to 681
    * - ``kura_emt``
      - ``core_clk``
-     - 0 to 6
-     - 7
-     - 5,704
-     - 814 to 816
+     - 0 to 7
+     - 8
+     - 6,039
+     - 754 to 756
    * - ``kura_emt``
      - ``cfg_clk``
-     - 7
+     - 8
      - 1
-     - 56
-     - 56
+     - 58
+     - 58
 
-Bits 8 + 4w to 11 + 4w of the top's ``scan_in`` and ``scan_out`` are wired in the RTL to bits 0 to 3 of bank
-``u_bank<w>``, so the top has 24 chains in all. Within a domain the lengths differ by at most two, because the two
+Bits 9 + 4w to 12 + 4w of the top's ``scan_in`` and ``scan_out`` are wired in the RTL to bits 0 to 3 of bank
+``u_bank<w>``, so the top has 25 chains in all. Within a domain the lengths differ by at most two, because the two
 stages of a synchronizer count as one unit when the flops are shared out.
 
 The plan allows about 800 flops a chain (``scan_chain_max``, 800 where the settings give none). The number of chains
 is fixed by the scan ports, so the stage does not stop on a longer chain but lists it in the report, and the
-floorplan and scan target check judges it. The top's seven core_clk chains are 2% over 800. Holding them to 800 would
-take an eighth core_clk chain, and so a 25th scan port.
+floorplan and scan target check judges it (``make check-scan`` on the stitched databases of both levels). There a
+top chain that enters a bank is followed to the bank's matching ``scan_out`` pin and on to a top port, and its length
+is the bank's own check. The top once had seven core_clk chains of 814 to 816 flops, 2% over 800, so an eighth chain
+and a 25th scan port were added.
 
 Connections
 -----------

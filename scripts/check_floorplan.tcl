@@ -178,6 +178,8 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
       lappend loads [list flop $inst]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$term getMTerm] getName]]} {
+      lappend loads [list block $term]
     } elseif {[regexp {^(BUF|INV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -196,6 +198,7 @@ proc scan_loads {net} {
 
 set scan_ports 0
 set chains 0
+set block_chains 0
 set chained 0
 foreach term [$block getBTerms] {
   if {![string match scan_in* [$term getName]]} {
@@ -206,6 +209,24 @@ foreach term [$block getBTerms] {
     continue
   }
   incr chains
+
+  # a hardened block's chain is judged by the block's own check; here its scan_out must reach a port
+  if {[llength $loads] == 1 && [lindex $loads 0 0] eq "block"} {
+    set input [lindex $loads 0 1]
+    set output_name [string map {scan_in scan_out} [[$input getMTerm] getName]]
+    set output [[$input getInst] findITerm $output_name]
+    set reached {}
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set reached [scan_loads [$output getNet]]
+    }
+    if {[llength $reached] != 1 || [lindex $reached 0 0] ne "port"} {
+      fail "chain from [$term getName] through [[$input getInst] getName] does not end on one scan_out port"
+    }
+    puts "chain [$term getName]: through [[$input getInst] getName]/[[$input getMTerm] getName]"
+    incr block_chains
+    continue
+  }
+
   set length 0
   set visited [dict create]
   while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop"} {
@@ -227,7 +248,7 @@ foreach term [$block getBTerms] {
   puts "chain [$term getName]: $length flops"
   incr chained $length
 }
-if {$chains == 0} {
+if {$chains == $block_chains} {
   puts "NOTE: no scan chain is stitched yet, so chain count and length are not checked"
 } else {
   if {$chains != $scan_ports} {

@@ -69,6 +69,13 @@ flat-netlists-place:
 flat-timing-place: flat-netlists-place
 	$(call flat_timing_runs,place)
 
+# floorplan and scan check on the stitched databases, where the chains can be followed
+check-scan:
+	@status=0; for level in kura_bank kura_emt; do \
+	  $(call run_check,check_scan_$$level,LEVEL=$$level CHECK_DB=build/$$level/4_scan.odb \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl) || status=1; \
+	done; exit $$status
+
 # each check must fail on a bad input
 checks-bad: checks-bad-bank checks-bad-top
 
@@ -97,6 +104,9 @@ checks-bad-bank:
 
 # these need the placed top
 checks-bad-top: flat-netlists-place
+	@$(call expect_fail,block_chain,$(OPENROAD) -no_init -exit tests/cases/check_floorplan_block_chain.tcl && \
+	  LEVEL=kura_emt CHECK_DB=$(CHECKS)/cases/check_floorplan_block_chain.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,^FAIL: chain from .* through)
 	@$(call expect_fail,flat_timing_unannotated,for level in kura_bank kura_emt; do \
 	  mkdir -p $(CHECKS)/cases/runs/$$level/layout $(CHECKS)/cases/runs/$$level/parasitics; \
 	  cp $(CHECKS)/$$level/placed.v $(CHECKS)/cases/runs/$$level/layout/final.v; \
@@ -113,5 +123,5 @@ checks-bad-top: flat-netlists-place
 	  LEVEL=kura_emt STAGE=4_place TARGETS=srams TARGET_BANK_DB=$(CHECKS)/cases/targets_srams.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL srams: [0-9])
 
-.PHONY: targets-bank-place targets-top-place targets-final port-skew-bank port-skew-top flat-timing \
+.PHONY: targets-bank-place targets-top-place targets-final port-skew-bank port-skew-top flat-timing check-scan \
   flat-netlists-place flat-timing-place checks-bad checks-bad-bank checks-bad-top
