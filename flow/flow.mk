@@ -119,9 +119,11 @@ build/$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/files.tcl flow/pl
 	  --lef-files $$(shell LEVEL=$(2) tclsh flow/files.tcl lefs)
 
 # The fakeram macros have no layout in the kit and stay empty cells, which the merge is told to accept.
-build/$(2)/6_final.gds: build/$(2)/6_final.def build/$(2)/klayout.lyt flow/files.tcl
-	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(2) -rd in_def=$$(abspath build/$(2)/6_final.def) \
-	  -rd in_files="$$(shell LEVEL=$(2) tclsh flow/files.tcl gds)" -rd seal_file="" -rd out_file=$$(abspath $$@) \
+build/$(2)/6_final.gds: build/$(2)/6_final.def build/$(2)/klayout.lyt flow/files.tcl $$($(2)_GDS_BLOCKS)
+	GDS_ALLOW_EMPTY="$$(or $$($(2)_GDS_EMPTY),fakeram.*)" klayout -zz -rd design_name=$(2) \
+	  -rd in_def=$$(abspath build/$(2)/6_final.def) \
+	  -rd in_files="$$(shell LEVEL=$(2) tclsh flow/files.tcl gds) $$(abspath $$($(2)_GDS_BLOCKS))" \
+	  -rd seal_file="" -rd out_file=$$(abspath $$@) \
 	  -rd tech_file=$$(abspath build/$(2)/klayout.lyt) -rd layer_map="" \
 	  -r $(ORFS_UTIL)/def2stream.py > build/$(2)/6_gds.log 2>&1 || { tail -n 20 build/$(2)/6_gds.log; exit 1; }
 	test -s $$@
@@ -149,6 +151,10 @@ $(1)-check-floorplan: build/$(2)/4_place.odb
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-swap $(1)-final \
   $(1)-check-floorplan
 endef
+
+# The top's GDS takes in the routed bank, and its register files are empty fakeregfile cells.
+kura_emt_GDS_BLOCKS := build/kura_bank/6_final.gds
+kura_emt_GDS_EMPTY := fake.*
 
 $(eval $(call flow_level,bank,kura_bank))
 ifneq ($(wildcard flow/kura_emt/settings.tcl),)

@@ -95,6 +95,7 @@ foreach inst [east_registers u_front.*] {
 # The L8 registers of each bank leave the east strip. After the first placement they are moved into the trunk
 # halfway between the bank's match pins and the east strip, where legalization packs them.
 set bank_results {}
+set result_registers [dict create]
 foreach bank $banks {
   set pins {}
   foreach term [$bank getITerms] {
@@ -107,6 +108,7 @@ foreach bank $banks {
   foreach inst [east_registers [$bank getName]] {
     $east removeInst $inst
     lappend bank_results $inst [expr {$x + ($index % 6 - 3) * 32 * $site_width}] [expr {$index / 6 * 2 * $row_height}]
+    dict set result_registers $inst [$bank getName]
     incr index
   }
 }
@@ -151,10 +153,12 @@ foreach bank $banks {
 
 # south strip
 # Every other cell belongs to the south strip east of the engine: the rest of the maintenance logic, the bank
-# write and event registers and the reset synchronizer.
+# write and event registers and the reset synchronizer. The bank results have left the east strip's group and must
+# stay out of this one, or legalization pulls them back from the trunk to the top row of the south strip.
 set south [fence south_strip [list $engine_right [$core yMin] [$core xMax] $strip_top]]
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]
+      && ![dict exists $result_registers $inst]} {
     $south addInst $inst
   }
 }
@@ -176,6 +180,99 @@ foreach {inst x y} $bank_results {
 set_placement_padding -masters $register_masters -right 6
 detailed_placement
 set_placement_padding -masters $register_masters -right 0
+
+# register areas
+# Every register is checked against its own area before the fences go, and the stage stops on any outside it.
+proc inside {inst box} {
+  set cell [$inst getBBox]
+  expr {[$cell xMin] >= [lindex $box 0] && [$cell yMin] >= [lindex $box 1]
+    && [$cell xMax] <= [lindex $box 2] && [$cell yMax] <= [lindex $box 3]}
+}
+
+proc report_area {name registers box} {
+  global dbu
+  set outside {}
+  foreach inst $registers {
+    if {![inside $inst $box]} {
+      lappend outside $inst
+    }
+  }
+  puts [format "%-16s %5d registers %5d outside" $name [llength $registers] [llength $outside]]
+  foreach inst [lrange $outside 0 4] {
+    set cell [$inst getBBox]
+    puts [format "  %s at %.2f %.2f" [$inst getName] [expr {[$cell xMin] / double($dbu)}] \
+      [expr {[$cell yMin] / double($dbu)}]]
+  }
+  return [llength $outside]
+}
+
+set misplaced 0
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set registers [lmap inst [$group getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set inst
+  }]
+  incr misplaced [report_area [$group getName] $registers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+# bank results
+# They stand in the north trunk between the west strip and the east strip, and east of their bank's match pins.
+dict for {inst bank} $result_registers {
+  dict lappend bank_registers $bank $inst
+}
+foreach bank $banks {
+  set pins [lmap term [$bank getITerms] {
+    if {![string match match_* [[$term getMTerm] getName]]} continue
+    [$term getBBox] xMin
+  }]
+  set box [list [tcl::mathfunc::min {*}$pins] $trunk_bottom $east_left [$core yMax]]
+  incr misplaced [report_area [$bank getName]_results [dict get $bank_registers [$bank getName]] $box]
+}
+
+# Every register loaded from a bank's match pins, within two gates, must be among the bank results.
+proc registers_loaded {net depth} {
+  set registers {}
+  foreach term [$net getITerms] {
+    set cell [$term getInst]
+    if {![$term isInputSignal] || [[$cell getMaster] isBlock]} {
+      continue
+    }
+    if {[[$cell getMaster] isSequential]} {
+      lappend registers $cell
+    } elseif {$depth > 0} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[registers_loaded [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set missed {}
+foreach bank $banks {
+  foreach term [$bank getITerms] {
+    if {[string match match_* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+      foreach inst [registers_loaded [$term getNet] 2] {
+        if {![dict exists $result_registers $inst]} {
+          lappend missed $inst
+        }
+      }
+    }
+  }
+}
+set missed [lsort -unique $missed]
+puts [format "%-16s %5d registers not among the bank results" match_loads [llength $missed]]
+foreach inst [lrange $missed 0 4] {
+  puts "  [$inst getName]"
+}
+incr misplaced [llength $missed]
+
+if {$misplaced > 0} {
+  error "$misplaced registers outside their area"
+}
 
 # fixed registers
 # Every register but those of the south strip is fixed.
