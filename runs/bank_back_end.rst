@@ -360,3 +360,93 @@ Revision B margin on the final database (the flow's own report): 182 nets over 8
 
 The picture is the final stage's image (``flow/final_image.tcl``), scaled to 300 pixels wide. ``make bank-final``
 was not run from a clean checkout with the ECO stage in the chain, and the top has not been timed on these views.
+
+Threshold voltage swap (run bank-K)
+-----------------------------------
+
+The setup miss of bank-J lies on an input port path whose hold buffers the ECO had partly moved from SLVT to LVT to
+meet FF hold. A new stage, ``6_4_swap`` (``flow/vt_swap.tcl``), takes the routed ECO database with the ECO stage's
+parasitics of the same wires. For each SS setup endpoint under the 1.5 ps guard, it moves the combinational cells of
+the worst path to their SLVT twin one at a time. A swap is kept only when the endpoint gains, the worst hold at FF and
+TT stays at 3 ps or more, and no endpoint under the guard loses slack or joins them. Only twins of the same width are
+used. In the kit's LEF the SLVT ``BUFx2`` differs from its LVT twin only in the implant layers, so no cell moves and
+no wire changes. The stage stops with an error if any cell has moved. The final stage then fills the block and writes
+the GDS from the swapped database. The flow ran at commit fdef9d5 on bank-J's ECO database, with ``swap_setup_guard``
+1.5 and ``swap_hold_floor`` 3 in the bank's settings.
+
+Seventeen ``key_l2`` input port endpoints were under the guard in the flow's timing, from -0.6 to +1.5 ps. On each
+path the first LVT hold buffer moved to SLVT gained 3.8 to 3.9 ps and was enough. The worst FF and TT hold did not
+move, and the count of FF hold endpoints under 10 ps stayed at 35. SLVT cells are 3,291 of 17,472 (18.8%).
+
+.. code-block:: text
+
+   before: setup SS -0.6 ps, hold FF 4.7 ps, TT 11.3 ps
+   key_l2[89]$_DFF_P_/D: -0.6 ps, 9 cells on the path
+     hold11243 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL: +3.79 ps, hold FF 4.7 ps, TT 11.3 ps
+   cells moved to SLVT: 17
+   SLVT cells: 3291 of 17472 (18.8%)
+
+The first version of the stage (commit 31403bc) extracted the wires itself before writing its database. The whole
+sign-off run on that result failed LVS, because six M2 shapes of the database were missing from the GDS
+(``gds/wires``, the first at 46.734, 3.285 um), and the GDS was 1.8 MB smaller than bank-J's. The final stage already
+writes its database before extraction, because extraction drops the router's patches. The stage now reads the ECO
+stage's SPEF, and the GDS came out at bank-J's size again with the same swaps and slacks. That run was stopped after
+the LVS result.
+
+The new settings put every bank stage out of date in make's view. The stages up to ``6_3_eco`` were marked current
+with ``make -t``, and ``4_scan.v`` and the scan chain report were touched with them, because none of these stages
+reads the swap settings and their content cannot change. ``make bank-final bank-handoff`` then ran the swap stage, the
+final stage, the GDS, the picture and the views in 3.7 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run)
+     - bank-J
+     - bank-K
+   * - Setup slack, SS
+     - -0.4 ps (1 endpoint)
+     - +1.8 ps
+   * - ``read_key[89]`` into ``key_l2[89]``, SS setup / FF hold
+     - -0.4 / +13.3 ps
+     - +3.4 / +12.3 ps
+   * - Hold slack, SS / TT / FF
+     - +22.7 / +11.3 / +4.7 ps
+     - +22.7 / +11.3 / +4.7 ps
+   * - Cells, cell area
+     - 17,472, 2,476 um2
+     - 17,472, 2,476 um2
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0
+   * - Power (workload)
+     - 82.2 mW
+     - 82.2 mW
+
+The first whole sign-off run on the swapped bank passed every check except the record, which was open, and the slack
+check's pending row for the old setup miss, under which nothing failed any more. That row was removed. Setup at SS is
+now +1.8 ps, on ``read_key[76]`` into ``key_l2[76]``, an endpoint that the flow read just above the guard and so left
+as it was. Gate-level simulation passes on both netlists with the bench fixed after bank-J. DRC, LVS, routing,
+equivalence, the IR drop, the benches and the mutants pass, the mutants with the same four survivors as in bank-J.
+
+.. code-block:: text
+
+   fail pending/setup/func/SS: nothing fails under the pending row kura_bank:slack:setup/func/SS: remove the row
+   figures: ... power_mw=82.17 period_ns=0.833 setup_slack_ns=0.001788 hold_slack_ns=0.004734 timed_endpoints=13448
+   SIGNOFF FAIL kura_bank (not signed off): 26 passed; failed: slack; open: record
+
+The run with ``--record`` that followed wrote the bank's first row of twelve figures to ``runs/signoff.csv``. The
+other 27 checks passed in it, and the record check failed only because the pending list still held the record row.
+That row was then removed, so no pending row of the bank is left.
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row kura_bank:record: remove the row
+   SIGNOFF FAIL kura_bank (not signed off): 27 passed; failed: record
+
+No whole run has been made since the two rows were removed, so no run of the bank has yet printed SIGNOFF PASS.
+
+Revision B margin on the final database (the flow's own report) is unchanged from bank-J: 182 nets over 80 ps and 35
+hold endpoints under 10 ps at FF, of which 1 is under 5 ps, and none under 10 ps at SS. The picture is the final
+stage's image, scaled to 300 pixels wide. ``make bank-final`` was not run from a clean checkout, and the top has not
+been timed on these views.

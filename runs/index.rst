@@ -201,3 +201,15 @@ figure.
      - 45,253
      - 6,206 (cells)
      - Top scan, clock tree and global route
+   * - bank-K
+     - kura_bank
+     - fdef9d5, on bank-J's ECO routing
+     - threshold voltage swap, GDS, sign-off run
+     - +1.8
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 17,472
+     - 2,476 (cells)
+     - Bank back end and first sign-off run
