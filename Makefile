@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci model xcheck signoff-fast signoff signoff-bank signoff-top clean
+.PHONY: all ci model xcheck signoff-fast signoff signoff-bank signoff-top port-skew-final clean
 
 all: ci
 
@@ -27,7 +27,7 @@ signoff-fast:
 # every level from RTL to GDS, the sign-off command on each, then the project's own checks
 # The bank's whole run comes before the top's, whose configuration reads the bank's report. Every step runs, and the
 # summary fails if any one did. RECORD=1 adds the record row of each passing run to runs/signoff.csv.
-SIGNOFF_STEPS := bank-final bank-handoff signoff-bank top-final signoff-top targets-final check-scan port-skew-top \
+SIGNOFF_STEPS := bank-final bank-handoff signoff-bank top-final signoff-top targets-final check-scan port-skew-final \
   flat-timing bank-scan-shift top-scan-shift xcheck
 RECORD ?= 0
 signoff_flags = -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
@@ -40,6 +40,9 @@ signoff:
 	  else echo "FAIL $$step" >> build/signoff/steps.txt; fi; \
 	done; \
 	cat build/signoff/steps.txt; ! grep -q '^FAIL' build/signoff/steps.txt
+
+port-skew-final:
+	$(MAKE) port-skew-top SKEW_STAGE=6_final
 
 signoff-bank:
 	signoff run signoff/kura_bank.toml $(signoff_flags)

@@ -32,8 +32,10 @@ targets-final:
 
 # port register skew after the clock tree, at both corners
 # The bank runs first, because the top adds the bank's inside latency, which the bank run writes even when it fails.
+# On the final database the clock wires come from the extracted SPEF of each corner, not from placement estimates.
+skew_spef = $(if $(filter 6_final,$(SKEW_STAGE)),SKEW_SPEF=build/$(1)/6_final_$(2).spef)
 port_skew_runs = $(foreach corner,slow fast,$(call run_check,port_skew_$(1)_$(corner),LEVEL=$(1) CORNER=$(corner) \
-  STAGE=$(SKEW_STAGE) $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1;)
+  STAGE=$(SKEW_STAGE) $(call skew_spef,$(1),$(corner)) $(OPENROAD) -no_init -exit scripts/port_skew.tcl) || status=1;)
 
 port-skew-bank:
 	@status=0; $(call port_skew_runs,kura_bank) exit $$status
