@@ -444,7 +444,22 @@ That row was then removed, so no pending row of the bank is left.
    fail pending/*: nothing fails under the pending row kura_bank:record: remove the row
    SIGNOFF FAIL kura_bank (not signed off): 27 passed; failed: record
 
-No whole run has been made since the two rows were removed, so no run of the bank has yet printed SIGNOFF PASS.
+A whole run with ``--record`` was then made on the same database at commit 6fed540, with no pending row of the bank
+(about 21 minutes at four threads). Every check passed and the record was rewritten with the same figures.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 242 s
+   PASS  ir           2 of 2 items passed, 693 s
+   PASS  gatesim      8 of 8 items passed, 776 s
+   PASS  mutants      2 of 2 items passed, 1187 s
+   PASS  drc          3 of 3 items passed, 1242 s
+   SIGNOFF PASS kura_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own checks on the same database: SLVT 18.8% of 17,472 cells, hold buffers 9.10% of cell area,
+utilization 52.00% at the floorplan (``check_targets.tcl``), and port register skew 25.3 ps at SS and 19.8 ps at FF
+from the mean (``port_skew.tcl`` on the extracted SPEF of each corner; on placement estimates of the clock wires it
+read 53.0 and 43.7 ps).
 
 Revision B margin on the final database (the flow's own report) is unchanged from bank-J: 182 nets over 80 ps and 35
 hold endpoints under 10 ps at FF, of which 1 is under 5 ps, and none under 10 ps at SS. The picture is the final

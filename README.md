@@ -9,40 +9,52 @@ stash, the insert and cuckoo-move engine, the scrubber, the error log, the aging
 
 <img src="runs/kura_bank_final.png" width="150" alt="routed kura_bank">
 
-The routed bank partition (run bank-F): each slot's select, correction and compare logic sits in the channel between
+The routed bank partition (run bank-K): each slot's select, correction and compare logic sits in the channel between
 its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete, the ordering rules are
-model-checked, and the function checks of both levels pass in CI. The bank partition is routed to GDS, and its first
-latest whole sign-off run fails only on static IR drop (1.013% against 1.0%) and the record row it has yet to
-write. The top is synthesized and placed within 5% of the period
-(-1.6 ps at SS), but it has not been through clock tree, routing or a whole sign-off run. Revision B has not been
-started, and RTL freeze has not been declared.
+The design is not signed off. The bank partition passes its whole sign-off run, and the top is not yet routed.
+
+- RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
+  the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
+  reason from a report, a review row or a failing test, and is recorded as an engineering change.
+- `kura_bank` passes every check of its whole sign-off run (run bank-K, flow at fdef9d5), and the run with `--record`
+  wrote its row of `runs/signoff.csv`. Its hold was closed by a scripted engineering change stage on the routed
+  database (`6_3_eco`) and a threshold voltage swap stage (`6_4_swap`) after it.
+- `kura_emt` has been through scan (eight core chains of 754 to 756 flops), its own clock tree (design review R10) and
+  a global route with no overflow (run top-E). Its routing stopped at -315.6 ps on routed wires because the fence
+  stage left the bank result registers in the south strip, 240 um around the banks. The fence fix is in (cafbd38),
+  and the rerun from the floorplan is recorded in `runs/top_back_end.rst`. The top has no GDS and no whole sign-off
+  run yet, so flat timing across the hierarchy has run only on placement data, and the sum of the two levels' IR
+  drops is not measured.
+- Revision B has not been started. Its margin is chosen in the specification (Revision B margin).
 
 | Target (requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Lookups per cycle (workload) | at least 1.0 | 1.0 | sign-off bench, a164ee5 |
-| Lookup latency | at most 12 cycles | 10 | sign-off bench, a164ee5 |
-| Bank setup at SS, routed | 0 | +4.9 ps | bank-G, 066306a |
-| Bank hold at FF, routed | 0 | +1.4 ps | bank-G, 066306a |
-| Bank port register skew | 41.65 ps (5%) | 21.7 ps | bank-G, 066306a |
-| Bank static IR drop | 1.0% | 1.013%, open | bank-G, 066306a |
-| Bank DRC, LVS, routing | clean | clean | bank-G, 066306a |
-| Bank SLVT share | at most 32% | 1.9% (placed) | bank-E, cd50e61 |
-| Bank hold buffers | under 10% of cell area | 8.2% | bank-G, 066306a |
-| Bank starting utilization | 52% | 52.0% | bank-E, cd50e61 |
+| Lookups per cycle (workload) | at least 1.0 | 1.0 | sign-off bench, bce164d |
+| Lookup latency | at most 12 cycles | 10 | sign-off bench, bce164d |
+| Bank setup at SS, routed | 0 | +1.8 ps | bank-K, fdef9d5 |
+| Bank hold at SS, TT, FF, routed | 0 | +22.7, +11.3, +4.7 ps | bank-K, fdef9d5 |
+| Bank port register skew | 41.65 ps (5%) | 22.6 ps (sign-off); own script 25.3 ps SS, 19.8 ps FF | bank-K, fdef9d5 |
+| Bank static IR drop | 1.0% | 0.449% | bank-J, eb1cf14 (grid unchanged in bank-K) |
+| Bank DRC, LVS, routing, antennas | clean | clean | bank-K, fdef9d5 |
+| Bank SLVT share | at most 32% | 18.8% | target check, bank-K |
+| Bank hold buffers | under 10% of cell area | 9.10% | target check, bank-K |
+| Bank starting utilization | 52% | 52.0% | target check, bank-K |
+| Bank whole sign-off run | SIGNOFF PASS | see `runs/bank_back_end.rst` | bank-K, fdef9d5 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
-| Top setup at SS, placed | about -42 ps at this stage | -1.6 ps, TNS -5.4 ps | top-C, 38607eb |
-| Coverage, lines and branches | 90% | 99.6%, 99.3% (top); 100% (bank) | sign-off coverage, a164ee5 |
-| Mutants | 26 of 30, 14 of 20 control | 27, 18 (top); 29, 17 (bank) | sign-off mutants, a164ee5 and 354ce93 |
+| Top setup at SS after the clock tree | 0 at sign-off | -1.3 ps (placement wires) | top-E, c9245ab |
+| Top port register skew | 41.65 ps (5%) | 43.0 ps SS, 46.3 ps FF (placement wires), open | top-E, c9245ab |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-E, 8c96057 |
+| Coverage, lines and branches | 90% | 99.5%, 98.9% (top); 100% (bank) | sign-off coverage, bce164d and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 26, 17 (top); 29, 17 (bank) | sign-off mutants, bce164d and bbba9fb |
 | Placed cells, SRAMs | about 112,000, 35 | 83,065 at placement, 35 | target check, 6878d68 |
 | Top hold, transition, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
 
-Figures from placement use placement parasitics, and every figure rests on the kit's typical-only SRAM views, so they
-are estimates. The records behind each figure are in `runs/`. `signoff/pending` lists the misses of the bank's
-whole run.
+Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures use
+placement parasitics. Every timing figure rests on the kit's typical-only SRAM views. The records behind each figure
+are in `runs/`. `signoff/pending` lists what is open and judged.
 
 ## Building and testing
 
@@ -60,6 +72,8 @@ passed and failed steps. Other targets:
 | `make model` | The Murphi ordering models (outside CI; needs the Debian package rumur) |
 | `make xcheck` | Four-state simulation under Icarus: no control output unknown after reset |
 | `make signoff-fast` | The sign-off command's lock, design and bench checks of both levels |
+| `make signoff` | Both levels from RTL to GDS, the sign-off command on each, then the own checks (targets, scan, port skew, flat timing, shift and four-state simulations); `RECORD=1` adds `--record` |
+| `make check-scan` | Floorplan and scan check on the stitched databases of both levels |
 
 ## Tools
 
