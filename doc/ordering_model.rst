@@ -354,3 +354,7 @@ Tests
      - ``+test=log``: soft, an insert to another slot, still soft
    * - ``bad-reserve``
      - ``+test=full``: table full with the stash full, and the queue keeps draining
+
+The models predate the cases of design review rows R17 to R19. They do not model the register port, the writes with
+which an insert or delete empties the uncorrectable places of its key's buckets, or the age request, so those rules
+are checked by the testbench alone (``+test=reset_core``, ``+test=restore`` and ``+test=aging``).
