@@ -213,3 +213,15 @@ figure.
      - 17,472
      - 2,476 (cells)
      - Bank back end and first sign-off run
+   * - top-F
+     - kura_emt
+     - cafbd38, synthesis of top-E
+     - global route, stopped in timing repair
+     - -258.1 (global route, before timing repair)
+     - -23,682.9
+     - +10.0 (FF, clock tree)
+     - 0
+     - -
+     - 45,819 (clock tree)
+     - 6,257 (cells, clock tree)
+     - Top scan, clock tree and global route

@@ -175,21 +175,159 @@ The placed worst path of top-D was the register port's new ready flag, which ent
 against the early view, whose clock tree path is wrong before the bank has a tree; after the clock tree no path into a
 bank is among the ten worst.
 
-Open
-----
+Global route of run top-E
+-------------------------
 
 Run top-E's global route stage was stopped in its first timing repair. Its ``repair_design`` on the routed wires
 took 25 minutes (1,404 slew violations, 1,149 long wires, 2,901 buffers), and the timing repair then started from
 -315.6 ps at SS on 680 endpoints, against -1.3 ps on placement wires after the clock tree. The worst endpoint is
 ``u_east.bank_free[3]``, loaded from ``u_bank0/match_free[3]`` on the bank's north edge. The floorplan stage fixed the
 ``bank_free`` registers at y = 37.8 um in the south strip, at the x that it computes for the bank results in the north
-trunk, so the path runs about 240 um around the banks, which placement wires do not see (+16.7 ps there). The
-fenced first placement in ``flow/kura_emt/fences.tcl`` has to be checked for where it leaves the bank results before
-the next run. The top therefore has no routed database, fill, SPEF, GDS or picture yet, and no whole sign-off run. The make rule for the GDS merges neither the
-bank's GDS nor allows the empty register file cells (it allows ``fakeram.*`` only), so the top's GDS will need both.
+trunk, so the path runs about 240 um around the banks, which placement wires do not see (+16.7 ps there).
 
-Not checked: the clock tree on routed wires, hold after routing, and the clock slew and port skew at sign-off. The
-port skew check misses by 1.3 ps (SS) and 4.6 ps (FF) on placement wires and stands in the pending list. The top's
-insertion delay of 665 ps at SS, set by the banks' own 320 to 340 ps, costs about 5% of each divergent clock path in
-derate, and gave 6,351 hold buffers after the clock tree.
+Not checked on run top-E: the clock tree on routed wires, hold after routing, and the clock slew and port skew at
+sign-off. The top's insertion delay of 665 ps at SS, set by the banks' own 320 to 340 ps, costs about 5% of each
+divergent clock path in derate, and gave 6,351 hold buffers after the clock tree.
 
+Bank results in the trunk (run top-F)
+-------------------------------------
+
+Every bank result register of run top-E stood in the top row of the south strip, not only ``bank_free``. A trace from
+each bank output pin through up to four gates on run top-E's floorplan database found all 26 registers of every bank
+(``u_east.bank_hit``, ``bank_slot``, ``bank_result``, ``bank_free`` and ``bank_bad``) fixed at y = 37.5 to 38.6 um,
+below the bank row. The register tracing was not at fault, since it had caught all 104. The fence stage takes them
+out of the east strip's group and moves them into the trunk after the first placement, but they joined no group of
+their own, and the south strip's group then took them with every other ungrouped cell. Legalization put them back
+inside that fence, at the nearest row to their place in the trunk. The fence stage now leaves them out of the south
+strip's group (commit cafbd38), and the bank event and write registers stay in the south strip as intended.
+
+Before the fences are removed, the stage now checks every group's registers against the group's fence, every bank's
+results against the trunk east of its match pins, and every register within two gates of a match pin against the bank
+result list, and it stops on any miss. On the grouping of run top-E it stops with all 104 outside:
+
+.. code-block:: text
+
+   south_strip       1710 registers     0 outside
+   u_bank0_results     26 registers    26 outside
+     u_east.bank_slot\[0\]$_DFF_P_ at 314.66 38.61
+   ...
+   match_loads          0 registers not among the bank results
+   Error: floorplan.tcl, 119 104 registers outside their area
+
+On run top-F every group passes:
+
+.. code-block:: text
+
+   west_strip         271 registers     0 outside
+   west_trunk_end     182 registers     0 outside
+   east_strip        2161 registers     0 outside
+   trunk_middle       177 registers     0 outside
+   engine            1642 registers     0 outside
+   south_strip       1606 registers     0 outside
+   u_bank0_results     26 registers     0 outside
+   match_loads          0 registers not among the bank results
+
+The bank results now stand at y = 274.3 to 276.8 um, one halo above the bank row, at x = 313 to 322 um (``u_bank0``),
+376 to 385, 439 to 448 and 501 to 510 um (``u_bank3``).
+
+.. image:: kura_emt_place_results.png
+   :width: 600
+
+The placed top of run top-F (drawn by ``flow/kura_emt/results_image.tcl``): the bank result registers in green in the
+trunk over ``u_bank2`` and ``u_bank3``, and the key registers of the delay line in yellow at the trunk middle and in
+the east strip.
+
+Run top-F was built by make in ``build/kura_emt`` from the floorplan stage on, with the fence fix, 8 threads, the bank
+views written at 10:46 and the synthesized netlist of run top-E (the RTL and the synthesis script are unchanged since
+53abd67). Floorplan to the end of the clock tree repair took 53 minutes, and global routing ended with no overflow
+after 12 extra iterations.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1471436        319956           21.74%             0 /  0 /  0
+   M4             1855772        322586           17.38%             0 /  0 /  0
+   Total          9406306       1298338           13.80%             0 /  0 /  0
+
+Timing on the routed wires is still far off, so detailed routing was not started. ``repair_design`` found 1,105 slew
+violations and 907 long wires and inserted 2,322 buffers, and the timing repair then started from
+
+.. code-block:: text
+
+   Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  | Worst
+     0* | ... | -258.054 |   -82217.6 |   -23682.9 |    589 | u_east.bucket\[0\]\[119\]$_DFF_P_/D
+
+A separate timing run on the same global route before ``repair_design`` read -157.9 ps on 401 endpoints (TNS
+-10,430 ps), led by ``u_maintenance.u_engine.answer[118]`` (from ``u_east.probe_answer[118]``) and
+``u_east.bucket[0][119]``. On placement wires both paths have slack (+10.2 and +106.0 ps). The cause is the same as
+run top-D's overflow, in cells that the route stage does not move. The unfenced placement puts the logic and the
+repair buffers of long paths on the straight line between their registers, which crosses the bank row, and places
+them in the bank channels. The path into ``u_east.bucket[0][119]`` runs from the trunk middle down the middle channel
+to ``u_east._2437_`` at (275.1, 176.8) um, then east through buffers in the next two channels at y = 175 and 161 um,
+across ``u_bank2`` and ``u_bank3``. The path into the engine runs from the east strip at y = 95 um west through the
+channels at x = 402 and 277 um to the south strip. The route stage moves only buffers and inverters out of the bank
+row (80 on this run), and the detailed router can only cross a bank on M7 north-south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-E
+     - top-F
+   * - Bank result registers
+     - south strip, y = 37.8 um
+     - north trunk, y = 274.3 to 276.8 um
+   * - Placed worst setup, SS
+     - -81.7 ps
+     - -25.1 ps
+   * - Worst setup after the clock tree, SS
+     - -1.3 ps
+     - -2.4 ps
+   * - Worst hold after the clock tree, SS / FF
+     - +11.2 / +10.0 ps
+     - +10.1 / +10.0 ps
+   * - Clock pin slew after the clock tree, SS
+     - 49.7 ps
+     - 82.2 ps
+   * - Hold buffers
+     - 7.5% of cell area
+     - 7.8% of cell area
+   * - Global route overflow
+     - 0 after 15 extra iterations
+     - 0 after 12
+   * - Worst setup at global route, SS, before timing repair
+     - -315.6 ps on 680 endpoints
+     - -258.1 ps on 589 endpoints
+
+The placed worst path of run top-F is ``u_east.bank_hit[0]`` into ``u_east.aging_update[8]``, about 200 um from the
+trunk to the east strip and five gates of the merge, which the clock tree stage repairs.
+
+Open
+----
+
+The next fix is to keep standard cells out of the bank channels at placement, except the clock trunk in the middle
+channel, for example with blockages over the channel rows, so that long paths between the trunk, the strips and the
+engine are placed where their wires can run. It has not been tried.
+
+The clock pin slew of run top-F reaches 82.2 ps at SS on placement wires, and 21 clock pins are over 60 ps. They share
+the leaf net ``clknet_4_11__leaf_clock_north_2_tap`` (16 registers of the trunk middle and ``u_bank0``'s results at
+x = 302 to 315 um), whose buffer legalization left at x = 361 um, 50 um away. The bank results now sit beside the
+trunk middle's registers, which may have crowded the rows there. It is not yet mended.
+
+The project's port skew check on run top-F's clock-tree database (placement wires) passes at SS and misses at FF:
+
+.. code-block:: text
+
+   group    registers   earliest     latest      worst
+   update         162      489.5      539.3      +45.3
+   bank          1700      456.8      524.7      -37.2
+   FAIL: mean 494.0 ps, worst 45.3 ps from the mean, limit 41.7 ps (5% of 833 ps)
+
+At SS the worst is 37.1 ps (bank). The check on the final database reads each corner's SPEF, which gave the bank
+better figures than placement wires, but the top has no final database yet.
+
+Run top-F's global route stage was stopped during its timing repair at 12:50 to keep to the time box, so the top
+still has no routed database, fill, SPEF, GDS or final picture, and no whole sign-off run. The top's GDS rule now merges
+the routed bank's GDS and accepts every empty ``fake*`` cell (commit cafbd38); it has not been run on a top
+database. Not checked on run top-F: hold on routed wires, the clock tree on routed wires, and the shift simulation
+and scan check on its stitched netlist.
