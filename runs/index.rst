@@ -216,9 +216,9 @@ figure.
    * - top-F
      - kura_emt
      - cafbd38, synthesis of top-E
-     - global route, stopped in timing repair
-     - -258.1 (global route, before timing repair)
-     - -23,682.9
+     - global route, stopped in hold repair
+     - -18.5 (global route, first timing repair; -258.1 before)
+     - -26.3
      - +10.0 (FF, clock tree)
      - 0
      - -

@@ -249,24 +249,29 @@ after 12 extra iterations.
    M4             1855772        322586           17.38%             0 /  0 /  0
    Total          9406306       1298338           13.80%             0 /  0 /  0
 
-Timing on the routed wires is still far off, so detailed routing was not started. ``repair_design`` found 1,105 slew
-violations and 907 long wires and inserted 2,322 buffers, and the timing repair then started from
+``repair_design`` on the routed wires found 1,105 slew violations and 907 long wires and inserted 2,322 buffers
+(run top-E: 1,404, 1,149 and 2,901). The timing repair then started from -258.1 ps at SS on 589 endpoints (run
+top-E: -315.6 ps on 680) and ended its first round at -18.5 ps on 3 endpoints, mostly by sizing and threshold voltage
+swaps:
 
 .. code-block:: text
 
-   Iter | ... |    WNS   |   StTNS    |   EnTNS    |  Viol  | Worst
-     0* | ... | -258.054 |   -82217.6 |   -23682.9 |    589 | u_east.bucket\[0\]\[119\]$_DFF_P_/D
+   Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -258.054 |   -82217.6 |   -23682.9 |    589
+    final |     549 |    1160 |       34 |      2 |    22 |    -0.0% |  -18.503 |   -67635.4 |      -26.3 |      3
+   [INFO RSZ-0046] Found 827 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -27.048 | -3003.423 | u_south.bank_events[76]$_DFF_P_/D
 
-A separate timing run on the same global route before ``repair_design`` read -157.9 ps on 401 endpoints (TNS
--10,430 ps), led by ``u_maintenance.u_engine.answer[118]`` (from ``u_east.probe_answer[118]``) and
-``u_east.bucket[0][119]``. On placement wires both paths have slack (+10.2 and +106.0 ps). The cause is the same as
-run top-D's overflow, in cells that the route stage does not move. The unfenced placement puts the logic and the
-repair buffers of long paths on the straight line between their registers, which crosses the bank row, and places
-them in the bank channels. The path into ``u_east.bucket[0][119]`` runs from the trunk middle down the middle channel
-to ``u_east._2437_`` at (275.1, 176.8) um, then east through buffers in the next two channels at y = 175 and 161 um,
-across ``u_bank2`` and ``u_bank3``. The path into the engine runs from the east strip at y = 95 um west through the
-channels at x = 402 and 277 um to the south strip. The route stage moves only buffers and inverters out of the bank
-row (80 on this run), and the detailed router can only cross a bank on M7 north-south.
+The worst endpoint left is ``u_maintenance.u_engine.answer[122]``. The engine's ``answer`` bits are loaded from
+``u_east.probe_answer`` in the east strip, about 430 um away. A separate timing run on the same global route before
+``repair_design`` read -157.9 ps on 401 endpoints (TNS -10,430 ps), led by ``u_maintenance.u_engine.answer[118]`` and ``u_east.bucket[0][119]``, whose
+paths have +10.2 and +106.0 ps on placement wires. Both run through logic and buffers that the unfenced placement
+left in the bank channels, on the straight line between their registers, from where the net to the next channel
+crosses a bank east-west. The path into ``u_east.bucket[0][119]`` runs from the trunk middle down the middle channel
+to ``u_east._2437_`` at (275.1, 176.8) um and then east through the next two channels at y = 175 and 161 um. A trial
+on the clock-tree database that moved every movable cell outside the clock tree from the bank row into the trunk or
+the south strip (1,511 cells) and routed again read -153.7 ps on 357 endpoints (TNS -9,295 ps) before repair, so the
+cells in the channels are a small part of the gap between placement and routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +303,9 @@ row (80 on this run), and the detailed router can only cross a bank on M7 north-
    * - Worst setup at global route, SS, before timing repair
      - -315.6 ps on 680 endpoints
      - -258.1 ps on 589 endpoints
+   * - Worst setup at global route, SS, after the first timing repair
+     - -
+     - -18.5 ps on 3 endpoints
 
 The placed worst path of run top-F is ``u_east.bank_hit[0]`` into ``u_east.aging_update[8]``, about 200 um from the
 trunk to the east strip and five gates of the merge, which the clock tree stage repairs.
@@ -305,9 +313,11 @@ trunk to the east strip and five gates of the merge, which the clock tree stage 
 Open
 ----
 
-The next fix is to keep standard cells out of the bank channels at placement, except the clock trunk in the middle
-channel, for example with blockages over the channel rows, so that long paths between the trunk, the strips and the
-engine are placed where their wires can run. It has not been tried.
+Placement wires do not show what the routed wires cost, so the clock tree stage hands global routing about 260 ps of
+setup to repair. The first repair round at global route took most of it back, and the hold repair after it started
+from -27.0 ps on 827 endpoints. What else widens the gap has not been found. The next step is to run the global route
+stage to its end on run top-F's clock-tree database, which reached its hold repair 56 minutes in, and to start
+detailed routing if its second round ends near zero.
 
 The clock pin slew of run top-F reaches 82.2 ps at SS on placement wires, and 21 clock pins are over 60 ps. They share
 the leaf net ``clknet_4_11__leaf_clock_north_2_tap`` (16 registers of the trunk middle and ``u_bank0``'s results at
