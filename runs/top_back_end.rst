@@ -336,7 +336,7 @@ The project's port skew check on run top-F's clock-tree database (placement wire
 At SS the worst is 37.1 ps (bank). The check on the final database reads each corner's SPEF, which gave the bank
 better figures than placement wires, but the top has no final database yet.
 
-Run top-F's global route stage was stopped during its timing repair at 12:50 to keep to the time box, so the top
+Run top-F's global route stage was stopped in its first hold repair at 12:54 to keep to the time box, so the top
 still has no routed database, fill, SPEF, GDS or final picture, and no whole sign-off run. The top's GDS rule now merges
 the routed bank's GDS and accepts every empty ``fake*`` cell (commit cafbd38); it has not been run on a top
 database. Not checked on run top-F: hold on routed wires, the clock tree on routed wires, and the shift simulation
