@@ -23,11 +23,12 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
   wrote its row of `runs/signoff.csv`. Its hold was closed by a scripted engineering change stage on the routed
   database (`6_3_eco`) and a threshold voltage swap stage (`6_4_swap`) after it.
 - `kura_emt` has been through scan (eight core chains of 754 to 756 flops), its own clock tree (design review R10) and
-  a global route with no overflow (run top-E). Its routing stopped at -315.6 ps on routed wires because the fence
-  stage left the bank result registers in the south strip, 240 um around the banks. The fence fix is in (cafbd38),
-  and the rerun from the floorplan is recorded in `runs/top_back_end.rst`. The top has no GDS and no whole sign-off
-  run yet, so flat timing across the hierarchy has run only on placement data, and the sum of the two levels' IR
-  drops is not measured.
+  a global route with no overflow (runs top-E and top-F). In top-E the fence stage had left the bank result
+  registers in the south strip, 240 um around the banks, and timing on routed wires started at -315.6 ps. With that
+  fixed (cafbd38), run top-F's global-route repair took setup at SS from -258.1 ps to -18.5 ps on 3 endpoints, and
+  its hold repair (from -27.0 ps) was stopped at the end of the session's time box. The top has no detailed route,
+  GDS or whole sign-off run yet, so flat timing across the hierarchy has run only on placement data and the sum of
+  the two levels' IR drops is not measured. `runs/top_back_end.rst` has the records.
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin).
 
 | Target (requirements) | Limit | Measured | Run, commit |
@@ -44,8 +45,9 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
 | Bank starting utilization | 52% | 52.0% | target check, bank-K |
 | Bank whole sign-off run | SIGNOFF PASS | see `runs/bank_back_end.rst` | bank-K, fdef9d5 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
-| Top setup at SS after the clock tree | 0 at sign-off | -1.3 ps (placement wires) | top-E, c9245ab |
-| Top port register skew | 41.65 ps (5%) | 43.0 ps SS, 46.3 ps FF (placement wires), open | top-E, c9245ab |
+| Top setup at SS after the clock tree | 0 at sign-off | -2.4 ps (placement wires) | top-F, cafbd38 |
+| Top setup at SS at global route | 0 at sign-off | -18.5 ps after the first repair (3 endpoints) | top-F, cafbd38 |
+| Top port register skew | 41.65 ps (5%) | 37.1 ps SS, 45.3 ps FF (placement wires), open | top-F, cafbd38 |
 | Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-E, 8c96057 |
 | Coverage, lines and branches | 90% | 99.5%, 98.9% (top); 100% (bank) | sign-off coverage, bce164d and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 26, 17 (top); 29, 17 (bank) | sign-off mutants, bce164d and bbba9fb |
