@@ -1,5 +1,11 @@
 source flow/setup.tcl
-read_db $build_dir/6_2_route.odb
+
+# the last routed stage, after any ECO
+set routed_stage 6_2_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $build_dir/$routed_stage.odb
 
 # fill
 # Every row is filled, with each threshold voltage's own filler beside its cells, because the DRC deck checks the

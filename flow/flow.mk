@@ -23,7 +23,7 @@ $(2)_ENV = LEVEL=$(2) BUILD_DIR=build/$(2) SDC_FILE=$$($(2)_SDC)
 $(2)_COMMON = flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
 $(2)_ECO := $(shell grep -s -q '^set eco_hold_margin' flow/$(2)/settings.tcl && echo yes)
 $(2)_SWAP := $(shell grep -s -q '^set swap_setup_guard' flow/$(2)/settings.tcl && echo yes)
-$(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,6_3_eco)
+$(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,$$(if $$($(2)_ECO),6_3_eco,6_2_route))
 
 build/$(2)/1_synth.v: $$($(2)_RTL) flow/synth.tcl flow/platform.tcl flow/$(2)/settings.tcl
 	mkdir -p build/$(2)
@@ -90,28 +90,14 @@ build/$(2)/6_4_swap.odb: build/$(2)/6_3_eco.odb $$($(2)_SDC) $$($(2)_COMMON) flo
 	grep "moved to SLVT" build/$(2)/6_4_swap.log
 	cat build/$(2)/reports/6_4_swap_summary.rpt
 endif
+endif
 
-# final.tcl reads 6_2_route.odb of its build folder, so after an ECO it runs in a folder of its own where that name
-# stands for the last routed database, and its outputs are moved up.
 build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \
     $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/$$($(2)_ROUTED).odb \
     $$($(2)_SDC) $$($(2)_COMMON) flow/final.tcl flow/report.tcl
-	mkdir -p build/$(2)/eco_final
-	ln -sfn ../$$($(2)_ROUTED).odb build/$(2)/eco_final/6_2_route.odb
-	ln -sfn ../reports build/$(2)/eco_final/reports
-	$$($(2)_ENV) BUILD_DIR=build/$(2)/eco_final CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/final.tcl \
+	$$($(2)_ENV) ROUTED_STAGE=$$($(2)_ROUTED) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/final.tcl \
 	  > build/$(2)/6_final.log 2>&1 || { tail -n 20 build/$(2)/6_final.log; exit 1; }
-	mv build/$(2)/eco_final/6_final.odb build/$(2)/eco_final/6_final.def build/$(2)/eco_final/6_final.v \
-	  build/$(2)/eco_final/6_final.sdc build/$(2)/eco_final/6_final_*.spef build/$(2)/
 	cat build/$(2)/reports/6_final_summary.rpt
-else
-build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \
-    $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/6_2_route.odb \
-    $$($(2)_SDC) $$($(2)_COMMON) flow/final.tcl flow/report.tcl
-	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/final.tcl > build/$(2)/6_final.log 2>&1 \
-	  || { tail -n 20 build/$(2)/6_final.log; exit 1; }
-	cat build/$(2)/reports/6_final_summary.rpt
-endif
 
 # KLayout reads the LEFs from the technology file, so a run-time copy names them by absolute path.
 build/$(2)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/files.tcl flow/platform.tcl flow/$(2)/settings.tcl
