@@ -38,12 +38,12 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
 | Bank setup at SS, routed | 0 | +1.8 ps | bank-K, fdef9d5 |
 | Bank hold at SS, TT, FF, routed | 0 | +22.7, +11.3, +4.7 ps | bank-K, fdef9d5 |
 | Bank port register skew | 41.65 ps (5%) | 22.6 ps (sign-off); own script 25.3 ps SS, 19.8 ps FF | bank-K, fdef9d5 |
-| Bank static IR drop | 1.0% | 0.449% | bank-J, eb1cf14 (grid unchanged in bank-K) |
+| Bank static IR drop | 1.0% | 0.449% (VDD), 0.361% (VSS) | bank-K, fdef9d5 |
 | Bank DRC, LVS, routing, antennas | clean | clean | bank-K, fdef9d5 |
 | Bank SLVT share | at most 32% | 18.8% | target check, bank-K |
 | Bank hold buffers | under 10% of cell area | 9.10% | target check, bank-K |
 | Bank starting utilization | 52% | 52.0% | target check, bank-K |
-| Bank whole sign-off run | SIGNOFF PASS | see `runs/bank_back_end.rst` | bank-K, fdef9d5 |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with its record row | bank-K, fdef9d5, run at 6fed540 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
 | Top setup at SS after the clock tree | 0 at sign-off | -2.4 ps (placement wires) | top-F, cafbd38 |
 | Top setup at SS at global route | 0 at sign-off | -18.5 ps after the first repair (3 endpoints) | top-F, cafbd38 |
