@@ -73,3 +73,64 @@ proc clear_bank_crossings {} {
 
 for {set pass 0} {$pass < 3 && [clear_bank_crossings] > 0} {incr pass} {
 }
+
+# The tree below the trunk's taps left a few leaf buffers up to 55 um from their registers (run top-F:
+# clkbuf_4_11__f_clock_north_2_tap at x = 361 um for registers at 302 to 315 um), and those leaves reached 82 ps of
+# clock slew at SS on placement wires against the 60 ps limit. A buffer that drives register clock pins and stands
+# more than clock_leaf_reach from their centroid is moved to the centroid before routing.
+set clock_leaf_reach 15
+
+proc center_clock_leaves {} {
+  global clock_leaf_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set sinks 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      lassign [$term getAvgXY] found x y
+      if {!$found} {
+        error "clock pin [$term getName] has no location"
+      }
+      lappend xs $x
+      lappend ys $y
+      if {![regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set cx [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set cy [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $cx, $y - $cy) / $dbu}]
+    if {$distance > $clock_leaf_reach} {
+      puts [format "clock leaf %s moved %.1f um to the centroid of its %d loads" [$inst getName] $distance [llength $xs]]
+      $inst setLocation $cx $cy
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    detailed_placement
+  }
+  puts "clock leaf buffers moved: $moved"
+}
+
+center_clock_leaves
