@@ -683,6 +683,38 @@ package kura_tb_pkg;
       end
     endtask
 
+    // Two lookups of key in back-to-back slots with an upset of mask landing between their macro reads. The macros
+    // read at L3, so the upset is planted for the edge three cycles after the first lookup is sampled, and the model
+    // takes it between the two lookups.
+    task upset_between_reads(key_t key, logic [127:0] mask);
+      int unsigned applied_before = kura_upset_pkg::applied;
+      longint first;
+
+      @(negedge vif.clk);
+      lookup_script.push_back(key);
+      lookup_script.push_back(key);
+      first = cycle + 2;
+      while (cycle < first)
+        @(negedge vif.clk);
+      if (expected.size() == 0 || expected[$].sampled != first || expected[$].key != key)
+        fail($sformatf("the first lookup of key 0x%026h was not sampled at cycle %0d", key, first));
+      if (!model.upset(key, mask))
+        fail($sformatf("upset of key 0x%026h between two reads found no entry in the model", key));
+
+      while (cycle < first + 2)
+        @(negedge vif.clk);
+      kura_upset_pkg::key = key;
+      kura_upset_pkg::mask = mask;
+      kura_upset_pkg::pending = 1;
+      @(negedge vif.clk);
+      kura_upset_pkg::pending = 0;
+      if (kura_upset_pkg::applied == applied_before)
+        fail($sformatf("upset of key 0x%026h between two reads found no entry", key));
+      if (expected[$].sampled != first + 1 || expected[$].key != key)
+        fail($sformatf("the second lookup of key 0x%026h was not sampled at cycle %0d", key, first + 1));
+      cycles(LATENCY + 2);
+    endtask
+
     function logic [127:0] single_bit(int position);
       return 128'b1 << position;
     endfunction
@@ -1430,6 +1462,57 @@ package kura_tb_pkg;
         check_log();
         check_counters();
         do_update(OP_INSERT, target);
+        free_log();
+      end
+
+      // the same two reads with a second upset of the slot between them, in every way: the second read finds the
+      // slot uncorrectable, and its flag must reach the entry that the first read allocates
+      for (int way = 0; way < WAYS; way++) begin
+        key_list_t members = empty_family(16);
+        place_t place;
+        key_t target;
+        insert_all(members);
+        foreach (members[index])
+          if (model.find_in_table(members[index], place) && place.way == way && place.slot == 3 - way)
+            target = members[index];
+        plant_upset(target, single_bit(5 + way));
+        upset_between_reads(target, single_bit(9 + way));
+        wait_quiet();
+        check_log();
+        check_counters();
+        do_update(OP_INSERT, target);
+        free_log();
+      end
+
+      // Every log index is allocated by a lookup just after the insert of its key, while the engine's last write
+      // still names the entry's bucket and slot. The idle and lookup slots carry that write's address to the log
+      // with no entry write, so the entry must stay soft.
+      begin
+        key_t keys[$];
+        int free_entries = 0;
+        foreach (model.log_table[entry])
+          free_entries += model.log_table[entry].state == LOG_FREE;
+        if (free_entries != LOG_ENTRIES)
+          fail($sformatf("the log holds %0d entries before the stale write case", LOG_ENTRIES - free_entries));
+        while (keys.size() < LOG_ENTRIES) begin
+          key_t key = random_key();
+          bit fresh = buckets_empty(key);
+          foreach (keys[index])
+            fresh &= bucket_of(keys[index], 0) != bucket_of(key, 0);
+          if (fresh)
+            keys.push_back(key);
+        end
+        foreach (keys[index]) begin
+          do_update(OP_INSERT, keys[index]);
+          plant_upset(keys[index], single_bit(100 - index));
+          lookup_all('{keys[index]});
+        end
+        wait_quiet();
+        check_log();
+        check_counters();
+        foreach (keys[index])
+          send_update(OP_DELETE, keys[index]);
+        wait_quiet();
         free_log();
       end
 
