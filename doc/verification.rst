@@ -303,17 +303,14 @@ The bench takes these points as follows.
 Mutants and coverage
 --------------------
 
-Over the fifteen runs, 26 of 30 drawn mutants and 17 of 20 control mutants are caught, and the RTL reaches 99.6% of
-its lines and 99.1% of its branches. The mutants that survive are listed below.
+Over the twelve runs, 28 of 30 drawn mutants and 17 of 20 control mutants are caught, and the RTL reaches 99.5% of its
+lines (1,329 of 1,336) and 98.9% of its branches (433 of 438). The mutants that survive are listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no test catches it
-   * - ``kura_error_log``, forwarding of entry 0 to a read in the next slot
-     - Two reads of one bucket one slot apart report the same slots, so the lost mask update repeats one already made.
-       Only an upset landing between the two reads would show it.
    * - Read enable of the update queue's high half held high
      - The read address stays on the request that the queue's output holds until the engine takes it, so the extra
        reads return the same word.
@@ -325,18 +322,49 @@ its lines and 99.1% of its branches. The mutants that survive are listed below.
    * - Reset of the east strip's compare flags lost
      - The flags qualify only the results, answers and events of slots that the reset itself drops, so stale values
        reach no output.
-   * - ``kura_error_log``, the occupied, entry-write and way terms of ``write_match`` inverted for one entry
-     - Not found yet. The draw does not name the entry, and with the mutant on every log read of ``+test=stale_copy``,
-       whose last case gives each of the 16 entries its own entry write, returns the same words as without it.
    * - Reset of the aging memory's turn flag lost
      - The flag decides only which of a waiting ``AGING_LOW`` read and a waiting age request reads first. The order is
        free, since a bit goes to whichever reads it first, and no run makes both wait across a core reset.
 
-Four uncovered points remain. The ``default`` items of the state machines of ``kura_aging``, ``kura_scrubber`` and
-``kura_engine`` cannot be reached, since the state registers are reset and hold only their named codes. No run makes an age
-request wait for the aging memory's read port. The port is busy only while the clear of an ``AGING_LOW`` read waits
+Two mutants of ``kura_error_log`` that survived the earlier bench are caught by cases of ``+test=log``. The draw names
+neither the way nor the entry, so each case was run against a copy of the RTL, kept outside ``rtl/``, in which the
+mutation is switched on for one way or one entry at a time. Each case fails on its own on every such copy, and the run
+passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Outcome with the mutant
+   * - Forwarding of entry 0 to a read in the next slot lost in one way
+     - In every way, a key with a single upset is looked up in two back-to-back slots, and a second upset of the same
+       slot is planted for the macro edge that reads the first lookup (L3 of its slot). The first read allocates entry
+       0 with the corrected slot, and the second read finds the slot uncorrectable.
+     - Entry 0 reads with the uncorrectable flag clear in the case of the mutated way, for each of the four ways.
+   * - The occupied, entry-write and way terms of ``write_match`` inverted for one entry
+     - Sixteen keys from an empty log, each inserted into slot 0 of an empty way 0 bucket, given a single upset and
+       looked up before the next insert, so that entries 0 to 15 are allocated in turn while the engine's last write
+       still names the entry's bucket and slot. Every entry must stay soft.
+     - The mutated entry reads replace with an empty mask, for each of the 16 entries.
+
+The engine holds the bucket and slot of its last entry read or write, and every later lookup and idle slot carries them
+to the log with no entry write. The inverted match clears that slot from an entry of the same bucket. In the earlier
+tests the slot cleared in this way was the one that the entry's own write had cleared a cycle before, or a slot outside
+the entry's mask, so the log words did not change. With the earlier bench, ``+test=log`` and ``+test=restore`` failed
+on the copy only with the mutant on entries 0, 14 and 15.
+
+Five uncovered points remain. The ``default`` items of the state machines of ``kura_aging``, ``kura_scrubber`` and
+``kura_engine`` cannot be reached, since the state registers are reset and hold only their named codes. No run makes an
+age request wait for the aging memory's read port. The port is busy only while the clear of an ``AGING_LOW`` read waits
 for a cycle without a pipeline update, and the probe of the age request takes an idle slot, whose L9 cycle has no
-update, so the clear can be written in it.
+update, so the clear can be written in it. No run drops the request of an ``AGING_LOW`` read in the cycle its row
+arrives (state ``AGING_WAIT`` of ``kura_registers``), although the register port resets of ``reset_handshake`` aim at
+that cycle. A copy of the RTL that reports the branch showed it unreached in all twelve runs of the bench before the
+new log cases as well.
+
+The new cases cover every log entry in way 0 only. An entry write in another way to the same bucket index, which the way
+term of ``write_match`` decides, is not aimed at by these cases.
 
 Bank testbench
 --------------
