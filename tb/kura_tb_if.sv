@@ -5,6 +5,14 @@ interface kura_tb_if (
   input logic cfg_clk
 );
 
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // the bench class runs in ns, where $realtime reads whole units under Verilator
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
+
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 

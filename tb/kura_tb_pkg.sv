@@ -86,10 +86,15 @@ package kura_tb_pkg;
     int random_key_percent = 0;
     key_t lookup_pool[$];
     key_t lookup_script[$];
+    longint lookup_stop_cycle = -1;
     logic [7:0] next_tag = '0;
     logic [127:0] update_queue[$];
     bit update_enable = 1'b1;
     int status_ready_percent = 100;
+
+    // time of the last core edge, for aiming at a cfg_clk edge
+    longint core_edge_ps = 0;
+    longint core_period_ps = 0;
 
     // figures
     bit window_open = 1'b0;
@@ -198,7 +203,10 @@ package kura_tb_pkg;
 
     task core_edge();
       int outstanding_before = accepted - completed;
+      longint edge_ps = vif.now_ps();
       cycle++;
+      core_period_ps = edge_ps - core_edge_ps;
+      core_edge_ps = edge_ps;
 
       // resets
       if (!vif.rst_n) begin
@@ -382,7 +390,8 @@ package kura_tb_pkg;
         vif.lookup_key <= quiet_keys[$urandom_range(quiet_keys.size() - 1)];
         vif.lookup_tag <= next_tag;
         next_tag++;
-      end else if (lookup_percent != 0 && $urandom_range(99) < lookup_percent) begin
+      end else if (lookup_percent != 0 && (lookup_stop_cycle < 0 || cycle < lookup_stop_cycle) &&
+                   $urandom_range(99) < lookup_percent) begin
         vif.lookup_valid <= 1'b1;
         if (lookup_pool.size() == 0 || $urandom_range(99) < random_key_percent)
           vif.lookup_key <= random_key();
@@ -2516,6 +2525,123 @@ package kura_tb_pkg;
       cfg_busy = 1'b0;
     endtask
 
+    // Core cycles from the first edge that samples no lookup to the edge that reads a waiting AGING_LOW row: the
+    // last hit's update, the clear of the read before it, then the read. A figure of the design as built.
+    localparam int ROW_READ_DELAY = 13;
+
+    // cfg_clk edges from the aiming edge to the edge that samples cfg_req low
+    localparam int DROP_EDGES = 8;
+
+    // A waiting AGING_LOW read whose request falls with the core edge that reads its row. The hits stop at a cycle
+    // aimed at the second core edge after the front end samples cfg_req low, which is the last edge that sees the
+    // request high, so the read takes its row offset cycles from that edge. Each offset runs in five bins of the
+    // phase between that cfg_clk edge and the next core edge.
+    task drop_as_row_arrives(key_t keys[$], int row);
+      key_t early_keys[$] = keys[0:5];
+      bit covered[5][5];
+      int performed = 0;
+      int dropped = 0;
+
+      for (int trial = 0; trial < 25; trial++) begin
+        int offset = trial % 5 - 2;
+        int bin = trial / 5;
+        logic [31:0] low;
+        logic [31:0] answer;
+        logic [31:0] want;
+        longint phase_ps = -1;
+        bit answered = 1'b0;
+
+        // every bit set, then hits on six keys only, so the first read's clear takes the other two
+        lookup_pool = keys;
+        random_key_percent = 0;
+        lookup_percent = 100;
+        cycles(30);
+        lookup_pool = early_keys;
+        cycles(20);
+        want = model.aging_row(row);
+        cfg_read(ADDR_AGING + 16'(2 * row), low);
+        if (low !== want)
+          fail($sformatf("aging row %0d read during hits gave 0x%08h, expected 0x%08h", row, low, want));
+        void'(model.aging_read_low(row));
+
+        fork
+          begin
+            cfg_read(ADDR_AGING + 16'(2 * row), answer);
+            answered = cfg_acked;
+          end
+          begin
+            longint cfg_period_ps;
+            longint start_ps;
+            int waited = 0;
+            repeat (12) @(posedge vif.cfg_clk);
+            start_ps = vif.now_ps();
+            @(posedge vif.cfg_clk);
+            cfg_period_ps = vif.now_ps() - start_ps;
+
+            // aiming edge: the fall lands in the wanted phase bin, clear of a core edge
+            while (phase_ps < 0 && waited < 20) begin
+              longint fall_ps;
+              longint steps;
+              longint phase;
+              @(posedge vif.cfg_clk);
+              waited++;
+              fall_ps = vif.now_ps() + DROP_EDGES * cfg_period_ps;
+              steps = (fall_ps - core_edge_ps) / core_period_ps + 1;
+              phase = core_edge_ps + steps * core_period_ps - fall_ps;
+              if (phase > 20 && phase < core_period_ps - 20 && (phase - 1) * 5 / core_period_ps == bin) begin
+                phase_ps = phase;
+                lookup_stop_cycle = cycle + steps + 1 + offset - ROW_READ_DELAY;
+              end
+            end
+            if (phase_ps < 0)
+              fail($sformatf("no cfg_clk edge in phase bin %0d", bin));
+            repeat (DROP_EDGES - 2) @(posedge vif.cfg_clk);
+            cfg_reset(1 + trial % 3);
+          end
+        join
+        lookup_percent = 0;
+        lookup_stop_cycle = -1;
+
+        cfg_write_word(ADDR_CONTROL, 32'(trial % 2));
+        model.scrub_enable = trial % 2;
+        cfg_expect(ADDR_CONTROL, 32'(trial % 2), "CONTROL written just after a register port reset");
+        wait_quiet();
+
+        // A read whose row was read while its request was still high is performed, and its clear stands although
+        // its cfg_ack never rose. One whose request had fallen by the edge after leaves the row and AGING_HIGH.
+        if (offset < 0) begin
+          want = model.aging_read_low(row);
+          if (answered && answer !== want)
+            fail($sformatf("aging row %0d read as its request fell gave 0x%08h, expected 0x%08h", row, answer,
+                           want));
+          performed++;
+        end else begin
+          if (answered)
+            fail($sformatf("an AGING_LOW read whose request fell %0d cycles before its row was read was answered",
+                           offset));
+          dropped++;
+        end
+        covered[offset + 2][bin] = phase_ps >= 0;
+        cfg_read(ADDR_AGING + 16'(2 * row + 1), low);
+        if (low !== model.aging_high)
+          fail($sformatf("AGING_HIGH after a read cut at offset %0d (phase %0d ps) reads 0x%08h, expected 0x%08h",
+                         offset, phase_ps, low, model.aging_high));
+        want = model.aging_read_low(row);
+        cfg_read(ADDR_AGING + 16'(2 * row), low);
+        cfg_read(ADDR_AGING + 16'(2 * row + 1), answer);
+        if (low !== want || answer !== model.aging_high)
+          fail($sformatf("aging row %0d after a read cut at offset %0d (phase %0d ps) reads 0x%08h_%08h, expected %s",
+                         row, offset, phase_ps, answer, low, $sformatf("0x%08h_%08h", model.aging_high, want)));
+        check_aging_row(row);
+      end
+
+      foreach (covered[offset, bin])
+        if (!covered[offset][bin])
+          fail($sformatf("offset %0d was not run in phase bin %0d", offset - 2, bin));
+      $display("reset_handshake: reads whose request fell as their row was read, %0d performed and %0d dropped",
+               performed, dropped);
+    endtask
+
     task run_reset_handshake();
       key_t keys[$];
       int row;
@@ -2638,6 +2764,8 @@ package kura_tb_pkg;
       end
       $display("reset_handshake: reads abandoned as their row was read left %0d rows kept and %0d cleared", read_kept,
                read_cleared);
+
+      drop_as_row_arrives(keys, row);
 
       // an ID read abandoned by a short reset at every edge of its handshake, and a CONTROL read right after
       for (int trial = 0; trial < 16; trial++) begin
