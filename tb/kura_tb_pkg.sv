@@ -1498,6 +1498,7 @@ package kura_tb_pkg;
       // with no entry write, so the entry must stay soft.
       begin
         key_t keys[$];
+        key_t fillers[$];
         int free_entries = 0;
         foreach (model.log_table[entry])
           free_entries += model.log_table[entry].state == LOG_FREE;
@@ -1508,6 +1509,11 @@ package kura_tb_pkg;
           bit fresh = buckets_empty(key);
           foreach (keys[index])
             fresh &= bucket_of(keys[index], 0) != bucket_of(key, 0);
+
+          // the same bucket index must be empty in the other ways too, for the writes below
+          for (int way = 1; way < WAYS; way++)
+            for (int slot = 0; slot < SLOTS; slot++)
+              fresh &= model.row[way][bucket_of(key, 0)][slot] == '0;
           if (fresh)
             keys.push_back(key);
         end
@@ -1519,8 +1525,46 @@ package kura_tb_pkg;
         wait_quiet();
         check_log();
         check_counters();
+
+        // An entry write in way 1, 2 or 3 to slot 0 of every entry's bucket index, which must leave the entry soft.
+        // A family whose buckets are empty fills its buckets in the lower ways, and its next member takes slot 0 of
+        // the wanted way.
+        foreach (keys[index]) begin
+          int way = 1 + index % 3;
+          key_t base;
+          key_list_t members;
+          place_t place;
+          bit fresh;
+          int tries = 0;
+
+          // the family stays clear of every entry's bucket index in the ways that it fills
+          do begin
+            base = random_key();
+            tries++;
+            fresh = bucket_of(base, way) == bucket_of(keys[index], 0) && buckets_empty(base, 4'b1111 >> (3 - way));
+            foreach (keys[other])
+              for (int lower = 0; lower < way; lower++)
+                fresh &= bucket_of(base, lower) != bucket_of(keys[other], 0);
+          end while (!fresh && tries < 1000000);
+          if (!fresh) begin
+            fail($sformatf("no family found for log key %0d in way %0d", index, way));
+            continue;
+          end
+          members = family(base, 4 * way + 1);
+          insert_all(members);
+          if (!model.find_in_table(members[$], place) || place.way != way || place.slot != 0 ||
+              place.bucket != bucket_of(keys[index], 0))
+            fail($sformatf("the last key of the family for log key %0d is not in slot 0 of its way %0d bucket", index,
+                           way));
+          fillers = {fillers, members};
+        end
+        wait_quiet();
+        check_log();
+        check_counters();
         foreach (keys[index])
           send_update(OP_DELETE, keys[index]);
+        foreach (fillers[index])
+          send_update(OP_DELETE, fillers[index]);
         wait_quiet();
         free_log();
       end
