@@ -131,11 +131,15 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
      - R1
    * - ``log``
      - A write-back that skips a slot rewritten after its scrub read, in every way, and a write in the slot right
-       after the scrub read (both with slot plans). Two reads of one bucket in back-to-back slots in every way. Soft, an
-       insert to another slot (still soft), replace after the write-back, hard on a second upset, a hard entry that
-       survives a register write, replace by entry writes covering the mask, the uncorrectable flag, one read that
-       finds one way's entry and takes the last free entry for another, a full log with the dropped count and no
-       flag set by a dropped event, a freed entry reused, and the corrected and dropped counters saturated.
+       after the scrub read (both with slot plans). Two reads of one bucket in back-to-back slots in every way, first
+       as they are and then with a second upset of the slot landing between their macro reads. All 16 log indexes
+       allocated in turn by a lookup while the engine's last write still names the entry's bucket and slot, and then
+       an insert into slot 0 of each entry's bucket index in way 1, 2 or 3, after which every entry must still be
+       soft. Soft, an insert to another slot (still soft), replace after the write-back, hard on a second upset, a
+       hard entry that survives a register write, replace by entry writes covering the mask, the uncorrectable flag,
+       one read that finds one way's entry and takes the last free entry for another, a full log with the dropped
+       count and no flag set by a dropped event, a freed entry reused, and the corrected and dropped counters
+       saturated.
      - R1, R2, R12
    * - ``aging``
      - Bits in both halves of their rows, a row read during a stream of hits to one of its bits (the hit after the read
@@ -178,7 +182,9 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        first edge after the reset while the hits go on. The write must take effect and the reads return current
        data, and after the hits stop the row still holds every hit since the first read. Then 40 resets of 1 to 3 edges
        with the hits stopping from about 18 cycles before to 22 cycles after the reset begins, so that the second read
-       takes its row near the fall of its request, each followed at once by a ``CONTROL`` write and read. Then 16
+       takes its row near the fall of its request, each followed at once by a ``CONTROL`` write and read. Then 25
+       reads whose request falls within two core cycles either side of the edge that is to read their row, in five
+       phase bins (see Request falling as the row is read). Then 16
        ``ID`` reads cut by a reset of 1 or 2 edges at every edge of their handshake, each followed by a ``CONTROL``
        read. Then a ``CONTROL`` write whose request rises during a register port reset, and 12 core resets at 0 to
        33 cycles after the rise of a ``CONTROL`` write whose request stays high for 150 edges after ``cfg_ack``. A
@@ -207,8 +213,8 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
 R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. A bench may have twelve runs at
 most, so the last three cases go on inside earlier runs after those runs' own checks: ``+test=reset_core`` continues
 with ``reset_handshake``, ``+test=restore`` with ``stale_copy`` and ``+test=aging`` with ``age``. Each can still be run
-alone under its own name. The twelve runs take about 59 s with the build in the sign-off bench check (Verilator at
-0.833 ns).
+alone under its own name. The bench check of the sign-off run on commit ad49c30 took 146 s with its build (Verilator
+at 0.833 ns, applied as 0.834 ns).
 
 Slot plans
 ----------
@@ -221,6 +227,26 @@ plans rest on two figures of the design as built: the engine's write can take sl
 earliest, and a write-back can go no earlier than eight slots after its scrub read. The test reads the cycle of the
 request's status word and fails when the write missed its planned slot, so a change of the pipeline shows as a
 failed plan and never as a silent pass.
+
+Request falling as the row is read
+----------------------------------
+
+A waiting ``AGING_LOW`` read takes its row in the cycle after the clear of the read before it is written, and that
+clear waits for the first cycle with no hit. The case in ``reset_handshake`` stops the hits so that the read takes its
+row at a chosen core edge. The request to the core side falls at the second core edge after the ``cfg_clk`` edge that
+samples ``cfg_req`` low, so that second edge is the last one at which the core side sees the request high. The bench
+finds it from the edge times of both clocks and stops the hits 13 cycles before the edge at which the read is to take
+its row. The 13 cycles (the last hit's update, the clear and the read) are a figure of the design as built.
+
+Offsets of -2 to +2 cycles from that edge are each run once in five bins of the phase from the ``cfg_clk`` edge to the
+next core edge, 25 reads in all, each cut by a register port reset of 1 to 3 edges. A read that takes its row at
+offset -1 or earlier finds its request still high when the row arrives. It is performed, so its clear stands and
+``AGING_HIGH`` takes the upper half of the row, although ``cfg_ack`` never rises. At offset 0 the request has fallen
+when the row arrives (state ``AGING_WAIT`` of ``kura_registers``), and at +1 and +2 it falls before the row is read.
+These reads are dropped, and the row and ``AGING_HIGH`` keep their values. Between the first read of the row and the
+cut one only six of the eight keys are hit, so the first read's clear takes the bits of the other two. A read of
+``AGING_HIGH`` and two reads of the row follow, and each must match the model, so every bit is returned by exactly one
+read. A change of the 13-cycle figure shows as a failure at offset -1 or 0, never as a silent pass.
 
 Upsets during a chain
 ---------------------
@@ -296,15 +322,18 @@ The bench takes these points as follows.
 * An age request that finds its key in the stash sets the stash bit of the status word as a find does.
 * An ``AGING_LOW`` read whose request falls as the core side takes its row may leave the row cleared or not, unless
   ``cfg_ack`` rose for it, because whether the core side had found the request still high cannot be seen at the
-  ports.
+  ports. Only the case of section Request falling as the row is read, which aims at exact core edges, requires one
+  outcome.
 * The requester drops ``cfg_req`` with its own reset, and waits for ``cfg_ack`` to be low before every request, also
   after a register port reset, when ``cfg_ack`` can stay high until the reset has passed the synchronizer.
 
 Mutants and coverage
 --------------------
 
-Over the twelve runs, 28 of 30 drawn mutants and 17 of 20 control mutants are caught, and the RTL reaches 99.5% of its
-lines (1,329 of 1,336) and 98.9% of its branches (433 of 438). The mutants that survive are listed below.
+Over the twelve runs, 28 of 30 drawn mutants and 17 of 20 control mutants are caught, and the RTL reaches 99.6% of its
+lines (1,330 of 1,336) and 99.1% of its branches (434 of 438). These figures are from the sign-off run on commit
+ad49c30, which has the case of section Request falling as the row is read but not yet the writes in ways 1 to 3 of
+``+test=log``. The mutants that survive are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +355,10 @@ lines (1,329 of 1,336) and 98.9% of its branches (433 of 438). The mutants that 
      - The flag decides only which of a waiting ``AGING_LOW`` read and a waiting age request reads first. The order is
        free, since a bit goes to whichever reads it first, and no run makes both wait across a core reset.
 
-Two mutants of ``kura_error_log`` that survived the earlier bench are caught by cases of ``+test=log``. The draw names
-neither the way nor the entry, so each case was run against a copy of the RTL, kept outside ``rtl/``, in which the
-mutation is switched on for one way or one entry at a time. Each case fails on its own on every such copy, and the run
-passes on the RTL.
+Two mutants of ``kura_error_log`` that survived the earlier bench are caught by cases of ``+test=log``, and two faults
+that the draw has not named are caught by later cases. The draw names neither the way nor the entry, so each case was
+run against a copy of the RTL, kept outside ``rtl/``, in which the mutation is switched on for one way or one entry at
+a time. Each case fails on its own on every such copy, and the run passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +376,16 @@ passes on the RTL.
        looked up before the next insert, so that entries 0 to 15 are allocated in turn while the engine's last write
        still names the entry's bucket and slot. Every entry must stay soft.
      - The mutated entry reads replace with an empty mask, for each of the 16 entries.
+   * - ``write_match`` of one entry matching an entry write in any way
+     - The same sixteen entries, then for each entry an insert that writes slot 0 of its bucket index in way 1, 2 or
+       3. The key is the next member of a family whose buckets in the lower ways were filled first. Every entry must
+       stay soft.
+     - The mutated entry reads replace with an empty mask, for each of the 16 entries. The bench before this case
+       passed on all 16 copies.
+   * - An ``AGING_LOW`` read whose request has fallen in state ``AGING_WAIT`` still writes its clear
+     - ``reset_handshake``, as in section Request falling as the row is read.
+     - At offset 0 the row reads cleared and ``AGING_HIGH`` holds the cut read's upper half, in each of the five phase
+       bins. The other offsets pass.
 
 The engine holds the bucket and slot of its last entry read or write, and every later lookup and idle slot carries them
 to the log with no entry write. The inverted match clears that slot from an entry of the same bucket. In the earlier
@@ -354,17 +393,27 @@ tests the slot cleared in this way was the one that the entry's own write had cl
 the entry's mask, so the log words did not change. With the earlier bench, ``+test=log`` and ``+test=restore`` failed
 on the copy only with the mutant on entries 0, 14 and 15.
 
-Five uncovered points remain. The ``default`` items of the state machines of ``kura_aging``, ``kura_scrubber`` and
+Four uncovered points remain. The ``default`` items of the state machines of ``kura_aging``, ``kura_scrubber`` and
 ``kura_engine`` cannot be reached, since the state registers are reset and hold only their named codes. No run makes an
 age request wait for the aging memory's read port. The port is busy only while the clear of an ``AGING_LOW`` read waits
 for a cycle without a pipeline update, and the probe of the age request takes an idle slot, whose L9 cycle has no
-update, so the clear can be written in it. No run drops the request of an ``AGING_LOW`` read in the cycle its row
-arrives (state ``AGING_WAIT`` of ``kura_registers``), although the register port resets of ``reset_handshake`` aim at
-that cycle. A copy of the RTL that reports the branch showed it unreached in all twelve runs of the bench before the
-new log cases as well.
+update, so the clear can be written in it.
 
-The new cases cover every log entry in way 0 only. An entry write in another way to the same bucket index, which the way
-term of ``write_match`` decides, is not aimed at by these cases.
+The drop of a request in state ``AGING_WAIT`` of ``kura_registers`` is no longer uncovered, and the coverage of the
+sign-off run on ad49c30 does not list it. A copy of the RTL that reports the branch shows it taken at offset 0 of the
+case in every phase bin, five times in ``+test=reset_core``, and at no other offset. The 40 resets of
+``reset_handshake`` before that case reach it once when ``+test=reset_handshake`` runs alone and never in
+``+test=reset_core``, because their offset from the fall of the request also depends on the phase of the two clocks,
+which they do not set.
+
+The state ``AGING_WAIT`` is left for ``ACKNOWLEDGE`` in place of ``IDLE`` on a copy of the RTL that was run with
+``reset_handshake`` and ``reset_core``, and both pass. The aging memory still cancels the clear, and the acknowledge
+lasts one core cycle while the register port is in reset, where ``cfg_ack`` is held low and no new request is passed
+while the synchronized acknowledge is high. An acknowledge raised for a dropped read therefore cannot be seen at the
+ports.
+
+The new writes of ``+test=log`` give each entry one other way only (way 1, 2 or 3 by entry), so a fault in the match of
+one pair of ways is aimed at for some entries only.
 
 Bank testbench
 --------------
