@@ -62,7 +62,8 @@ build/$(2)/5_cts.odb: build/$(2)/5_1_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/c
 	cat build/$(2)/reports/5_cts_macro_clocks.rpt build/$(2)/reports/5_cts_summary.rpt
 
 # global routing is judged from its own report before the detailed router starts
-build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl
+build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/clock_drivers.tcl \
+    flow/report.tcl
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/global_route.tcl > build/$(2)/6_1_grt.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_1_grt.log; exit 1; }
 	grep -A 12 "Final congestion report" build/$(2)/6_1_grt.log | tail -n 11
@@ -76,7 +77,8 @@ build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
 ifeq ($$($(2)_ECO),yes)
 # hold ECO on the routed database, for a level whose settings set eco_hold_margin
 # Sign-off judges hold at the typical corner too, so the ECO repairs it there as well.
-build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) flow/eco.tcl flow/report.tcl
+build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) flow/eco.tcl flow/clock_drivers.tcl \
+    flow/report.tcl
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/eco.tcl > build/$(2)/6_3_eco.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_3_eco.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_3_eco.log | tail -n 1

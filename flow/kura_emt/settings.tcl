@@ -86,3 +86,7 @@ set hold_margin 10
 set hold_buffer_percent 20
 set route_setup_margin 5
 set max_wire_length 80
+
+# ties and clock drivers at global route: every tie load gets its own tie cell, and clock gates and buffers whose
+# loads see more than this slew (ps, slow corner) are moved up a size
+set clock_driver_slew 90

@@ -49,8 +49,8 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
 | Top setup at SS at global route | 0 at sign-off | -18.5 ps after the first repair (3 endpoints) | top-F, cafbd38 |
 | Top port register skew | 41.65 ps (5%) | 37.1 ps SS, 45.3 ps FF (placement wires), open | top-F, cafbd38 |
 | Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-E, 8c96057 |
-| Coverage, lines and branches | 90% | 99.5%, 98.9% (top); 100% (bank) | sign-off coverage, bce164d and bbba9fb |
-| Mutants | 26 of 30, 14 of 20 control | 26, 17 (top); 29, 17 (bank) | sign-off mutants, bce164d and bbba9fb |
+| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, ad49c30 and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, ad49c30 and bbba9fb |
 | Placed cells, SRAMs | about 112,000, 35 | 83,065 at placement, 35 | target check, 6878d68 |
 | Top hold, transition, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
 
