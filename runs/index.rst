@@ -225,3 +225,15 @@ figure.
      - 45,819 (clock tree)
      - 6,257 (cells, clock tree)
      - Top scan, clock tree and global route
+   * - top-G
+     - kura_emt
+     - 15be9ea, clock tree of top-F
+     - global route; detailed route cut off
+     - -51.2 (global route, end of stage)
+     - -219.4
+     - +9.6 (FF, global route)
+     - 0
+     - -
+     - 49,365 (global route)
+     - -
+     - Top scan, clock tree and global route

@@ -310,6 +310,38 @@ cells in the channels are a small part of the gap between placement and routed w
 The placed worst path of run top-F is ``u_east.bank_hit[0]`` into ``u_east.aging_update[8]``, about 200 um from the
 trunk to the east strip and five gates of the merge, which the clock tree stage repairs.
 
+Run top-G: clock leaves and the global route stage to its end
+--------------------------------------------------------------
+
+Run top-G started from run top-F's clock-tree database with commit 15be9ea, whose route preparation moves every clock
+buffer that stands more than 15 um from the centroid of its loads to that centroid before global routing. On top-F's
+clock-tree database it moved 12 buffers (the worst by 54.9 um), and the worst register clock pin slew at SS on
+placement wires fell from 81.9 ps, with 21 pins over the 60 ps limit, to 52.0 ps with none over.
+
+The global route stage then ran to its end in 84 minutes at 8 threads, with no overflow. The first timing repair
+took the worst setup at SS from -252.8 ps to -15.6 ps, hold repair took the worst hold from -38.3 ps on 726 endpoints
+to +10 ps, and the second round went from -91.9 ps to -22.0 ps. The stage's own summary on global-route wires:
+
+.. code-block:: text
+
+   worst setup at SS      -51.2 ps, TNS -219.4 ps
+   worst hold at FF        +9.6 ps (5 endpoints under 10 ps)
+   nets over 80 ps         230
+   clock pin slew at SS    60.6 ps
+   slew violations         71
+   cells 49,365, clock buffers 714, hold buffers 8.6% of cell area
+
+The worst path, ``u_front.read_key[35]`` into ``u_bank3/read_key[35]`` at -43.6 ps, crosses the die through about 17
+buffers, and the bank view's setup time at its pin is 183 ps. Of the 71 slew violations, the worst were a tie net
+(one ``TIELOx1`` in ``u_engine`` driving 7 pins up to 140 um apart, 399 ps), the outputs of ``ICGx1`` clock gates
+into their first branch buffer (60 to 125 ps), one ``BUFx12f`` driving 18 leaf buffers (139.8 ps), a few trunk
+segments (60 to 84 ps) and one long-wire buffer input (286 ps). Commit e255a90 gives each tie load a tie cell of its
+own and moves clock gates and clock buffers up a size where their loads see more than 90 ps at SS, at the start of the
+global route stage's repair.
+
+Detailed routing of run top-G started at 15:12 (10,253 violations at 40% of its first iteration after 12 minutes)
+and ended when its machine was replaced, with the build folder. It left no routed database.
+
 Open
 ----
 
