@@ -104,6 +104,51 @@ dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
 }
 puts "cells moved to SLVT: $swaps"
 
+# drivers of nets over the slew limit
+# The ECO's reroute can lengthen a net enough to take its loads a few ps over the SDC's transition limit at SS. The
+# net's driver moves to SLVT, which keeps the footprint and the wires, where swap_is_safe allows it.
+set slew_swaps 0
+if {[info exists swap_slew_limit]} {
+  set slew_setup [setup_endpoints $swap_setup_guard]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set worst 0
+    foreach term [$net getITerms] {
+      set worst [expr {max($worst, [get_property [get_pins [$term getName]] slew_max])}]
+    }
+    if {$worst <= $swap_slew_limit} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set faster [$db findMaster [regsub {_(R|L)$} [$master getName] _SL]]
+    if {$faster eq "NULL" || [$faster getName] eq [$master getName] || [$master isSequential]
+        || [string match clkbuf* $name] || [$faster getWidth] != [$master getWidth]} {
+      puts [format "over the slew limit: %s %.1f ps, driver %s %s kept" [$net getName] $worst $name [$master getName]]
+      continue
+    }
+    replace_cell $name [$faster getName]
+    set after 0
+    foreach term [$net getITerms] {
+      set after [expr {max($after, [get_property [get_pins [$term getName]] slew_max])}]
+    }
+    if {$after >= $worst || ![swap_is_safe $slew_setup]} {
+      replace_cell $name [$master getName]
+      puts [format "over the slew limit: %s %.1f ps, driver %s %s: swap rejected" [$net getName] $worst $name \
+        [$master getName]]
+      continue
+    }
+    incr slew_swaps
+    set slew_setup [setup_endpoints $swap_setup_guard]
+    puts [format "  %s %s to %s for slew: %s %.1f to %.1f ps" $name [$master getName] [$faster getName] \
+      [$net getName] $worst $after]
+  }
+}
+puts "drivers moved to SLVT for slew: $slew_swaps"
+
 # endpoints still under the guard
 dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
   puts [format "under the guard: %s %.1f ps" $endpoint $slack]

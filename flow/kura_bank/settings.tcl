@@ -87,3 +87,5 @@ set eco_setup_margin 2
 # ECO left at its 2 ps setup guard are taken back to 1.5 ps by SLVT swaps on the routed wires.
 set swap_setup_guard 1.5
 set swap_hold_floor 3
+# the SDC's transition limit (ps): drivers of nets over it on the ECO's wires are moved to SLVT
+set swap_slew_limit 120
