@@ -480,3 +480,35 @@ stamp. The final report matches bank-K's figures:
    slow          1.5        0.0     22.7              0              0
    fast         92.9        0.0      4.7             35              1
    cells 17472, area 2476.5 um2, clock buffers 399, hold buffers 2954 (9.1% of cell area)
+
+Run bank-L: the rebuild on a replaced machine
+---------------------------------------------
+
+The machine that held bank-K's build folder was replaced, so the bank was built again by ``make bank-final`` from an
+empty build folder at eight threads (commit 6a24bb1 with the flow of e255a90, whose changes leave the bank's stages
+alone). It took 53 minutes. Synthesis gave the same 10,111 cells, but the placed and routed result differs from
+bank-K's: 17,339 cells in place of 17,472, with 2,838 hold buffers in place of 2,954. The flow is unchanged for the
+bank, so the new machine's tools place and route this design differently; bank-K's identical rebuild was made on the
+old machine.
+
+Its first whole sign-off run failed one check, electrical: two nets of slot 0 (``repaired_row[87]`` and
+``repaired_row[110]``, each an ``XNOR2x2`` driving two flops) reached 124.6 and 123.9 ps at SS on the ECO's rerouted
+wires, against the 120 ps limit, and the flow's own report counted the same 6 pins. Commit 2c60336 lets the swap stage
+move the driver of any net over the SDC's transition limit to SLVT, under the same hold and setup guards as its other
+swaps; both drivers moved, to 89.7 and 89.1 ps, and the LEF and the three timing views written from the new final
+database are byte for byte the same as before the fix, so the top, already placed on them, needed no rerun. The whole
+run on the result:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 548 s
+   SIGNOFF PASS kura_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup at SS is +1.75 ps (``read_key[91]`` into ``key_l2[91]``), hold +21.4, +11.5 and +4.6 ps at SS, TT and FF, the
+static drop 0.460% (VDD) and 0.356% (VSS), and the port register skew 20.8 ps at SS. The project's own checks on the
+same database: SLVT 18.2% of 17,339 cells, hold buffers 8.81% of cell area, utilization 52.00% at the floorplan, and
+port register skew 22.5 ps at SS and 19.1 ps at FF from the mean. Revision B margin (the flow's own report): 173 nets
+over 80 ps, and 62 hold endpoints under 10 ps at FF, of which 2 are under 5 ps.

@@ -213,6 +213,18 @@ figure.
      - 17,472
      - 2,476 (cells)
      - Bank back end and first sign-off run
+   * - bank-L
+     - kura_bank
+     - 2c60336
+     - sign-off, SIGNOFF PASS
+     - +1.75
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 17,339
+     - 2,467 (cells)
+     - Bank back end and first sign-off run
    * - top-F
      - kura_emt
      - cafbd38, synthesis of top-E

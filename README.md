@@ -9,7 +9,7 @@ stash, the insert and cuckoo-move engine, the scrubber, the error log, the aging
 
 <img src="runs/kura_bank_final.png" width="150" alt="routed kura_bank">
 
-The routed bank partition (run bank-K): each slot's select, correction and compare logic sits in the channel between
+The routed bank partition (run bank-L): each slot's select, correction and compare logic sits in the channel between
 its face-to-face pair of SRAMs.
 
 ## Status
@@ -19,9 +19,11 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
   reason from a report, a review row or a failing test, and is recorded as an engineering change.
-- `kura_bank` passes every check of its whole sign-off run (run bank-K, flow at fdef9d5), and the run with `--record`
-  wrote its row of `runs/signoff.csv`. Its hold was closed by a scripted engineering change stage on the routed
-  database (`6_3_eco`) and a threshold voltage swap stage (`6_4_swap`) after it.
+- `kura_bank` passes every check of its whole sign-off run (run bank-L, flow at 2c60336, rebuilt from an empty build
+  folder on a replaced machine), and the run with `--record` wrote its row of `runs/signoff.csv`. Its hold was closed
+  by a scripted engineering change stage on the routed database (`6_3_eco`) and a threshold voltage swap stage
+  (`6_4_swap`) after it, which also moves the drivers of nets over the transition limit to SLVT. The earlier sign-off
+  of run bank-K (flow at fdef9d5) was made on the replaced machine, whose tools placed the same flow differently.
 - `kura_emt` has been through scan (eight core chains of 754 to 756 flops), its own clock tree (design review R10) and
   a global route with no overflow (runs top-E and top-F). In top-E the fence stage had left the bank result
   registers in the south strip, 240 um around the banks, and timing on routed wires started at -315.6 ps. With that
@@ -35,15 +37,15 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
 | --- | --- | --- | --- |
 | Lookups per cycle (workload) | at least 1.0 | 1.0 | sign-off bench, bce164d |
 | Lookup latency | at most 12 cycles | 10 | sign-off bench, bce164d |
-| Bank setup at SS, routed | 0 | +1.8 ps | bank-K, fdef9d5 |
-| Bank hold at SS, TT, FF, routed | 0 | +22.7, +11.3, +4.7 ps | bank-K, fdef9d5 |
-| Bank port register skew | 41.65 ps (5%) | 22.6 ps (sign-off); own script 25.3 ps SS, 19.8 ps FF | bank-K, fdef9d5 |
-| Bank static IR drop | 1.0% | 0.449% (VDD), 0.361% (VSS) | bank-K, fdef9d5 |
-| Bank DRC, LVS, routing, antennas | clean | clean | bank-K, fdef9d5 |
-| Bank SLVT share | at most 32% | 18.8% | target check, bank-K |
-| Bank hold buffers | under 10% of cell area | 9.10% | target check, bank-K |
-| Bank starting utilization | 52% | 52.0% | target check, bank-K |
-| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with its record row | bank-K, fdef9d5, run at 6fed540 |
+| Bank setup at SS, routed | 0 | +1.75 ps | bank-L, 2c60336 |
+| Bank hold at SS, TT, FF, routed | 0 | +21.4, +11.5, +4.6 ps | bank-L, 2c60336 |
+| Bank port register skew | 41.65 ps (5%) | 20.8 ps (sign-off); own script 22.5 ps SS, 19.1 ps FF | bank-L, 2c60336 |
+| Bank static IR drop | 1.0% | 0.460% (VDD), 0.356% (VSS) | bank-L, 2c60336 |
+| Bank DRC, LVS, routing, antennas | clean | clean | bank-L, 2c60336 |
+| Bank SLVT share | at most 32% | 18.2% | target check, bank-L |
+| Bank hold buffers | under 10% of cell area | 8.81% | target check, bank-L |
+| Bank starting utilization | 52% | 52.0% | target check, bank-L |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 27 with `--record`, which wrote its row | bank-L, 2c60336 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
 | Top setup at SS after the clock tree | 0 at sign-off | -2.4 ps (placement wires) | top-F, cafbd38 |
 | Top setup at SS at global route | 0 at sign-off | -18.5 ps after the first repair (3 endpoints) | top-F, cafbd38 |
