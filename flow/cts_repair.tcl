@@ -61,6 +61,17 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# ties and clock drivers, for a level that sets clock_driver_slew
+# Made in the global route stage, before or after global routing, these edits left its parasitics inconsistent
+# (EST-0104 in the design repair that follows), so they end this stage, whose database that stage reads afresh.
+if {[info exists clock_driver_slew]} {
+  source flow/clock_drivers.tcl
+  repair_ties_and_clock_drivers $clock_driver_slew
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 write_db $build_dir/5_cts.odb
 
 # reports

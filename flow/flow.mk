@@ -56,14 +56,14 @@ build/$(2)/5_1_cts.odb: build/$(2)/4_scan.odb $$($(2)_SDC) $$($(2)_COMMON) flow/
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/cts.tcl > build/$(2)/5_1_cts.log 2>&1 \
 	  || { tail -n 20 build/$(2)/5_1_cts.log; exit 1; }
 
-build/$(2)/5_cts.odb: build/$(2)/5_1_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/cts_repair.tcl flow/report.tcl
+build/$(2)/5_cts.odb: build/$(2)/5_1_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/cts_repair.tcl flow/clock_drivers.tcl \
+    flow/report.tcl
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/cts_repair.tcl > build/$(2)/5_cts.log 2>&1 \
 	  || { tail -n 20 build/$(2)/5_cts.log; exit 1; }
 	cat build/$(2)/reports/5_cts_macro_clocks.rpt build/$(2)/reports/5_cts_summary.rpt
 
 # global routing is judged from its own report before the detailed router starts
-build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/clock_drivers.tcl \
-    flow/report.tcl
+build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/global_route.tcl > build/$(2)/6_1_grt.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_1_grt.log; exit 1; }
 	grep -A 12 "Final congestion report" build/$(2)/6_1_grt.log | tail -n 11

@@ -4,7 +4,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
-source flow/clock_drivers.tcl
 
 # a level whose blocks leave no east-west layer over them clears its nets first
 if {[file exists flow/$level/route_prepare.tcl]} {
@@ -35,9 +34,6 @@ proc reroute_changes {} {
   estimate_parasitics -global_routing
 }
 
-if {[info exists clock_driver_slew]} {
-  repair_ties_and_clock_drivers $clock_driver_slew
-}
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 reroute_changes
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
