@@ -25,15 +25,6 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [$inst getMaster]
 }
 
-# design repair on extracted wires, for a level whose settings set eco_clock_slew
-source flow/clock_drivers.tcl
-if {[info exists eco_clock_slew]} {
-  repair_ties_and_clock_drivers $eco_clock_slew
-  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  report_checks -path_delay max -format end -group_path_count 3
-}
-
 # hold repair on extracted wires
 set hold_margin $eco_hold_margin
 repair_hold $eco_setup_margin
