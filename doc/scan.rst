@@ -96,10 +96,11 @@ level by about 1%.
 Shift simulation
 ----------------
 
-``scripts/scan_shift.sh`` simulates the stitched netlist in Verilator with ``tb/kura_scan_shift_tb.sv``. Cell models
-are built by Yosys from the slow Liberty of the three threshold voltages, except the clock gate, whose latch model is
-in the testbench. The SRAMs use their models in ``sim/``. The top is simulated with the bank's stitched netlist in all
-four banks, so its run covers all 24 chains.
+``scripts/scan_shift.sh`` simulates a netlist in Verilator with ``tb/kura_scan_shift_tb.sv``: the final netlist of
+each level by default, with its clock tree and hold buffers, or the stitched netlist of the scan stage with
+``SHIFT_STAGE=4_scan``. Cell models are built by Yosys from the slow Liberty of the three threshold voltages, except the
+clock gate, whose latch model is in the testbench. The SRAMs use their models in ``sim/``. The top is simulated with
+the bank's netlist of the same stage in all four banks, so its run covers all 25 chains.
 
 Both clocks run at 10 ns and ``scan_en`` is held high. Each chain is first filled with zeros for as many cycles as the
 longest chain has flops, then shifts a 96-bit pattern (a single one, seven zeros, 16 alternating bits and 72 bits of
@@ -119,15 +120,20 @@ report, when the netlist or a chain report is missing, or when a report lacks a 
      - Result
      - Build and run
    * - ``make bank-scan-shift``
-     - ``build/kura_bank/4_scan.v``
+     - ``build/kura_bank/6_final.v`` (run bank-L)
      - 4
      - pass, 1,470 cycles
-     - 39 s and under 1 s
+     - 43 s and under 1 s
+   * - ``make top-scan-shift SHIFT_STAGE=4_scan``
+     - ``build/kura_emt/4_scan.v`` and the bank's (run top-H)
+     - 25
+     - pass, 1,683 cycles
+     - 135 s and under 1 s
    * - ``make top-scan-shift``
-     - ``build/kura_emt/4_scan.v`` and the bank's
-     - 24
-     - pass, 1,800 cycles
-     - 147 s and under 1 s
+     - ``build/kura_emt/6_final.v`` and the bank's
+     - 25
+     - see the top's back end record
+     -
    * - ``make bank-scan-shift-bad``
      - bank netlist with one flop bypassed
      - 4

@@ -16,9 +16,11 @@ endef
 $(eval $(call scan_level,bank,kura_bank))
 $(eval $(call scan_level,top,kura_emt))
 
-# shift simulation through every chain
-bank_scan_files := build/kura_bank/4_scan.v build/kura_bank/reports/scan_chains.rpt
-top_scan_files := build/kura_emt/4_scan.v build/kura_emt/reports/scan_chains.rpt
+# shift simulation through every chain, on the final netlists unless SHIFT_STAGE names another stage's netlist
+# (4_scan for the stitched placement)
+SHIFT_STAGE ?= 6_final
+bank_scan_files := build/kura_bank/$(SHIFT_STAGE).v build/kura_bank/reports/scan_chains.rpt
+top_scan_files := build/kura_emt/$(SHIFT_STAGE).v build/kura_emt/reports/scan_chains.rpt
 
 bank-scan-shift: $(bank_scan_files) tb/kura_scan_shift_tb.sv scripts/scan_shift.sh
 	scripts/scan_shift.sh build/scan/kura_bank $(bank_scan_files)
@@ -27,7 +29,7 @@ top-scan-shift: $(top_scan_files) $(bank_scan_files) tb/kura_scan_shift_tb.sv sc
 	scripts/scan_shift.sh build/scan/kura_emt $(top_scan_files) $(bank_scan_files)
 
 # the simulation must reject a chain that skips one flop
-bank-scan-shift-bad: build/kura_bank/4_scan.odb $(bank_scan_files) tests/cases/scan_bypassed_flop.tcl
+bank-scan-shift-bad: build/kura_bank/4_scan.odb build/kura_bank/reports/scan_chains.rpt tests/cases/scan_bypassed_flop.tcl
 	mkdir -p build/scan/kura_bank_bad
 	SCAN_DB=build/kura_bank/4_scan.odb SCAN_NETLIST=build/scan/kura_bank_bad/4_scan.v \
 	  $(OPENROAD) -no_init -exit tests/cases/scan_bypassed_flop.tcl > build/scan/kura_bank_bad/case.log 2>&1 \
