@@ -342,6 +342,55 @@ global route stage's repair.
 Detailed routing of run top-G started at 15:12 (10,253 violations at 40% of its first iteration after 12 minutes)
 and ended when its machine was replaced, with the build folder. It left no routed database.
 
+Run top-H: the whole top from an empty build folder
+----------------------------------------------------
+
+With the build folder gone, the top was built again by make from synthesis on the replaced machine, at 8 threads,
+on the views of run bank-L (synthesis read the bank's early views, which give the same ports; the floorplan and every
+later stage read the final ones). Synthesis gave 24,694 cells, the floorplan a core of 544.3 x 287.3 um at 71.5%
+utilization, and scan the same nine top chains as before (754 to 756 flops on core_clk, 58 on cfg_clk). The stitched
+netlist shifts all 25 chains over 1,683 cycles, and the floorplan and scan check passes on both levels. Floorplan to
+the end of the clock tree stage took 33 minutes.
+
+The clock tree stage now ends with the tie and clock-driver repair (commits e255a90 and b76f75b): 152 tie cells,
+one for each tie load, and 20 clock gates or buffers moved up a size. Made at first inside the global route stage,
+the edits stopped its design repair twice with EST-0104 (inconsistent parasitics), about five minutes in, before and
+after global routing, which cost about 45 minutes. At the end of the clock tree stage:
+
+.. code-block:: text
+
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow          0.0        0.0      8.9              5              0
+   fast        162.8        0.0      1.6            100             23
+   clock pin slew at most 83.8 ps
+   slew violations 105
+   cells 46933, area 6353.3 um2, clock buffers 734, hold buffers 7580 (8.7% of cell area)
+
+The resized clock drivers moved the gated branches' arrivals, which left 100 hold endpoints under 10 ps at FF for the
+global route stage to repair. The global route stage (about 78 minutes) moved 14 clock leaf buffers to the centroids
+of their loads and 88 buffers off the bank row, routed with no overflow, and repaired on global-route wires:
+
+.. code-block:: text
+
+   repair_design      961 long wires, 2,458 buffers in 1,481 nets, 225 resized
+   first setup round  -243.7 ps on 443 endpoints to -12.1 ps on 2
+   hold               708 endpoints to +10.0 ps, 243 hold buffers
+   end of stage:
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow        -51.0     -167.5     13.3              0              0
+   fast        164.1        0.0      9.8              2              0
+   nets over 80 ps: 153
+   clock pin slew at most 87.2 ps
+   slew violations 48, capacitance 0, fanout 0
+   cells 50531, area 6774.6 um2, clock buffers 734, hold buffers 8803 (9.5% of cell area)
+
+Against run top-G at the same point, the slew violations fell from 71 to 48 and the nets over 80 ps from 230 to 153;
+setup is the same (-51.0 against -51.2 ps), and the clock pin slew rose from 60.6 to 87.2 ps. A separate global route
+of the stage's database (not the stage's own routes) shows the violations left on the inputs of the long-wire
+buffers (``wire*``, ``place*``, up to 205 ps) and on two gate inputs of ``u_east`` and ``u_south``. Detailed routing
+started from this database with setup 51 ps short, because the detailed router took 20 to 45 ps back on earlier runs
+and the time box left no room for another global route round.
+
 Open
 ----
 
