@@ -249,3 +249,15 @@ figure.
      - 49,365 (global route)
      - -
      - Top scan, clock tree and global route
+   * - top-H
+     - kura_emt
+     - b76f75b, from synthesis on bank-L's views
+     - global route; detailed route not converging (about 17,500 violations in its third iteration)
+     - -51.0 (global route, end of stage)
+     - -167.5
+     - +9.8 (FF, global route)
+     - 0
+     - -
+     - 50,531 (global route)
+     - 6,775 (cells, global route)
+     - Top scan, clock tree and global route

@@ -385,40 +385,70 @@ of their loads and 88 buffers off the bank row, routed with no overflow, and rep
    cells 50531, area 6774.6 um2, clock buffers 734, hold buffers 8803 (9.5% of cell area)
 
 Against run top-G at the same point, the slew violations fell from 71 to 48 and the nets over 80 ps from 230 to 153;
-setup is the same (-51.0 against -51.2 ps), and the clock pin slew rose from 60.6 to 87.2 ps. A separate global route
-of the stage's database (not the stage's own routes) shows the violations left on the inputs of the long-wire
-buffers (``wire*``, ``place*``, up to 205 ps) and on two gate inputs of ``u_east`` and ``u_south``. Detailed routing
+setup is the same (-51.0 against -51.2 ps), and the clock pin slew rose from 60.6 to 87.2 ps. The worst setup paths are ``u_south.write_slot[1]`` into ``u_bank3`` (-51.0 ps) and
+the engine's ``answer`` bits from ``u_east.probe_answer`` (-43.9 ps and less). A separate global route of the stage's
+database (not the stage's own routes) shows slew violations on the inputs of long-wire buffers (``wire*``,
+``place*``, up to 205 ps) and on gate inputs of ``u_east`` and ``u_south`` (up to 219 ps). Detailed routing
 started from this database with setup 51 ps short, because the detailed router took 20 to 45 ps back on earlier runs
 and the time box left no room for another global route round.
+
+Detailed routing of run top-H does not converge
+-----------------------------------------------
+
+The detailed router (``make top-final``, 64 iterations allowed, 8 threads) started at 19:27 and took about 30 minutes
+an iteration. Its violation count went from 32,984 after the first iteration to 17,736 after the second, and stood
+near 17,500 at 70% of the third. Every layer from M2 to M7 has shorts, spacing and end-of-line misses; the table after
+the second iteration:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    599      0    485      0     66      0     43      0
+   EOL                  0    532      0    502      0    533      0    154      0     56      0     10
+   Metal Spacing       23    360      0   1333      0    556      0    179      0     69      0     11
+   Recheck              3    121      0     78      0      8      0      0      0      0      0      0
+   Short                0   1319     83    979     37   1147     36    293     10    168      8     18
+   eolKeepOut           0   2199      0   1621      0   2993      0    816      0    258      0     30
+
+The run was still in that iteration when the session's time box ended, so the top has no routed database, final
+database, GDS or whole sign-off run from it. Global routing reports 14% use of the routing resources over the die,
+but that average includes the banks, over which only M7 is free. The placement density of the global route database
+(``flow/kura_emt/density_image.tcl``, 5 um bins) shows where the cells are packed:
+
+.. image:: kura_emt_grt_density.png
+   :width: 700
+
+Counted in 10 um bins, seven bins hold more than 85% cell area, six of them in the south strip at x = 100 to 150 um
+and y = 0 to 30 um, with 92 to 96%. That area holds 5,015 cells of ``u_maintenance.u_engine`` and 4,282 hold buffers.
+About four in five hold buffers of the top end at a scan input (``SI``): following each buffer chain to its first
+cell that is not a hold buffer, 3,480 of 4,268 reach an ``SI`` pin, 1,610 of them those of the engine's
+``copy_key`` registers. On the clock tree stage's first database (before any repair, placement wires, FF), 1,428
+``SI`` pins and 1,221 other endpoints have less than 10 ps of hold slack. The worst ``copy_key`` case:
+
+.. code-block:: text
+
+   launch  clkbuf_0_clock_south_0_gates_tap  277.9   ICG u_engine._8498_  317.3   copy_result[4][14] CLK  345.1
+   capture clkbuf_0_clock_south_1_gates_tap  338.7   ICG u_engine._8493_  387.5   copy_key[7][99]   CLK  435.4
+   hold slack -58.8 ps at FF
+
+The chain runs from a register behind one clock gate to a register behind another gate on the other gate tap, and
+the two gate taps of the south strip already differ by 61 ps at FF before their gates. The scan stage stitches by
+location, so such hops are many in the engine, and each needs several hold buffers. Two causes are therefore found,
+neither yet mended: the south strip's two gate taps are not balanced, and the scan order ignores the clock gate of
+each flop. The engine's own packing (the fences of ``flow/kura_emt/fences.tcl``) is the third thing to look at.
 
 Open
 ----
 
-Placement wires do not show what the routed wires cost, so the clock tree stage hands global routing about 260 ps of
-setup to repair. The first repair round at global route took most of it back, and the hold repair after it started
-from -27.0 ps on 827 endpoints. What else widens the gap has not been found. The next step is to run the global route
-stage to its end on run top-F's clock-tree database, which reached its hold repair 56 minutes in, and to start
-detailed routing if its second round ends near zero.
-
-The clock pin slew of run top-F reaches 82.2 ps at SS on placement wires, and 21 clock pins are over 60 ps. They share
-the leaf net ``clknet_4_11__leaf_clock_north_2_tap`` (16 registers of the trunk middle and ``u_bank0``'s results at
-x = 302 to 315 um), whose buffer legalization left at x = 361 um, 50 um away. The bank results now sit beside the
-trunk middle's registers, which may have crowded the rows there. It is not yet mended.
-
-The project's port skew check on run top-F's clock-tree database (placement wires) passes at SS and misses at FF:
-
-.. code-block:: text
-
-   group    registers   earliest     latest      worst
-   update         162      489.5      539.3      +45.3
-   bank          1700      456.8      524.7      -37.2
-   FAIL: mean 494.0 ps, worst 45.3 ps from the mean, limit 41.7 ps (5% of 833 ps)
-
-At SS the worst is 37.1 ps (bank). The check on the final database reads each corner's SPEF, which gave the bank
-better figures than placement wires, but the top has no final database yet.
-
-Run top-F's global route stage was stopped in its first hold repair at 12:54 to keep to the time box, so the top
-still has no routed database, fill, SPEF, GDS or final picture, and no whole sign-off run. The top's GDS rule now merges
-the routed bank's GDS and accepts every empty ``fake*`` cell (commit cafbd38); it has not been run on a top
-database. Not checked on run top-F: hold on routed wires, the clock tree on routed wires, and the shift simulation
-and scan check on its stitched netlist.
+* Detailed routing of the top does not converge on run top-H's placement (about 17,500 violations after three
+  iterations of 30 minutes). The next run should balance the south strip's gate taps, order each scan chain by clock
+  gate so that few ``SI`` hops cross gates, and then look again at the density of the south-west strip, judged at
+  global route by the hold buffer count and the density map before detailed routing starts.
+* Setup at global route is -51.0 ps at SS (run top-H: ``u_south.write_slot[1]`` into ``u_bank3``, then the engine's
+  ``answer`` bits from ``u_east.probe_answer`` at -43.9 ps and less), and 48 slew violations remain, on the inputs of
+  long-wire buffers among others. Detailed routing took 20 to 45 ps back on
+  earlier runs; the rest is for the ECO stage on the routed top, which the settings do not yet enable.
+* The port skew check on top-H's clock tree (placement wires, the bank's inside latency from bank-L's extracted wires)
+  passes at SS (35.5 ps) and misses at FF (45.1 ps against 41.65 ps, the update registers).
+* The top has no routed database, fill, SPEF, GDS or final picture, no whole sign-off run, no flat timing on routed
+  data and no sum of the two levels' IR drops. The shift simulation and scan check passed on its stitched netlist.

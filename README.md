@@ -14,7 +14,8 @@ its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off. The bank partition passes its whole sign-off run, and the top is not yet routed.
+The design is not signed off. The bank partition passes its whole sign-off run (run bank-L), and the top is not yet
+routed: its detailed route does not converge on the present placement.
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
@@ -24,13 +25,14 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
   by a scripted engineering change stage on the routed database (`6_3_eco`) and a threshold voltage swap stage
   (`6_4_swap`) after it, which also moves the drivers of nets over the transition limit to SLVT. The earlier sign-off
   of run bank-K (flow at fdef9d5) was made on the replaced machine, whose tools placed the same flow differently.
-- `kura_emt` has been through scan (eight core chains of 754 to 756 flops), its own clock tree (design review R10) and
-  a global route with no overflow (runs top-E and top-F). In top-E the fence stage had left the bank result
-  registers in the south strip, 240 um around the banks, and timing on routed wires started at -315.6 ps. With that
-  fixed (cafbd38), run top-F's global-route repair took setup at SS from -258.1 ps to -18.5 ps on 3 endpoints, and
-  its hold repair (from -27.0 ps) was stopped at the end of the session's time box. The top has no detailed route,
-  GDS or whole sign-off run yet, so flat timing across the hierarchy has run only on placement data and the sum of
-  the two levels' IR drops is not measured. `runs/top_back_end.rst` has the records.
+- `kura_emt` was built again from synthesis on the bank-L views (run top-H, flow at b76f75b): scan (eight core chains
+  of 754 to 756 flops and one of 58 on cfg_clk; the stitched netlist shifts all 25 chains), its own clock tree (design
+  review R10), and a global route with no overflow that ends at -51.0 ps of setup at SS, +9.8 ps of hold at FF and 48
+  slew violations. Its detailed route did not converge in the time box (32,984 violations after the first iteration,
+  17,736 after the second). The cause found: the engine's corner of the south strip is packed to 92 to 96% cell area,
+  and four in five of the top's hold buffers feed scan inputs where a chain crosses from one clock gate's branch to
+  another's (90 ps apart at FF in the worst case read). The top therefore has no routed database, GDS, whole sign-off
+  run, flat timing on routed data or IR sum yet. `runs/top_back_end.rst` has the records and the next steps.
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin).
 
 | Target (requirements) | Limit | Measured | Run, commit |
@@ -47,18 +49,20 @@ The design is not signed off. The bank partition passes its whole sign-off run, 
 | Bank starting utilization | 52% | 52.0% | target check, bank-L |
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 27 with `--record`, which wrote its row | bank-L, 2c60336 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
-| Top setup at SS after the clock tree | 0 at sign-off | -2.4 ps (placement wires) | top-F, cafbd38 |
-| Top setup at SS at global route | 0 at sign-off | -18.5 ps after the first repair (3 endpoints) | top-F, cafbd38 |
-| Top port register skew | 41.65 ps (5%) | 37.1 ps SS, 45.3 ps FF (placement wires), open | top-F, cafbd38 |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-E, 8c96057 |
+| Top setup at SS after the clock tree | 0 at sign-off | 0.0 ps (placement wires) | top-H, b76f75b |
+| Top setup at SS at global route | 0 at sign-off | -51.0 ps at the end of the stage (-12.1 ps after the first repair) | top-H, b76f75b |
+| Top hold at FF at global route | 0 at sign-off | +9.8 ps | top-H, b76f75b |
+| Top detailed route | no violations | not converging: 17,736 after the second iteration, open | top-H, b76f75b |
+| Top port register skew | 41.65 ps (5%) | 35.5 ps SS, 45.1 ps FF (placement wires), open | top-H, b76f75b |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-H, b76f75b |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, ad49c30 and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, ad49c30 and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 83,065 at placement, 35 | target check, 6878d68 |
+| Placed cells, SRAMs | about 112,000, 35 | 88,024 at placement (35,148 in the top, 4 x 13,219 in the banks), 35; 50,531 in the top at global route with 4 x 17,339 in the routed banks | target check, top-H and bank-L |
 | Top hold, transition, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
 
-Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures use
-placement parasitics. Every timing figure rests on the kit's typical-only SRAM views. The records behind each figure
-are in `runs/`. `signoff/pending` lists what is open and judged.
+Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures use placement
+or global-route parasitics, as each row says. Every timing figure rests on the kit's typical-only SRAM views. The
+records behind each figure are in `runs/`. `signoff/pending` lists what is open and judged.
 
 ## Building and testing
 
