@@ -366,9 +366,12 @@ after global routing, which cost about 45 minutes. At the end of the clock tree 
    slew violations 105
    cells 46933, area 6353.3 um2, clock buffers 734, hold buffers 7580 (8.7% of cell area)
 
-The resized clock drivers moved the gated branches' arrivals, which left 100 hold endpoints under 10 ps at FF for the
-global route stage to repair. The global route stage (about 78 minutes) moved 14 clock leaf buffers to the centroids
-of their loads and 88 buffers off the bank row, routed with no overflow, and repaired on global-route wires:
+The tie repair leaves buffers behind: in the global route stage the resizer warns of 11 ``place*`` buffers (``BUFx2``,
+inserted by the placement stage's repair) whose outputs drive nothing, most likely those that buffered the shared tie
+nets before each load got its own tie cell. They were not removed in this run. The resized clock drivers moved the
+gated branches' arrivals, which left 100 hold endpoints under 10 ps at FF for the global route stage to repair. The
+global route stage (about 78 minutes) moved 14 clock leaf buffers to the centroids of their loads and 88 buffers off
+the bank row, routed with no overflow, and repaired on global-route wires:
 
 .. code-block:: text
 
