@@ -252,7 +252,7 @@ figure.
    * - top-H
      - kura_emt
      - b76f75b, from synthesis on bank-L's views
-     - global route; detailed route not converging (about 17,500 violations in its third iteration)
+     - global route; detailed route stopped, not converging (18,336 violations after its third iteration)
      - -51.0 (global route, end of stage)
      - -167.5
      - +9.8 (FF, global route)

@@ -399,9 +399,9 @@ Detailed routing of run top-H does not converge
 -----------------------------------------------
 
 The detailed router (``make top-final``, 64 iterations allowed, 8 threads) started at 19:27 and took about 30 minutes
-an iteration. Its violation count went from 32,984 after the first iteration to 17,736 after the second, and stood
-near 17,500 at 70% of the third. Every layer from M2 to M7 has shorts, spacing and end-of-line misses; the table after
-the second iteration:
+an iteration. Its violation count went from 32,984 after the first iteration to 17,736 after the second, and was
+18,336 after the third, when the run was stopped as not converging. Every layer from M2 to M7 has shorts, spacing and
+end-of-line misses; the table after the second iteration:
 
 .. code-block:: text
 
@@ -413,8 +413,7 @@ the second iteration:
    Short                0   1319     83    979     37   1147     36    293     10    168      8     18
    eolKeepOut           0   2199      0   1621      0   2993      0    816      0    258      0     30
 
-The run was still in that iteration when the session's time box ended, so the top has no routed database, final
-database, GDS or whole sign-off run from it. Global routing reports 14% use of the routing resources over the die,
+With no routed database, the top has no final database, GDS or whole sign-off run from this run. Global routing reports 14% use of the routing resources over the die,
 but that average includes the banks, over which only M7 is free. The placement density of the global route database
 (``flow/kura_emt/density_image.tcl``, 5 um bins) shows where the cells are packed:
 
@@ -443,8 +442,8 @@ each flop. The engine's own packing (the fences of ``flow/kura_emt/fences.tcl``)
 Open
 ----
 
-* Detailed routing of the top does not converge on run top-H's placement (about 17,500 violations after three
-  iterations of 30 minutes). The next run should balance the south strip's gate taps, order each scan chain by clock
+* Detailed routing of the top does not converge on run top-H's placement (17,736 violations after the second
+  iteration and 18,336 after the third, 30 minutes each; the run was stopped). The next run should balance the south strip's gate taps, order each scan chain by clock
   gate so that few ``SI`` hops cross gates, and then look again at the density of the south-west strip, judged at
   global route by the hold buffer count and the density map before detailed routing starts.
 * Setup at global route is -51.0 ps at SS (run top-H: ``u_south.write_slot[1]`` into ``u_bank3``, then the engine's

@@ -28,11 +28,12 @@ routed: its detailed route does not converge on the present placement.
 - `kura_emt` was built again from synthesis on the bank-L views (run top-H, flow at b76f75b): scan (eight core chains
   of 754 to 756 flops and one of 58 on cfg_clk; the stitched netlist shifts all 25 chains), its own clock tree (design
   review R10), and a global route with no overflow that ends at -51.0 ps of setup at SS, +9.8 ps of hold at FF and 48
-  slew violations. Its detailed route did not converge in the time box (32,984 violations after the first iteration,
-  17,736 after the second). The cause found: the engine's corner of the south strip is packed to 92 to 96% cell area,
-  and four in five of the top's hold buffers feed scan inputs where a chain crosses from one clock gate's branch to
-  another's (90 ps apart at FF in the worst case read). The top therefore has no routed database, GDS, whole sign-off
-  run, flat timing on routed data or IR sum yet. `runs/top_back_end.rst` has the records and the next steps.
+  slew violations. Its detailed route did not converge (32,984 violations after the first iteration, 17,736 after the
+  second, 18,336 after the third) and was stopped. The cause found: the engine's corner of the south strip is packed
+  to 92 to 96% cell area, and four in five of the top's hold buffers feed scan inputs where a chain crosses from one
+  clock gate's branch to another's (90 ps apart at FF in the worst case read). The top therefore has no routed
+  database, GDS, whole sign-off run, flat timing on routed data or IR sum yet. `runs/top_back_end.rst` has the records
+  and the next steps.
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin).
 
 | Target (requirements) | Limit | Measured | Run, commit |
@@ -52,7 +53,7 @@ routed: its detailed route does not converge on the present placement.
 | Top setup at SS after the clock tree | 0 at sign-off | 0.0 ps (placement wires) | top-H, b76f75b |
 | Top setup at SS at global route | 0 at sign-off | -51.0 ps at the end of the stage (-12.1 ps after the first repair) | top-H, b76f75b |
 | Top hold at FF at global route | 0 at sign-off | +9.8 ps | top-H, b76f75b |
-| Top detailed route | no violations | not converging: 17,736 after the second iteration, open | top-H, b76f75b |
+| Top detailed route | no violations | not converging: 17,736 after the second iteration, 18,336 after the third; stopped, open | top-H, b76f75b |
 | Top port register skew | 41.65 ps (5%) | 35.5 ps SS, 45.1 ps FF (placement wires), open | top-H, b76f75b |
 | Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-H, b76f75b |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, ad49c30 and bbba9fb |
