@@ -35,9 +35,46 @@ proc repair_clock_drivers {limit} {
   puts "clock drivers resized: $resized"
 }
 
+# The tie repair leaves the buffers that placement put on the old shared tie nets driving nothing (11 in run top-H).
+# Buffers and tie cells whose outputs reach no pin are removed, until none is left.
+proc remove_unloaded_drivers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output ""
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          set output $term
+        }
+      }
+      if {$output eq ""} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "unloaded buffers and ties removed: $removed"
+}
+
 proc repair_ties_and_clock_drivers {limit} {
   global tie_low_cell tie_high_cell
   repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_low_cell/L] 0]
   repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_high_cell/H] 0]
+  remove_unloaded_drivers
   repair_clock_drivers $limit
 }

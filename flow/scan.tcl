@@ -137,6 +137,88 @@ foreach port $clock_ports {
 }
 set followers [dict values $second_stage]
 
+# clock groups
+# With scan_order_by_gate set, a half column is stitched one clock group at a time: the registers behind one clock
+# gate, or the free registers of one branch of the level's clock tree (flow/LEVEL/clock_groups.tcl). Stitched by
+# location alone, a chain went back and forth between clock gates whose leaves are tens of picoseconds apart at the
+# fast corner, and every such hop needed hold buffers on its scan input. Stitched by group, a chain changes group
+# once for each group that it visits.
+if {![info exists scan_order_by_gate]} {
+  set scan_order_by_gate 0
+}
+if {$scan_order_by_gate && [file exists flow/$level/clock_groups.tcl]} {
+  source flow/$level/clock_groups.tcl
+  clock_group_init $block
+}
+
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set term [driver $net]
+    if {$term eq "" || [string match *dbBTerm* $term]} {
+      return ""
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc group_key {inst x y} {
+  set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+  if {$gate ne ""} {
+    return "gate $gate"
+  }
+  if {[info procs clock_group] ne ""} {
+    return "free [clock_group $x $y]"
+  }
+  return free
+}
+
+# Orders a half column's units group by group: the groups by their mean height in the half column's direction,
+# each as a serpentine over bands of about sqrt(3 / density) of its own, turning back at each group so that the
+# next one starts near where the last one ended.
+proc gate_ordered {members north} {
+  global core
+  set groups [dict create]
+  foreach unit $members {
+    lassign $unit x y inst
+    dict lappend groups [group_key $inst $x $y] $unit
+  }
+  set order {}
+  dict for {key units} $groups {
+    set mean [expr {[tcl::mathop::+ 0 {*}[lmap unit $units {lindex $unit 1}]] / double([llength $units])}]
+    lappend order [list $mean $key]
+  }
+  set order [lsort -real -index 0 -[expr {$north ? "increasing" : "decreasing"}] $order]
+  set result {}
+  foreach entry $order {
+    set units [dict get $groups [lindex $entry 1]]
+    set xs [lmap unit $units {lindex $unit 0}]
+    set ys [lmap unit $units {lindex $unit 1}]
+    set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+    set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+    set band [expr {max(270, int(sqrt(3.0 * $width * $height / [llength $units])))}]
+    set rows {}
+    foreach unit $units {
+      lassign $unit x y inst
+      set row [expr {($y - [$core yMin]) / $band}]
+      lappend rows [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set rows [lsort -integer -index 1 $rows]
+    set rows [lsort -integer -index 0 -[expr {$north ? "increasing" : "decreasing"}] $rows]
+    lappend result {*}[lmap row $rows {lindex $row 2}]
+    set north [expr {!$north}]
+  }
+  return $result
+}
+
 # chains
 # Each chain takes a column with an equal share of its domain's flops, north over its west half and back south over
 # its east half, so that both ends lie at the south edge with the scan ports. A half column is a serpentine over bands
@@ -164,6 +246,10 @@ dict for {port plan} $chain_plan {
     set width [expr {max([lindex $members end 0] - [lindex $members 0 0], $dbu)}]
     set band [expr {int(sqrt(3.0 * $width * [$core dy] / max([llength $members], 1)))}]
     set band [expr {max($band, 270)}]
+    if {$scan_order_by_gate} {
+      lappend half_columns [gate_ordered $members [expr {$index % 2 == 0}]]
+      continue
+    }
     set rows {}
     foreach unit $members {
       lassign $unit x y inst
@@ -186,6 +272,16 @@ dict for {port plan} $chain_plan {
       }
     }
     lappend chains [list $bit $clock_name $flops]
+  }
+}
+
+# clock group of each flop before legalization, for the report
+set flop_group [dict create]
+if {$scan_order_by_gate} {
+  foreach chain $chains {
+    foreach inst [lindex $chain 2] {
+      dict set flop_group $inst [group_key $inst {*}[center $inst]]
+    }
   }
 }
 
@@ -357,6 +453,19 @@ foreach chain $chains {
   }
 }
 puts $report [format "longest SI wire %.1f um, from %s to %s" $longest_wire {*}$longest_pair]
+if {$scan_order_by_gate} {
+  set changes 0
+  set groups [lsort -unique [dict values $flop_group]]
+  foreach chain $chains {
+    set flops [lindex $chain 2]
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      if {[dict get $flop_group [lindex $flops $index]] ne [dict get $flop_group [lindex $flops [expr {$index - 1}]]]} {
+        incr changes
+      }
+    }
+  }
+  puts $report "clock group changes along the chains: $changes, over [llength $groups] groups"
+}
 puts $report "clock gates with SE on scan_en: [llength $gates]"
 close $report
 puts [read [open $build_dir/reports/scan_chains.rpt]]

@@ -41,21 +41,24 @@ set hub_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set north_band [expr {($bank_top + $halo + [$core yMax]) / 2}]
 set south_band [expr {$bank_bottom - $halo - 2 * $row_height}]
 
-# register groups
-# Registers west and east of the bank row form the strip groups, the rest split at the hub into four columns of
-# the north trunk and four of the south strip. Columns keep the few bank reset flops off the leaves of distant
-# registers, whose wire then broke the clock slew limit.
-proc group_of {x y} {
-  global bank_west bank_east hub_y core
-  set half [expr {$y > $hub_y ? "north" : "south"}]
-  if {$x < $bank_west} {
-    return west_$half
+# clock gates
+# Synthesis maps the gates to one threshold voltage; a level that sets clock_gate_vt moves them to another, as its
+# clock buffers.
+if {[info exists clock_gate_vt]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regsub {^(ICGx[0-9]+_ASAP7_75t_)[A-Z]+$} $master "\\1$clock_gate_vt" twin] && $twin ne $master} {
+      replace_cell [$inst getName] $twin
+      incr moved
+    }
   }
-  if {$x > $bank_east} {
-    return east_$half
-  }
-  return ${half}_[expr {min(3, int(4.0 * ($x - [$core xMin]) / [$core dx]))}]
+  puts "clock gates moved to $clock_gate_vt: $moved"
 }
+
+# register groups, shared with the scan stage
+source flow/kura_emt/clock_groups.tcl
+clock_group_init $block
 
 # paths and stages
 proc manhattan {a b} {
@@ -208,7 +211,7 @@ foreach term [$root getITerms] {
     continue
   }
   lassign [term_xy $term] x y
-  set name [group_of $x $y]
+  set name [clock_group $x $y]
   if {[string match ICG* [$master getName]]} {
     append name _gates
   }

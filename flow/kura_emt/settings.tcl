@@ -67,14 +67,21 @@ set via_cut_pitch {0.34 0.08}
 
 # scan
 set scan_chain_max 800
+# each chain is stitched one clock group at a time (flow/kura_emt/clock_groups.tcl and the clock gates)
+set scan_order_by_gate 1
 
 # clock tree
 set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The top's clock cells are SLVT, whose delay grows least from the fast to the slow corner. With LVT buffers and RVT
+# gates, the registers' insertion delay grew 1.8 times from the fast corner to the slow one and the banks' 1.66
+# times, so no count of balancing buffers suited both corners (run top-H: registers 12 to 31 ps after the banks'
+# target at the slow corner and 16 to 39 ps before it at the fast one).
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_length 50
-set clock_hub_buffer BUFx16f_ASAP7_75t_L
-set clock_stage_buffer BUFx12f_ASAP7_75t_L
+set clock_hub_buffer BUFx16f_ASAP7_75t_SL
+set clock_stage_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_vt SL
 set clock_stage_length 70.0
 set macro_clock_offset 50
 set macro_clock_pins {rclk wclk}
