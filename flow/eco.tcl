@@ -1,5 +1,7 @@
 source flow/setup.tcl
 read_db $build_dir/6_2_route.odb
+source flow/net_names.tcl
+rename_shadowed_nets
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -23,6 +25,15 @@ set block [ord::get_db_block]
 set routed_masters [dict create]
 foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [$inst getMaster]
+}
+
+# transition and setup repair on extracted wires, for a level that sets eco_setup_repair
+# The top's global route stage ends on its last incremental route, whose detours the repair before it never saw
+# (run top-I: +5.0 ps after the second setup round, -40.8 ps on the stage's final wires, with a net of 181.6 ps slew
+# into the engine's answer bits).
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
 
 # hold repair on extracted wires

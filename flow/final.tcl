@@ -6,6 +6,8 @@ if {[info exists ::env(ROUTED_STAGE)]} {
   set routed_stage $::env(ROUTED_STAGE)
 }
 read_db $build_dir/$routed_stage.odb
+source flow/net_names.tcl
+rename_shadowed_nets
 
 # fill
 # Every row is filled, with each threshold voltage's own filler beside its cells, because the DRC deck checks the

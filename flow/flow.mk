@@ -77,7 +77,8 @@ build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
 ifeq ($$($(2)_ECO),yes)
 # hold ECO on the routed database, for a level whose settings set eco_hold_margin
 # Sign-off judges hold at the typical corner too, so the ECO repairs it there as well.
-build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) flow/eco.tcl flow/report.tcl
+build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) flow/eco.tcl flow/report.tcl \
+    flow/net_names.tcl
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/eco.tcl > build/$(2)/6_3_eco.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_3_eco.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_3_eco.log | tail -n 1
@@ -95,7 +96,7 @@ endif
 
 build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \
     $(foreach corner,slow fast typical,build/$(2)/6_final_$(corner).spef) &: build/$(2)/$$($(2)_ROUTED).odb \
-    $$($(2)_SDC) $$($(2)_COMMON) flow/final.tcl flow/report.tcl
+    $$($(2)_SDC) $$($(2)_COMMON) flow/final.tcl flow/report.tcl flow/net_names.tcl
 	$$($(2)_ENV) ROUTED_STAGE=$$($(2)_ROUTED) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/final.tcl \
 	  > build/$(2)/6_final.log 2>&1 || { tail -n 20 build/$(2)/6_final.log; exit 1; }
 	cat build/$(2)/reports/6_final_summary.rpt
