@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [$inst getMaster]
 }
 
+# clock branches on the extracted wires, for a level that sets eco_clock_balance and has its own balance script
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  source flow/$level/clock_balance.tcl
+}
+
 # transition and setup repair on extracted wires, for a level that sets eco_setup_repair
 # The top's global route stage ends on its last incremental route, whose detours the repair before it never saw
 # (run top-I: +5.0 ps after the second setup round, -40.8 ps on the stage's final wires, with a net of 181.6 ps slew

@@ -78,7 +78,7 @@ ifeq ($$($(2)_ECO),yes)
 # hold ECO on the routed database, for a level whose settings set eco_hold_margin
 # Sign-off judges hold at the typical corner too, so the ECO repairs it there as well.
 build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) flow/eco.tcl flow/report.tcl \
-    flow/net_names.tcl
+    flow/net_names.tcl $$(wildcard flow/$(2)/clock_balance.tcl)
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/eco.tcl > build/$(2)/6_3_eco.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_3_eco.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_3_eco.log | tail -n 1

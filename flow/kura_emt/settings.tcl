@@ -97,3 +97,13 @@ set max_wire_length 80
 # ties and clock drivers at global route: every tie load gets its own tie cell, and clock gates and buffers whose
 # loads see more than this slew (ps, slow corner) are moved up a size
 set clock_driver_slew 90
+
+# ECO on the routed top
+# The ECO first sets each clock branch's delay chain again on the extracted wires (flow/kura_emt/clock_balance.tcl),
+# then repairs transition and setup, then hold to 10 ps as Revision B's margin asks, with the setup guard of the
+# bank's ECO, and reroutes every net.
+set eco_clock_balance 1
+set eco_setup_repair 1
+set eco_hold_margin 10
+set eco_setup_margin 2
+
