@@ -94,9 +94,23 @@ foreach inst [$block getInsts] {
 puts "cells added or resized: [llength $changed]"
 
 # legalize the changed cells only
+# A changed cell that was FIRM (the top's clock tree stage leaves most registers so) is made PLACED for the
+# legalizer, which moves no fixed cell: run top-I's first ECO left 18 widened registers overlapping their neighbours.
+# It is FIRM again afterwards.
+set firm {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  }
+}
+set changed_names [dict create]
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -105,6 +119,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+puts "changed cells released from FIRM for legalization: [llength $firm]"
 check_placement -verbose
 
 # a level whose blocks leave no east-west layer over them clears its nets again
