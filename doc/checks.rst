@@ -82,7 +82,7 @@ Flat timing
 ``slow`` for SS or ``fast`` for FF) a session, as the sign-off tool times them. It
 reads the final netlist of each level from its sign-off run (``build/signoff/LEVEL/layout/final.v``) and links
 ``kura_emt`` with the bank netlist in place of the bank's abstract. The top's extracted parasitics
-(``parasitics/CORNER.spef``) are read once and the bank's once for every instance, with ``read_spef -path u_bankN``.
+(``parasitics/SS.spef`` and ``FF.spef``) are read once and the bank's once for every instance, with ``read_spef -path u_bankN``.
 The top's constraints of the mode are read with propagated clocks. They give the bank's SRAMs no derate, so the
 bank's own 10% on ``fakeram_256x128`` is applied as well. The check reports worst slack and TNS of setup and hold and
 fails on negative slack, on a missing file, on a library that cannot be read and on any driver that the parasitics

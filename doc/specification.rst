@@ -390,7 +390,12 @@ margins, so the change must still fix what routing took back. After routing, the
 80 ps and 296 hold endpoints under 10 ps of slack at FF (59 of them under 5 ps). Since one buffer or one resize
 usually mends a net, and one hold buffer an endpoint group that shares a driver, about 239 cell changes cover them,
 against the 343 (2% of 17,163 cells) that the change may make. The top uses the same margins, and its counts come from
-its own first routed run.
+its own first routed run. Run top-I, routed before any engineering change stage, had 1,016 nets over 80 ps and 909
+hold endpoints under 10 ps at FF (656 of them under 5 ps), against 918 changes (2% of 45,898 cells): that is more than
+Revision B may make, because those counts came mostly from a clock tree whose long branch stages were about twice as
+slow on the routed wires as in the clock tree stage's estimate. Revision A therefore ends with its own engineering
+change stage on the routed top (branch delays set again on the extracted wires, then transition, setup and hold
+repair to the same margins and a full reroute), and Revision B's budget is judged on the counts after it.
 
 Main sizes
 ----------

@@ -112,7 +112,7 @@ checks-bad-top: flat-netlists-place
 	@$(call expect_fail,flat_timing_unannotated,for level in kura_bank kura_emt; do \
 	  mkdir -p $(CHECKS)/cases/runs/$$level/layout $(CHECKS)/cases/runs/$$level/parasitics; \
 	  cp $(CHECKS)/$$level/placed.v $(CHECKS)/cases/runs/$$level/layout/final.v; \
-	  cp tests/cases/targets_flat_unannotated.spef $(CHECKS)/cases/runs/$$level/parasitics/slow.spef; done; \
+	  cp tests/cases/targets_flat_unannotated.spef $(CHECKS)/cases/runs/$$level/parasitics/SS.spef; done; \
 	  FLAT_DATA=final FLAT_RUNS=$(CHECKS)/cases/runs FLAT_OUT=$(CHECKS)/cases/flat_timing \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl,^FAIL: [0-9]* unannotated)
 	@$(call expect_fail,channels,$(OPENROAD) -no_init -exit tests/cases/targets_channels.tcl && \

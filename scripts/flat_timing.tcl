@@ -32,8 +32,10 @@ switch $data {
   final {
     set top_netlist $runs/kura_emt/layout/final.v
     set bank_netlist $runs/kura_bank/layout/final.v
-    set top_spef $runs/kura_emt/parasitics/$timing_corner.spef
-    set bank_spef $runs/kura_bank/parasitics/$timing_corner.spef
+    # the sign-off command names its extracted parasitics by the corner's short name
+    set spef_name [expr {[dict exists {slow SS fast FF} $timing_corner] ? [dict get {slow SS fast FF} $timing_corner] : $timing_corner}]
+    set top_spef $runs/kura_emt/parasitics/$spef_name.spef
+    set bank_spef $runs/kura_bank/parasitics/$spef_name.spef
     set inputs [list $top_netlist $bank_netlist $top_spef $bank_spef]
     puts "flat_timing: $mode mode, $timing_corner corner, final netlists with extracted parasitics"
   }
@@ -126,9 +128,44 @@ if {$data eq "final"} {
   set channel [open ${prefix}_annotation.rpt]
   set annotation [read $channel]
   close $channel
-  foreach {-> count kind} [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation] {
+  # A driver whose net reaches no load has no wire to annotate: the tree builder's dummy clock loads, inputs that
+  # nothing reads. Those are counted apart; every other driver in the report fails the check.
+  set kind ""
+  set counted [dict create unannotated 0 {partially unannotated} 0]
+  set loadless 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $kind eq ""} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # a port's net takes the port's name
+      set net [get_nets -quiet $name]
+    } else {
+      fail "the annotation report names $name, which is neither a pin nor a port"
+      continue
+    }
+    set loads {}
+    if {$net ne "" && $net ne "NULL"} {
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {[llength $loads] == 0} {
+      incr loadless
+    } else {
+      dict incr counted $kind
+    }
+  }
+  puts "drivers with no load, and so no wire to annotate: $loadless"
+  dict for {kind count} $counted {
     if {$count > 0} {
-      fail "$count $kind drivers, listed in ${prefix}_annotation.rpt"
+      fail "$count $kind drivers with loads, listed in ${prefix}_annotation.rpt"
     }
   }
 }
