@@ -261,3 +261,15 @@ figure.
      - 50,531 (global route)
      - 6,775 (cells, global route)
      - Top scan, clock tree and global route
+   * - top-I
+     - kura_emt
+     - dd60921 (scan, clock cells) and e5fbff7 (final stage), from top-H's placement
+     - routed with 0 violations, final, GDS; whole sign-off run SIGNOFF FAIL (21 checks passed)
+     - -72.8 (final, extracted)
+     - -2090.4
+     - -33.5 (FF, final)
+     - 0
+     - 0 (detailed route); sign-off drc passed
+     - 45,898 (final)
+     - 6,431 (cells, final)
+     - Top scan, clock tree and global route

@@ -439,18 +439,166 @@ location, so such hops are many in the engine, and each needs several hold buffe
 neither yet mended: the south strip's two gate taps are not balanced, and the scan order ignores the clock gate of
 each flop. The engine's own packing (the fences of ``flow/kura_emt/fences.tcl``) is the third thing to look at.
 
+Run top-I: scan by clock group, SLVT clock cells, and the first routed top
+--------------------------------------------------------------------------
+
+Run top-I started from run top-H's synthesis, floorplan and placement databases, since the changed settings are read
+only from the scan stage on, with commit dd60921, at 8 threads. Three changes from the Open list of top-H went in:
+
+* The scan stage stitches each half column one clock group at a time (``scan_order_by_gate``): the registers behind
+  one clock gate, or the free registers of one branch of the top's clock tree (``flow/kura_emt/clock_groups.tcl``,
+  which the clock tree stage now shares). The nine chains keep their lengths (754 to 756 flops, and 58), change group
+  169 times over 62 groups in all, and have 19,292 um of ``SI`` wire against 18,124 um stitched by location. The
+  bank's stitch is byte for byte unchanged (run again in a separate folder).
+* The top's clock buffers are SLVT, and the clock tree stage moves the 50 clock gates from RVT to SLVT. With LVT
+  buffers and RVT gates, the registers' insertion delay grew 1.8 times from FF to SS and the banks' 1.66 times, so no
+  count of balancing buffers suited both corners. The branch report's last round now reads +0.7 to +15.2 ps at SS and
+  -3.8 to -19.8 ps at FF from the banks' target (604.7 and 380.5 ps), against +0.7 to +31.0 and -16.5 to -38.7 ps in
+  top-H (655.0 and 395.3 ps).
+* The tie repair removes buffers and tie cells that it leaves driving nothing: 222 cells, the 144 old tie cells whose
+  loads all went to the 152 new ones, the 11 placement buffers named in top-H's record, and 67 more buffers whose
+  outputs reached no pin (which stage had inserted them was not traced).
+
+The gate taps of the south strip were not balanced separately: with few chain hops between clock groups left, their
+difference no longer sets the hold buffer count. At the end of the clock tree stage:
+
+.. code-block:: text
+
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow         -0.4       -0.6     16.0              0              0
+   fast        159.1        0.0      9.3              8              0
+   cells 42784, area 6049.8 um2, clock buffers 726, hold buffers 3596 (4.3% of cell area)
+
+The hold buffers fell from 7,580 (8.7% of cell area) to 3,596 (4.3%), and the cells from 46,933 to 42,784. The
+global route stage took about 30 minutes. Its first setup round ended at +5.3 ps, its second at +5.0 ps, and the
+stage's last incremental route then took the slack back to -40.8 ps:
+
+.. code-block:: text
+
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow        -40.8     -193.7     18.3              0              0
+   fast        180.1        0.0      9.7              1              0
+   nets over 80 ps: 179
+   slew violations 52, capacitance 0, fanout 0
+   cells 45898, area 6431.0 um2, clock buffers 726, hold buffers 4392 (5.0% of cell area)
+
+The worst path, ``u_east.probe_answer[91]`` into the engine's ``answer[91]``, ends on a net of 181.6 ps slew from a
+long-wire buffer at (197.9, 38.6) um to an inverter of ``u_east`` at (145.6, 67.0) um in the channel between the
+first two banks. Counted in 10 um bins, five bins hold more than 85% cell area (at most 92.2%, all in the engine's
+corner of the south strip), against seven of 92 to 96% in top-H.
+
+Detailed routing converged: 19,118 violations after the first iteration (top-H: 32,984), 5,241 after the second
+(17,736), 4,703, 328, 105, 23, 13, then 3 for four iterations, and 0 after the eleventh, in 77 minutes. No antenna
+violation. This is the first routed top.
+
+The first final stage read back its own SPEF with 1,001 warnings of STA-1652 (``pin clock_trunk_2:16 not found``) and
+timed the top's clock nets without their wires, which put every register 130 ps before the banks. The clock tree
+stage gives each stage buffer and its output net one name, and sta reads an inner node ``clock_trunk_2:16`` of such a
+net as a pin of the instance. The final and ECO stages now rename those 378 nets (suffix ``_net``) before extraction
+(``flow/net_names.tcl``, commit e5fbff7). Run again, the final stage reads no STA-1652 and reports:
+
+.. code-block:: text
+
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow        -72.8    -2090.4      3.9              8              2
+   fast        183.4        0.0    -33.5            909            656
+   nets over 80 ps: 1016
+   clock pin slew at most 97.8 ps
+   slew violations 68, capacitance 0, fanout 0
+   cells 45898, area 6431.0 um2, clock buffers 726, hold buffers 4392 (5.0% of cell area)
+
+The worst setup paths run from the engine's ``op_kind[1]`` into ``u_front.engine_key`` (-72.8 ps) and from
+``u_bank3`` into ``u_south.entry_answer`` (-52.3 ps); the worst hold, ``u_error_log.window_mask`` into
+``applied_written`` (-33.5 ps at FF). All of them come from the clock: on the extracted wires the register branches
+arrive between 599 and 679 ps at SS, where the banks' registers arrive at 605 to 643 ps. The long branch stages came
+out about twice as slow as the clock tree stage's estimate: ``clock_south_1_1`` is 102 um routed for a 70 um stage,
+with 20.0 fF (0.196 fF/um, against 0.172 fF/um in the estimate on M5) and 1,826 ohm; ``clock_south_1_2`` has
+0.25 fF/um. The trunk, with short stages, matches its estimate (0.195 fF/um over 48.9 um).
+
+The routed top of run top-I (``build/kura_emt/reports/6_final.png`` of ``flow/final_image.tcl``, scaled to 1,000 pixels
+by ImageMagick, ``convert -resize 1000x -colors 256``):
+
+.. image:: kura_emt_final.png
+   :width: 700
+
+Whole sign-off run of top-I
+---------------------------
+
+``signoff run signoff/kura_emt.toml -j 6 --out build/signoff/kura_emt`` on top-I's final database and GDS (both modes,
+flow at e5fbff7, configuration as then committed) ran from 00:05 to 01:13 and ended ``SIGNOFF FAIL`` with 21 checks
+passed. DRC alone took 3,847 s (330 of the die's 1,650 windows). Its lines:
+
+.. code-block:: text
+
+   PASS  lock, design, size, equiv, bench, coverage, placement, rtl, lvs, mutants, grid, parasitics, corners, macros,
+         constrained, exceptions, sdc, routing, drc, levels, goals
+   FAIL  structure    4 of 6: update_status[1:0] constant, cfg_wdata[31:1] unread, neither listed under [[allow]]
+   FAIL  crossings    1 of 2: 2446 crossings with no [[crossing]] entry
+   FAIL  gatesim      13 of 24: every test of the final netlist that looks up a key
+   ERROR power, ir    the workload test fails on the final netlist
+   FAIL  electrical   slew: 68 pins over at SS, worst place32344/A 428.5 ps (at most 120)
+   FAIL  slack        setup func SS -72.8 ps (106 endpoints); hold func FF -33.5 ps (475), TT -17.8 ps (27);
+                      setup shift SS -12.0 ps (8)
+   FAIL  clocks       port skew func SS 46.6 ps (at most 41.65, 107 of 317 port registers);
+                      clock slew TT 94.2 ps (at most 60) at u_maintenance.u_aging.arrived[13]/CLK
+   OPEN  record       no row for kura_emt in runs/signoff.csv
+
+The structure and crossing items were listings that the top's configuration lacked: the status word's bits 1:0 are
+reserved, no register reads ``cfg_wdata[31:1]``, and the register port's synchronizers, the two reset synchronizers and
+the held data qualified by them are the crossings of the plan (Timing constraints and top floorplan, Exceptions). With
+the entries of commit 6af81b5, ``--only crossings`` passes 7 of 7 items.
+
+The gate simulation failed where the equivalence checks (``equiv`` and ``rtl``) passed. A probe in a copy of the
+tool's flattened netlist showed ``u_front.lookup_key_l0[102]`` never loading, and its input
+``u_front._1567_ = lookup_key[102] & lookup_valid`` reading 0 while both inputs read 1. The model that Verilator 5.046
+generated computes that assignment only in its settle function at start-up. The bench writes the design's inputs
+through a virtual interface from class code, and this Verilator re-evaluates no continuous assignment, and no event
+control, that reads such a member (Verilator issues 4780 and 6175). The synthesized netlist passed only because its
+input logic sat inside the flops' next-state expressions. The bench now copies the inputs from the interface at the
+falling edge of their clock (commit 6af81b5); the tool's own build command, run by hand on top-I's flattened final
+netlist, then passed the table, workload, registers and reset_cfg tests. No sign-off run has yet judged the bench
+change.
+
+Own checks on top-I:
+
+.. code-block:: text
+
+   flat timing, func SS   setup -74.7 ps, TNS -2033.9 ps; hold +3.9 ps
+   flat timing, func FF   setup +178.0 ps; hold -33.5 ps, TNS -6132.3 ps
+   targets                SLVT 19.2% of 45,898 cells; hold buffers 4.98% of cell area; channels 10.37 um;
+                          115,254 placed cells (45,898 + 4 x 17,339), 103% of 112,000; 35 SRAMs;
+                          IR sum: could not be checked (no IR figure from the failed power run)
+   port skew (own)        59.3 ps at SS, 46.3 ps at FF from the port register mean (at most 41.7)
+   floorplan and scan     passed on both levels
+
+Flat timing first stopped on missing ``slow.spef`` and ``fast.spef``: the sign-off command names its extracted
+parasitics ``SS.spef`` and ``FF.spef``. It then counted 1,346 unannotated drivers, all of them without a load (the
+tree builder's ``clkload*`` cells, ``cfg_wdata[31:1]``, two dangling wire buffers in each bank); those are now counted
+apart (commit d5bb459), and the bad case still fails on 91,911 unannotated drivers with loads.
+
+Engineering change stage on the routed top
+------------------------------------------
+
+The setup, hold and port-skew misses all follow from the clock branches' arrivals on routed wires, and the slew
+misses from nets that the detailed router lengthened. The top's settings now enable the ECO stage (commit 718a388):
+each branch's delay chain is set again from the extracted arrivals (``flow/kura_emt/clock_balance.tcl``), then
+``repair_design``, setup repair with a 2 ps guard, and hold repair to 10 ps, then a full reroute. On top-I's database
+the balance took the branches from -22.1..+84.7 ps to -16.3..+16.2 ps of the banks' mean (617.2 ps SS, 391.8 ps FF),
+with the new delay nets timed without wires. The repair then inserted 1,020 buffers in 920 nets for 969 slew
+violations and 134 long wires, repaired 162 setup endpoints, and added 373 hold buffers for 289 hold endpoints; 1,629
+cells were added or resized. Its first try stopped on 18 widened registers left overlapping (DPL-0033): the clock tree
+stage leaves 4,502 of the top's 6,097 registers FIRM, which the legalizer does not move. Changed FIRM cells are now
+released for the legalization (33 in this run).
+
 Open
 ----
 
-* Detailed routing of the top does not converge on run top-H's placement (17,736 violations after the second
-  iteration and 18,336 after the third, 30 minutes each; the run was stopped). The next run should balance the south strip's gate taps, order each scan chain by clock
-  gate so that few ``SI`` hops cross gates, and then look again at the density of the south-west strip, judged at
-  global route by the hold buffer count and the density map before detailed routing starts.
-* Setup at global route is -51.0 ps at SS (run top-H: ``u_south.write_slot[1]`` into ``u_bank3``, then the engine's
-  ``answer`` bits from ``u_east.probe_answer`` at -43.9 ps and less), and 48 slew violations remain, on the inputs of
-  long-wire buffers among others. Detailed routing took 20 to 45 ps back on
-  earlier runs; the rest is for the ECO stage on the routed top, which the settings do not yet enable.
-* The port skew check on top-H's clock tree (placement wires, the bank's inside latency from bank-L's extracted wires)
-  passes at SS (35.5 ps) and misses at FF (45.1 ps against 41.65 ps, the update registers).
-* The top has no routed database, fill, SPEF, GDS or final picture, no whole sign-off run, no flat timing on routed
-  data and no sum of the two levels' IR drops. The shift simulation and scan check passed on its stitched netlist.
+* The top is routed and has had one whole sign-off run (top-I, before its engineering change stage), which failed
+  on gate simulation, power and IR (the bench and simulator problem above, since mended in the bench), on the missing
+  crossing and structure listings (since added), and on setup, hold, slew, port skew and clock slew.
+* The engineering change stage's result and its sign-off run are recorded below when they exist; see the README for
+  what the last run judged.
+* One clock pin, ``u_maintenance.u_aging.arrived[13]/CLK``, has 94.2 ps of slew at TT against 60 ps. No stage repairs
+  clock-net slew on extracted wires; the ECO stage does not touch clock drivers.
+* The clock tree stage's estimate of the branch stage wires is about half of what routing gives. The ECO stage sets
+  the branch delays again, but the clock tree stage itself still balances on the estimate.
