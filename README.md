@@ -14,8 +14,9 @@ its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off. The bank partition passes its whole sign-off run (run bank-L), and the top is not yet
-routed: its detailed route does not converge on the present placement.
+The design is not signed off. The bank partition passes its whole sign-off run (run bank-L). The top is routed to GDS
+(run top-I) and has had one whole sign-off run, which failed; its open items are listed below and in
+`signoff/pending`.
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
@@ -23,18 +24,23 @@ routed: its detailed route does not converge on the present placement.
 - `kura_bank` passes every check of its whole sign-off run (run bank-L, flow at 2c60336, rebuilt from an empty build
   folder on a replaced machine), and the run with `--record` wrote its row of `runs/signoff.csv`. Its hold was closed
   by a scripted engineering change stage on the routed database (`6_3_eco`) and a threshold voltage swap stage
-  (`6_4_swap`) after it, which also moves the drivers of nets over the transition limit to SLVT. The earlier sign-off
-  of run bank-K (flow at fdef9d5) was made on the replaced machine, whose tools placed the same flow differently.
-- `kura_emt` was built again from synthesis on the bank-L views (run top-H, flow at b76f75b): scan (eight core chains
-  of 754 to 756 flops and one of 58 on cfg_clk; the stitched netlist shifts all 25 chains), its own clock tree (design
-  review R10), and a global route with no overflow that ends at -51.0 ps of setup at SS, +9.8 ps of hold at FF and 48
-  slew violations. Its detailed route did not converge (32,984 violations after the first iteration, 17,736 after the
-  second, 18,336 after the third) and was stopped. The cause found: the engine's corner of the south strip is packed
-  to 92 to 96% cell area, and four in five of the top's hold buffers feed scan inputs where a chain crosses from one
-  clock gate's branch to another's (90 ps apart at FF in the worst case read). The top therefore has no routed
-  database, GDS, whole sign-off run, flat timing on routed data or IR sum yet. `runs/top_back_end.rst` has the records
-  and the next steps.
-- Revision B has not been started. Its margin is chosen in the specification (Revision B margin).
+  (`6_4_swap`) after it. The earlier sign-off of run bank-K (flow at fdef9d5) was made on the replaced machine, whose
+  tools placed the same flow differently.
+- `kura_emt`, run top-I (scan and clock cells at dd60921, final stage at e5fbff7, from top-H's placement): each scan
+  chain is stitched one clock group at a time and the top's clock cells are SLVT, which halved the hold buffers (4.3%
+  of cell area after the clock tree, against 8.7%) and let the detailed route converge to 0 violations in 77 minutes.
+  Its whole sign-off run (both modes) ended `SIGNOFF FAIL` with 21 checks passed, DRC and LVS among them. It failed
+  setup (-72.8 ps at SS), hold (-33.5 ps at FF), slew, port skew and one clock pin's slew, all traced to the clock
+  branches arriving 599 to 679 ps at SS on routed wires against the banks' 605 to 643 ps; and gate simulation, power
+  and IR, because the bench drove the inputs in a way that this Verilator does not re-evaluate, and the crossing and
+  structure listings were missing. With the bench and configuration mended (6af81b5), a `--only` run on top-I passes
+  bench, coverage, structure, crossings, gate simulation (24 of 24) and power (388 mW), and fails IR drop: 3.12% on
+  VDD and 3.21% on VSS against 2%.
+- The top's engineering change stage (718a388 and 6af81b5: branch delays set again on the extracted wires, then
+  transition, setup and hold repair and a full reroute) is the next result; `runs/top_back_end.rst` records what it
+  has reached.
+- Revision B has not been started. Its margin is chosen in the specification (Revision B margin), with the top's counts
+  from top-I.
 
 | Target (requirements) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -50,19 +56,25 @@ routed: its detailed route does not converge on the present placement.
 | Bank starting utilization | 52% | 52.0% | target check, bank-L |
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 27 with `--record`, which wrote its row | bank-L, 2c60336 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
-| Top setup at SS after the clock tree | 0 at sign-off | 0.0 ps (placement wires) | top-H, b76f75b |
-| Top setup at SS at global route | 0 at sign-off | -51.0 ps at the end of the stage (-12.1 ps after the first repair) | top-H, b76f75b |
-| Top hold at FF at global route | 0 at sign-off | +9.8 ps | top-H, b76f75b |
-| Top detailed route | no violations | not converging: 17,736 after the second iteration, 18,336 after the third; stopped, open | top-H, b76f75b |
-| Top port register skew | 41.65 ps (5%) | 35.5 ps SS, 45.1 ps FF (placement wires), open | top-H, b76f75b |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk) | top-H, b76f75b |
-| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, ad49c30 and bbba9fb |
-| Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, ad49c30 and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 88,024 at placement (35,148 in the top, 4 x 13,219 in the banks), 35; 50,531 in the top at global route with 4 x 17,339 in the routed banks | target check, top-H and bank-L |
-| Top hold, transition, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
+| Top setup at SS after the clock tree | 0 at sign-off | -0.4 ps (placement wires) | top-I, dd60921 |
+| Top setup at SS at global route | 0 at sign-off | -40.8 ps at the end of the stage (+5.0 ps after the second repair) | top-I, dd60921 |
+| Top hold at FF at global route | 0 at sign-off | +9.7 ps | top-I, dd60921 |
+| Top detailed route | no violations | 0 after 11 iterations (77 minutes) | top-I, dd60921 |
+| Top setup and hold, routed | 0 | setup -72.8 ps SS (106 endpoints); hold -33.5 ps FF (475), -17.8 ps TT (27), open | top-I whole sign-off run, e5fbff7 |
+| Top transition | 120 ps, clock pins 60 ps | 68 pins over at SS (worst 428.5 ps); one clock pin at 94.2 ps (TT), open | top-I whole sign-off run, e5fbff7 |
+| Top static IR drop | 2.0% | 3.12% (VDD), 3.21% (VSS), open | top-I `--only` run, 6af81b5 |
+| Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples) | top-I whole sign-off run, e5fbff7 |
+| Top power (workload) | none set | 388 mW, 357 mW of it in the macros | top-I `--only` run, 6af81b5 |
+| Top port register skew | 41.65 ps (5%) | 46.6 ps SS (sign-off); own script 59.3 ps SS, 46.3 ps FF, open | top-I, e5fbff7 |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); 169 clock group changes in all | top-I, dd60921 |
+| Coverage, lines and branches | 90% | 99.6%, 99.1% (top, bench of 6af81b5); 100% (bank) | sign-off coverage, top-I `--only` run and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, top-I whole run and bbba9fb |
+| Placed cells, SRAMs | about 112,000, 35 | 115,254 (45,898 in the top, 4 x 17,339 in the banks), 35 | target check, top-I and bank-L |
+| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 19.2%; 4.98% | target check, top-I |
 
-Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures use placement
-or global-route parasitics, as each row says. Every timing figure rests on the kit's typical-only SRAM views. The
+Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
+stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
+extracted wires. Every timing figure rests on the kit's typical-only SRAM views. The
 records behind each figure are in `runs/`. `signoff/pending` lists what is open and judged.
 
 ## Building and testing
