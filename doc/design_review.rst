@@ -90,7 +90,11 @@ are described in Ordering model.
      - blocks sign-off
      - The clock enters at the middle of the south edge, runs a trunk to the die centre and feeds the register groups
        and bank clock pins through branches of equal wire length on M7.
-     - Port skew after clock tree synthesis at SS and FF, from the project's own script and the sign-off clocks check
+     - Port skew after clock tree synthesis at SS and FF, from the project's own script and the sign-off clocks check.
+       On the routed top (run top-I) the check fails: 46.6 ps at SS in the sign-off run, 59.3 ps at SS and 46.3 ps at
+       FF from the own script, because the long branch stages were about twice as slow on routed wires as in the
+       clock tree stage's estimate; the engineering change stage sets the branch delays again on the extracted wires
+       (``flow/kura_emt/clock_balance.tcl``), not yet judged by a sign-off run
    * - R11
      - An entry read with an uncorrectable error is chosen as a cuckoo victim and rewritten elsewhere with a fresh,
        valid codeword, so a corrupted key becomes a live entry.
