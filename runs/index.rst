@@ -273,3 +273,15 @@ figure.
      - 45,898 (final)
      - 6,431 (cells, final)
      - Top scan, clock tree and global route
+   * - top-J
+     - kura_emt
+     - 6af81b5, ECO stage on top-I's routed database
+     - ECO rerouted with 0 violations; stage report only, not taken to final; ECO disabled afterwards
+     - -167.3 (ECO stage, extracted)
+     - -7002.3
+     - -25.4 (FF, ECO stage)
+     - 0
+     - 0 (detailed route)
+     - 47,259
+     - 6,534 (cells)
+     - Top scan, clock tree and global route

@@ -590,15 +590,42 @@ cells were added or resized. Its first try stopped on 18 widened registers left 
 stage leaves 4,502 of the top's 6,097 registers FIRM, which the legalizer does not move. Changed FIRM cells are now
 released for the legalization (33 in this run).
 
+Run top-J is that stage on top-I's routed database (flow at 6af81b5, 8 threads). Its full reroute converged like the
+first route (18,920 violations after the first iteration, 5,226, 4,516, 412, then 60, 37, 30, 30, 10 and 0), in about
+two hours with the repair before it. Its own report on the extracted wires:
+
+.. code-block:: text
+
+   corner     wns_ps     tns_ps  hold_ps  hold_under_10   hold_under_5
+   slow       -167.3    -7002.3    -26.9             24             22
+   fast        160.7        0.0    -25.4            865            605
+   typical      74.0        0.0    -19.4            195             61
+   nets over 80 ps: 522
+   clock pin slew at most 84.9 ps
+   slew violations 55, capacitance 0, fanout 0
+   cells 47259, area 6533.5 um2, clock buffers 726, hold buffers 4765 (5.3% of cell area)
+
+Setup got worse, from -72.8 to -167.3 ps. The worst paths run from ``u_east.probe_answer`` to the engine's ``answer``
+bits and inside ``u_east.bucket``. On the worst one, long-wire buffers that the stage's ``repair_design`` added
+(``wire47979``, a ``BUFx2``) drive 22.7 fF at 101 ps of slew after the reroute: the repair sized them for the estimated
+wires of the new nets, and the full reroute then detoured them. Hold at FF (-25.4 ps, 865 endpoints under 10 ps) did
+not improve either. The nets over 80 ps fell from 1,016 to 522 and the clock pin slew from 97.8 to 84.9 ps. The top's
+settings no longer enable the stage (commit after 6af81b5), so the top builds from the detailed route as in top-I,
+whose figures stand; the ECO's database was not taken to a final stage or a sign-off run.
+
 Open
 ----
 
-* The top is routed and has had one whole sign-off run (top-I, before its engineering change stage), which failed
-  on gate simulation, power and IR (the bench and simulator problem above, since mended in the bench), on the missing
-  crossing and structure listings (since added), and on setup, hold, slew, port skew and clock slew.
-* The engineering change stage's result and its sign-off run are recorded below when they exist; see the README for
-  what the last run judged.
-* One clock pin, ``u_maintenance.u_aging.arrived[13]/CLK``, has 94.2 ps of slew at TT against 60 ps. No stage repairs
-  clock-net slew on extracted wires; the ECO stage does not touch clock drivers.
-* The clock tree stage's estimate of the branch stage wires is about half of what routing gives. The ECO stage sets
-  the branch delays again, but the clock tree stage itself still balances on the estimate.
+* The top is routed (run top-I) and has had one whole sign-off run, which failed: setup -72.8 ps at SS, hold -33.5 ps
+  at FF, 68 pins over the transition limit, port skew 46.6 ps at SS, one clock pin at 94.2 ps. With the mended bench
+  and listings, gate simulation, power, crossings and structure pass in an ``--only`` run, and IR drop fails (3.12% and
+  3.21% against 2%). The mended bench and configuration have not had a whole run on a routed top.
+* The misses follow from the clock branches' arrivals on routed wires (599 to 679 ps at SS against the banks' 605 to
+  643 ps) and from long east-to-engine paths: ``u_east.probe_answer`` to the engine's ``answer`` bits crosses about
+  400 um of the south strip through a chain of long-wire buffers. An engineering change stage that rebuffers and
+  fully reroutes made setup worse (run top-J); the next try should balance the branches on global-route wires inside
+  the global route stage, where the repair that follows still sees them, and bring the engine's answer registers
+  and the probe answer registers closer in placement (the fences of ``flow/kura_emt/fences.tcl``).
+* IR drop: the top's grid drops 3.12% on VDD, worst at the update queue's register file in the south strip, with the
+  supplies taken as ideal at the 51 M7 pin shapes. The grid has not been reworked.
+* No stage repairs clock-net slew on extracted wires (``u_maintenance.u_aging.arrived[13]/CLK``, 94.2 ps at TT).

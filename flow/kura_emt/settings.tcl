@@ -98,12 +98,10 @@ set max_wire_length 80
 # loads see more than this slew (ps, slow corner) are moved up a size
 set clock_driver_slew 90
 
-# ECO on the routed top
-# The ECO first sets each clock branch's delay chain again on the extracted wires (flow/kura_emt/clock_balance.tcl),
-# then repairs transition and setup, then hold to 10 ps as Revision B's margin asks, with the setup guard of the
-# bank's ECO, and reroutes every net.
-set eco_clock_balance 1
-set eco_setup_repair 1
-set eco_hold_margin 10
-set eco_setup_margin 2
+# ECO on the routed top: not enabled
+# Enabled in run top-J (eco_clock_balance 1, eco_setup_repair 1, eco_hold_margin 10, eco_setup_margin 2), the stage
+# set each clock branch's delay chain again on the extracted wires (flow/kura_emt/clock_balance.tcl), repaired
+# transition, setup and hold, and rerouted every net; setup then read -167.3 ps at SS against top-I's -72.8 ps,
+# because the long-wire buffers that it added on the east-to-engine paths got long detours in the reroute. The top is
+# therefore built without it, from the detailed route, until the stage is reworked (runs/top_back_end.rst).
 
