@@ -610,7 +610,7 @@ bits and inside ``u_east.bucket``. On the worst one, long-wire buffers that the 
 (``wire47979``, a ``BUFx2``) drive 22.7 fF at 101 ps of slew after the reroute: the repair sized them for the estimated
 wires of the new nets, and the full reroute then detoured them. Hold at FF (-25.4 ps, 865 endpoints under 10 ps) did
 not improve either. The nets over 80 ps fell from 1,016 to 522 and the clock pin slew from 97.8 to 84.9 ps. The top's
-settings no longer enable the stage (commit after 6af81b5), so the top builds from the detailed route as in top-I,
+settings no longer enable the stage, so the top builds from the detailed route as in top-I,
 whose figures stand; the ECO's database was not taken to a final stage or a sign-off run.
 
 Open

@@ -36,9 +36,11 @@ The design is not signed off. The bank partition passes its whole sign-off run (
   structure listings were missing. With the bench and configuration mended (6af81b5), a `--only` run on top-I passes
   bench, coverage, structure, crossings, gate simulation (24 of 24) and power (388 mW), and fails IR drop: 3.12% on
   VDD and 3.21% on VSS against 2%.
-- The top's engineering change stage (718a388 and 6af81b5: branch delays set again on the extracted wires, then
-  transition, setup and hold repair and a full reroute) is the next result; `runs/top_back_end.rst` records what it
-  has reached.
+- An engineering change stage on the routed top (run top-J, flow at 6af81b5: branch delays set again on the extracted
+  wires, then transition, setup and hold repair and a full reroute) rerouted cleanly but made setup worse (-167.3 ps
+  at SS in its own report), because the long-wire buffers that it added were detoured by the reroute. It is disabled
+  again (2f5d77e), and the top builds from the detailed route as in top-I. `runs/top_back_end.rst` has the records
+  and the next steps.
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin), with the top's counts
   from top-I.
 
