@@ -393,9 +393,10 @@ against the 343 (2% of 17,163 cells) that the change may make. The top uses the 
 its own first routed run. Run top-I, routed before any engineering change stage, had 1,016 nets over 80 ps and 909
 hold endpoints under 10 ps at FF (656 of them under 5 ps), against 918 changes (2% of 45,898 cells): that is more than
 Revision B may make, because those counts came mostly from a clock tree whose long branch stages were about twice as
-slow on the routed wires as in the clock tree stage's estimate. Revision A therefore ends with its own engineering
-change stage on the routed top (branch delays set again on the extracted wires, then transition, setup and hold
-repair to the same margins and a full reroute), and Revision B's budget is judged on the counts after it.
+slow on the routed wires as in the clock tree stage's estimate. Revision A must therefore close those misses itself
+before Revision B's budget can be judged; an engineering change stage on the routed top that set the branch delays
+again and repaired to the same margins with a full reroute (run top-J) brought the nets over 80 ps to 522 but made
+setup worse, and is not part of the flow.
 
 Main sizes
 ----------
