@@ -145,7 +145,12 @@ proc report_figure {path name} {
   set report [json::json2dict [file_text $path]]
   foreach keys [list [list checks ir figures $name] [list figures $name]] {
     if {[dict exists $report {*}$keys]} {
-      return [dict get $report {*}$keys]
+      set figure [dict get $report {*}$keys]
+      # signoff 1.6 keeps a check's figure as an object whose value is the number
+      if {![string is double -strict $figure] && [llength $figure] % 2 == 0 && [dict exists $figure value]} {
+        set figure [dict get $figure value]
+      }
+      return $figure
     }
   }
   return ""
