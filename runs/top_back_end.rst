@@ -570,6 +570,9 @@ Own checks on top-I:
                           IR sum: could not be checked (no IR figure from the failed power run)
    port skew (own)        59.3 ps at SS, 46.3 ps at FF from the port register mean (at most 41.7)
    floorplan and scan     passed on both levels
+   scan shift             the final netlist, with bank-L's in every bank, shifts all 25 chains over 1,683 cycles
+                          (after the shift bench got models of the SLVT and larger clock gates; it had only
+                          ICGx1_ASAP7_75t_R, so the build stopped on ICGx1_ASAP7_75t_SL)
 
 Flat timing first stopped on missing ``slow.spef`` and ``fast.spef``: the sign-off command names its extracted
 parasitics ``SS.spef`` and ``FF.spef``. It then counted 1,346 unannotated drivers, all of them without a load (the

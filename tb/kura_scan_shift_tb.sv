@@ -144,22 +144,37 @@ module kura_scan_shift_tb #(
 
 endmodule
 
-// Yosys builds no model for the integrated clock gate from the Liberty, so its latch is written here.
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
-
+// Yosys builds no model for the integrated clock gate from the Liberty, so its latch is written here, for every size
+// and threshold voltage that the flow may place (synthesis maps the gates to RVT, the top's clock tree stage moves them
+// to SLVT, and the clock-driver repair sizes them up to x5).
+`define KURA_ICG_MODEL(name) \
+module name ( \
+  input  logic CLK, \
+  input  logic ENA, \
+  input  logic SE, \
+  output logic GCLK \
+); \
+  logic enable; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable; \
 endmodule
+
+`KURA_ICG_MODEL(ICGx1_ASAP7_75t_R)
+`KURA_ICG_MODEL(ICGx2_ASAP7_75t_R)
+`KURA_ICG_MODEL(ICGx3_ASAP7_75t_R)
+`KURA_ICG_MODEL(ICGx4_ASAP7_75t_R)
+`KURA_ICG_MODEL(ICGx5_ASAP7_75t_R)
+`KURA_ICG_MODEL(ICGx1_ASAP7_75t_L)
+`KURA_ICG_MODEL(ICGx2_ASAP7_75t_L)
+`KURA_ICG_MODEL(ICGx3_ASAP7_75t_L)
+`KURA_ICG_MODEL(ICGx4_ASAP7_75t_L)
+`KURA_ICG_MODEL(ICGx5_ASAP7_75t_L)
+`KURA_ICG_MODEL(ICGx1_ASAP7_75t_SL)
+`KURA_ICG_MODEL(ICGx2_ASAP7_75t_SL)
+`KURA_ICG_MODEL(ICGx3_ASAP7_75t_SL)
+`KURA_ICG_MODEL(ICGx4_ASAP7_75t_SL)
+`KURA_ICG_MODEL(ICGx5_ASAP7_75t_SL)

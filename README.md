@@ -65,10 +65,11 @@ The design is not signed off. The bank partition passes its whole sign-off run (
 | Top setup and hold, routed | 0 | setup -72.8 ps SS (106 endpoints); hold -33.5 ps FF (475), -17.8 ps TT (27), open | top-I whole sign-off run, e5fbff7 |
 | Top transition | 120 ps, clock pins 60 ps | 68 pins over at SS (worst 428.5 ps); one clock pin at 94.2 ps (TT), open | top-I whole sign-off run, e5fbff7 |
 | Top static IR drop | 2.0% | 3.12% (VDD), 3.21% (VSS), open | top-I `--only` run, 6af81b5 |
+| Static IR drop, both levels | 3% per rail | 3.67% (bank 0.46% + top 3.21%), open | target check on bank-L and top-I `--only` run, da93e70 |
 | Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples) | top-I whole sign-off run, e5fbff7 |
 | Top power (workload) | none set | 388 mW, 357 mW of it in the macros | top-I `--only` run, 6af81b5 |
 | Top port register skew | 41.65 ps (5%) | 46.6 ps SS (sign-off); own script 59.3 ps SS, 46.3 ps FF, open | top-I, e5fbff7 |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); 169 clock group changes in all | top-I, dd60921 |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); 169 clock group changes in all; the final netlist shifts all 25 chains over 1,683 cycles | top-I, dd60921; shift simulation at 2f5d77e |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top, bench of 6af81b5); 100% (bank) | sign-off coverage, top-I `--only` run and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, top-I whole run and bbba9fb |
 | Placed cells, SRAMs | about 112,000, 35 | 115,254 (45,898 in the top, 4 x 17,339 in the banks), 35 | target check, top-I and bank-L |
