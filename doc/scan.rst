@@ -75,6 +75,15 @@ and bands of height h, a band crossing costs 1/(ρh) of wire per flop and the me
 band height is sqrt(3/ρ). In the bank a half column holds about 340 flops over 14 x 229 um, which gives bands of
 about 5 um and a mean SI wire of 2.3 um.
 
+In the top (``scan_order_by_gate`` in its settings), a half column is stitched one clock group at a time: the flops
+behind one clock gate, or the ungated flops of one branch of the top's clock tree (``flow/kura_emt/clock_groups.tcl``,
+shared with the clock tree stage). The groups follow each other by their mean height, each as a serpentine with bands
+from its own density, and the direction turns at each group. Stitched by location alone, the top's chains went back
+and forth between gates whose leaves lie tens of picoseconds apart at FF, and about four in five of the top's hold
+buffers ended on scan inputs (run top-H). Stitched by group, the nine chains change group 169 times in all, the SI
+wire grew from 18,124 to 19,292 um, and the hold buffers after the clock tree fell from 8.7% to 4.3% of the cell area
+(run top-I). The bank keeps the stitch by location.
+
 The first stage of each ``kura_sync`` (the flop named ``first``) is followed in its chain by its own second stage
 (``q``) of the same domain. Its output therefore feeds only the second stage, and no chain ends on it.
 
