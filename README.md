@@ -30,8 +30,9 @@ The design is not signed off. The bank partition passes its whole sign-off run (
   chain is stitched one clock group at a time and the top's clock cells are SLVT, which halved the hold buffers (4.3%
   of cell area after the clock tree, against 8.7%) and let the detailed route converge to 0 violations in 77 minutes.
   Its whole sign-off run (both modes) ended `SIGNOFF FAIL` with 21 checks passed, DRC and LVS among them. It failed
-  setup (-72.8 ps at SS), hold (-33.5 ps at FF), slew, port skew and one clock pin's slew, all traced to the clock
-  branches arriving 599 to 679 ps at SS on routed wires against the banks' 605 to 643 ps; and gate simulation, power
+  setup (-72.8 ps at SS), hold (-33.5 ps at FF) and port skew, traced to the clock branches arriving 599 to 679 ps
+  at SS on routed wires against the banks' 605 to 643 ps; slew on 68 pins, on nets that detailed routing lengthened;
+  one clock pin's slew (94.2 ps against 60 ps); and gate simulation, power
   and IR, because the bench drove the inputs in a way that this Verilator does not re-evaluate, and the crossing and
   structure listings were missing. With the bench and configuration mended (6af81b5), a `--only` run on top-I passes
   bench, coverage, structure, crossings, gate simulation (24 of 24) and power (388 mW), and fails IR drop: 3.12% on
