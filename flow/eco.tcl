@@ -98,15 +98,13 @@ puts "cells added or resized: [llength $changed]"
 # legalizer, which moves no fixed cell: run top-I's first ECO left 18 widened registers overlapping their neighbours.
 # It is FIRM again afterwards.
 set firm {}
+set changed_names [dict create]
 foreach inst $changed {
+  dict set changed_names [$inst getName] 1
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     lappend firm $inst
   }
-}
-set changed_names [dict create]
-foreach inst $changed {
-  dict set changed_names [$inst getName] 1
 }
 set locked {}
 foreach inst [$block getInsts] {

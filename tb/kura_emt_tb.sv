@@ -33,36 +33,30 @@ module kura_emt_tb;
   logic cfg_write_in;
   logic [15:0] cfg_addr_in;
   logic [31:0] cfg_wdata_in;
+  function automatic void copy_core_inputs();
+    rst_n_in = bus.rst_n;
+    lookup_valid_in = bus.lookup_valid;
+    lookup_key_in = bus.lookup_key;
+    lookup_tag_in = bus.lookup_tag;
+    update_valid_in = bus.update_valid;
+    update_data_in = bus.update_data;
+    update_status_ready_in = bus.update_status_ready;
+  endfunction
+  function automatic void copy_cfg_inputs();
+    cfg_rst_n_in = bus.cfg_rst_n;
+    cfg_req_in = bus.cfg_req;
+    cfg_write_in = bus.cfg_write;
+    cfg_addr_in = bus.cfg_addr;
+    cfg_wdata_in = bus.cfg_wdata;
+  endfunction
   initial begin
-    rst_n_in = bus.rst_n;
-    lookup_valid_in = bus.lookup_valid;
-    lookup_key_in = bus.lookup_key;
-    lookup_tag_in = bus.lookup_tag;
-    update_valid_in = bus.update_valid;
-    update_data_in = bus.update_data;
-    update_status_ready_in = bus.update_status_ready;
-    cfg_rst_n_in = bus.cfg_rst_n;
-    cfg_req_in = bus.cfg_req;
-    cfg_write_in = bus.cfg_write;
-    cfg_addr_in = bus.cfg_addr;
-    cfg_wdata_in = bus.cfg_wdata;
+    copy_core_inputs();
+    copy_cfg_inputs();
   end
-  always @(negedge clk) begin
-    rst_n_in = bus.rst_n;
-    lookup_valid_in = bus.lookup_valid;
-    lookup_key_in = bus.lookup_key;
-    lookup_tag_in = bus.lookup_tag;
-    update_valid_in = bus.update_valid;
-    update_data_in = bus.update_data;
-    update_status_ready_in = bus.update_status_ready;
-  end
-  always @(negedge cfg_clk) begin
-    cfg_rst_n_in = bus.cfg_rst_n;
-    cfg_req_in = bus.cfg_req;
-    cfg_write_in = bus.cfg_write;
-    cfg_addr_in = bus.cfg_addr;
-    cfg_wdata_in = bus.cfg_wdata;
-  end
+  always @(negedge clk)
+    copy_core_inputs();
+  always @(negedge cfg_clk)
+    copy_cfg_inputs();
 
   kura_emt dut (
     .clk                 (clk),
