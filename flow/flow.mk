@@ -24,6 +24,8 @@ $(2)_COMMON = flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
 $(2)_ECO := $(shell grep -s -q '^set eco_hold_margin' flow/$(2)/settings.tcl && echo yes)
 $(2)_SWAP := $(shell grep -s -q '^set swap_setup_guard' flow/$(2)/settings.tcl && echo yes)
 $(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,$$(if $$($(2)_ECO),6_3_eco,6_2_route))
+$(2)_BALANCE := $(shell grep -s -q '^set grt_clock_balance 1' flow/$(2)/settings.tcl && echo yes)
+$(2)_GRT_INPUT := $$(if $$($(2)_BALANCE),6_0_balance,5_cts)
 
 build/$(2)/1_synth.v: $$($(2)_RTL) flow/synth.tcl flow/platform.tcl flow/$(2)/settings.tcl
 	mkdir -p build/$(2)
@@ -62,8 +64,17 @@ build/$(2)/5_cts.odb: build/$(2)/5_1_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/c
 	  || { tail -n 20 build/$(2)/5_cts.log; exit 1; }
 	cat build/$(2)/reports/5_cts_macro_clocks.rpt build/$(2)/reports/5_cts_summary.rpt
 
+ifeq ($$($(2)_BALANCE),yes)
+# clock branches balanced on global-route wires, for a level whose settings set grt_clock_balance
+build/$(2)/6_0_balance.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/balance.tcl \
+    flow/$(2)/clock_balance.tcl
+	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/balance.tcl > build/$(2)/6_0_balance.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_0_balance.log; exit 1; }
+	grep "clock balance round" build/$(2)/6_0_balance.log
+endif
+
 # global routing is judged from its own report before the detailed router starts
-build/$(2)/6_1_grt.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl
+build/$(2)/6_1_grt.odb: build/$(2)/$$($(2)_GRT_INPUT).odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/global_route.tcl > build/$(2)/6_1_grt.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_1_grt.log; exit 1; }
 	grep -A 12 "Final congestion report" build/$(2)/6_1_grt.log | tail -n 11

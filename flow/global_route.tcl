@@ -1,5 +1,10 @@
 source flow/setup.tcl
-read_db $build_dir/5_cts.odb
+# a level that sets grt_clock_balance starts from the clock balance stage (flow/balance.tcl)
+if {[info exists grt_clock_balance] && $grt_clock_balance} {
+  read_db $build_dir/6_0_balance.odb
+} else {
+  read_db $build_dir/5_cts.odb
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -47,6 +52,15 @@ repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_hold $route_setup_margin
 reroute_changes
+
+# A level whose reroute moves buffers (route_prepare.tcl) can leave long nets behind its last design repair: run
+# top-I ended this stage with 52 slew violations; the five worst after detailed routing were on nets of 113 to
+# 225 um, between buffers of which one had been moved off the bank row (place32344 from y = 137.6 to 38.5 um).
+# A level that sets route_last_design_repair repairs them once more.
+if {[info exists route_last_design_repair] && $route_last_design_repair} {
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  reroute_changes
+}
 check_placement -verbose
 
 # The kit's technology LEF has no antenna rules, so this check is a guard against a changed LEF.

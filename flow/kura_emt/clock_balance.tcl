@@ -1,10 +1,12 @@
-# Branch balance on the routed wires, sourced by the ECO stage with eco_clock_balance set
+# Branch balance on routed wires, sourced by the global route stage (grt_clock_balance) and by the ECO stage
+# (eco_clock_balance)
 # The clock tree stage balances its branches on estimated wires (set_wire_rc -clock on M5). Routed and extracted,
 # the stage wires of the long branches came out about twice as slow: up to half as long again from detours, and 0.20
 # to 0.25 fF/um with their neighbours against the estimate's 0.17. Run top-I's final database had the register
 # branches between 599 and 679 ps at SS, where the banks' registers sit at 605 to 643 ps.
-# Each branch's chain of delay buffers in front of its tap is therefore set again here from the extracted timing,
-# to the banks' mean arrival, before any repair. The ECO then reroutes every net.
+# Each branch's chain of delay buffers in front of its tap is therefore set again from the timing on the wires that
+# the caller has (global-route or extracted parasitics), to the banks' mean arrival. The caller places and routes the
+# new buffers, and may call balance_report for the arrivals on the new wires.
 
 proc balance_clock_tree_path {lib} {
   set text [read [set channel [open $lib]]]
@@ -156,72 +158,93 @@ proc balance_set_chain {branch count} {
   [$driver findITerm Y] connect $tap
 }
 
-set bank_latency [dict create]
-foreach corner {slow fast} {
-  dict set bank_latency $corner \
-    [balance_clock_tree_path [string map [list _slow.lib _$corner.lib] [lindex $block_slow_libs 0]]]
-}
-
-set measured [balance_arrivals]
-set target_slow 0.0
-set target_fast 0.0
-set banks 0
-dict for {branch figures} $measured {
-  lassign $figures slow fast count is_bank
-  if {$is_bank} {
-    set target_slow [expr {$target_slow + $slow}]
-    set target_fast [expr {$target_fast + $fast}]
-    incr banks
-  }
-}
-if {$banks == 0} {
-  error "no bank branch found, so the clock balance has no target"
-}
-set target_slow [expr {$target_slow / $banks}]
-set target_fast [expr {$target_fast / $banks}]
-
-set report [open $build_dir/reports/6_3_eco_clock_balance.rpt w]
-puts $report [format "target %.1f ps slow, %.1f ps fast (mean of %d banks, each its clock pin plus %.1f and %.1f ps)" \
-  $target_slow $target_fast $banks [dict get $bank_latency slow] [dict get $bank_latency fast]]
-puts $report [format "%-18s %6s %6s %6s %9s %9s %9s %9s" branch sinks before after slow_ps fast_ps step_slow step_fast]
-set changes [dict create]
-dict for {branch figures} [lsort -stride 2 -index 0 $measured] {
-  lassign $figures slow fast count
-  lassign [balance_chain $branch] stage buffers
-  set current [llength $buffers]
-  # a buffer's delay, from the chain as routed
-  set step_slow 12.5
-  set step_fast 7.5
-  if {$current > 0} {
-    set from [get_pins [$stage getName]/Y]
-    set to [get_pins [[lindex $buffers end] getName]/Y]
-    set step_slow [expr {([get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]) / $current}]
-    set step_fast [expr {([get_property $to arrival_min_rise] - [get_property $from arrival_min_rise]) / $current}]
-  }
-  set best $current
-  set best_error ""
-  for {set new 0} {$new <= $current + 20} {incr new} {
-    set error [expr {max(abs($slow + ($new - $current) * $step_slow - $target_slow), \
-      abs($fast + ($new - $current) * $step_fast - $target_fast))}]
-    if {$best_error eq "" || $error < $best_error} {
-      set best_error $error
-      set best $new
+# the banks' target at SS and FF: the mean of the bank branches, each its clock pin plus the bank's own insertion delay
+proc balance_target {measured} {
+  set target_slow 0.0
+  set target_fast 0.0
+  set banks 0
+  dict for {branch figures} $measured {
+    lassign $figures slow fast count is_bank
+    if {$is_bank} {
+      set target_slow [expr {$target_slow + $slow}]
+      set target_fast [expr {$target_fast + $fast}]
+      incr banks
     }
   }
-  puts $report [format "%-18s %6d %6d %6d %+9.1f %+9.1f %9.1f %9.1f" $branch $count $current $best \
-    [expr {$slow - $target_slow}] [expr {$fast - $target_fast}] $step_slow $step_fast]
-  dict set changes $branch $best
-}
-dict for {branch count} $changes {
-  balance_set_chain $branch $count
+  if {$banks == 0} {
+    error "no bank branch found, so the clock balance has no target"
+  }
+  list [expr {$target_slow / $banks}] [expr {$target_fast / $banks}] $banks
 }
 
-# the new delay nets have no extracted wires, and stand on one spot, so sta times them without wires
-puts $report "after the change (new delay nets without wires):"
-dict for {branch figures} [lsort -stride 2 -index 0 [balance_arrivals]] {
-  lassign $figures slow fast count
-  puts $report [format "%-18s %6d %+9.1f %+9.1f" $branch $count [expr {$slow - $target_slow}] \
-    [expr {$fast - $target_fast}]]
+proc balance_bank_latency {} {
+  global bank_latency block_slow_libs
+  set bank_latency [dict create]
+  foreach corner {slow fast} {
+    dict set bank_latency $corner \
+      [balance_clock_tree_path [string map [list _slow.lib _$corner.lib] [lindex $block_slow_libs 0]]]
+  }
 }
-close $report
-puts [read [open $build_dir/reports/6_3_eco_clock_balance.rpt]]
+
+# Measures every branch, chooses its chain length, and sets the chains; the lines go to the report file.
+proc balance_clock_branches {report_file} {
+  global bank_latency
+  balance_bank_latency
+  set measured [balance_arrivals]
+  lassign [balance_target $measured] target_slow target_fast banks
+  set report [open $report_file a]
+  puts $report [format "target %.1f ps slow, %.1f ps fast (mean of %d banks, each its clock pin plus %.1f and %.1f ps)" \
+    $target_slow $target_fast $banks [dict get $bank_latency slow] [dict get $bank_latency fast]]
+  puts $report [format "%-18s %6s %6s %6s %9s %9s %9s %9s" branch sinks before after slow_ps fast_ps step_slow step_fast]
+  set changes [dict create]
+  dict for {branch figures} [lsort -stride 2 -index 0 $measured] {
+    lassign $figures slow fast count
+    lassign [balance_chain $branch] stage buffers
+    set current [llength $buffers]
+    # a buffer's delay, from the chain as routed
+    set step_slow 12.5
+    set step_fast 7.5
+    if {$current > 0} {
+      set from [get_pins [$stage getName]/Y]
+      set to [get_pins [[lindex $buffers end] getName]/Y]
+      set step_slow [expr {([get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]) / $current}]
+      set step_fast [expr {([get_property $to arrival_min_rise] - [get_property $from arrival_min_rise]) / $current}]
+    }
+    set best $current
+    set best_error ""
+    for {set new 0} {$new <= $current + 20} {incr new} {
+      set error [expr {max(abs($slow + ($new - $current) * $step_slow - $target_slow), \
+        abs($fast + ($new - $current) * $step_fast - $target_fast))}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best_error $error
+        set best $new
+      }
+    }
+    puts $report [format "%-18s %6d %6d %6d %+9.1f %+9.1f %9.1f %9.1f" $branch $count $current $best \
+      [expr {$slow - $target_slow}] [expr {$fast - $target_fast}] $step_slow $step_fast]
+    dict set changes $branch $best
+  }
+  close $report
+  set moved 0
+  dict for {branch count} $changes {
+    if {$count != [llength [lindex [balance_chain $branch] 1]]} {
+      incr moved
+    }
+    balance_set_chain $branch $count
+  }
+  return $moved
+}
+
+# Appends each branch's arrival, against the banks' target, to the report file.
+proc balance_report {report_file title} {
+  set measured [balance_arrivals]
+  lassign [balance_target $measured] target_slow target_fast banks
+  set report [open $report_file a]
+  puts $report [format "%s: target %.1f ps slow, %.1f ps fast" $title $target_slow $target_fast]
+  dict for {branch figures} [lsort -stride 2 -index 0 $measured] {
+    lassign $figures slow fast count
+    puts $report [format "%-18s %6d %+9.1f %+9.1f" $branch $count [expr {$slow - $target_slow}] \
+      [expr {$fast - $target_fast}]]
+  }
+  close $report
+}

@@ -32,9 +32,9 @@ foreach inst [instances_of [lindex $block_masters 0]] {
 }
 
 # register files
-# Each register file starts 0.864 um past a multiple of two M5 strap pitches (10.8 um, on the 0.432 um grid)
-# from the core edge, so that one strap pair crosses it well inside its edges and lands on every supply pin.
-set strap_step [expr {2 * [lindex $straps 0 3]}]
+# Each register file starts 0.864 um past a multiple of 10.8 um (four M5 strap pitches, on the 0.432 um grid) from
+# the core edge, so that the M5 strap pairs cross it well inside its edges and land on every supply pin.
+set strap_step 10.8
 proc strap_phase {x} {
   global core_left strap_step
   return [expr {$core_left + 0.864 + round(($x - $core_left - 0.864) / $strap_step) * $strap_step}]

@@ -56,10 +56,16 @@ set place_density 0.60
 # power grid
 set supply_pin_layers {M7}
 set rail_pitch 0.54
+# The M5 straps stand at half the bank's pitch and the M7 straps at 5.4 um. With 5.4 and 10.8 um, run top-I's
+# grid dropped 3.12% on VDD against 2%: at the update queue's register files, which one strap pair each crossed,
+# and at the clock hub in the middle channel, where a single M2-to-M5 via stack carried 0.26 mA. The sign-off
+# command's drop script, run again on top-I's final database with the grid rebuilt, read 1.66% on VDD and 1.67% on
+# VSS with the M5 straps at 2.7 um, the banks' feed from M7 then the worst (1.66%), and 1.22% on VDD with the M7
+# straps at 5.4 um as well.
 set straps {
-  {M5 0.12 0.072 5.4 0.300}
+  {M5 0.12 0.072 2.7 0.300}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 0.544 0.544 10.8 2.0}
+  {M7 0.544 0.544 5.4 2.0}
 }
 set macro_supply_layer M4
 set block_supply_layer M6
@@ -93,6 +99,11 @@ set hold_margin 10
 set hold_buffer_percent 20
 set route_setup_margin 5
 set max_wire_length 80
+
+# global route: each clock branch's delay chain is set again on the global routes before repair
+# (flow/kura_emt/clock_balance.tcl), and the nets that the last reroute leaves long are repaired once more
+set grt_clock_balance 1
+set route_last_design_repair 1
 
 # ties and clock drivers at global route: every tie load gets its own tie cell, and clock gates and buffers whose
 # loads see more than this slew (ps, slow corner) are moved up a size
