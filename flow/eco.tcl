@@ -23,24 +23,8 @@ source flow/report.tcl
 # cells as routed
 set block [ord::get_db_block]
 set routed_masters [dict create]
-set routed_places [dict create]
 foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [$inst getMaster]
-  dict set routed_places [$inst getName] [$inst getLocation]
-}
-
-# An incremental ECO keeps the routed wires of every net that it leaves alone: the global router starts from the
-# guides in the database, and only the nets whose pins change or move are routed again (eco_incremental_route).
-set eco_incremental [expr {[info exists eco_incremental_route] && $eco_incremental_route}]
-set routed_nets [dict create]
-if {$eco_incremental} {
-  foreach net [$block getNets] {
-    dict set routed_nets [$net getName] [lsort [lmap term [$net getITerms] {$term getName}]]
-  }
-  foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
 }
 
 # clock branches on the extracted wires, for a level that sets eco_clock_balance and has its own balance script
@@ -152,65 +136,27 @@ if {[file exists flow/$level/route_prepare.tcl]} {
 }
 global_connect
 
-if {$eco_incremental} {
-  # incremental route: the nets that are new, whose pins changed, or that reach a moved cell lose their wires
-  set moved_cells 0
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_places $name] && [dict get $routed_places $name] eq [$inst getLocation]
-        && [dict get $routed_masters $name] eq [$inst getMaster]} {
-      continue
-    }
-    if {[dict exists $routed_places $name]} {
-      incr moved_cells
-    }
-    foreach term [$inst getITerms] {
-      if {[$term getNet] ne "NULL"} {
-        dict set touched [[$term getNet] getName] 1
-      }
-    }
+# full reroute
+# read_db does not restore the global router's state, so an incremental route after an edit gives guides for every
+# net while their old wires stay in place, and the detailed router then fails on its own shorts. Every signal wire is
+# removed instead and the block is routed again from a full global route of the ECO placement.
+# Two tries on top-I's routed database started the global router incrementally before the edits and removed the
+# wires of the 748 nets that the edits touched; the detailed router's first pass read 899,419 violations at 30%, and
+# 899,469 when the guides of every other net had been cleared.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
   }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {![dict exists $routed_nets $name]
-        || [dict get $routed_nets $name] ne [lsort [lmap term [$net getITerms] {$term getName}]]} {
-      dict set touched $name 1
-    }
-  }
-  set removed 0
-  dict for {name flag} $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "cells moved or changed: $moved_cells; nets routed again: [dict size $touched]; wires removed: $removed"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt
-} else {
-  # full reroute
-  # read_db does not restore the global router's state, so an incremental route after an edit gives guides for
-  # every net while their old wires stay in place, and the detailed router then fails on its own shorts. Every signal
-  # wire is removed instead and the block is routed again from a full global route of the ECO placement.
-  set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "signal wires removed: $removed"
-
-  foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt -verbose
 }
+puts "signal wires removed: $removed"
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/6_3_eco_congestion.rpt -verbose
 
 detailed_route -droute_end_iter $route_iterations -output_drc $build_dir/reports/6_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $build_dir/reports/6_3_eco_antennas.rpt
