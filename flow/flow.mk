@@ -34,7 +34,7 @@ build/$(2)/1_synth.v: $$($(2)_RTL) flow/synth.tcl flow/platform.tcl flow/$(2)/se
 	grep -m 1 " cells" build/$(2)/reports/synth_stat.txt
 
 build/$(2)/2_floorplan.odb: build/$(2)/1_synth.v $$($(2)_SDC) $$($(2)_COMMON) flow/floorplan.tcl \
-    flow/$(2)/floorplan.tcl flow/$(2)/macros.tcl flow/$(2)/pins.tcl
+    flow/$(2)/floorplan.tcl flow/$(2)/macros.tcl flow/$(2)/pins.tcl $$(wildcard flow/$(2)/fences.tcl)
 	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/floorplan.tcl > build/$(2)/2_floorplan.log 2>&1 \
 	  || { tail -n 20 build/$(2)/2_floorplan.log; exit 1; }
 	grep "^core " build/$(2)/2_floorplan.log
@@ -54,7 +54,8 @@ build/$(2)/reports/4_place.png: build/$(2)/4_place.odb flow/image.tcl
 	  || { tail -n 20 build/$(2)/4_image.log; exit 1; }
 	test -s $$@
 
-build/$(2)/5_1_cts.odb: build/$(2)/4_scan.odb $$($(2)_SDC) $$($(2)_COMMON) flow/cts.tcl
+build/$(2)/5_1_cts.odb: build/$(2)/4_scan.odb $$($(2)_SDC) $$($(2)_COMMON) flow/cts.tcl \
+    $$(wildcard flow/$(2)/clock_tree.tcl flow/$(2)/clock_groups.tcl)
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/cts.tcl > build/$(2)/5_1_cts.log 2>&1 \
 	  || { tail -n 20 build/$(2)/5_1_cts.log; exit 1; }
 
@@ -74,7 +75,8 @@ build/$(2)/6_0_balance.odb: build/$(2)/5_cts.odb $$($(2)_SDC) $$($(2)_COMMON) fl
 endif
 
 # global routing is judged from its own report before the detailed router starts
-build/$(2)/6_1_grt.odb: build/$(2)/$$($(2)_GRT_INPUT).odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl
+build/$(2)/6_1_grt.odb: build/$(2)/$$($(2)_GRT_INPUT).odb $$($(2)_SDC) $$($(2)_COMMON) flow/global_route.tcl flow/report.tcl \
+    $$(wildcard flow/$(2)/route_prepare.tcl)
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS)" $(OPENROAD) -no_init -exit flow/global_route.tcl > build/$(2)/6_1_grt.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_1_grt.log; exit 1; }
 	grep -A 12 "Final congestion report" build/$(2)/6_1_grt.log | tail -n 11
@@ -89,7 +91,7 @@ ifeq ($$($(2)_ECO),yes)
 # hold ECO on the routed database, for a level whose settings set eco_hold_margin
 # Sign-off judges hold at the typical corner too, so the ECO repairs it there as well.
 build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) flow/eco.tcl flow/report.tcl \
-    flow/net_names.tcl $$(wildcard flow/$(2)/clock_balance.tcl)
+    flow/net_names.tcl $$(wildcard flow/$(2)/clock_balance.tcl flow/$(2)/route_prepare.tcl)
 	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/eco.tcl > build/$(2)/6_3_eco.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_3_eco.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_3_eco.log | tail -n 1

@@ -3,7 +3,7 @@ OPENROAD ?= openroad
 # scan stage of one level: $(1) target prefix, $(2) level
 define scan_level
 build/$(2)/4_scan.odb build/$(2)/4_scan.v build/$(2)/reports/scan_chains.rpt &: build/$(2)/4_place.odb flow/scan.tcl \
-    flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
+    flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl $$(wildcard flow/$(2)/clock_groups.tcl)
 	LEVEL=$(2) BUILD_DIR=build/$(2) $(OPENROAD) -no_init -exit flow/scan.tcl > build/$(2)/4_scan.log 2>&1 \
 	  || { tail -n 20 build/$(2)/4_scan.log; exit 1; }
 	cat build/$(2)/reports/scan_chains.rpt
