@@ -42,6 +42,14 @@ The design is not signed off. The bank partition passes its whole sign-off run (
   at SS in its own report), because the long-wire buffers that it added were detoured by the reroute. It is disabled
   again (2f5d77e), and the top builds from the detailed route as in top-I. `runs/top_back_end.rst` has the records
   and the next steps.
+- Run top-K (flow at eaf295a; main builds this flow) halves the top's M5 and M7 strap pitches for IR drop and adds a
+  clock balance stage that sets each branch's delay chain on global-route wires before the global route stage, and
+  one more design repair after that stage's last reroute. The sign-off command's own drop script, run again on
+  top-I's final database with the grid rebuilt, read 1.22% on VDD with the new pitches against 3.12%. At the end of
+  global route, top-K had 1 slew violation (top-I: 52) and 51 nets over 80 ps (179), and branches within -9.4..+14.3
+  ps of the banks at SS, but setup at -271.2 ps on a few of the engine's `answer` bits, whose path the repairs sent
+  round the north trunk (about 1,000 um for 400 um); the new grid's straps in the bank channels are the likely cause,
+  not established. Its detailed route and what follows are recorded in `runs/top_back_end.rst`.
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin), with the top's counts
   from top-I.
 
