@@ -285,3 +285,15 @@ figure.
      - 47,259
      - 6,534 (cells)
      - Top scan, clock tree and global route
+   * - top-K
+     - kura_emt
+     - eaf295a, from top-I's synthesis; floorplan, grid and placement again
+     - routed with 0 violations, final, GDS; sign-off run of every check but drc: IR drop passes, slack, clocks and electrical open
+     - -258.8 (final, extracted; -271.2 at global route)
+     - -4894.3
+     - -15.3 (FF, final)
+     - 0
+     - 0 (detailed route); drc not run
+     - 46,171 (final)
+     - 6,484 (cells, final)
+     - Top scan, clock tree and global route

@@ -15,8 +15,9 @@ its face-to-face pair of SRAMs.
 ## Status
 
 The design is not signed off. The bank partition passes its whole sign-off run (run bank-L). The top is routed to GDS
-(run top-I) and has had one whole sign-off run, which failed; its open items are listed below and in
-`signoff/pending`.
+(run top-I, and run top-K from main's flow) and has had one whole sign-off run (top-I), which failed, and a run of
+every check but DRC on top-K, which passes IR drop and port skew and misses setup, hold and transition; its open items
+are listed below and in `signoff/pending`.
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
@@ -49,7 +50,11 @@ The design is not signed off. The bank partition passes its whole sign-off run (
   global route, top-K had 1 slew violation (top-I: 52) and 51 nets over 80 ps (179), and branches within -9.4..+14.3
   ps of the banks at SS, but setup at -271.2 ps on a few of the engine's `answer` bits, whose path the repairs sent
   round the north trunk (about 1,000 um for 400 um); the new grid's straps in the bank channels are the likely cause,
-  not established. Its detailed route and what follows are recorded in `runs/top_back_end.rst`.
+  not established. Routed (0 violations after 15 iterations) and judged by every check of the sign-off command but
+  DRC (which was not run on the new grid for time), it passes IR drop (1.22% on both rails against 2%), port skew,
+  gate simulation, power, LVS and the rest, and misses setup (-258.8 ps at SS, 177 endpoints, the answer paths), hold
+  (-15.5 ps at FF, 109 endpoints; top-I -33.5 ps), transition (4 pins, worst 135.6 ps; top-I 68) and one clock pin's
+  slew (69.5 ps at TT against 60 ps; top-I 94.2 ps).
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin), with the top's counts
   from top-I.
 
@@ -68,16 +73,16 @@ The design is not signed off. The bank partition passes its whole sign-off run (
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, and 27 with `--record`, which wrote its row | bank-L, 2c60336 |
 | Channels between banks | at most 12 um | 10.4 um | top-A, 3d48146 |
 | Top setup at SS after the clock tree | 0 at sign-off | -0.4 ps (placement wires) | top-I, dd60921 |
-| Top setup at SS at global route | 0 at sign-off | -40.8 ps at the end of the stage (+5.0 ps after the second repair) | top-I, dd60921 |
-| Top hold at FF at global route | 0 at sign-off | +9.7 ps | top-I, dd60921 |
-| Top detailed route | no violations | 0 after 11 iterations (77 minutes) | top-I, dd60921 |
-| Top setup and hold, routed | 0 | setup -72.8 ps SS (106 endpoints); hold -33.5 ps FF (475), -17.8 ps TT (27), open | top-I whole sign-off run, e5fbff7 |
-| Top transition | 120 ps, clock pins 60 ps | 68 pins over at SS (worst 428.5 ps); one clock pin at 94.2 ps (TT), open | top-I whole sign-off run, e5fbff7 |
-| Top static IR drop | 2.0% | 3.12% (VDD), 3.21% (VSS), open | top-I `--only` run, 6af81b5 |
+| Top setup at SS at global route | 0 at sign-off | -271.2 ps at the end of the stage (top-I: -40.8 ps) | top-K, eaf295a |
+| Top hold at FF at global route | 0 at sign-off | +9.8 ps | top-K, eaf295a |
+| Top detailed route | no violations | 0 after 15 iterations (141 minutes; top-I: 11 and 77) | top-K, eaf295a |
+| Top setup and hold, routed | 0 | setup -258.8 ps SS (177 endpoints, the engine's answer paths), -51.5 ps TT; hold -15.5 ps FF (109), open; top-I had -72.8 ps SS and -33.5 ps FF | top-K sign-off run without drc, eaf295a |
+| Top transition | 120 ps, clock pins 60 ps | 4 pins over at SS (worst 135.6 ps); one clock pin at 69.5 ps (TT), open; top-I had 68 pins and 94.2 ps | top-K sign-off run without drc, eaf295a |
+| Top static IR drop | 2.0% | 1.22% (VDD), 1.22% (VSS), passes; top-I had 3.12% and 3.21% | top-K sign-off run without drc, eaf295a |
 | Static IR drop, both levels | 3% per rail | 3.67% (bank 0.46% + top 3.21%), open | target check on bank-L and top-I `--only` run, da93e70 |
-| Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples) | top-I whole sign-off run, e5fbff7 |
+| Top DRC, LVS, routing | clean | top-I clean (DRC on 330 of 1,650 windows, as the command samples); top-K: LVS clean, DRC not run on the new grid | top-I whole sign-off run, e5fbff7; top-K run without drc |
 | Top power (workload) | none set | 388 mW, 357 mW of it in the macros | top-I `--only` run, 6af81b5 |
-| Top port register skew | 41.65 ps (5%) | 46.6 ps SS (sign-off); own script 59.3 ps SS, 46.3 ps FF, open | top-I, e5fbff7 |
+| Top port register skew | 41.65 ps (5%) | passes in sign-off (top-I: 46.6 ps SS); own script 71.6 ps SS, 35.4 ps FF, open | top-K, eaf295a |
 | Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); 169 clock group changes in all; the final netlist shifts all 25 chains over 1,683 cycles | top-I, dd60921; shift simulation at 2f5d77e |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top, bench of 6af81b5); 100% (bank) | sign-off coverage, top-I `--only` run and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, top-I whole run and bbba9fb |
