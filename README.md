@@ -52,7 +52,7 @@ are listed below and in `signoff/pending`.
   round the north trunk (about 1,000 um for 400 um); the new grid's straps in the bank channels are the likely cause,
   not established. Routed (0 violations after 15 iterations) and judged by every check of the sign-off command but
   DRC (which was not run on the new grid for time), it passes IR drop (1.22% on both rails against 2%), port skew,
-  gate simulation, power, LVS and the rest, and misses setup (-258.8 ps at SS, 177 endpoints, the answer paths), hold
+  gate simulation, power, LVS, routing and the rest, and misses setup (-258.8 ps at SS, 177 endpoints, the answer paths), hold
   (-15.5 ps at FF, 109 endpoints; top-I -33.5 ps), transition (4 pins, worst 135.6 ps; top-I 68) and one clock pin's
   slew (69.5 ps at TT against 60 ps; top-I 94.2 ps).
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin), with the top's counts
@@ -79,15 +79,15 @@ are listed below and in `signoff/pending`.
 | Top setup and hold, routed | 0 | setup -258.8 ps SS (177 endpoints, the engine's answer paths), -51.5 ps TT; hold -15.5 ps FF (109), open; top-I had -72.8 ps SS and -33.5 ps FF | top-K sign-off run without drc, eaf295a |
 | Top transition | 120 ps, clock pins 60 ps | 4 pins over at SS (worst 135.6 ps); one clock pin at 69.5 ps (TT), open; top-I had 68 pins and 94.2 ps | top-K sign-off run without drc, eaf295a |
 | Top static IR drop | 2.0% | 1.22% (VDD), 1.22% (VSS), passes; top-I had 3.12% and 3.21% | top-K sign-off run without drc, eaf295a |
-| Static IR drop, both levels | 3% per rail | 3.67% (bank 0.46% + top 3.21%), open | target check on bank-L and top-I `--only` run, da93e70 |
+| Static IR drop, both levels | 3% per rail | 1.68% (bank 0.46% + top 1.22%), passes; top-I read 3.67% | target check on bank-L and top-K's sign-off run, b7626b3 |
 | Top DRC, LVS, routing | clean | top-I clean (DRC on 330 of 1,650 windows, as the command samples); top-K: LVS clean, DRC not run on the new grid | top-I whole sign-off run, e5fbff7; top-K run without drc |
 | Top power (workload) | none set | 388 mW, 357 mW of it in the macros | top-I `--only` run, 6af81b5 |
 | Top port register skew | 41.65 ps (5%) | passes in sign-off (top-I: 46.6 ps SS); own script 71.6 ps SS, 35.4 ps FF, open | top-K, eaf295a |
 | Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); 169 clock group changes in all; the final netlist shifts all 25 chains over 1,683 cycles | top-I, dd60921; shift simulation at 2f5d77e |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top, bench of 6af81b5); 100% (bank) | sign-off coverage, top-I `--only` run and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 28, 17 (top); 29, 17 (bank) | sign-off mutants, top-I whole run and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 115,254 (45,898 in the top, 4 x 17,339 in the banks), 35 | target check, top-I and bank-L |
-| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 19.2%; 4.98% | target check, top-I |
+| Placed cells, SRAMs | about 112,000, 35 | 115,527 (46,171 in the top, 4 x 17,339 in the banks), 35 | target check, top-K and bank-L |
+| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.9%; 4.84% | target check, top-K |
 
 Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
 stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
