@@ -1,5 +1,5 @@
-# Branch balance on routed wires, sourced by the global route stage (grt_clock_balance) and by the ECO stage
-# (eco_clock_balance)
+# Branch balance on routed wires, sourced by the clock balance stage (flow/balance.tcl, for grt_clock_balance) and by
+# the ECO stage (eco_clock_balance)
 # The clock tree stage balances its branches on estimated wires (set_wire_rc -clock on M5). Routed and extracted,
 # the stage wires of the long branches came out about twice as slow: up to half as long again from detours, and 0.20
 # to 0.25 fF/um with their neighbours against the estimate's 0.17. Run top-I's final database had the register
@@ -197,6 +197,7 @@ proc balance_clock_branches {report_file} {
     $target_slow $target_fast $banks [dict get $bank_latency slow] [dict get $bank_latency fast]]
   puts $report [format "%-18s %6s %6s %6s %9s %9s %9s %9s" branch sinks before after slow_ps fast_ps step_slow step_fast]
   set changes [dict create]
+  set moved 0
   dict for {branch figures} [lsort -stride 2 -index 0 $measured] {
     lassign $figures slow fast count
     lassign [balance_chain $branch] stage buffers
@@ -223,13 +224,12 @@ proc balance_clock_branches {report_file} {
     puts $report [format "%-18s %6d %6d %6d %+9.1f %+9.1f %9.1f %9.1f" $branch $count $current $best \
       [expr {$slow - $target_slow}] [expr {$fast - $target_fast}] $step_slow $step_fast]
     dict set changes $branch $best
-  }
-  close $report
-  set moved 0
-  dict for {branch count} $changes {
-    if {$count != [llength [lindex [balance_chain $branch] 1]]} {
+    if {$best != $current} {
       incr moved
     }
+  }
+  close $report
+  dict for {branch count} $changes {
     balance_set_chain $branch $count
   }
   return $moved
