@@ -80,7 +80,7 @@ are listed below and in `signoff/pending`.
 | Top transition | 120 ps, clock pins 60 ps | 4 pins over at SS (worst 135.6 ps); one clock pin at 69.5 ps (TT), open; top-I had 68 pins and 94.2 ps | top-K sign-off run without drc, eaf295a |
 | Top static IR drop | 2.0% | 1.22% (VDD), 1.22% (VSS), passes; top-I had 3.12% and 3.21% | top-K sign-off run without drc, eaf295a |
 | Static IR drop, both levels | 3% per rail | 1.68% (bank 0.46% + top 1.22%), passes; top-I read 3.67% | target check on bank-L and top-K's sign-off run, b7626b3 |
-| Top DRC, LVS, routing | clean | top-I clean (DRC on 330 of 1,650 windows, as the command samples); top-K: LVS clean, DRC not run on the new grid | top-I whole sign-off run, e5fbff7; top-K run without drc |
+| Top DRC, LVS, routing | clean | top-I clean (DRC on 330 of 1,650 windows, as the command samples); top-K: LVS and routing clean, DRC not run on the new grid | top-I whole sign-off run, e5fbff7; top-K run without drc |
 | Top power (workload) | none set | 388 mW, 357 mW of it in the macros | top-I `--only` run, 6af81b5 |
 | Top port register skew | 41.65 ps (5%) | passes in sign-off (top-I: 46.6 ps SS); own script 71.6 ps SS, 35.4 ps FF, open | top-K, eaf295a |
 | Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); 169 clock group changes in all; the final netlist shifts all 25 chains over 1,683 cycles | top-I, dd60921; shift simulation at 2f5d77e |
