@@ -23,7 +23,8 @@ $(2)_ENV = LEVEL=$(2) BUILD_DIR=build/$(2) SDC_FILE=$$($(2)_SDC)
 $(2)_COMMON = flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
 $(2)_ECO := $(shell grep -s -q '^set eco_hold_margin' flow/$(2)/settings.tcl && echo yes)
 $(2)_SWAP := $(shell grep -s -q '^set swap_setup_guard' flow/$(2)/settings.tcl && echo yes)
-$(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,$$(if $$($(2)_ECO),6_3_eco,6_2_route))
+$(2)_SWAP_FROM := $$(if $$($(2)_ECO),6_3_eco,6_2_route)
+$(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,$$($(2)_SWAP_FROM))
 $(2)_BALANCE := $(shell grep -s -q '^set grt_clock_balance 1' flow/$(2)/settings.tcl && echo yes)
 $(2)_GRT_INPUT := $$(if $$($(2)_BALANCE),6_0_balance,5_cts)
 
@@ -97,14 +98,24 @@ build/$(2)/6_3_eco.odb: build/$(2)/6_2_route.odb $$($(2)_SDC) $$($(2)_COMMON) fl
 	grep "Number of violations" build/$(2)/6_3_eco.log | tail -n 1
 	cat build/$(2)/reports/6_3_eco_summary.rpt
 
-ifeq ($$($(2)_SWAP),yes)
-# threshold voltage swaps on the ECO's routed wires, for a level whose settings set swap_setup_guard
-build/$(2)/6_4_swap.odb: build/$(2)/6_3_eco.odb $$($(2)_SDC) $$($(2)_COMMON) flow/vt_swap.tcl flow/report.tcl
-	$$($(2)_ENV) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/vt_swap.tcl > build/$(2)/6_4_swap.log 2>&1 \
-	  || { tail -n 20 build/$(2)/6_4_swap.log; exit 1; }
-	grep "moved to SLVT" build/$(2)/6_4_swap.log
-	cat build/$(2)/reports/6_4_swap_summary.rpt
 endif
+
+ifeq ($$($(2)_SWAP),yes)
+# threshold voltage swaps on the routed wires, for a level whose settings set swap_setup_guard: on the ECO's
+# database and its SPEF where the level has an ECO stage, else on the detailed route's database and a SPEF extracted
+# from it in a session of its own (extract_parasitics rewrites the wires of the session's database)
+ifneq ($$($(2)_ECO),yes)
+build/$(2)/6_2_route.spef: build/$(2)/6_2_route.odb $$($(2)_COMMON) flow/extract.tcl flow/net_names.tcl
+	$$($(2)_ENV) EXTRACT_STAGE=6_2_route $(OPENROAD) -no_init -exit flow/extract.tcl > build/$(2)/6_2_extract.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_2_extract.log; exit 1; }
+endif
+
+build/$(2)/6_4_swap.odb: build/$(2)/$$($(2)_SWAP_FROM).odb $$(if $$($(2)_ECO),,build/$(2)/6_2_route.spef) $$($(2)_SDC) \
+    $$($(2)_COMMON) flow/vt_swap.tcl flow/report.tcl flow/net_names.tcl
+	$$($(2)_ENV) SWAP_FROM=$$($(2)_SWAP_FROM) CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit \
+	  flow/vt_swap.tcl > build/$(2)/6_4_swap.log 2>&1 || { tail -n 20 build/$(2)/6_4_swap.log; exit 1; }
+	grep "moved to\|hold swaps" build/$(2)/6_4_swap.log
+	cat build/$(2)/reports/6_4_swap_summary.rpt
 endif
 
 build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \

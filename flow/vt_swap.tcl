@@ -1,11 +1,19 @@
 source flow/setup.tcl
-read_db $build_dir/6_3_eco.odb
+# the routed stage before this one: the ECO stage, or the detailed route for a level without one
+set swap_from 6_3_eco
+if {[info exists ::env(SWAP_FROM)]} {
+  set swap_from $::env(SWAP_FROM)
+}
+read_db $build_dir/$swap_from.odb
+source flow/net_names.tcl
+rename_shadowed_nets
 
 # parasitics of the routed wires
-# The ECO stage's own extraction is read, because extracting here rewrites the wires and drops the router's
-# patches from the database that this stage writes, which the GDS then lacks.
+# The ECO stage's own extraction is read, or the detailed route's from a session of its own (flow/extract.tcl),
+# because extracting here rewrites the wires and drops the router's patches from the database that this stage
+# writes, which the GDS then lacks.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_3_eco.spef
+  read_spef -corner $corner $build_dir/$swap_from.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -21,6 +29,21 @@ proc setup_endpoints {guard} {
   return $endpoints
 }
 
+# An endpoint that two clocks reach (the top's register port, from core_clk and cfg_clk) has a path in each clock's
+# group: the one with the least slack is taken.
+proc worst_setup_path {endpoint} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [endpoint_pin $endpoint]] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    error "no setup path found to $endpoint"
+  }
+  return $worst
+}
+
 proc endpoint_pin {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -29,12 +52,12 @@ proc endpoint_pin {name} {
   return $pin
 }
 
-# A swap is kept only if the worst hold at FF and TT stays at the floor and no endpoint under the setup guard loses
-# slack or joins them.
+# A swap is kept only if the worst hold at FF and TT stays at the floor, or where hold is already under the floor
+# when the setup swaps start, at that hold, and no endpoint under the setup guard loses slack or joins them.
 proc swap_is_safe {before} {
-  global swap_hold_floor swap_setup_guard
+  global swap_setup_guard hold_floor
   foreach corner {fast typical} {
-    if {[worst_slack $corner min] < $swap_hold_floor} {
+    if {[worst_slack $corner min] < [dict get $hold_floor $corner]} {
       return 0
     }
   }
@@ -56,18 +79,95 @@ foreach inst [$block getInsts] {
 puts [format "before: setup SS %.1f ps, hold FF %.1f ps, TT %.1f ps" [worst_slack slow max] [worst_slack fast min] \
   [worst_slack typical min]]
 
+# hold swaps, for a level that sets swap_hold_target
+# Each endpoint under the target at FF or TT, in either mode (scan_en is left free), takes the cells of its path one
+# at a time, from the launch end, to the next slower threshold voltage (SLVT to LVT, LVT to RVT), with the same
+# footprint and pins, while its hold improves and every path through the cell keeps the setup guard at SS. The
+# endpoints and their paths are listed before the first swap, since a swap invalidates sta's path objects. Cells are
+# named as the database names them (sta escapes the brackets of a register's name).
+proc slower_master {name} {
+  if {[regexp {^(.*)_SL$} $name - base]} {
+    return ${base}_L
+  }
+  if {[regexp {^(.*)_L$} $name - base]} {
+    return ${base}_R
+  }
+  return ""
+}
+proc setup_through {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+set hold_swaps 0
+if {[info exists swap_hold_target]} {
+  unset_case_analysis [get_ports scan_en]
+  set short {}
+  foreach path [find_timing_paths -path_delay min -scenes {fast typical} -slack_max $swap_hold_target \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [set name [[sta::sta_to_db_inst $cell] getName]] ni $cells} {
+        lappend cells $name
+      }
+    }
+    lappend short [get_full_name [get_property $path endpoint]] $cells
+  }
+  puts "endpoints under the hold target of $swap_hold_target ps: [expr {[llength $short] / 2}]"
+  foreach {endpoint cells} $short {
+    set pin [endpoint_pin $endpoint]
+    set slack [get_property $pin slack_min]
+    set start $slack
+    # the launching register (or input port) is first and the capturing one last
+    foreach name [lrange $cells 1 end-1] {
+      if {$slack >= $swap_hold_target} {
+        break
+      }
+      set inst [$block findInst $name]
+      while {$inst ne "NULL" && $slack < $swap_hold_target} {
+        set master [$inst getMaster]
+        set slower [$db findMaster [slower_master [$master getName]]]
+        if {$slower eq "NULL" || [$master isSequential] || [$master isBlock] || [string match clkbuf* $name]
+            || [string match clock_* $name]
+            || [$slower getWidth] != [$master getWidth]} {
+          break
+        }
+        replace_cell $name [$slower getName]
+        set after [get_property $pin slack_min]
+        if {$after <= $slack || [setup_through $name] < $swap_setup_guard} {
+          replace_cell $name [$master getName]
+          break
+        }
+        incr hold_swaps
+        set slack $after
+      }
+    }
+    puts [format "  %s: hold %.1f to %.1f ps" $endpoint $start $slack]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "hold swaps: %d; after them: setup SS %.1f ps, hold FF %.1f ps, TT %.1f ps" $hold_swaps \
+    [worst_slack slow max] [worst_slack fast min] [worst_slack typical min]]
+}
+set hold_floor [dict create]
+foreach corner {fast typical} {
+  dict set hold_floor $corner [expr {min($swap_hold_floor, [worst_slack $corner min])}]
+}
+
 # swaps on the paths under the guard
 # Only the combinational cells of the data path are swapped, since flops and clock buffers stay frozen. An SLVT cell
 # has the footprint and pin shapes of its RVT and LVT twins, so the routed wires stay connected.
 set swaps 0
 set tried [dict create]
 dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
-  set path [find_timing_paths -path_delay max -scenes slow -to [endpoint_pin $endpoint]]
+  set path [worst_setup_path $endpoint]
   set cells {}
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [lsearch -exact $cells [get_name $cell]] < 0} {
-      lappend cells [get_name $cell]
+    if {$cell ne "" && [lsearch -exact $cells [set name [[sta::sta_to_db_inst $cell] getName]]] < 0} {
+      lappend cells $name
     }
   }
   puts "$endpoint: [format %.1f $slack] ps, [llength $cells] cells on the path"
@@ -84,11 +184,9 @@ dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
     dict set tried $name 1
 
     set before [setup_endpoints $swap_setup_guard]
-    set endpoint_slack [get_property [find_timing_paths -path_delay max -scenes slow -to [endpoint_pin $endpoint]] \
-                          slack]
+    set endpoint_slack [get_property [worst_setup_path $endpoint] slack]
     replace_cell $name [$faster getName]
-    set gain [expr {[get_property [find_timing_paths -path_delay max -scenes slow -to [endpoint_pin $endpoint]] \
-                       slack] - $endpoint_slack}]
+    set gain [expr {[get_property [worst_setup_path $endpoint] slack] - $endpoint_slack}]
     if {$gain <= 0 || ![swap_is_safe $before]} {
       replace_cell $name [$master getName]
       puts "  $name [$master getName]: rejected"

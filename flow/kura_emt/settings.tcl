@@ -122,3 +122,12 @@ set clock_driver_slew 90
 # because the long-wire buffers that it added on the east-to-engine paths got long detours in the reroute. The top is
 # therefore built without it, from the detailed route, until the stage is reworked (runs/top_back_end.rst).
 
+
+# threshold voltage swaps on the routed top (flow/vt_swap.tcl), from the detailed route and its own extraction
+# The hold endpoints under 3 ps at FF or TT move the cells of their paths to slower threshold voltages while every
+# path through a cell keeps 5 ps of setup at SS; on run top-K's routed database, 705 such swaps took hold at FF from
+# -15.3 to -5.2 ps with no routing change. The setup and slew swaps to SLVT that follow are the bank's.
+set swap_hold_target 3
+set swap_setup_guard 5
+set swap_hold_floor 3
+set swap_slew_limit 120
