@@ -386,18 +386,20 @@ Revision B is an engineering change on the routed databases of Revision A that m
 move 1%. Revision A is therefore repaired as if Revision B's limits applied, where this costs little. Transitions are
 repaired with a 33% margin on the 120 ps limit, which is 80 ps. Hold is repaired with 10 ps of margin at both corners,
 and hold buffers may take up to 20% of the cell area in that repair before it stops. Routing then loses part of both
-margins, so the change must still fix what routing took back. After routing, the bank of run bank-G had 180 nets over
-80 ps and 296 hold endpoints under 10 ps of slack at FF (59 of them under 5 ps). Since one buffer or one resize
-usually mends a net, and one hold buffer an endpoint group that shares a driver, about 239 cell changes cover them,
-against the 343 (2% of 17,163 cells) that the change may make. The top uses the same margins, except that its global
-route stage repairs hold to 20 ps, because run top-K lost 25 ps of hold at FF from that stage to its extracted wires.
-Its counts come from its own first routed run. Run top-I, routed before any engineering change stage, had 1,016 nets
-over 80 ps and 909 hold endpoints under 10 ps at FF (656 of them under 5 ps), against 918 changes (2% of 45,898
-cells): that is more than Revision B may make, because those counts came mostly from a clock tree whose long branch
-stages were about twice as slow on the routed wires as in the clock tree stage's estimate. Revision A must therefore
-close those misses itself before Revision B's budget can be judged; an engineering change stage on the routed top that
-set the branch delays again and repaired to the same margins with a full reroute (run top-J) brought the nets over 80
-ps to 522 but made setup worse, and is not part of the flow.
+margins, so the change must still fix what routing took back. After routing, the bank of run bank-G had 180 nets over 80
+ps and 296 hold endpoints under 10 ps of slack at FF (59 of them under 5 ps). Since one buffer or one resize usually
+mends a net, and one hold buffer an endpoint group that shares a driver, about 239 cell changes cover them, against the
+343 (2% of 17,163 cells) that the change may make. The top uses the same margins. Run top-K lost 25 ps of hold at FF
+from its global route stage to its extracted wires; a margin of 20 ps in that stage (run top-N) doubled the hold buffers
+and slowed the detailed route (12,021 violations after four iterations, against top-K's 1,066), so the top keeps 10 ps
+there and a threshold voltage swap stage on the routed database repairs the rest without new wires or cells (on top-K's
+routed database, -15.3 ps to -5.2 ps with 705 swaps). Its counts come from its own first routed run. Run top-I, routed
+before any engineering change stage, had 1,016 nets over 80 ps and 909 hold endpoints under 10 ps at FF (656 of them
+under 5 ps), against 918 changes (2% of 45,898 cells): that is more than Revision B may make, because those counts came
+mostly from a clock tree whose long branch stages were about twice as slow on the routed wires as in the clock tree
+stage's estimate. Revision A must therefore close those misses itself before Revision B's budget can be judged; an
+engineering change stage on the routed top that set the branch delays again and repaired to the same margins with a full
+reroute (run top-J) brought the nets over 80 ps to 522 but made setup worse, and is not part of the flow.
 
 Main sizes
 ----------

@@ -100,10 +100,12 @@ set setup_margin 0
 set hold_margin 10
 set hold_buffer_percent 20
 set route_setup_margin 5
-# The global route stage repairs hold to 20 ps: run top-K's hold at FF went from +9.8 ps at the end of that stage to
-# -15.3 ps on the extracted wires (56 of its 109 failing endpoints on update_data into the update queue), where the
-# clock branches moved against the global-route wires that the balance had used.
-set route_hold_margin 20
+# The global route stage repairs hold to 10 ps, and the swap stage after the detailed route repairs what routing
+# takes back. Run top-K's hold at FF went from +9.8 ps at the end of that stage to -15.3 ps on the extracted wires
+# (56 of its 109 failing endpoints on update_data into the update queue), and the swap stage took that to -5.2 ps.
+# With 20 ps here, run top-N's hold buffers rose from 4,904 to 8,302, most of them in the south strip under the west
+# banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066).
+set route_hold_margin 10
 set max_wire_length 80
 
 # global route: each clock branch's delay chain is set again on the global routes before repair
