@@ -321,3 +321,27 @@ figure.
      - 48,224 (global route)
      - 6,427 (cells, global route)
      - Top scan, clock tree and global route
+   * - top-N
+     - kura_emt
+     - 361ce8d, from top-I's synthesis
+     - detailed route stopped after 4 iterations (12,021 violations)
+     - +5.2 (global route)
+     - 0.0
+     - +16.5 (FF, global route)
+     - 0
+     - -
+     - 48,207 (global route)
+     - 6,424 (cells, global route)
+     - Run top-N: main's flow from the floorplan
+   * - top-O
+     - kura_emt
+     - 2d4403a with route_hold_margin 10, from top-N's clock balance database, global route at 4 threads
+     - global route; detailed route at 8 threads, see its section
+     - +5.0 (global route)
+     - 0.0
+     - +10.0 (FF, global route)
+     - 0
+     - -
+     - 44,717 (global route)
+     - 6,166 (cells, global route)
+     - Run top-O: hold to 10 ps at global route

@@ -17,8 +17,9 @@ its face-to-face pair of SRAMs.
 The design is not signed off. The bank partition passes its whole sign-off run (run bank-L). The top is routed to GDS
 in runs top-I and top-K and has had one whole sign-off run (top-I), which failed, and a run of every check but DRC on
 top-K, which passes IR drop and port skew and misses setup, hold and transition; its open items are listed below and
-in `signoff/pending`. Main's flow (c699301) has been run to global route only (runs top-L and top-M, below); no top
-has yet been routed with it.
+in `signoff/pending`. Main's flow has not yet routed a top to the end: run top-N (361ce8d) met setup and hold at
+the end of global route and was stopped in its detailed route, and main now repairs hold to 10 ps there (run top-O's
+global route) and adds a threshold voltage swap stage after the detailed route (below).
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
@@ -68,6 +69,19 @@ has yet been routed with it.
   at 9.4% of cell area. It was not routed. The global route stage then loses the margin that its setup repair had
   reached (+5.1 ps) in its last reroutes and design repair; on top-M's database one more setup repair and reroute
   took a fresh global route from -72.4 ps to +3.9 ps, and main's stage now ends with them (c699301).
+- Run top-N (flow at 361ce8d, 8 threads, from the floorplan) ended global route at +5.2 ps of setup at SS (TNS 0)
+  and +16.5 ps of hold at FF, with 7 slew violations and the clock pins at most 55.2 ps at SS: the channel blockages
+  and the setup repair after the last design repair (c699301) closed the answer paths at that stage. Its 20 ps hold
+  margin there took the hold buffers to 8,302 (9.4% of cell area), most of them in the south strip under the west
+  banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066), so it was stopped.
+  Run top-O repeated that global route with 10 ps (4 threads): +5.0 ps and +10.0 ps, 4,904 hold buffers (5.8%), and
+  its detailed route was started; `runs/top_back_end.rst` records how far it came.
+- The top now has the bank's threshold voltage swap stage (da7b658), from the detailed route and a SPEF extracted in
+  a session of its own: hold paths under 3 ps move to slower threshold voltages while every path through a cell
+  keeps 5 ps of SS setup, then the setup and slew swaps to SLVT run. On top-K's routed database it took hold at FF
+  from -15.3 to -5.2 ps (705 swaps) and setup at SS from -258.8 to -119.3 ps (789 swaps), with no routing change;
+  this is a stage result, not a sign-off run. The bank's swap stage, run again with the same code, gave a
+  byte-identical database.
 - Revision B has not been started. Its margin is chosen in the specification (Revision B margin), with the top's counts
   from top-I.
 
@@ -89,6 +103,9 @@ has yet been routed with it.
 | Top setup at SS at global route | 0 at sign-off | -271.2 ps at the end of the stage (top-I: -40.8 ps); top-L -101.6 ps | top-K, eaf295a; top-L, a001152 |
 | Top hold at FF at global route | 0 at sign-off | +9.8 ps; +12.8 ps (top-L) and +18.3 ps (top-M) with 20 ps of margin | top-K, eaf295a; top-L, a001152; top-M, 5bcb716 |
 | Top setup at SS at global route, channel blockages | 0 at sign-off | -84.6 ps (answer bits -18.5 ps), not routed | top-M, 5bcb716 |
+| Top setup and hold at global route, main's stages | 0 at sign-off | +5.2 ps SS, +16.5 ps FF, hold buffers 9.4% (20 ps margin); +5.0 ps, +10.0 ps, 5.8% (10 ps margin) | top-N, 361ce8d; top-O, 2d4403a with 10 ps |
+| Top detailed route, main's stages | no violations | 12,021 after 4 iterations, stopped (top-N); top-O see `runs/top_back_end.rst` | top-N, 361ce8d |
+| Top swap stage on a routed top | 0 | hold FF -15.3 to -5.2 ps, setup SS -258.8 to -119.3 ps (stage report, not sign-off) | top-K's routed database, da7b658 |
 | Top detailed route | no violations | 0 after 15 iterations (141 minutes; top-I: 11 and 77) | top-K, eaf295a |
 | Top setup and hold, routed | 0 | setup -258.8 ps SS (177 endpoints, the engine's answer paths), -51.5 ps TT; hold -15.5 ps FF (109), open; top-I had -72.8 ps SS and -33.5 ps FF | top-K sign-off run without drc, eaf295a |
 | Top transition | 120 ps, clock pins 60 ps | 4 pins over at SS (worst 135.6 ps); one clock pin at 69.5 ps (TT), open; top-I had 68 pins and 94.2 ps | top-K sign-off run without drc, eaf295a |
