@@ -52,14 +52,27 @@ proc endpoint_pin {name} {
   return $pin
 }
 
-# A swap is kept only if the worst hold at FF and TT stays at the floor, or where hold is already under the floor
-# when the setup swaps start, at that hold, and no endpoint under the setup guard loses slack or joins them.
-proc swap_is_safe {before} {
-  global swap_setup_guard hold_floor
+# the worst hold slack of the paths through a cell
+proc cell_hold {name} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+
+# A swap of cell name is kept only if the worst hold at FF and TT stays at the floor, or where hold is already under
+# the floor when the setup swaps start, at that hold; the paths through the cell keep the floor, or their hold before
+# the swap (hold_before) where that was under it; and no endpoint under the setup guard loses slack or joins them.
+proc swap_is_safe {before name hold_before} {
+  global swap_setup_guard hold_floor swap_hold_floor
   foreach corner {fast typical} {
     if {[worst_slack $corner min] < [dict get $hold_floor $corner]} {
       return 0
     }
+  }
+  if {[cell_hold $name] < min($swap_hold_floor, $hold_before)} {
+    return 0
   }
   set after [setup_endpoints $swap_setup_guard]
   dict for {endpoint slack} $after {
@@ -185,9 +198,10 @@ dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
 
     set before [setup_endpoints $swap_setup_guard]
     set endpoint_slack [get_property [worst_setup_path $endpoint] slack]
+    set hold_before [cell_hold $name]
     replace_cell $name [$faster getName]
     set gain [expr {[get_property [worst_setup_path $endpoint] slack] - $endpoint_slack}]
-    if {$gain <= 0 || ![swap_is_safe $before]} {
+    if {$gain <= 0 || ![swap_is_safe $before $name $hold_before]} {
       replace_cell $name [$master getName]
       puts "  $name [$master getName]: rejected"
       continue
@@ -228,12 +242,13 @@ if {[info exists swap_slew_limit]} {
       puts [format "over the slew limit: %s %.1f ps, driver %s %s kept" [$net getName] $worst $name [$master getName]]
       continue
     }
+    set hold_before [cell_hold $name]
     replace_cell $name [$faster getName]
     set after 0
     foreach term [$net getITerms] {
       set after [expr {max($after, [get_property [get_pins [$term getName]] slew_max])}]
     }
-    if {$after >= $worst || ![swap_is_safe $slew_setup]} {
+    if {$after >= $worst || ![swap_is_safe $slew_setup $name $hold_before]} {
       replace_cell $name [$master getName]
       puts [format "over the slew limit: %s %.1f ps, driver %s %s: swap rejected" [$net getName] $worst $name \
         [$master getName]]
