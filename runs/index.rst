@@ -336,7 +336,7 @@ figure.
    * - top-O
      - kura_emt
      - 2d4403a with route_hold_margin 10, from top-N's clock balance database, global route at 4 threads
-     - global route; detailed route at 8 threads, see its section
+     - detailed route at 8 threads stopped after 6 iterations (716 violations)
      - +5.0 (global route)
      - 0.0
      - +10.0 (FF, global route)

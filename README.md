@@ -74,8 +74,9 @@ global route) and adds a threshold voltage swap stage after the detailed route (
   and the setup repair after the last design repair (c699301) closed the answer paths at that stage. Its 20 ps hold
   margin there took the hold buffers to 8,302 (9.4% of cell area), most of them in the south strip under the west
   banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066), so it was stopped.
-  Run top-O repeated that global route with 10 ps (4 threads): +5.0 ps and +10.0 ps, 4,904 hold buffers (5.8%), and
-  its detailed route was started; `runs/top_back_end.rst` records how far it came.
+  Run top-O repeated that global route with 10 ps (4 threads): +5.0 ps and +10.0 ps, 4,904 hold buffers (5.8%). Its
+  detailed route followed top-K's at first (24,779 violations at the first iteration, top-K 24,242) and stood at 716
+  after six (top-K 142) when it was stopped so that the session could end with no run in flight.
 - The top now has the bank's threshold voltage swap stage (da7b658), from the detailed route and a SPEF extracted in
   a session of its own: hold paths under 3 ps move to slower threshold voltages while every path through a cell
   keeps 5 ps of SS setup, then the setup and slew swaps to SLVT run. On top-K's routed database it took hold at FF
@@ -104,7 +105,7 @@ global route) and adds a threshold voltage swap stage after the detailed route (
 | Top hold at FF at global route | 0 at sign-off | +9.8 ps; +12.8 ps (top-L) and +18.3 ps (top-M) with 20 ps of margin | top-K, eaf295a; top-L, a001152; top-M, 5bcb716 |
 | Top setup at SS at global route, channel blockages | 0 at sign-off | -84.6 ps (answer bits -18.5 ps), not routed | top-M, 5bcb716 |
 | Top setup and hold at global route, main's stages | 0 at sign-off | +5.2 ps SS, +16.5 ps FF, hold buffers 9.4% (20 ps margin); +5.0 ps, +10.0 ps, 5.8% (10 ps margin) | top-N, 361ce8d; top-O, 2d4403a with 10 ps |
-| Top detailed route, main's stages | no violations | 12,021 after 4 iterations, stopped (top-N); top-O see `runs/top_back_end.rst` | top-N, 361ce8d |
+| Top detailed route, main's stages | no violations | 12,021 after 4 iterations, stopped (top-N); 716 after 6, stopped (top-O) | top-N, 361ce8d; top-O, 2d4403a with 10 ps |
 | Top swap stage on a routed top | 0 | hold FF -15.3 to -5.2 ps, setup SS -258.8 to -119.3 ps (stage report, not sign-off) | top-K's routed database, da7b658 |
 | Top detailed route | no violations | 0 after 15 iterations (141 minutes; top-I: 11 and 77) | top-K, eaf295a |
 | Top setup and hold, routed | 0 | setup -258.8 ps SS (177 endpoints, the engine's answer paths), -51.5 ps TT; hold -15.5 ps FF (109), open; top-I had -72.8 ps SS and -33.5 ps FF | top-K sign-off run without drc, eaf295a |
