@@ -103,8 +103,8 @@ set route_setup_margin 5
 # The global route stage repairs hold to 10 ps, and the swap stage after the detailed route repairs what routing
 # takes back. Run top-K's hold at FF went from +9.8 ps at the end of that stage to -15.3 ps on the extracted wires
 # (56 of its 109 failing endpoints on update_data into the update queue), and the swap stage took that to -5.2 ps.
-# With 20 ps here, run top-N's hold buffers rose from 4,904 to 8,302, most of them in the south strip under the west
-# banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066).
+# With 20 ps here, run top-N's hold buffers rose from 4,904 to 8,302, the largest group of them in the south strip
+# under the west banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066).
 set route_hold_margin 10
 set max_wire_length 80
 

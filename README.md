@@ -70,10 +70,10 @@ global route) and adds a threshold voltage swap stage after the detailed route (
   reached (+5.1 ps) in its last reroutes and design repair; on top-M's database one more setup repair and reroute
   took a fresh global route from -72.4 ps to +3.9 ps, and main's stage now ends with them (c699301).
 - Run top-N (flow at 361ce8d, 8 threads, from the floorplan) ended global route at +5.2 ps of setup at SS (TNS 0)
-  and +16.5 ps of hold at FF, with 7 slew violations and the clock pins at most 55.2 ps at SS: the channel blockages
-  and the setup repair after the last design repair (c699301) closed the answer paths at that stage. Its 20 ps hold
-  margin there took the hold buffers to 8,302 (9.4% of cell area), most of them in the south strip under the west
-  banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066), so it was stopped.
+  and +16.5 ps of hold at FF, with 7 slew violations and the clock pins at most 55.2 ps at SS; with the channel blockages
+  and the setup repair after the last design repair (c699301), the answer paths met setup at that stage. Its 20 ps
+  hold margin there took the hold buffers to 8,302 (9.4% of cell area), the largest group of them (3,411) in the
+  south strip under the west banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066), so it was stopped.
   Run top-O repeated that global route with 10 ps (4 threads): +5.0 ps and +10.0 ps, 4,904 hold buffers (5.8%). Its
   detailed route followed top-K's at first (24,779 violations at the first iteration, top-K 24,242) and stood at 716
   after six (top-K 142) when it was stopped so that the session could end with no run in flight.
