@@ -69,14 +69,15 @@ global route) and adds a threshold voltage swap stage after the detailed route (
   at 9.4% of cell area. It was not routed. The global route stage then loses the margin that its setup repair had
   reached (+5.1 ps) in its last reroutes and design repair; on top-M's database one more setup repair and reroute
   took a fresh global route from -72.4 ps to +3.9 ps, and main's stage now ends with them (c699301).
-- Run top-N (flow at 361ce8d, 8 threads, from the floorplan) ended global route at +5.2 ps of setup at SS (TNS 0)
-  and +16.5 ps of hold at FF, with 7 slew violations and the clock pins at most 55.2 ps at SS; with the channel blockages
+- Run top-N (flow at 361ce8d, 8 threads, from the floorplan) ended global route at +5.2 ps of setup at SS (TNS 0) and
+  +16.5 ps of hold at FF, with 7 slew violations and the clock pins at most 55.2 ps at SS; with the channel blockages
   and the setup repair after the last design repair (c699301), the answer paths met setup at that stage. Its 20 ps
-  hold margin there took the hold buffers to 8,302 (9.4% of cell area), the largest group of them (3,411) in the
-  south strip under the west banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066), so it was stopped.
-  Run top-O repeated that global route with 10 ps (4 threads): +5.0 ps and +10.0 ps, 4,904 hold buffers (5.8%). Its
-  detailed route followed top-K's at first (24,779 violations at the first iteration, top-K 24,242) and stood at 716
-  after six (top-K 142) when it was stopped so that the session could end with no run in flight.
+  hold margin there took the hold buffers to 8,302 (9.4% of cell area), the largest group of them (3,411) in the south
+  strip under the west banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066),
+  so it was stopped. Run top-O repeated that global route with 10 ps (4 threads): +5.0 ps and +10.0 ps, 4,904 hold
+  buffers (5.8%). Its detailed route followed top-K's at first (24,779 violations at the first iteration, top-K
+  24,242) and stood at 716 after six (top-K 142) when it was stopped so that the session could end with no run in
+  flight.
 - The top now has the bank's threshold voltage swap stage (da7b658), from the detailed route and a SPEF extracted in
   a session of its own: hold paths under 3 ps move to slower threshold voltages while every path through a cell
   keeps 5 ps of SS setup, then the setup and slew swaps to SLVT run. On top-K's routed database it took hold at FF
