@@ -52,13 +52,26 @@ proc endpoint_pin {name} {
   return $pin
 }
 
-# the worst hold slack of the paths through a cell
-proc cell_hold {name} {
+# the worst slack of the paths through a cell: slack_max for setup, slack_min for hold
+proc cell_slack {name property} {
   set worst 1e30
   foreach pin [get_pins -of_objects [get_cells $name]] {
-    set worst [expr {min($worst, [get_property $pin slack_min])}]
+    set worst [expr {min($worst, [get_property $pin $property])}]
   }
   return $worst
+}
+
+# the cells of a path from its launch to its capture, by their database names (sta escapes the brackets of a
+# register's name)
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [set name [[sta::sta_to_db_inst $cell] getName]] ni $cells} {
+      lappend cells $name
+    }
+  }
+  return $cells
 }
 
 # A swap of cell name is kept only if the worst hold at FF and TT stays at the floor, or where hold is already under
@@ -71,7 +84,7 @@ proc swap_is_safe {before name hold_before} {
       return 0
     }
   }
-  if {[cell_hold $name] < min($swap_hold_floor, $hold_before)} {
+  if {[cell_slack $name slack_min] < min($swap_hold_floor, $hold_before)} {
     return 0
   }
   set after [setup_endpoints $swap_setup_guard]
@@ -96,8 +109,7 @@ puts [format "before: setup SS %.1f ps, hold FF %.1f ps, TT %.1f ps" [worst_slac
 # Each endpoint under the target at FF or TT, in either mode (scan_en is left free), takes the cells of its path one
 # at a time, from the launch end, to the next slower threshold voltage (SLVT to LVT, LVT to RVT), with the same
 # footprint and pins, while its hold improves and every path through the cell keeps the setup guard at SS. The
-# endpoints and their paths are listed before the first swap, since a swap invalidates sta's path objects. Cells are
-# named as the database names them (sta escapes the brackets of a register's name).
+# endpoints and their paths are listed before the first swap, since a swap invalidates sta's path objects.
 proc slower_master {name} {
   if {[regexp {^(.*)_SL$} $name - base]} {
     return ${base}_L
@@ -107,27 +119,13 @@ proc slower_master {name} {
   }
   return ""
 }
-proc setup_through {name} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells $name]] {
-    set worst [expr {min($worst, [get_property $pin slack_max])}]
-  }
-  return $worst
-}
 set hold_swaps 0
 if {[info exists swap_hold_target]} {
   unset_case_analysis [get_ports scan_en]
   set short {}
   foreach path [find_timing_paths -path_delay min -scenes {fast typical} -slack_max $swap_hold_target \
                   -group_path_count 10000 -endpoint_path_count 1] {
-    set cells {}
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne "" && [set name [[sta::sta_to_db_inst $cell] getName]] ni $cells} {
-        lappend cells $name
-      }
-    }
-    lappend short [get_full_name [get_property $path endpoint]] $cells
+    lappend short [get_full_name [get_property $path endpoint]] [path_cells $path]
   }
   puts "endpoints under the hold target of $swap_hold_target ps: [expr {[llength $short] / 2}]"
   foreach {endpoint cells} $short {
@@ -150,7 +148,7 @@ if {[info exists swap_hold_target]} {
         }
         replace_cell $name [$slower getName]
         set after [get_property $pin slack_min]
-        if {$after <= $slack || [setup_through $name] < $swap_setup_guard} {
+        if {$after <= $slack || [cell_slack $name slack_max] < $swap_setup_guard} {
           replace_cell $name [$master getName]
           break
         }
@@ -175,14 +173,7 @@ foreach corner {fast typical} {
 set swaps 0
 set tried [dict create]
 dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
-  set path [worst_setup_path $endpoint]
-  set cells {}
-  foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [lsearch -exact $cells [set name [[sta::sta_to_db_inst $cell] getName]]] < 0} {
-      lappend cells $name
-    }
-  }
+  set cells [path_cells [worst_setup_path $endpoint]]
   puts "$endpoint: [format %.1f $slack] ps, [llength $cells] cells on the path"
 
   foreach name $cells {
@@ -198,7 +189,7 @@ dict for {endpoint slack} [setup_endpoints $swap_setup_guard] {
 
     set before [setup_endpoints $swap_setup_guard]
     set endpoint_slack [get_property [worst_setup_path $endpoint] slack]
-    set hold_before [cell_hold $name]
+    set hold_before [cell_slack $name slack_min]
     replace_cell $name [$faster getName]
     set gain [expr {[get_property [worst_setup_path $endpoint] slack] - $endpoint_slack}]
     if {$gain <= 0 || ![swap_is_safe $before $name $hold_before]} {
@@ -242,7 +233,7 @@ if {[info exists swap_slew_limit]} {
       puts [format "over the slew limit: %s %.1f ps, driver %s %s kept" [$net getName] $worst $name [$master getName]]
       continue
     }
-    set hold_before [cell_hold $name]
+    set hold_before [cell_slack $name slack_min]
     replace_cell $name [$faster getName]
     set after 0
     foreach term [$net getITerms] {
