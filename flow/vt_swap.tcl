@@ -55,7 +55,11 @@ proc endpoint_pin {name} {
 # the worst slack of the paths through a cell: slack_max for setup, slack_min for hold
 proc cell_slack {name property} {
   set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells $name]] {
+  set cell [get_cells $name]
+  if {[llength $cell] != 1} {
+    error "no single cell named $name"
+  }
+  foreach pin [get_pins -of_objects $cell] {
     set worst [expr {min($worst, [get_property $pin $property])}]
   }
   return $worst
@@ -107,9 +111,12 @@ puts [format "before: setup SS %.1f ps, hold FF %.1f ps, TT %.1f ps" [worst_slac
 
 # hold swaps, for a level that sets swap_hold_target
 # Each endpoint under the target at FF or TT, in either mode (scan_en is left free), takes the cells of its path one
-# at a time, from the launch end, to the next slower threshold voltage (SLVT to LVT, LVT to RVT), with the same
-# footprint and pins, while its hold improves and every path through the cell keeps the setup guard at SS. The
-# endpoints and their paths are listed before the first swap, since a swap invalidates sta's path objects.
+# at a time, from the launching register on, to the next slower threshold voltage (SLVT to LVT, LVT to RVT), with the
+# same footprint and pins, while its hold improves, every path through the cell keeps the setup guard at SS, and no
+# path through it loses hold below both its old slack and the endpoint's new one. The launching register is swapped
+# too, because on a path of a few cells into a register file its slower clock-to-output is the largest step left;
+# clock gates and clock buffers are not. The endpoints and their paths are listed before the first swap, since a swap
+# invalidates sta's path objects.
 proc slower_master {name} {
   if {[regexp {^(.*)_SL$} $name - base]} {
     return ${base}_L
@@ -133,7 +140,7 @@ if {[info exists swap_hold_target]} {
     set slack [get_property $pin slack_min]
     set start $slack
     # the launching register (or input port) is first and the capturing one last
-    foreach name [lrange $cells 1 end-1] {
+    foreach name [lrange $cells 0 end-1] {
       if {$slack >= $swap_hold_target} {
         break
       }
@@ -141,14 +148,17 @@ if {[info exists swap_hold_target]} {
       while {$inst ne "NULL" && $slack < $swap_hold_target} {
         set master [$inst getMaster]
         set slower [$db findMaster [slower_master [$master getName]]]
-        if {$slower eq "NULL" || [$master isSequential] || [$master isBlock] || [string match clkbuf* $name]
+        if {$slower eq "NULL" || [string match ICG* [$master getName]] || [$master isBlock]
+            || [string match clkbuf* $name]
             || [string match clock_* $name]
             || [$slower getWidth] != [$master getWidth]} {
           break
         }
+        set cell_hold [cell_slack $name slack_min]
         replace_cell $name [$slower getName]
         set after [get_property $pin slack_min]
-        if {$after <= $slack || [cell_slack $name slack_max] < $swap_setup_guard} {
+        if {$after <= $slack || [cell_slack $name slack_max] < $swap_setup_guard
+            || [cell_slack $name slack_min] < min($cell_hold, $after)} {
           replace_cell $name [$master getName]
           break
         }
