@@ -128,6 +128,8 @@ proc slower_master {name} {
 }
 set hold_swaps 0
 if {[info exists swap_hold_target]} {
+  # registers keep their masters at a level that sets swap_keep_registers
+  set first_swapped [expr {[info exists swap_keep_registers] ? 1 : 0}]
   unset_case_analysis [get_ports scan_en]
   set short {}
   foreach path [find_timing_paths -path_delay min -scenes {fast typical} -slack_max $swap_hold_target \
@@ -140,7 +142,7 @@ if {[info exists swap_hold_target]} {
     set slack [get_property $pin slack_min]
     set start $slack
     # the launching register (or input port) is first and the capturing one last
-    foreach name [lrange $cells 0 end-1] {
+    foreach name [lrange $cells $first_swapped end-1] {
       if {$slack >= $swap_hold_target} {
         break
       }
@@ -149,6 +151,7 @@ if {[info exists swap_hold_target]} {
         set master [$inst getMaster]
         set slower [$db findMaster [slower_master [$master getName]]]
         if {$slower eq "NULL" || [string match ICG* [$master getName]] || [$master isBlock]
+            || ([$master isSequential] && $first_swapped > 0)
             || [string match clkbuf* $name]
             || [string match clock_* $name]
             || [$slower getWidth] != [$master getWidth]} {
