@@ -8,6 +8,7 @@ all: ci
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/revision_b.mk
 -include scripts/checks.mk
 
 ci:
