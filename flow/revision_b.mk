@@ -44,6 +44,13 @@ $(revb)/reports/6_final_changes.rpt: $(revb)/6_final.odb $(REVB_START).odb $(rev
 	  > $(revb)/6_final_changes.log 2>&1 || { tail -n 20 $(revb)/6_final_changes.log; exit 1; }
 	grep "^cells added" $(revb)/6_final_changes.log
 
+# the count must reject a database with more cells resized than the change may resize
+bank-revb-check-bad: $(REVB_START).odb
+	mkdir -p $(revb)
+	! $(revb_ENV) ECO_START=$(REVB_START).odb $(OPENROAD) -no_init -exit tests/cases/revision_b_over_limit.tcl \
+	  > $(revb)/revision_b_over_limit.log 2>&1
+	grep "changes more cells" $(revb)/revision_b_over_limit.log
+
 $(revb)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/files.tcl flow/platform.tcl $(revb_COMMON)
 	mkdir -p $(revb)
 	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $< --output $@ --reference-dir $(revb) \
@@ -65,4 +72,4 @@ bank-revb-final: $(revb)/6_final.odb $(revb)/6_final.gds $(revb)/reports/6_final
 signoff-bank-revb:
 	signoff run signoff/kura_bank_revb.toml $(signoff_flags) --out build/signoff/kura_bank_revb
 
-.PHONY: bank-revb-eco bank-revb-swap bank-revb-final signoff-bank-revb
+.PHONY: bank-revb-eco bank-revb-swap bank-revb-final bank-revb-check-bad signoff-bank-revb
