@@ -55,4 +55,6 @@ Revisions
 
 Revision A is the design as built by ``make``. Revision B is an engineering change on the routed databases of both
 levels that raises the hold uncertainty to 10 ps and lowers the signal transition limit to 80 ps, with macros, ports,
-the clock tree and every flop left in place. Both revisions ship, with the same ports and views.
+the clock tree and every flop left in place. Both revisions ship, with the same ports and views. The bank's change is
+described in Revision B engineering change, and ``make bank-revb-final`` builds its database in
+``build/kura_bank_revb``.

@@ -44,9 +44,9 @@ foreach net [$block getNets] {
 }
 
 # frozen objects
-# Macros, flops and every cell on a clock net keep their place, the ports keep their pins, and the clock nets are
-# dont_touch. The cells on clock nets are dont_touch too. Flops and macros are not, because the repairs could then
-# put no buffer before their pins, so no sequential master may be chosen instead.
+# Macros, flops and every cell on a clock net keep their place, and the ports keep their pins. The clock nets and the
+# cells on them are dont_touch. Flops and macros are not, because the repairs could then put no buffer before their
+# pins (RSZ-3006), so the sequential masters go on the dont_use list instead and no repair can resize a flop.
 set frozen [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -360,9 +360,10 @@ global_connect
 revision_b_changes $start $block $build_dir/reports/6_3_eco_changes.rpt
 
 # route the touched nets
-# A net is routed again if its pins changed or one of its cells moved or changed width. The global router has
-# removed the wires of most of them already, and the rest go here. The detailed router connects them around the
-# wires that stay. A threshold voltage swap keeps the pin shapes, so its nets keep their wires.
+# A net is routed again if its pins changed or one of its cells moved or changed width. The repairs and the global
+# router have removed the wires of such nets already (479 in run bank-revB-3, none left for this pass), and the
+# detailed router connects them between the wires that stay. A threshold voltage swap keeps the pin shapes, so its
+# nets keep their wires.
 set unwired 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL"} {

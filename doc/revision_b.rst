@@ -1,0 +1,176 @@
+Revision B engineering change
+=============================
+
+Revision B of the bank partition ``kura_bank`` is Revision A's routed and signed-off bank with a raised hold
+uncertainty and a lower transition limit. It is made by a script on Revision A's final database, not by a new run of
+the flow, so that both revisions share their placement, clock tree and ports, and Revision A stays as ``make`` builds
+it. The RTL is unchanged, and so no patch lies in ``eco/``. Both revisions ship.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Revision B
+   * - Setup uncertainty
+     - 25 ps
+     - 25 ps
+   * - Hold uncertainty, every clock and mode
+     - 5 ps
+     - 10 ps
+   * - Maximum transition, signal nets
+     - 120 ps
+     - 80 ps
+   * - Maximum transition, clock nets
+     - 60 ps
+     - 60 ps
+   * - Cells added, of Revision A's 17,339
+     - 
+     - at most 346 (2%)
+   * - Cells resized
+     - 
+     - at most 346 (2%)
+   * - Cells moved
+     - 
+     - at most 173 (1%)
+
+The two 2% limits are applied to the added and the resized cells each on its own. Every other target of Physical
+targets holds for Revision B as well. Macros, ports, the clock tree and every flop stay
+where Revision A placed them, and the netlist must stay equivalent to the RTL.
+
+Constraints
+-----------
+
+``constraints/revision_b.sdc`` holds only the two changes. It is read after the mode's own file
+(``kura_bank.func.sdc`` or ``kura_bank.shift.sdc``), and sets the hold uncertainty of every clock to 10 ps and the
+transition limit of the design to 80 ps. The clock paths keep the 60 ps limit of the mode's file, because the lower of
+the two limits binds. The flow's stages read one SDC file, so ``build/kura_bank_revb/func.sdc`` is made by ``make``
+and sources the two files in the order that sign-off reads them.
+
+Stages
+------
+
+The change runs in ``build/kura_bank_revb`` with ``LEVEL=kura_bank_revb``, whose settings
+(``flow/kura_bank_revb/settings.tcl``) are the bank's with the change's own values added. ``REVB_START`` names
+Revision A's final stage and defaults to ``build/kura_bank/6_final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Script
+     - Work
+   * - ``6_3_eco.odb``
+     - ``flow/revision_b.tcl``
+     - Swaps, buffers and resizing on Revision A's final database and SPEF, legalization of the changed cells, routing
+   * - ``6_3_eco.spef``
+     - ``flow/extract.tcl``
+     - Parasitics of the new wires, in a session of their own
+   * - ``6_4_swap.odb``
+     - ``flow/vt_swap.tcl``
+     - Threshold voltage swaps on the extracted wires for hold, setup and transition, with no change to placement or
+       wires
+   * - ``6_final.*``
+     - ``flow/final.tcl``
+     - Fill, database, DEF, netlist, SPEF of each corner, SDC
+   * - ``6_final.gds``
+     - KLayout ``def2stream.py``
+     - GDS by the same recipe as Revision A's
+   * - ``reports/6_final_changes.rpt``
+     - ``flow/revision_b_check.tcl``
+     - Cells added, resized, moved and removed against Revision A, held to the limits
+
+``make bank-revb-final`` builds them all, and ``make signoff-bank-revb`` runs the sign-off command on them with
+``signoff/kura_bank_revb.toml``.
+
+Change script
+-------------
+
+The script reads Revision A's final database, removes the fill, and times it on Revision A's final SPEF, which holds
+for every net until a repair changes it. Macros, flops and every cell on a clock net are LOCKED, the port pins are
+LOCKED, and the clock nets and the cells on them are dont_touch. Sequential masters are added to the dont_use list,
+so that no repair can resize a flop. Flops and macros are not dont_touch, because the resizer could then put no buffer
+before their pins.
+
+The repairs prefer a threshold voltage swap, which keeps the footprint, the pins and the wires, to a new cell, in this
+order:
+
+#. Slew swaps. The driver of each net over 80 ps at any corner moves to a faster threshold voltage (RVT to LVT, then
+   SLVT; LVT to SLVT). A swap is kept if the net falls to 78 ps, the driver's input nets stay under the limit, and the
+   setup slack through the driver keeps 1.5 ps or its value before.
+#. Hold swaps. Each endpoint under 2 ps of hold slack at SS, TT or FF, with ``scan_en`` free so that the shift paths
+   count, takes the cells of its path from the launch end to the next slower threshold voltage, while its hold
+   improves, the setup slack through the cell keeps 1.5 ps, and the cell's output net stays at 78 ps or less.
+#. ``repair_design`` buffers or resizes what the swaps left over 80 ps.
+#. A net driven by a flop, a macro or a port is repaired again to 12% under the limit (70.4 ps), with every other
+   net held back by dont_touch for that repair. After routing, a swap can mend a net whose driver can change, but not
+   one of these.
+#. ``repair_timing -setup -sequence vt_swap`` restores setup to 1.5 ps where the buffers took it.
+#. ``repair_timing -hold`` adds SLVT hold buffers to 2 ps where the swaps were not enough.
+
+The swaps come before the first repair command, because from ``estimate_parasitics`` on the estimator follows every
+edit, and a repair stops with EST-0104 if a cell changed outside a repair command. Revision A's SPEF is read again
+over the estimates, since it still holds after a swap.
+
+Only the added and widened cells are legalized. Every other cell is LOCKED for ``detailed_placement`` and gets its
+status back afterwards, and the global router follows the legalizer so that the nets of moved cells are routed again.
+The repairs and the legalizer leave the touched nets without wires, and the detailed router connects them between the
+wires that stay. It also reroutes a few untouched neighbours to clear its own violations, so a net whose driver is
+frozen can come out slower than its estimate (run bank-revB-2: 18,132 of Revision A's 18,372 routed nets kept
+identical wires, and one flop's net went from 74.8 to 83.6 ps). This is why those nets get the larger margin above.
+Because the script reads a SPEF and does not extract, the routing is incremental, unlike Revision A's engineering
+change stage, whose extraction in the same session re-encoded every wire. The script counts the changed cells against
+the limits before routing and stops if any is over.
+
+Sign-off
+--------
+
+``signoff/kura_bank_revb.toml`` includes the bank's locked limits and has the bank's design, bench and macros. Its
+modes read ``constraints/revision_b.sdc`` after each mode's own SDC. Its ``[frozen]`` table compares the final
+database with Revision A's (``build/kura_bank/6_final.odb``) and keeps the ports, the pin shapes and order, the
+outline, the clock tree and the logic. Goals hold ``cells_added`` and ``cells_resized`` to 346 and ``cells_moved`` to
+173.
+
+Results
+-------
+
+Run bank-revB-3 (f11d931), judged by the sign-off command with ``signoff/kura_bank_revb.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B
+     - Limit
+   * - Setup slack, SS
+     - +2.3 ps
+     - 0
+   * - Hold slack, FF, TT, SS
+     - +0.64, +7.1, +16.4 ps
+     - 0
+   * - Worst transition, signal pins, SS
+     - 79.85 ps
+     - 80 ps
+   * - Clock pin slew, TT
+     - 20.9 ps
+     - 60 ps
+   * - Port register skew, SS
+     - 21.6 ps
+     - 41.65 ps
+   * - Static IR drop, VDD
+     - 0.459%
+     - 1.0%
+   * - Cells added, resized, moved
+     - 278, 127, 6
+     - 346, 346, 173
+   * - Cells, cell area
+     - 17,617, 2,490.4 um2
+     -
+   * - SLVT share, hold buffers
+     - 18.3%, 8.74% of cell area
+     - 32%, under 10%
+
+The hold and transition figures leave little margin. Every timing figure rests on the kit's typical-only SRAM views.
