@@ -145,9 +145,11 @@ Not checked
 
 The top has no Revision B yet, so the banks' Revision B views have not been timed in the top, and flat timing of the
 two levels together was not run. The bank's Revision B views (Liberty, LEF) and hand-off copies were not written.
-The project's own port skew script, scan shift simulation and four-state simulation were not run on Revision B. The
-target check (``scripts/check_targets.tcl`` with ``TARGET_DB``) was run for the SLVT share and hold buffers and
-passed. The make rules were checked with ``make -n`` only, with Revision A's final stage marked old (``-o``), and the
+The project's own checks were run by hand on Revision B's final database and netlist and passed: the target check
+(``scripts/check_targets.tcl`` with ``TARGET_DB``, SLVT 18.3% and hold buffers 8.74%), the port skew script with the
+final SPEF (23.1 ps at SS and 19.7 ps at FF against 41.7 ps, Revision A 22.5 and 19.1 ps), and the scan shift
+simulation with Revision A's chain report (4 chains of 681 flops over 1,470 cycles). No make target runs them on
+Revision B yet, and the four-state simulation, which reads the unchanged RTL, was not repeated. The make rules were checked with ``make -n`` only, with Revision A's final stage marked old (``-o``), and the
 stages were run by hand with the commands that the rules print. Runs bank-revB-1 and bank-revB-2 used earlier
 versions of the change script that were not committed; bank-revB-1 lacked the second repair of frozen drivers and
 bank-revB-2 had it with a 6% margin.
