@@ -357,7 +357,7 @@ foreach {inst status} $released {
 check_placement -verbose
 global_connect
 
-revision_b_changes $start $block $build_dir/reports/6_3_eco_changes.rpt
+revision_b_changes $start $block $build_dir/reports/6_3_eco_changes.rpt 0
 
 # route the touched nets
 # A net is routed again if its pins changed or one of its cells moved or changed width. The repairs and the global

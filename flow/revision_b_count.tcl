@@ -1,6 +1,7 @@
 # Cells added, resized and moved against Revision A's final database
-# Fill, taps and macros are left out, as in the stage reports. Each count is held to its share of Revision A's cells
-# (revision_b_change_limit, revision_b_move_limit).
+# Fill, taps and macros are left out, as in the stage reports. Cells added and resized together are held to
+# revision_b_change_limit of Revision A's cells, and cells moved to revision_b_move_limit. The change stage only
+# reports the counts, and the final check fails on them.
 proc revision_b_cells {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -13,7 +14,7 @@ proc revision_b_cells {block} {
   return $cells
 }
 
-proc revision_b_changes {start_path block report} {
+proc revision_b_changes {start_path block report {enforce 1}} {
   global revision_b_change_limit revision_b_move_limit
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $start_path
@@ -49,10 +50,11 @@ proc revision_b_changes {start_path block report} {
   set move_limit [expr {int(floor($revision_b_move_limit * $count))}]
   set channel [open $report w]
   puts $channel "Revision A cells: $count"
-  foreach {what names limit} [list added $added $change_limit resized $resized $change_limit \
-                                moved $moved $move_limit removed $removed 0] {
-    puts $channel [format "cells %s: %d (at most %d)" $what [llength $names] $limit]
-  }
+  set changed [expr {[llength $added] + [llength $resized]}]
+  puts $channel [format "cells added %d and resized %d: %d (at most %d)" [llength $added] [llength $resized] $changed \
+    $change_limit]
+  puts $channel [format "cells moved: %d (at most %d)" [llength $moved] $move_limit]
+  puts $channel [format "cells removed: %d (at most 0)" [llength $removed]]
   foreach {what names} [list added $added resized $resized moved $moved removed $removed] {
     foreach line $names {
       puts $channel "$what $line"
@@ -60,10 +62,9 @@ proc revision_b_changes {start_path block report} {
   }
   close $channel
 
-  puts [format "cells added %d, resized %d, moved %d, removed %d of %d (limits %d, %d, %d, 0)" [llength $added] \
-    [llength $resized] [llength $moved] [llength $removed] $count $change_limit $change_limit $move_limit]
-  if {[llength $added] > $change_limit || [llength $resized] > $change_limit || [llength $moved] > $move_limit
-      || [llength $removed] > 0} {
+  puts [format "cells added %d, resized %d, moved %d, removed %d of %d (limits %d added and resized, %d moved, 0)" \
+    [llength $added] [llength $resized] [llength $moved] [llength $removed] $count $change_limit $move_limit]
+  if {$enforce && ($changed > $change_limit || [llength $moved] > $move_limit || [llength $removed] > 0)} {
     error "Revision B changes more cells than its limits allow (see $report)"
   }
 }
