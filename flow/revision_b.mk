@@ -12,10 +12,11 @@ $(revb)/func.sdc: $(revb_SDC)
 	printf 'source %s\n' $(revb_SDC) > $@
 
 $(revb)/6_3_eco.odb: $(REVB_START).odb $(foreach corner,slow fast typical,$(REVB_START)_$(corner).spef) \
-    $(revb)/func.sdc $(revb_COMMON) flow/revision_b.tcl flow/revision_b_count.tcl flow/report.tcl flow/net_names.tcl
+    $(revb)/func.sdc $(revb_COMMON) flow/revision_b.tcl flow/revision_b_common.tcl flow/revision_b_count.tcl \
+    flow/report.tcl flow/net_names.tcl
 	$(revb_ENV) ECO_START=$(REVB_START).odb CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit \
 	  flow/revision_b.tcl > $(revb)/6_3_eco.log 2>&1 || { tail -n 20 $(revb)/6_3_eco.log; exit 1; }
-	grep "^Revision A:\|^after \|swaps:\|^cells added\|routed again" $(revb)/6_3_eco.log
+	grep "^Revision A:\|^after \|swaps:\|^cells \|routed again" $(revb)/6_3_eco.log
 	grep "Number of violations" $(revb)/6_3_eco.log | tail -n 1
 
 # parasitics in a session of their own, as for Revision A's swap stage
