@@ -27,19 +27,16 @@ Targets
    * - Maximum transition, clock nets
      - 60 ps
      - 60 ps
-   * - Cells added, of Revision A's 17,339
-     - 
-     - at most 346 (2%)
-   * - Cells resized
+   * - Cells added and resized together, of Revision A's 17,339
      - 
      - at most 346 (2%)
    * - Cells moved
      - 
      - at most 173 (1%)
 
-The two 2% limits are applied to the added and the resized cells each on its own. Every other target of Physical
-targets holds for Revision B as well. Macros, ports, the clock tree and every flop stay
-where Revision A placed them, and the netlist must stay equivalent to the RTL.
+A cell that is added counts once, and so does a cell of Revision A whose master changed, whether to another threshold
+voltage or another size. Every other target of Physical targets holds for Revision B as well. Macros, ports, the clock
+tree and every flop stay where Revision A placed them, and the netlist must stay equivalent to the RTL.
 
 Constraints
 -----------
@@ -69,6 +66,12 @@ Revision A's final stage and defaults to ``build/kura_bank/6_final``.
    * - ``6_3_eco.spef``
      - ``flow/extract.tcl``
      - Parasitics of the new wires, in a session of their own
+   * - ``6_3_repair.odb``
+     - ``flow/revision_b_repair.tcl``
+     - Swaps or buffers on the nets that the reroute took over the limit, legalization, routing of those nets
+   * - ``6_3_repair.spef``
+     - ``flow/extract.tcl``
+     - Parasitics after the repair
    * - ``6_4_swap.odb``
      - ``flow/vt_swap.tcl``
      - Threshold voltage swaps on the extracted wires for hold, setup and transition, with no change to placement or
@@ -81,7 +84,8 @@ Revision A's final stage and defaults to ``build/kura_bank/6_final``.
      - GDS by the same recipe as Revision A's
    * - ``reports/6_final_changes.rpt``
      - ``flow/revision_b_check.tcl``
-     - Cells added, resized, moved and removed against Revision A, held to the limits
+     - Cells added, resized, moved and removed against Revision A, held to the limits (the build fails when they are
+       over)
 
 ``make bank-revb-final`` builds them all, and ``make signoff-bank-revb`` runs the sign-off command on them with
 ``signoff/kura_bank_revb.toml``.
@@ -104,26 +108,37 @@ order:
 #. Hold swaps. Each endpoint under 2 ps of hold slack at SS, TT or FF, with ``scan_en`` free so that the shift paths
    count, takes the cells of its path from the launch end to the next slower threshold voltage, while its hold
    improves, the setup slack through the cell keeps 1.5 ps, and the cell's output net stays at 78 ps or less.
-#. ``repair_design`` buffers or resizes what the swaps left over 80 ps.
-#. A net driven by a flop, a macro or a port is repaired again to 12% under the limit (70.4 ps), with every other
-   net held back by dont_touch for that repair. After routing, a swap can mend a net whose driver can change, but not
-   one of these.
+#. ``repair_design`` buffers or resizes what the swaps left over 80 ps, to the limit itself.
 #. ``repair_timing -setup -sequence vt_swap`` restores setup to 1.5 ps where the buffers took it.
 #. ``repair_timing -hold`` adds SLVT hold buffers to 2 ps where the swaps were not enough.
 
 The swaps come before the first repair command, because from ``estimate_parasitics`` on the estimator follows every
 edit, and a repair stops with EST-0104 if a cell changed outside a repair command. Revision A's SPEF is read again
-over the estimates, since it still holds after a swap.
+over the estimates, since it still holds after a swap. Each step prints the cells that it added and resized and the
+Revision A nets that its buffers went on (``cells by step`` in the stage log).
 
 Only the added and widened cells are legalized. Every other cell is LOCKED for ``detailed_placement`` and gets its
 status back afterwards, and the global router follows the legalizer so that the nets of moved cells are routed again.
 The repairs and the legalizer leave the touched nets without wires, and the detailed router connects them between the
-wires that stay. It also reroutes a few untouched neighbours to clear its own violations, so a net whose driver is
-frozen can come out slower than its estimate (run bank-revB-2: 18,132 of Revision A's 18,372 routed nets kept
-identical wires, and one flop's net went from 74.8 to 83.6 ps). This is why those nets get the larger margin above.
-Because the script reads a SPEF and does not extract, the routing is incremental, unlike Revision A's engineering
-change stage, whose extraction in the same session re-encoded every wire. The script counts the changed cells against
-the limits before routing and stops if any is over.
+wires that stay. Because the script reads a SPEF and does not extract, the routing is incremental, unlike Revision A's
+engineering change stage, whose extraction in the same session re-encoded every wire.
+
+Repair after the reroute
+------------------------
+
+The detailed router also reroutes a few untouched neighbours to clear its own violations, so a net can come out
+slower than its estimate (run bank-revB-2: 18,132 of Revision A's 18,372 routed nets kept identical wires, and one
+flop's net went from 74.8 to 83.6 ps). A net whose driver can change is mended by a swap, but a net driven by a flop,
+a macro or a port cannot be. A margin under the limit on every such net before routing would cover this, but it
+buffers about a hundred nets that are under the limit and that the router leaves alone (run bank-revB-3: 155 buffers
+at 12%, more than half the change's added cells).
+
+The repair stage therefore works on the extracted wires of the change stage and touches only the nets over 80 ps. The
+driver of each is swapped as in the change stage, with the hold slack through it kept at 2 ps or where it was, since
+no hold repair follows. A net whose driver is frozen or cannot be swapped is buffered by ``repair_design`` to 12% under
+the limit (70.4 ps), with every other net held back by dont_touch, because its new wires are routed once more. The
+changed cells are legalized and their nets routed as in the change stage. When no net is over the limit, the stage
+writes its database unchanged.
 
 Sign-off
 --------
@@ -131,8 +146,8 @@ Sign-off
 ``signoff/kura_bank_revb.toml`` includes the bank's locked limits and has the bank's design, bench and macros. Its
 modes read ``constraints/revision_b.sdc`` after each mode's own SDC. Its ``[frozen]`` table compares the final
 database with Revision A's (``build/kura_bank/6_final.odb``) and keeps the ports, the pin shapes and order, the
-outline, the clock tree and the logic. Goals hold ``cells_added`` and ``cells_resized`` to 346 and ``cells_moved`` to
-173.
+outline, the clock tree and the logic. A goal holds the sum of ``cells_added`` and ``cells_resized`` to 346, and one
+holds ``cells_moved`` to 173.
 
 Results
 -------

@@ -4,6 +4,7 @@ REVB_START ?= build/kura_bank/6_final
 revb := build/kura_bank_revb
 revb_ENV = LEVEL=kura_bank_revb BUILD_DIR=$(revb) SDC_FILE=$(revb)/func.sdc
 revb_COMMON = flow/setup.tcl flow/platform.tcl flow/kura_bank/settings.tcl flow/kura_bank_revb/settings.tcl
+revb_SCRIPTS = flow/revision_b_common.tcl flow/revision_b_count.tcl flow/report.tcl flow/net_names.tcl
 revb_SDC := constraints/kura_bank.func.sdc constraints/revision_b.sdc
 
 # the flow's stages read one SDC, which takes in both files in the order that sign-off reads them
@@ -12,8 +13,7 @@ $(revb)/func.sdc: $(revb_SDC)
 	printf 'source %s\n' $(revb_SDC) > $@
 
 $(revb)/6_3_eco.odb: $(REVB_START).odb $(foreach corner,slow fast typical,$(REVB_START)_$(corner).spef) \
-    $(revb)/func.sdc $(revb_COMMON) flow/revision_b.tcl flow/revision_b_common.tcl flow/revision_b_count.tcl \
-    flow/report.tcl flow/net_names.tcl
+    $(revb)/func.sdc $(revb_COMMON) $(revb_SCRIPTS) flow/revision_b.tcl
 	$(revb_ENV) ECO_START=$(REVB_START).odb CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit \
 	  flow/revision_b.tcl > $(revb)/6_3_eco.log 2>&1 || { tail -n 20 $(revb)/6_3_eco.log; exit 1; }
 	grep "^Revision A:\|^after \|swaps:\|^cells \|routed again" $(revb)/6_3_eco.log
@@ -24,9 +24,20 @@ $(revb)/6_3_eco.spef: $(revb)/6_3_eco.odb $(revb_COMMON) flow/extract.tcl flow/n
 	$(revb_ENV) EXTRACT_STAGE=6_3_eco $(OPENROAD) -no_init -exit flow/extract.tcl > $(revb)/6_3_extract.log 2>&1 \
 	  || { tail -n 20 $(revb)/6_3_extract.log; exit 1; }
 
-$(revb)/6_4_swap.odb: $(revb)/6_3_eco.odb $(revb)/6_3_eco.spef $(revb)/func.sdc $(revb_COMMON) flow/vt_swap.tcl \
+# nets that the reroute took over the limit, on the extracted wires
+$(revb)/6_3_repair.odb: $(revb)/6_3_eco.odb $(revb)/6_3_eco.spef $(revb)/func.sdc $(revb_COMMON) $(revb_SCRIPTS) \
+    flow/revision_b_repair.tcl
+	$(revb_ENV) ECO_START=$(REVB_START).odb CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit \
+	  flow/revision_b_repair.tcl > $(revb)/6_3_repair.log 2>&1 || { tail -n 20 $(revb)/6_3_repair.log; exit 1; }
+	grep "^change stage\|^nets \|^after \|swaps:\|^cells \|routed again" $(revb)/6_3_repair.log
+
+$(revb)/6_3_repair.spef: $(revb)/6_3_repair.odb $(revb_COMMON) flow/extract.tcl flow/net_names.tcl
+	$(revb_ENV) EXTRACT_STAGE=6_3_repair $(OPENROAD) -no_init -exit flow/extract.tcl > $(revb)/6_3_repair_extract.log \
+	  2>&1 || { tail -n 20 $(revb)/6_3_repair_extract.log; exit 1; }
+
+$(revb)/6_4_swap.odb: $(revb)/6_3_repair.odb $(revb)/6_3_repair.spef $(revb)/func.sdc $(revb_COMMON) flow/vt_swap.tcl \
     flow/report.tcl flow/net_names.tcl
-	$(revb_ENV) SWAP_FROM=6_3_eco CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/vt_swap.tcl \
+	$(revb_ENV) SWAP_FROM=6_3_repair CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit flow/vt_swap.tcl \
 	  > $(revb)/6_4_swap.log 2>&1 || { tail -n 20 $(revb)/6_4_swap.log; exit 1; }
 	grep "moved to\|hold swaps" $(revb)/6_4_swap.log
 	cat $(revb)/reports/6_4_swap_summary.rpt
@@ -67,10 +78,11 @@ $(revb)/6_final.gds: $(revb)/6_final.def $(revb)/klayout.lyt flow/files.tcl
 	test -s $@
 
 bank-revb-eco: $(revb)/6_3_eco.odb
+bank-revb-repair: $(revb)/6_3_repair.odb
 bank-revb-swap: $(revb)/6_4_swap.odb
 bank-revb-final: $(revb)/6_final.odb $(revb)/6_final.gds $(revb)/reports/6_final_changes.rpt
 
 signoff-bank-revb:
 	signoff run signoff/kura_bank_revb.toml $(signoff_flags) --out build/signoff/kura_bank_revb
 
-.PHONY: bank-revb-eco bank-revb-swap bank-revb-final bank-revb-check-bad signoff-bank-revb
+.PHONY: bank-revb-eco bank-revb-repair bank-revb-swap bank-revb-final bank-revb-check-bad signoff-bank-revb

@@ -125,25 +125,11 @@ estimate_parasitics -global_routing
 read_start_spef
 
 # slew by buffers and sizing, where no swap was enough
+# The nets are repaired to the limit itself. A net that the reroute takes over it again is repaired after extraction
+# (flow/revision_b_repair.tcl), which costs far fewer cells than a margin on every net that could not be swapped.
 set slews [driver_slews]
 repair_design
 step_changes "repair_design" $slews
-
-# Flops, macros and ports keep their masters, so after the reroute no swap can mend a net that they drive. Those nets
-# are repaired again to a margin under the limit, while every other net is held back from the repair by dont_touch.
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![frozen_driver $net]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-set slews [driver_slews]
-repair_design -slew_margin $revision_b_frozen_slew_margin
-step_changes "frozen-driver repair" $slews
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 stage_figures "after the slew repair"
 
 # setup that the buffers took, by threshold voltage swaps alone
