@@ -66,13 +66,10 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 start = "build/kura_bank/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# at most 2% of Revision A's 17,339 cells added or resized and 1% moved
+# at most 2% of Revision A's 17,339 cells added or resized, counted together, and 1% moved
 [[goal]]
-figure = "cells_added"
-max = 346
-
-[[goal]]
-figure = "cells_resized"
+figure = "cells_changed"
+value = "cells_added + cells_resized"
 max = 346
 
 [[goal]]
