@@ -152,7 +152,7 @@ holds ``cells_moved`` to 173.
 Results
 -------
 
-Run bank-revB-3 (f11d931), judged by the sign-off command with ``signoff/kura_bank_revb.toml``:
+Run bank-revB-4 (affc272), judged by the sign-off command with ``signoff/kura_bank_revb.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -161,31 +161,31 @@ Run bank-revB-3 (f11d931), judged by the sign-off command with ``signoff/kura_ba
      - Revision B
      - Limit
    * - Setup slack, SS
-     - +2.3 ps
+     - +2.2 ps
      - 0
    * - Hold slack, FF, TT, SS
-     - +0.64, +7.1, +16.4 ps
+     - +1.41, +7.7, +16.5 ps
      - 0
    * - Worst transition, signal pins, SS
-     - 79.85 ps
+     - 79.98 ps
      - 80 ps
    * - Clock pin slew, TT
      - 20.9 ps
      - 60 ps
    * - Port register skew, SS
-     - 21.6 ps
+     - 21.1 ps
      - 41.65 ps
    * - Static IR drop, VDD
      - 0.459%
      - 1.0%
-   * - Cells added, resized, moved
-     - 278, 127, 6
-     - 346, 346, 173
+   * - Cells added and resized, moved
+     - 259 (134 added, 125 resized), 7
+     - 346, 173
    * - Cells, cell area
-     - 17,617, 2,490.4 um2
+     - 17,473, 2,479.4 um2
      -
    * - SLVT share, hold buffers
-     - 18.3%, 8.74% of cell area
+     - 18.5%, 8.8% of cell area
      - 32%, under 10%
 
 The hold and transition figures leave little margin. Every timing figure rests on the kit's typical-only SRAM views.
