@@ -102,7 +102,8 @@ set hold_buffer_percent 20
 set route_setup_margin 5
 # The global route stage repairs hold to 10 ps, and the swap stage after the detailed route repairs what routing
 # takes back. Run top-K's hold at FF went from +9.8 ps at the end of that stage to -15.3 ps on the extracted wires
-# (56 of its 109 failing endpoints on update_data into the update queue), and the swap stage took that to -5.2 ps.
+# (56 of its 109 failing endpoints on update_data into the update queue), and the swap stage took that to +0.9 ps.
+# Run top-P went from +10.0 ps to -29.1 ps, and the swap stage left -16.9 ps on paths between clock branches.
 # With 20 ps here, run top-N's hold buffers rose from 4,904 to 8,302, the largest group of them in the south strip
 # under the west banks, and its detailed route stood at 12,021 violations after four iterations (top-K: 1,066).
 set route_hold_margin 10
@@ -126,9 +127,10 @@ set clock_driver_slew 90
 
 
 # threshold voltage swaps on the routed top (flow/vt_swap.tcl), from the detailed route and its own extraction
-# The hold endpoints under 3 ps at FF or TT move the cells of their paths to slower threshold voltages while every
-# path through a cell keeps 5 ps of setup at SS; on run top-K's routed database, 705 such swaps took hold at FF from
-# -15.3 to -5.2 ps with no routing change. The setup and slew swaps to SLVT that follow are the bank's.
+# The hold endpoints under 3 ps at FF or TT move the cells of their paths, launching register included, to slower
+# threshold voltages while every path through a cell keeps 5 ps of setup at SS; on run top-K's routed database, 612
+# such swaps took hold at FF from -15.3 to +0.9 ps with no routing change. The setup and slew swaps to SLVT that
+# follow are the bank's.
 set swap_hold_target 3
 set swap_setup_guard 5
 set swap_hold_floor 3
