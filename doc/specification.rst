@@ -392,14 +392,18 @@ mends a net, and one hold buffer an endpoint group that shares a driver, about 2
 343 (2% of 17,163 cells) that the change may make. The top uses the same margins. Run top-K lost 25 ps of hold at FF
 from its global route stage to its extracted wires; a margin of 20 ps in that stage (run top-N) doubled the hold buffers
 and slowed the detailed route (12,021 violations after four iterations, against top-K's 1,066), so the top keeps 10 ps
-there and a threshold voltage swap stage on the routed database repairs the rest without new wires or cells (on top-K's
-routed database, -15.3 ps to -5.2 ps with 705 swaps). Its counts come from its own first routed run. Run top-I, routed
-before any engineering change stage, had 1,016 nets over 80 ps and 909 hold endpoints under 10 ps at FF (656 of them
-under 5 ps), against 918 changes (2% of 45,898 cells): that is more than Revision B may make, because those counts came
-mostly from a clock tree whose long branch stages were about twice as slow on the routed wires as in the clock tree
-stage's estimate. Revision A must therefore close those misses itself before Revision B's budget can be judged; an
-engineering change stage on the routed top that set the branch delays again and repaired to the same margins with a full
-reroute (run top-J) brought the nets over 80 ps to 522 but made setup worse, and is not part of the flow.
+there and a threshold voltage swap stage on the routed database repairs part of the rest without new wires or cells (on
+top-K's routed database, -15.3 ps to +0.9 ps with 612 swaps). Run top-P, routed by the flow with these margins, lost 39
+ps of hold at FF from its global route stage (+10.0 ps) to its extracted wires (-29.1 ps), mostly on paths between clock
+branches that the routed wires moved apart, and its swap stage left -16.9 ps. Its counts come from its own first routed
+run. Run top-I, routed before any engineering change stage, had 1,016 nets over 80 ps and 909 hold endpoints under 10 ps
+at FF (656 of them under 5 ps), against 918 changes (2% of 45,898 cells): that is more than Revision B may make, because
+those counts came mostly from a clock tree whose long branch stages were about twice as slow on the routed wires as in
+the clock tree stage's estimate. Revision A must therefore close those misses itself before Revision B's budget can be
+judged; an engineering change stage on the routed top that set the branch delays again and repaired to the same margins
+with a full reroute (run top-J) brought the nets over 80 ps to 522 but made setup worse, and is not part of the flow.
+Run top-P's final database still has 1,058 nets over 80 ps and 705 hold endpoints under 10 ps at FF (439 under 5 ps),
+against 894 changes (2% of 44,717 cells), so the top's Revision B budget is not met by these margins yet.
 
 Main sizes
 ----------

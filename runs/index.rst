@@ -345,3 +345,64 @@ figure.
      - 44,717 (global route)
      - 6,166 (cells, global route)
      - Run top-O: hold to 10 ps at global route
+   * - top-P
+     - kura_emt
+     - 6a8ef3a detailed route from top-O's global route database (8 threads), swap stage at 8af083f, sign-off run at
+       55e4b4a
+     - whole sign-off run, SIGNOFF OPEN (hold, transition, port skew on the pending list)
+     - +2.5
+     - 0.0
+     - -16.9 (FF)
+     - 0
+     - 0 (330 of 1,650 windows)
+     - 44,717
+     - 6,166 (cells)
+     - Run top-P: main's flow routed to GDS
+   * - bank-revB-1
+     - kura_bank
+     - uncommitted, before f11d931
+     - Revision B swap stage
+     - +2.3
+     - 0
+     - +1.6 (FF)
+     - -
+     - 0 (router)
+     - 17,462
+     - 2,478.5 (cells)
+     - Bank Revision B
+   * - bank-revB-2
+     - kura_bank
+     - uncommitted, before f11d931
+     - Revision B swap stage
+     - +2.1
+     - 0
+     - +0.9 (FF)
+     - -
+     - 0 (router)
+     - 17,517
+     - 2,482.8 (cells)
+     - Bank Revision B
+   * - bank-revB-3
+     - kura_bank
+     - f11d931
+     - Revision B whole sign-off run, SIGNOFF PASS; 405 cells added and resized against 346
+     - +2.3
+     - 0
+     - +0.64 (FF)
+     - -
+     - 0
+     - 17,617
+     - 2,490.4 (cells)
+     - Bank Revision B
+   * - bank-revB-4
+     - kura_bank
+     - affc272
+     - Revision B whole sign-off run, SIGNOFF PASS; 259 cells added and resized
+     - +2.2
+     - 0
+     - +1.41 (FF)
+     - -
+     - 0
+     - 17,473
+     - 2,479.4 (cells)
+     - Bank Revision B
