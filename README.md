@@ -35,13 +35,13 @@ register's skew, and the top has no Revision B yet. Its open items are listed be
 - `kura_emt`, run top-P: the detailed route of top-O's global route database converged to 0 violations after 32
   iterations (3 hours 5 minutes), and the swap stage, which now also swaps the launching register of a short hold path,
   took setup at SS from -57.5 to +2.5 ps and hold at FF from -29.1 to -16.9 ps. Its whole sign-off run ended `SIGNOFF
-  OPEN`: 26 checks passed, and every miss is on the pending list. It misses hold at FF (-16.9 ps on 58 of 13,589
-  endpoints), transition on 4 pins at SS (worst 136.3 ps), and port skew at one of 317 port registers (57.3 ps at SS
-  against 41.65 ps). DRC (on the 330 of 1,650 windows that the command samples), LVS, routing, IR drop (1.22% on VDD,
-  1.13% on VSS), power, gate simulation, coverage and mutants pass. The hold misses are paths between clock branches
-  that moved apart from the end of global route to the extracted wires (gated branches up to 44 ps early at FF). The own
-  flat timing adds a setup miss of -27.7 ps at SS on the input `update_valid`, and the own port skew script reads 69.1
-  ps at SS.
+  OPEN`: 26 checks passed, and every miss is on the pending list. A run with `--record` wrote its figures to
+  `runs/signoff.csv`. It misses hold at FF (-16.9 ps on 58 of 13,589 endpoints), transition on 4 pins at SS (worst 136.3
+  ps), and port skew at one of 317 port registers (57.3 ps at SS against 41.65 ps). DRC (on the 330 of 1,650 windows
+  that the command samples), LVS, routing, IR drop (1.22% on VDD, 1.13% on VSS), power, gate simulation, coverage and
+  mutants pass. The hold misses are paths between clock branches that moved apart from the end of global route to the
+  extracted wires (gated branches up to 44 ps early at FF). The own flat timing adds a setup miss of -27.7 ps at SS on
+  the input `update_valid`, and the own port skew script reads 69.1 ps at SS.
 - Runs top-I to top-O, recorded in `runs/top_back_end.rst`, brought the top's grid to 1.22% IR drop, added the clock
   balance on global-route wires, the soft blockages over the bank channels, a setup repair after the global route
   stage's last design repair, and the swap stage. Run top-K, the last routed top before top-P, missed setup by
