@@ -1,0 +1,122 @@
+Engineering change on the routed top
+====================================
+
+Run top-P is main's flow routed to the end. Its sign-off run met setup in every mode and corner and left three items
+open:
+
+.. code-block:: text
+
+   hold/func/FF        -16.9 ps on 58 of 13,589 endpoints, worst u_maintenance.u_engine.item_result[1] into
+                       u_maintenance.u_engine.item_codeword[1]
+   slew/func/SS        4 pins over 120 ps, worst place33617/A 136.3 ps, clock_bank_20_1/A 127.2 ps
+   slew/func/TT        clock_bank_20_1/A 123.6 ps
+   port_skew/func/SS   u_east.u_stash.entry_result[4][10] 57.3 ps from the mean arrival (at most 41.65 ps)
+
+The hold misses come from clock branch skew on the extracted wires. The south_0_gates and east_north_gates branches
+arrive about 40 ps early at FF and south_1_gates about 28 ps late, so short paths between those branches lose hold.
+
+Change stage
+------------
+
+``flow/route_eco.tcl`` (``6_5_eco``) works on the swap stage's database and the final stage's SPEF, which was
+extracted in a session of its own and so holds for every untouched net. It uses the procedures of the bank's
+Revision B stage. Macros, flops and the clock tree are frozen, and the swap stage has already moved the cells of the
+short paths to slower threshold voltages, so the stage has these steps:
+
+#. Slew swaps of the drivers of nets over 120 ps. All three signal drivers were SLVT already (two ``BUFx3`` and one
+   ``AO222x2``), so none was swapped.
+#. ``repair_design`` put one buffer on each of the three nets.
+#. ``repair_hold`` added SLVT hold buffers to 2 ps at every corner with a 5 ps setup guard and ``scan_en`` free.
+#. Only the new cells are legalized, each with one site of padding, and the global router routes the nets that the
+   edits created or changed. The database is written as ``6_5_eco_placed.odb``.
+#. ``flow/route_eco_route.tcl`` routes those nets in a session of its own.
+
+The clock net into ``clock_bank_20_1/A`` (``clock_bank_20_0_net``, 104 um of M5 from ``clock_bank_20_0``) is on the
+clock tree and is left alone. The port register skew is also a clock tree figure, and the stage does not touch it.
+
+.. code-block:: text
+
+   routed: setup SS 2.5 ps, hold SS 23.9, TT 12.0, FF -16.9 ps, nets over 120 ps: 3
+   [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+   [INFO RSZ-0046] Found 78 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 163 hold buffers.
+   after the hold buffers: setup SS 2.5 ps, hold SS 23.9, TT 12.0, FF 2.0 ps, nets over 120 ps: 0
+   cells added 166, resized 0, moved 0, removed 0 of 44717
+
+The 163 hold buffers went on 147 nets (131 with one, 16 with two). The legalizer moved the new cells by at most
+21.3 um, and no existing cell moved.
+
+Estimator
+---------
+
+The first try followed the bank's stage and called ``estimate_parasitics -global_routing`` before the repairs, then
+read the SPEF again. After ``repair_design``, the timing no longer matched the SPEF. Setup repair found 11 endpoints
+at -12.3 ps where the SPEF has none, and the hold repair started from 351 endpoints at -19.1 ps in place of 58 at
+-16.9 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 11 endpoints with setup violations.
+   after the slew repair: setup SS 0.8 ps, hold SS 24.5, TT 11.5, FF -19.1 ps, nets over 120 ps: 0
+   [INFO RSZ-0046] Found 351 endpoints with hold violations.
+
+The repairs therefore time every net on global-route estimates once the estimator is set. That try was stopped, and
+the stage now calls no ``estimate_parasitics``. The untouched nets keep their extracted wires, and the new nets are
+timed without wires (EST-0027) until extraction. The global router is started incrementally before the first edit so
+that it routes the new nets. The bank's Revision B stage calls the estimator in the same way, so its repairs may also
+have worked on estimates; this was not checked.
+
+Detailed route
+--------------
+
+The detailed router twice stopped about 2.5 minutes into its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_maintenance.u_engine.copy_result\[7\]\[13\]$_DFFE_PP_/D does not have access point
+
+The pin's net (``net34774``) was not touched by the change, kept its wire, and had an access point on every pin in the
+swap stage's database. Padding the new cells by one site did not change this. The route session now removes the wire
+of each net that the router names in DRT-1231 and starts the router again. On the second start the first iteration
+passed that point.
+
+The route ran at 4 threads. Its first iteration worked over the whole die for 24.6 minutes and ended at 1,884
+violations, most of them shorts (551), end-of-line keep-out (509) and metal spacing (454) on M2 to M6:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     44      0     61      0     17      0      7      0
+   EOL                  0     18      0     18      0     34      0     15      0      9      0      2
+   Metal Spacing       52    274      0     63      0     32      0     20      0     11      0      2
+   Recheck              0      5      0      8      0     17      0      9      0      0      0      0
+   Short                0    190      9    145      2    129      6    121      1     48      0      6
+   eolKeepOut           0     96      0     70      0    205      0     87      0     45      0      6
+
+The second iteration took 23.9 minutes and ended at 758. The route was stopped there, at the start of the third
+iteration, to end the session with no run in flight:
+
+.. code-block:: text
+
+   iteration                  0        1
+   this change (316 nets)  1,884      758     (24.6 and 23.9 minutes, 4 threads)
+   top-K full route       24,242    8,018     (0 after 15 iterations, 141 minutes, 8 threads)
+
+That is about as many as the incremental route of 864 nets on top-K (1,720 after its first step in about 50
+minutes), for 316 nets here, and M6 and M7 hold violations although the new nets are short. So the count may come
+largely from the wires that stayed rather than from the new ones. Where the violations lie was not examined.
+
+Open
+----
+
+* The stage's scripts were committed after this run. The change stage that wrote ``6_5_eco_placed.odb`` read the SPEF
+  in a procedure and removed the wires of touched nets just before routing. It removed none, since the global router
+  had already removed all 347 of them.
+* The detailed route did not converge, so no database with the change was written. No timing was measured on
+  extracted wires, and the sign-off command was not run on the result.
+* The hold buffers were repaired with the new nets timed without wires. How much of the 2 ps margin remains after
+  routing is not known.
+* 163 hold buffers for 58 failing endpoints is more than one each. Slower buffers (LVT or RVT) give more delay per cell
+  where setup allows, and were not tried.
+* ``clock_bank_20_1/A`` and the port register skew need a change to the clock tree, which this stage keeps frozen.
+* DRC, LVS and antennas were not checked on the changed layout.
