@@ -358,6 +358,18 @@ figure.
      - 44,717
      - 6,166 (cells)
      - Run top-P: main's flow routed to GDS
+   * - top-P change trial
+     - kura_emt
+     - bc9f12d, on top-P's swap stage database
+     - incremental detailed route stopped after 2 iterations (758 violations)
+     - +2.5 (before routing)
+     - 0.0
+     - +2.0 (FF, before routing)
+     - -
+     - 758 (router)
+     - 44,883
+     - -
+     - Engineering change on the routed top
    * - bank-revB-1
      - kura_bank
      - uncommitted, before f11d931

@@ -42,6 +42,10 @@ register's skew, and the top has no Revision B yet. Its open items are listed be
   mutants pass. The hold misses are paths between clock branches that moved apart from the end of global route to the
   extracted wires (gated branches up to 44 ps early at FF). The own flat timing adds a setup miss of -27.7 ps at SS on
   the input `update_valid`, and the own port skew script reads 69.1 ps at SS.
+- A first engineering change stage for the routed top (`flow/route_eco.tcl`, a trial that make does not call yet,
+  `runs/top_engineering_change.rst`) added 166 buffers on top-P's database and took hold at FF to +2.0 ps before
+  routing, but its incremental detailed route stood at 758 violations after two iterations (48 minutes) and was
+  stopped, so nothing was measured on routed wires.
 - Runs top-I to top-O, recorded in `runs/top_back_end.rst`, brought the top's grid to 1.22% IR drop, added the clock
   balance on global-route wires, the soft blockages over the bank channels, a setup repair after the global route
   stage's last design repair, and the swap stage. Run top-K, the last routed top before top-P, missed setup by
