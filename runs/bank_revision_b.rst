@@ -327,3 +327,9 @@ the commands that the rules print. Runs bank-revB-1 and bank-revB-2 used earlier
 were not committed. Bank-revB-1 lacked the second repair of frozen drivers, and bank-revB-2 had it with a 6% margin.
 The repair stage after the reroute has run once, on bank-revB-4, where it buffered seven nets. Its branch that writes
 the database unchanged when no net is over the limit has not run.
+
+The change stage calls ``estimate_parasitics -global_routing`` before its repairs and then reads Revision A's SPEF
+again. On the top, the same sequence made the repairs time every net on global-route estimates (hold at FF read
+-19.1 ps on 351 endpoints in place of -16.9 ps on 58), as recorded under Engineering change on the routed top. Whether
+the bank's repairs also worked on estimates was not checked. The sign-off figures above come from extracted wires, so
+this bears on how many cells the repairs added, not on the result's timing.
