@@ -32,7 +32,7 @@ register's skew, and the top has no Revision B yet. Its open items are listed be
   134 cells added and 125 resized, 259 against the 346 (2%) allowed, and 7 moved. Setup is +2.2 ps at SS, hold +1.41 ps
   at FF, and the worst transition 79.98 ps. The project's port skew script, target check and scan shift simulation
   pass on it, run by hand in its build folder. Run bank-revB-3 had met every timing target with 405 changed cells.
-- `kura_emt`, run top-P: the detailed route of top-O's global route database converged to 0 violations after 32
+- `kura_emt`, run top-P: the detailed route of top-O's global route database converged to 0 violations after 33
   iterations (3 hours 5 minutes), and the swap stage, which now also swaps the launching register of a short hold path,
   took setup at SS from -57.5 to +2.5 ps and hold at FF from -29.1 to -16.9 ps. Its whole sign-off run ended `SIGNOFF
   OPEN`: 26 checks passed, and every miss is on the pending list. A run with `--record` wrote its figures to
@@ -71,7 +71,7 @@ register's skew, and the top has no Revision B yet. Its open items are listed be
 | Channels between banks | at most 12 um | 10.37 um | target check, top-P |
 | Top setup at SS after the clock tree | 0 at sign-off | -0.4 ps (placement wires) | top-I, dd60921 |
 | Top setup and hold at global route | 0 at sign-off | +5.0 ps SS, +10.0 ps FF, hold buffers 5.8% (10 ps margin); with 20 ps, +5.2 ps, +16.5 ps, 9.4% | top-O (top-P's global route), 2d4403a; top-N, 361ce8d |
-| Top detailed route | no violations | 0 after 32 iterations (3 hours 5 minutes; top-K: 15 and 141 minutes) | top-P, 6a8ef3a |
+| Top detailed route | no violations | 0 after 33 iterations (3 hours 5 minutes; top-K: 15 and 141 minutes) | top-P, 6a8ef3a |
 | Top swap stage | 0 | setup SS -57.5 to +2.5 ps, hold FF -29.1 to -16.9 ps (stage report) | top-P, 8af083f |
 | Top setup, routed | 0 | met in both modes at SS, TT and FF (top-K: -258.8 ps SS) | top-P whole sign-off run, 55e4b4a |
 | Top hold, routed | 0 | -16.9 ps FF, 58 of 13,589 endpoints, open (top-K: -15.5 ps) | top-P whole sign-off run, 55e4b4a |
