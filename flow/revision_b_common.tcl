@@ -322,20 +322,13 @@ proc legalize_changed {congestion_report} {
   global_connect
 }
 
-# route the touched nets
+# wires of the touched nets
 # A net is routed again if its pins changed or one of its cells moved or changed width. The repairs and the global
-# router remove the wires of most such nets already, and the detailed router connects them between the wires that
-# stay. A threshold voltage swap keeps the pin shapes, so its nets keep their wires.
-proc route_touched {drc_report} {
-  global start_masters start_places start_pins route_iterations
+# router remove the wires of most such nets already. A threshold voltage swap keeps the pin shapes, so its nets keep
+# their wires. Returns the count of wires removed here.
+proc remove_touched_wires {} {
+  global start_masters start_places start_pins
   set block [ord::get_db_block]
-  set unwired 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-      incr unwired
-    }
-  }
-  puts "nets without wires after the global router: $unwired"
   set touched 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -357,6 +350,21 @@ proc route_touched {drc_report} {
       incr touched
     }
   }
-  puts "nets routed again: $touched"
+  return $touched
+}
+
+# route the touched nets
+# The detailed router connects them between the wires that stay.
+proc route_touched {drc_report} {
+  global route_iterations
+  set block [ord::get_db_block]
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+      incr unwired
+    }
+  }
+  puts "nets without wires after the global router: $unwired"
+  puts "nets routed again: [remove_touched_wires]"
   detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
 }

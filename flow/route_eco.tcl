@@ -113,30 +113,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_5_eco
 revision_b_changes $start.odb $block $build_dir/reports/6_5_eco_changes.rpt 0
 
 # wires of the touched nets
-# A net is routed again if its pins changed or one of its cells moved or changed width. The repairs and the global
-# router remove the wires of most such nets already. A threshold voltage swap keeps the pin shapes, so its nets keep
-# their wires. The detailed route runs in a session of its own (flow/route_eco_route.tcl).
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set same [expr {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]}]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    set inst_name [$inst getName]
-    if {![dict exists $start_masters $inst_name]
-        || [dict get $start_places $inst_name] ne [$inst getLocation]
-        || [[dict get $start_masters $inst_name] getWidth] != [[$inst getMaster] getWidth]} {
-      set same 0
-    }
-  }
-  if {!$same} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-}
+# The detailed route runs in a session of its own (flow/route_eco_route.tcl).
+set removed [remove_touched_wires]
 puts "wires removed besides the global router's: $removed"
 
 write_db $build_dir/6_5_eco_placed.odb
