@@ -68,7 +68,7 @@ register's skew, and the top has no Revision B yet. Its open items are listed be
 | Bank Revision B transition | 80 ps, clock pins 60 ps | 79.98 ps; clock pins 20.9 ps | bank-revB-4, affc272 |
 | Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 259 (134 added, 125 resized), 7 | bank-revB-4, affc272 |
 | Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 checks | bank-revB-4, affc272 |
-| Channels between banks | at most 12 um | 10.37 um | target check, top-P |
+| Channels between banks | at most 12 um | 10.37 um | target check, top-P, 55e4b4a |
 | Top setup at SS after the clock tree | 0 at sign-off | -0.4 ps (placement wires) | top-I, dd60921 |
 | Top setup and hold at global route | 0 at sign-off | +5.0 ps SS, +10.0 ps FF, hold buffers 5.8% (10 ps margin); with 20 ps, +5.2 ps, +16.5 ps, 9.4% | top-O (top-P's global route), 2d4403a; top-N, 361ce8d |
 | Top detailed route | no violations | 0 after 33 iterations (3 hours 5 minutes; top-K: 15 and 141 minutes) | top-P, 6a8ef3a |
@@ -77,16 +77,16 @@ register's skew, and the top has no Revision B yet. Its open items are listed be
 | Top hold, routed | 0 | -16.9 ps FF, 58 of 13,589 endpoints, open (top-K: -15.5 ps) | top-P whole sign-off run, 55e4b4a |
 | Top transition | 120 ps, clock pins 60 ps | 4 pins over at SS (worst 136.3 ps), 1 at TT and FF, open; clock pins pass | top-P whole sign-off run, 55e4b4a |
 | Top static IR drop | 2.0% | 1.22% (VDD), 1.13% (VSS) | top-P whole sign-off run, 55e4b4a |
-| Static IR drop, both levels | 3% per rail | 1.67% per rail (bank 0.46% + top 1.22%), passes | target check on bank-L and top-P |
+| Static IR drop, both levels | 3% per rail | 1.67% per rail (bank 0.46% + top 1.22%), passes | target check on bank-L and top-P, 55e4b4a |
 | Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples; the first DRC of the a001152 grid) | top-P whole sign-off run, 55e4b4a |
 | Top power (workload) | none set | 386.5 mW | top-P whole sign-off run, 55e4b4a |
-| Top port register skew | 41.65 ps (5%) | 57.3 ps SS (1 of 317 port registers), open; own script 69.1 ps SS, 33.3 ps FF, open | top-P |
-| Top flat timing (own script) | 0 | func SS setup -27.7 ps; hold -23.1 ps func FF, -19.3 ps shift FF; open | top-P |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles | top-P (scan from top-N's stages) |
-| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-P run and bbba9fb |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-P run and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 114,073 (44,717 in the top, 4 x 17,339 in the banks), 35 | target check, top-P and bank-L |
-| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.0%; 5.80% | target check, top-P |
+| Top port register skew | 41.65 ps (5%) | 57.3 ps SS (1 of 317 port registers), open; own script 69.1 ps SS, 33.3 ps FF, open | top-P sign-off run and own script, 55e4b4a |
+| Top flat timing (own script) | 0 | func SS setup -27.7 ps; hold -23.1 ps func FF, -19.3 ps shift FF; open | own script on top-P, 55e4b4a |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles | shift simulation on top-P, 55e4b4a (scan from top-N's stages) |
+| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-P run, 55e4b4a, and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-P run, 55e4b4a, and bbba9fb |
+| Placed cells, SRAMs | about 112,000, 35 | 114,073 (44,717 in the top, 4 x 17,339 in the banks), 35 | target check, top-P (55e4b4a) and bank-L |
+| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.0%; 5.80% | target check, top-P, 55e4b4a |
 
 Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
 stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
