@@ -27,6 +27,7 @@ $(2)_SWAP_FROM := $$(if $$($(2)_ECO),6_3_eco,6_2_route)
 $(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,$$($(2)_SWAP_FROM))
 $(2)_BALANCE := $(shell grep -s -q '^set grt_clock_balance 1' flow/$(2)/settings.tcl && echo yes)
 $(2)_GRT_INPUT := $$(if $$($(2)_BALANCE),6_0_balance,5_cts)
+$(2)_ROUTE_PARTS := $(shell grep -s -q '^set route_part_iterations' flow/$(2)/settings.tcl && echo yes)
 # the wire model and clock rule of the stages that time global routes
 $(2)_GRT_MODEL := flow/layer_rc.tcl flow/clock_ndr.tcl $(wildcard flow/$(2)/layer_rc.tcl flow/$(2)/clock_ndr.tcl)
 
@@ -85,10 +86,23 @@ build/$(2)/6_1_grt.odb: build/$(2)/$$($(2)_GRT_INPUT).odb $$($(2)_SDC) $$($(2)_C
 	grep -A 12 "Final congestion report" build/$(2)/6_1_grt.log | tail -n 11
 	cat build/$(2)/reports/6_1_grt_summary.rpt
 
+ifeq ($$($(2)_ROUTE_PARTS),yes)
+# detailed route in two stages, for a level whose settings set route_part_iterations (flow/route.tcl)
+build/$(2)/6_2_route_1.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
+	$$($(2)_ENV) ROUTE_PART=first $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route_1.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_2_route_1.log; exit 1; }
+	grep "Number of violations" build/$(2)/6_2_route_1.log | tail -n 1
+
+build/$(2)/6_2_route.odb: build/$(2)/6_2_route_1.odb $$($(2)_COMMON) flow/route.tcl
+	$$($(2)_ENV) ROUTE_PART=second $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_2_route.log; exit 1; }
+	grep "Number of violations" build/$(2)/6_2_route.log | tail -n 1
+else
 build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
 	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_2_route.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_2_route.log | tail -n 1
+endif
 
 ifeq ($$($(2)_ECO),yes)
 # hold ECO on the routed database, for a level whose settings set eco_hold_margin
