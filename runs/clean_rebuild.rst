@@ -234,8 +234,9 @@ hold buffers (RSZ-0032) and left 3,834 cells named ``hold*`` (why the two counts
 global route stage added 191 more. The tree stage
 repairs hold against the branch delays that the tree builder set on placement wires, before the balance stage
 (``flow/balance.tcl``) sets every branch's delay chain again on global-route wires. On the tree stage's own database
-(5_1_cts, placement wires, a scratch timing session) two engine registers on its gated and free branches were
-clocked 70 ps apart at FF:
+(5_1_cts, placement wires, a scratch timing session) two engine registers on its gated and free branches had the
+capture's late clock arrival 70 ps after the launch's early one at FF (for how much of such a gap is skew, see
+section Where the top's hold buffers come from, below):
 
 .. code-block:: text
 
@@ -252,8 +253,9 @@ still needs them: it does, for the most part.
 
 The update link's hold buffers have a cause of their own. The update ports' minimum input delay is 0 ps from the
 register nearest the mean clock arrival of the top's registers (``at_mean_arrival``; Timing constraints and top
-floorplan, section Port budgets of the top), and the update queue's input registers are clocked well after that
-register. On top-U's balance database (below; placement wires, a scratch timing session at FF):
+floorplan, section Port budgets of the top), and the late clock arrival of the update queue's input registers at
+FF stands well after that register's early one (most of it derate, not skew: section Where the top's hold buffers
+come from, below). On top-U's balance database (below; placement wires, a scratch timing session at FF):
 
 .. code-block:: text
 
@@ -346,7 +348,8 @@ Revision B below. No trial was routed.
 
 What this leaves: the corner's hold buffers serve the engine's own short paths and the update link's port budget, and
 repairing them later or elsewhere does not reduce them. The causes still to be worked are the update link's capture
-registers, clocked about 60 ps after the budgets' reference register at FF, and the skew inside the engine's
+registers, whose late clock arrival at FF stands about 60 ps after the early one of the budgets' reference register,
+and the skew inside the engine's
 branches (gated and free registers on separate branches, and leaf buffers of up to 45 ps with their wires), whose
 short paths take most of the engine's buffers.
 
@@ -367,3 +370,185 @@ threads, from 03:57 to 04:50 UTC. Against bank-revB-6 (the clean run's, 2920a94)
 
 So the bank's Revision B path gives the same design on main's scripts, and its stages repeat at their pinned thread
 count. Its sign-off run was not repeated; bank-revB-6's stands for the same database.
+
+The detailed route in two stages
+--------------------------------
+
+On this machine the top's detailed route is longer than a session, and a session that stops ends the route with
+nothing written. ``flow/route.tcl`` can now route in two stages, each writing its database (a level that sets
+``route_part_iterations``; no level sets it). Whether a second ``detailed_route`` on a routed database keeps the wires
+was tried on the bank's global route database from the clean run (bank-O's flow), in a scratch folder:
+
+.. code-block:: text
+
+   bank, global route database of bank-O    iterations   violations after each            CPU minutes   threads
+   one stage (bank-O's own route)           0 to 4       3,229  555  403  9  0                   181          8
+   first part                               0, 1         3,229  555                              142          6
+   second part, on the first part's wires   0 to 6       520  520  520  16  2  2  0              159          3
+
+The second part kept the wires: its first iteration ended at 520 violations, not at the 3,229 of a route from
+nothing, and it converged. The router turns its three opening iterations from full rip-up into incremental ones on a
+design that has wires, and those still visit every tile of the die in the first iteration and every tile with a
+violation in the next two: the first two took 120 CPU minutes and left the 555 violations at 520, about as long as
+the first part's two full iterations (142). The split
+route took 301 CPU minutes against the one-stage route's 181. On the top, whose first iteration alone takes about 7.5
+CPU hours, that would add about 15 CPU hours, some 75 minutes at 12 threads. The split is therefore left for a level
+to set where a route has to span a session; it does not shorten the route.
+
+Where the top's hold buffers come from
+--------------------------------------
+
+A scratch timing session on top-S's global route database (placement wire estimates, FF, the functional mode's
+constraints) took the worst hold path through each of the 4,025 hold buffers, its start and end, and the clock branch
+of each end's register, the tap net that the register's clock hangs from (the session's script is not part of the
+flow):
+
+.. code-block:: text
+
+   worst hold path through the buffer                               hold buffers
+   from an input port                                                      1,749
+     update_data to u_update_queue.push_data                                1,040
+     lookup_key and lookup_tag to u_front's first registers                   694
+   between the free and the gated branch of one group                        838
+   between a register file's branch and a register's                         564
+   between the branches of two groups                                        548
+   between a bank's branch and a register's                                  208
+   inside one branch                                                          87
+   not classified (names the session's reader did not split)                  31
+
+Inside a branch the registers are clocked close together: on the same database every core_clk register's early
+arrival at FF lies between 353.3 and 389.4 ps, and the widest branch (south_0) spans 30.4 ps. What the paths between
+branches pay is the 5% derate of the timing constraints on clock paths that they do not share. Each branch of the
+top's tree runs from the hub on stages of its own, so two branches share only the trunk and the hub:
+
+.. code-block:: text
+
+   u_east.stash_result[0][117] (east_north) -> u_east.u_stash.entry_result[3][12] (east_north_gates), FF, hold
+     launch clock, early                    375.3 ps
+     capture clock, late                    418.0 ps
+     clock uncertainty                        5.0
+     clock reconvergence pessimism          -10.8      (the trunk and hub: 79.7 ps late against 68.9 early)
+     library hold                             3.4
+     slack                                  +23.6      with one hold buffer of 10.7 ps on the path
+
+After the common path credit, 31.9 of the 42.7 ps between the two clocks remain, about what 5% early and 5% late on
+two unshared paths of some 320 ps each give; the skew between the two registers is a few picoseconds. The record above
+read the update link's capture register at 431.5 ps against the reference register's 370.4 ps and called it clocked
+about 60 ps after the reference; that set a late arrival against an early one. Their early arrivals at FF are 377.2 and
+370.4 ps, and the rest is the derate on the capture register's clock path: an input delay taken from a reference
+pin gets no common path credit (the report's clock reconvergence pessimism is 0.0 there). So the port classes follow
+from the port budgets' minimum input delay of 0 from the reference register under the 5% derate, and the classes
+between branches from a tree whose branches share nothing below the hub. Trials top-W and top-W2 below share the
+stages of branches that talk to each other.
+
+Top-S's detailed route, first two iterations again
+--------------------------------------------------
+
+Top-S's detailed route was started once more from its global route database (12 threads, beside trial top-W at 3
+threads; ``detailed_route`` with the flow's settings in a scratch session that writes nothing into the flow's
+folder), to see where the violations stand after the full rip-up iterations. It was stopped in its third iteration
+to give its cores to the trials below, so it wrote no database:
+
+.. code-block:: text
+
+   iteration   violations   minutes   CPU hours
+   0             26,374       39.8       7.2      (the same count as the first time, 47 minutes beside other runs)
+   1              8,225       57.1      10.3      (top-P: 8,805; top-R: 8,866)
+
+After the second iteration (the router's report of that iteration, in 50 um tiles of the die):
+
+.. code-block:: text
+
+   tile (um)                  violations   what stands there (top-S's global route database)
+   x 100-150, y 0-50               3,350   the engine's corner: 66.9% cell area in x 100-150, y 0-40,
+                                           the engine 902.8 um2 of it and hold buffers 94.7
+   x 300-350, y 0-50               2,420   under the third bank's south edge: 43.7% cell area, 7,248
+                                           cells, the error log 507.4 um2 of 873.1
+   x 250-300, y 0-50                 768
+   x 150-200, y 0-50                 367
+   x 350-400, y 0-50                 349
+   elsewhere                         971
+   all                             8,225   M2 2,574, M4 2,484, M3 2,229, M5 325, V3 320
+
+In the engine's corner the violations gather at y 25 to 35 um, the strip's top rows under the bank row, where
+top-R's later iterations stood. Two tiles of 50 um, 3% of the die, hold 70% of the violations after the second
+iteration. The second tile is not dense by cell area; what crowds it (the error log's many small cells, or the
+bank's south pins above it) was not traced.
+
+Trials: shared branch stages (top-W, top-W2)
+--------------------------------------------
+
+Top-W builds each group's free registers' branch on the stages of the same group's gates branch
+(``clock_shared_gates 1``, ``flow/kura_emt/clock_tree.tcl``): the free branch keeps a last stage of its own beside the
+gates' last one, driven from the same net, and the balance's delay chain in front of its tap makes up the clock gate
+and the gated tree. Four groups have both branches (south_0, south_1, south_2, east_north); their free branches share
+the first six of the gates' seven stages. Top-W2 adds ``clock_shared_memories 1``: a register file's branch shares the
+stages of the gates branch whose end lies within a stage of its clock pins (memory_13 and memory_14 on south_1_gates,
+32.8 and 19.6 um away; memory_17's nearest, south_2_gates, ends 88.1 um away, so it keeps its own path). Both start
+from top-S's scan database and run the clock tree, clock repair, balance and global route stages by hand with the
+commands that make gives, at 3 to 6 threads beside the other runs (branches clock-share and clock-share-rf, worktrees
+on this machine only; the top's stages are pinned at 8 threads, so these databases are not the ones make would write).
+
+.. code-block:: text
+
+                                             top-S         top-W        top-W2
+   clock repair stage
+     hold endpoints at its repair            1,211           808           857
+     hold buffers (cells hold*)              3,834         3,078         3,056
+     setup SS, hold FF (ps)             -1.5, +0.6    -2.0, +3.6    -2.3, +3.2
+     clock pin slew (ps)                      62.3          62.3         130.6
+   balance after its third round, branches
+   against the banks' target (ps)
+     SS                                -2.6..+15.6  -12.0..+24.7   -5.7..+26.1
+     FF                                -14.9..+6.8   -25.5..+1.4   -14.0..+9.9
+   end of global route
+     setup SS (ps)                            +5.0          +5.2          -9.8
+     hold FF (ps)                             +6.8          +6.8          +6.9
+     endpoints under 10 ps at FF                 4             8            11
+     nets over 80 ps                            35            28            33
+     slew violations                            12             3             6
+     clock pin slew (ps)                      47.5          45.6          44.9
+     overflow                                    0             0             0
+     cells                                  46,361        45,566        45,452
+     hold buffers (cells hold*)              4,025         3,292         3,293
+       from an input port                    1,749         1,781             -
+       free and gated, one group               838           184             -
+       register file and register              564           524             -
+       two groups                              548           471             -
+       bank and register                       208           211             -
+       one branch                               87            90             -
+     in the engine's corner                  1,299           954         1,014
+     densest 10 um bin                       94.0%         90.0%         90.8%
+     bins over 85%                               4             3             2
+
+(The classes of hold buffers come from the scratch session of the previous section, run on top-S's and top-W's
+global route databases, 31 buffers of each not classified; it was not run on top-W2's. Top-W2's setup miss is one path,
+u_front.read_key[51] to u_bank0.)
+
+Sharing the stages took the hold buffers between a group's free and gated registers from 838 to 184, and the top's
+hold buffers from 4,025 to 3,292 (-18%), with setup and hold at the end of global route as in top-S. The engine's
+corner kept 954 hold buffers against 1,299, its engine-to-engine chains 236 against 519, and its densest bin came down
+from 94.0% to 90.0%; the update link's 416 (top-S: 401) stay, since the port classes do not depend on the tree.
+
+The balance came out worse, and its rounds did not settle. Its last change of a chain by one buffer (about 14.7 ps
+at SS and 8.7 ps at FF) moved the two worst branches by two to three times that: south_1_gates from +21.4 to -12.0 ps
+at SS on one buffer fewer, and south_2 from -0.2 to +24.7 ps on one more (``reports/6_0_balance.rpt``). The balance
+sets each branch as if the others stood still and routes the whole block again in each round; with two branches on
+one net below the shared stages, a change to one moves the other. Why the steps came out that large was not traced.
+Top-S's branches ended within -14.9 to +15.6 ps; top-W's within -25.5 to +24.7 ps, on branches that feed paths
+between groups and port registers, whose limit on skew is 41.65 ps.
+
+Top-W2 gained nothing over top-W: the same 3,293 hold buffers, 60 more of them in the engine's corner, a setup miss
+of -9.8 ps at SS at the end of global route, and a clock pin at 130.6 ps after the clock tree stage (a register file's
+last stage driving its clock pins from the gates' end), which the global route stage's clock driver sizing brought
+back to 44.9 ps. memory_17, which kept its own path, ended 26.1 ps late at SS. Neither trial is merged: top-W lowers
+the hold buffers and the corner at global route, but its balance is 9 ps further off than top-S's, and neither has
+been routed, which on this machine takes longer than the rest of the session.
+
+What this leaves for the top's closure: the detailed route's long tail sits in two tiles, the engine's corner and the
+tile under the third bank; the hold buffers between branches follow from branches that share nothing below the hub,
+and sharing stages removes most of those between a group's free and gated registers, at the price of a balance that
+does not settle; the 1,749 port buffers follow from the port budget under the derate and are not touched by the tree.
+The next step is a balance that sets the branches of a shared pair together, then a route of that global route
+database; clocking the input ports' registers ahead of the reference register within the port skew limit remains
+untried.

@@ -535,7 +535,10 @@ figure.
      - 2920a94, make signoff (top lane)
      - global route; the detailed route was stopped in its first iteration to end the session with no run in flight,
        then resumed by make top-final in the next session and stopped after its first iteration (26,374 violations,
-       47 minutes at 12 threads), since at that pace it would take most of ten hours
+       47 minutes at 12 threads), since at that pace it would take most of ten hours; started a third time from its
+       global route in a scratch session and stopped in its third iteration: 26,374 and 8,225 violations after 39.8
+       and 57.1 minutes, 70% of the second count in two 50 um tiles (the engine's corner, and x 300 to 350 um under
+       the third bank)
      - +5.0 (global route)
      - 0.0
      - +6.8 (FF, global route)
@@ -586,4 +589,32 @@ figure.
      - -
      - 46,464
      - 6,378.6 (cells)
+     - Clean rebuild
+   * - bank-split
+     - kura_bank
+     - 6772da7's flow in scratch scripts, on bank-O's global route database; 6 and 3 threads
+     - detailed route in two parts (flow/route.tcl's route_part_iterations, 0d4ab8d): the second part kept the first
+       part's wires (555 violations to 520) and converged to 0, but took 301 CPU minutes in all against the one-stage
+       route's 181; no level sets it
+     - -
+     - -
+     - -
+     - -
+     - 0 (second part)
+     - -
+     - -
+     - Clean rebuild
+   * - top-W
+     - kura_emt
+     - 6772da7 with clock_shared_gates (branch clock-share, not merged), from top-S's scan database; 3 and 4 threads
+     - global route; a group's free registers' branch on the stages of its gates' branch: hold buffers 3,292 (top-S
+       4,025; between free and gated registers 184 against 838), densest bin 90.0% (94.0%), balance left branches
+       -25.5 to +24.7 ps off the banks' target (top-S -14.9 to +15.6); not routed
+     - +5.2 (global route)
+     - 0.0
+     - +6.8 (FF, global route)
+     - 0
+     - -
+     - 45,566
+     - 6,310.9 (cells)
      - Clean rebuild

@@ -25,16 +25,23 @@ The top's figures below are still those of run top-P. `make signoff` was run fro
 every step of the bank's lane passed, and the top (run top-S) reached the end of global route with setup +5.0 ps at
 SS and hold +6.8 ps at FF and no overflow, 3 hours 56 minutes after the start. On this machine the stages take two to
 three times as long as on the earlier one, so the whole run does not fit in a session and does not meet the
-five-hour aim. Top-S's detailed route, resumed in the next session, took 47 minutes for its first iteration (26,374
-violations), so top-P's 33 iterations would take most of ten hours here; it was stopped, and the top's sign-off run
-and the checks that read the routed top have not run on the current flow. The engine's corner, where top-R's
-detailed route spent its later iterations, reaches 94% of cell area in a 10 um bin; a third of the top's 4,025 hold
-buffers stand in its 50 x 40 um box, on the engine's own short paths and on the update link, whose input registers
-are clocked about 60 ps after the port budgets' reference register at FF (`flow/kura_emt/density_bins.tcl`,
-`runs/clean_rebuild.rst`). Three trials have not closed it and were not merged: one site of cell padding (top-T,
-under 80% after the clock tree, but worse slews and a hold miss in its unfinished global route stage), hold repaired
-only after the balance (top-U, 91.0% at global route, hold 8 ps short of its margin), and the update ports moved
-east of the queue (top-V, 95.8%, the engine's own hold buffers nearly doubled there). None was routed.
+five-hour aim; the top's sign-off run and the checks that read the routed top have not run on the current flow.
+Top-S's detailed route took 39.8 minutes for its first iteration (26,374 violations) and 57.1 for its second (8,225) at
+12 threads, and after the second 70% of its violations stood in two 50 um tiles of the south strip: the engine's
+corner, which reaches 94% of cell area in a 10 um bin, and a tile under the third bank that is not dense by area
+(`runs/clean_rebuild.rst`). A route in two stages, each writing its database, is in the flow for a route that must
+span a session (`route_part_iterations`), but on the bank its second part's opening iterations cost as much as two
+full ones, so no level sets it.
+
+Of top-S's 4,025 hold buffers, 1,749 stand on input ports (the port budgets' minimum input delay of 0 from the
+reference register under the 5% derate) and most of the rest on paths between clock branches, which share nothing
+below the hub, so the derate on their own paths (about 32 ps at FF on the pair in the record) outweighs the skew between them. An earlier
+reading that the update queue's input registers are clocked about 60 ps after the reference set a late arrival
+against an early one; their early arrivals are 7 ps apart. Trial top-W shares the stages of each group's free and gated
+branches: at the end of global route its hold buffers fell to 3,292 (those between free and gated registers from 838
+to 184) and the engine corner's peak to 90.0%, with setup and hold as in top-S, but its balance left branches up to
+25 ps off the banks' target (top-S: 15.6 ps). It is not merged and has not been routed. Earlier trials (cell padding,
+hold repaired after the balance, the update ports moved) did not lower the corner and were not merged.
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
