@@ -618,3 +618,18 @@ figure.
      - 45,566
      - 6,310.9 (cells)
      - Clean rebuild
+   * - top-W2
+     - kura_emt
+     - top-W's change and clock_shared_memories (branch clock-share-rf, not merged), from top-S's scan database; 2 and
+       6 threads
+     - global route; two register files' branches on the stages of south_1_gates as well: hold buffers 3,293 (top-W
+       3,292), 1,014 in the engine's corner, a clock pin at 130.6 ps after the clock tree stage, setup -9.8 ps at the
+       end of global route; not routed
+     - -9.8 (global route)
+     - -9.8
+     - +6.9 (FF, global route)
+     - 0
+     - -
+     - 45,452
+     - 6,300.1 (cells)
+     - Clean rebuild

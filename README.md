@@ -35,13 +35,14 @@ full ones, so no level sets it.
 
 Of top-S's 4,025 hold buffers, 1,749 stand on input ports (the port budgets' minimum input delay of 0 from the
 reference register under the 5% derate) and most of the rest on paths between clock branches, which share nothing
-below the hub, so the derate on their own paths (about 32 ps at FF on the pair in the record) outweighs the skew between them. An earlier
-reading that the update queue's input registers are clocked about 60 ps after the reference set a late arrival
-against an early one; their early arrivals are 7 ps apart. Trial top-W shares the stages of each group's free and gated
-branches: at the end of global route its hold buffers fell to 3,292 (those between free and gated registers from 838
-to 184) and the engine corner's peak to 90.0%, with setup and hold as in top-S, but its balance left branches up to
-25 ps off the banks' target (top-S: 15.6 ps). It is not merged and has not been routed. Earlier trials (cell padding,
-hold repaired after the balance, the update ports moved) did not lower the corner and were not merged.
+below the hub, so the derate on their own paths (about 32 ps at FF on the pair in the record) outweighs the skew
+between them. An earlier reading that the update queue's input registers are clocked about 60 ps after the reference
+set a late arrival against an early one; their early arrivals are 7 ps apart. Trial top-W shares the stages of each
+group's free and gated branches: at the end of global route its hold buffers fell to 3,292 (those between free and
+gated registers from 838 to 184) and the engine corner's peak to 90.0%, with setup and hold as in top-S, but its
+balance left branches up to 25 ps off the banks' target (top-S: 15.6 ps). It is not merged and has not been routed;
+top-W2, which also put two register files on shared stages, gained nothing and missed setup by 9.8 ps. Earlier trials
+(cell padding, hold repaired after the balance, the update ports moved) did not lower the corner and were not merged.
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
