@@ -444,10 +444,10 @@ stages of branches that talk to each other.
 Top-S's detailed route, first two iterations again
 --------------------------------------------------
 
-Top-S's detailed route was started once more from its global route database (12 threads, beside trial top-W at 3
-threads; ``detailed_route`` with the flow's settings in a scratch session that writes nothing into the flow's
-folder), to see where the violations stand after the full rip-up iterations. It was stopped in its third iteration
-to give its cores to the trials below, so it wrote no database:
+Top-S's detailed route was started once more from its global route database (12 threads, beside the bank trial above
+and then trial top-W, at 3 threads each; ``detailed_route`` with the flow's settings in a scratch session that writes
+nothing into the flow's folder), to see where the violations stand after the full rip-up iterations. It was stopped in
+its third iteration to give its cores to the trials below, so it wrote no database:
 
 .. code-block:: text
 
