@@ -386,14 +386,13 @@ was tried on the bank's global route database from the clean run (bank-O's flow)
    first part                               0, 1         3,229  555                              142          6
    second part, on the first part's wires   0 to 6       520  520  520  16  2  2  0              159          3
 
-The second part kept the wires: its first iteration ended at 520 violations, not at the 3,229 of a route from
-nothing, and it converged. The router turns its three opening iterations from full rip-up into incremental ones on a
-design that has wires, and those still visit every tile of the die in the first iteration and every tile with a
-violation in the next two: the first two took 120 CPU minutes and left the 555 violations at 520, about as long as
-the first part's two full iterations (142). The split
-route took 301 CPU minutes against the one-stage route's 181. On the top, whose first iteration alone takes about 7.5
-CPU hours, that would add about 15 CPU hours, some 75 minutes at 12 threads. The split is therefore left for a level
-to set where a route has to span a session; it does not shorten the route.
+The second part kept the wires: its first iteration ended at 520 violations, not at the 3,229 of a route from nothing,
+and it converged. The router turns its three opening iterations from full rip-up into incremental ones on a design
+that has wires, and those still visit every tile of the die in the first iteration and every tile with a violation in
+the next two: the first two took 120 CPU minutes and left the 555 violations at 520, about as long as the first part's
+two full iterations (142). The split route took 301 CPU minutes against the one-stage route's 181. On the top, whose
+first iteration alone takes about 7.5 CPU hours, that would add about 15 CPU hours, some 75 minutes at 12 threads. The
+split is therefore left for a level to set where a route has to span a session; it does not shorten the route.
 
 Where the top's hold buffers come from
 --------------------------------------
@@ -408,7 +407,7 @@ flow):
    worst hold path through the buffer                               hold buffers
    from an input port                                                      1,749
      update_data to u_update_queue.push_data                                1,040
-     lookup_key and lookup_tag to u_front's first registers                   694
+     lookup_key, lookup_tag and lookup_valid to u_front's first registers     694
    between the free and the gated branch of one group                        838
    between a register file's branch and a register's                         564
    between the branches of two groups                                        548
@@ -434,8 +433,8 @@ top's tree runs from the hub on stages of its own, so two branches share only th
 After the common path credit, 31.9 of the 42.7 ps between the two clocks remain, about what 5% early and 5% late on
 two unshared paths of some 320 ps each give; the skew between the two registers is a few picoseconds. The record above
 read the update link's capture register at 431.5 ps against the reference register's 370.4 ps and called it clocked
-about 60 ps after the reference; that set a late arrival against an early one. Their early arrivals at FF are 377.2 and
-370.4 ps, and the rest is the derate on the capture register's clock path: an input delay taken from a reference
+about 60 ps after the reference; that set a late arrival against an early one. Their early arrivals at FF are 377.2
+and 370.4 ps, and the rest is the derate on the capture register's clock path: an input delay taken from a reference
 pin gets no common path credit (the report's clock reconvergence pessimism is 0.0 there). So the port classes follow
 from the port budgets' minimum input delay of 0 from the reference register under the 5% derate, and the classes
 between branches from a tree whose branches share nothing below the hub. Trials top-W and top-W2 below share the
@@ -521,8 +520,8 @@ on this machine only; the top's stages are pinned at 8 threads, so these databas
      densest 10 um bin                       94.0%         90.0%         90.8%
      bins over 85%                               4             3             2
 
-(The classes of hold buffers come from the scratch session of the previous section, run on top-S's and top-W's
-global route databases, 31 buffers of each not classified; it was not run on top-W2's. Top-W2's setup miss is one path,
+(The classes of hold buffers come from the scratch session of the previous section, run on top-S's and top-W's global
+route databases, 31 buffers of each not classified; it was not run on top-W2's. Top-W2's setup miss is one path,
 u_front.read_key[51] to u_bank0.)
 
 Sharing the stages took the hold buffers between a group's free and gated registers from 838 to 184, and the top's
@@ -538,12 +537,13 @@ one net below the shared stages, a change to one moves the other. Why the steps 
 Top-S's branches ended within -14.9 to +15.6 ps; top-W's within -25.5 to +24.7 ps, on branches that feed paths
 between groups and port registers, whose limit on skew is 41.65 ps.
 
-Top-W2 gained nothing over top-W: the same 3,293 hold buffers, 60 more of them in the engine's corner, a setup miss
-of -9.8 ps at SS at the end of global route, and a clock pin at 130.6 ps after the clock tree stage (a register file's
-last stage driving its clock pins from the gates' end), which the global route stage's clock driver sizing brought
-back to 44.9 ps. memory_17, which kept its own path, ended 26.1 ps late at SS. Neither trial is merged: top-W lowers
-the hold buffers and the corner at global route, but its balance is 9 ps further off than top-S's, and neither has
-been routed, which on this machine takes longer than the rest of the session.
+Top-W2 gained nothing over top-W: 3,293 hold buffers against 3,292, 60 more of them in the engine's corner, a setup
+miss of -9.8 ps at SS at the end of global route, and a clock pin at 130.6 ps after the clock tree stage (which pin
+was not looked up; the register files' last stages, which drive their clock pins from the gates' end, are the only
+change from top-W), which the global route stage's clock driver sizing brought back to 44.9 ps. memory_17, which kept
+its own path, ended 26.1 ps late at SS. Neither trial is merged: top-W lowers the hold buffers and the corner at
+global route, but its balance is about 10 ps further off than top-S's, and neither has been routed, which on this
+machine takes longer than the rest of the session.
 
 What this leaves for the top's closure: the detailed route's long tail sits in two tiles, the engine's corner and the
 tile under the third bank; the hold buffers between branches follow from branches that share nothing below the hub,
