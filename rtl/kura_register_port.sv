@@ -26,6 +26,7 @@ module kura_register_port (
   logic acknowledge;
   logic ready;
   logic request_rise;
+  logic [1:0] request_seen;
 
   // register port reset
   kura_sync u_reset_sync (
@@ -36,12 +37,19 @@ module kura_register_port (
   );
 
   // front end
-  // a new request waits for the acknowledge to be low, because after a register port reset the core side may
-  // still acknowledge the abandoned access
-  assign request_rise = cfg_req && !request && !acknowledge && ready && !cfg_ack;
+  // The reset reaches the front end two edges after the pin, so a request is passed only once cfg_req has been
+  // sampled high at three edges in a row. A request raised as a reset ends is then cut by that reset before it is
+  // passed, and is passed once afterwards.
+  assign request_rise = cfg_req && &request_seen && !request && !acknowledge && ready && !cfg_ack;
+
+  always_ff @(posedge cfg_clk) begin
+    request_seen <= {request_seen[0], cfg_req};
+  end
 
   // While the core side is in reset or sweeping, the request is held low. An access that was not yet
   // acknowledged rises again once ready returns, while cfg_ack stays high over one that was.
+  // cfg_ack rises only while cfg_req is high, so an access that the requester abandons in its reset is never
+  // acknowledged in the edges before the reset reaches the front end.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       request <= 1'b0;
@@ -53,7 +61,7 @@ module kura_register_port (
       else if (!cfg_req || !ready)
         request <= 1'b0;
 
-      if (request && acknowledge && !cfg_ack) begin
+      if (cfg_req && request && acknowledge && !cfg_ack) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= core_read_data;
       end else if (!cfg_req && !request && !acknowledge) begin
