@@ -49,14 +49,23 @@ SIGNOFF_THREADS ?= $(THREADS)
 RECORD ?= 0
 signoff_flags = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record)
 
-# one lane: each step in turn, its verdict and wall time appended to build/signoff/steps.txt, its output to
-# build/signoff/<step>.log
+# one whole sign-off run: $(1) configuration, $(2) output folder
+# The command exits 0 on SIGNOFF OPEN as well, so the step passes only on the verdict SIGNOFF PASS.
+signoff_verdict = mkdir -p build/signoff; \
+	signoff run $(1) $(signoff_flags) --out $(2) 2>&1 | tee $(2).out; status=$${PIPESTATUS[0]}; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(2).out | tail -n 1); \
+	echo "verdict: $${verdict:-none} (exit $$status)"; \
+	test "$$status" = 0 && test "$$verdict" = "SIGNOFF PASS"
+
+# one lane: each step in turn, its verdict, wall time and the sign-off verdict that it printed, if any, appended to
+# build/signoff/steps.txt, its output to build/signoff/<step>.log
 signoff_lane = for step in $(1); do \
 	  echo "== $$step $$(date -u +%H:%M:%S)"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step $(2) > build/signoff/$$step.log 2>&1; then verdict=PASS; \
 	  else verdict=FAIL; tail -n 20 build/signoff/$$step.log; fi; \
-	  echo "$$verdict $$step $$(( $$(date +%s) - start ))" >> build/signoff/steps.txt; \
-	  echo "$$verdict $$step"; \
+	  printed=$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$step.log | tail -n 1); \
+	  echo "$$verdict $$step $$(( $$(date +%s) - start ))$${printed:+ $$printed}" >> build/signoff/steps.txt; \
+	  echo "$$verdict $$step$${printed:+ $$printed}"; \
 	done
 
 signoff:
@@ -73,10 +82,10 @@ port-skew-final:
 	$(MAKE) port-skew-top SKEW_STAGE=6_final
 
 signoff-bank:
-	signoff run signoff/kura_bank.toml $(signoff_flags)
+	@$(call signoff_verdict,signoff/kura_bank.toml,build/signoff/kura_bank)
 
 signoff-top:
-	signoff run signoff/kura_emt.toml $(signoff_flags)
+	@$(call signoff_verdict,signoff/kura_emt.toml,build/signoff/kura_emt)
 
 hash-pkg:
 	python3 scripts/gen_hash_pkg.py

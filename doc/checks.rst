@@ -186,6 +186,9 @@ need Revision B's final stage and the sign-off runs of Revision A at both levels
    * - Case
      - Input
      - Expected failure
+   * - ``signoff_open``
+     - a stand-in for the sign-off command that prints ``SIGNOFF OPEN`` and exits 0
+     - a sign-off step that does not pass
    * - ``slvt``
      - the placed bank with every cell on its SLVT twin
      - SLVT share 100%

@@ -92,6 +92,6 @@ bank-revb-swap: $(revb)/6_4_swap.odb
 bank-revb-final: $(revb)/6_final.odb $(revb)/6_final.gds $(revb)/reports/6_final_changes.rpt
 
 signoff-bank-revb:
-	signoff run signoff/kura_bank_revb.toml $(signoff_flags) --out build/signoff/kura_bank_revb
+	@$(call signoff_verdict,signoff/kura_bank_revb.toml,build/signoff/kura_bank_revb)
 
 .PHONY: bank-revb-eco bank-revb-repair bank-revb-swap bank-revb-final bank-revb-check-bad signoff-bank-revb

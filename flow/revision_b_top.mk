@@ -83,6 +83,6 @@ top-revb-swap: $(topb)/6_4_swap.odb
 top-revb-final: $(topb)/6_final.odb $(topb)/6_final.gds $(topb)/reports/6_final_changes.rpt
 
 signoff-top-revb:
-	signoff run signoff/kura_emt_revb.toml $(signoff_flags) --out build/signoff/kura_emt_revb
+	@$(call signoff_verdict,signoff/kura_emt_revb.toml,build/signoff/kura_emt_revb)
 
 .PHONY: top-revb-eco top-revb-repair top-revb-swap top-revb-final signoff-top-revb

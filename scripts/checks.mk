@@ -127,6 +127,9 @@ flat-timing-revb:
 checks-bad: checks-bad-bank checks-bad-top checks-bad-revb
 
 checks-bad-bank:
+	@$(call expect_fail,signoff_open,mkdir -p $(CHECKS)/cases/bin && cp tests/cases/signoff_open.sh $(CHECKS)/cases/bin/signoff && \
+	  chmod +x $(CHECKS)/cases/bin/signoff && export PATH=$(CURDIR)/$(CHECKS)/cases/bin:$$PATH && \
+	  $(call signoff_verdict,signoff/kura_bank.toml,$(CHECKS)/cases/signoff_open),^verdict: SIGNOFF OPEN)
 	@$(call expect_fail,slvt,$(OPENROAD) -no_init -exit tests/cases/targets_slvt.tcl && \
 	  LEVEL=kura_bank TARGETS=slvt TARGET_DB=$(CHECKS)/cases/targets_slvt.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL slvt:)
