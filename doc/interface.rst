@@ -232,7 +232,8 @@ Requests are executed one at a time in the order of acceptance, and each gives e
 key that is already present rewrites its result in place (status updated). A delete removes the key's entry and clears
 its aging bit. A find leaves the table as it is and reports the stored result. An age request reports the stored
 result like a find, together with the aging bit of the key's place, which it clears (a key in the stash is reported as
-used). Because the bit is found by key, it stays with the flow when the engine moves the entry.
+used). Because the bit is found by key, an age request reads the flow's bit wherever the engine has moved it. A move or
+drain sets the bit at the new place, so a moved flow reads as used once.
 
 Update status
 -------------
@@ -278,7 +279,10 @@ request's key:
 
 * A lookup sampled at or before the edge that accepts the request sees none of its changes.
 * A lookup sampled at or after the first edge at which ``update_status_valid`` is high for the request sees all of
-  them, because the status word rises at edge n+1 when the request's last write has slot n.
+  them, because the status word rises at edge n+1 when the request's last slot is a write in slot n, and at edge p+11
+  when it is a probe in slot p (a request that writes nothing, or a chain that leaves its eighth victim in the stash).
+  An age request that finds its key in the table reads its aging bit after the probe, so its word rises at edge p+13
+  or later. A request with a bad operation code takes no slot.
 * A lookup sampled in between sees each change or not, by the slot of the change. A key that the request inserts is
   found, and one that it deletes is missed, by every lookup in a later slot than the write. A key whose result is
   rewritten is found with the old result up to the slot of the write and with the new one after it. A key that the
@@ -313,8 +317,10 @@ afterwards. Reads of unmapped addresses return zero and writes to them are ignor
    * - 0x0001
      - STATUS
      - read
-     - [0] sweep done, [1] engine busy, [5:2] stash entries in use, [12:6] update queue level (requests not yet
-       taken by the engine)
+     - * [0] sweep done
+       * [1] engine busy: a request or a stash drain is in progress, or a status word waits
+       * [5:2] stash entries in use, counting one that a chain has reserved
+       * [12:6] update queue level (requests not yet taken by the engine)
    * - 0x0002
      - CONTROL
      - read, write
@@ -348,6 +354,8 @@ afterwards. Reads of unmapped addresses return zero and writes to them are ignor
      - AGING_HIGH[r]
      - read
      - Bits 63:32 of the row that the last AGING_LOW read returned, whatever r is
+
+Bits that the table does not list read zero, and writes to them are ignored.
 
 An aging bit is addressed by way w, bucket b and slot s as row {w, b[8:4]} and bit {b[3:0], s}. A hit on a table entry
 sets its bit. A hit on a stash entry sets none. An AGING_LOW read is a read-and-clear in the core domain: it clears the
@@ -778,7 +786,8 @@ one edge later than the pin suggests.
        with ``result_error`` clear. From r+514 on the table is read
    * - Update requests and status words at a core reset
      - ``update_ready`` falls at edge e+1. Requests in the queue or in the engine, and a status word not yet taken, are
-       discarded with no status. ``update_ready`` rises again at edge r+515, after the sweep
+       discarded with no status. ``update_status_valid`` falls at edge e+2. A word taken at edge e+2 is the status of a
+       completed request. ``update_ready`` rises again at edge r+515, after the sweep
    * - Register access during a core reset or the reset sweep
      - Held, and performed and acknowledged after the sweep ends. One whose ``cfg_ack`` had risen before the reset is
        not repeated. One that the core side had performed but whose acknowledge had not reached ``cfg_ack`` is
