@@ -319,7 +319,8 @@ afterwards. Reads of unmapped addresses return zero and writes to them are ignor
      - read
      - * [0] sweep done
        * [1] engine busy: a request or a stash drain is in progress, or a status word waits
-       * [5:2] stash entries in use, counting one that a chain has reserved
+       * [5:2] stash entries in use, counting one that a chain has reserved. An entry that the engine frees leaves
+         the count when its release write is issued, which can be several cycles before the write takes its slot
        * [12:6] update queue level (requests not yet taken by the engine)
    * - 0x0002
      - CONTROL
@@ -793,7 +794,9 @@ one edge later than the pin suggests.
        not repeated. One that the core side had performed but whose acknowledge had not reached ``cfg_ack`` is
        performed again after the sweep, which leaves the registers as the requester wrote them
    * - Register access during a register port reset
-     - Abandoned. A write that the core domain had performed stands, an AGING_LOW read that it had not acknowledged
-       clears nothing, and the next access is answered by its own acknowledge
+     - Abandoned. The requester holds ``cfg_req`` low at every ``cfg_clk`` edge that samples ``cfg_rst_n`` low, and may
+       raise it for the next access in the cycle after the last of them. A write that the core domain had performed
+       stands, an AGING_LOW read that it had not acknowledged clears nothing, and the next access is performed once
+       and answered by its own acknowledge
    * - Lookups and updates during a register port reset
      - Unchanged
