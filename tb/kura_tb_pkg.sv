@@ -432,62 +432,70 @@ package kura_tb_pkg;
     // fewer than three edges after its request belongs to an earlier access.
     localparam int CFG_MIN_EDGES = 3;
     localparam int CORE_RESET_ACK_CYCLES = 30;
+
+    // the register port reset reaches the front end two edges after the pin
+    localparam int CFG_RESET_EDGES = 2;
     longint cfg_edges = 0;
     longint cfg_req_rise_edge = 0;
-    longint cfg_reset_last_edge = 0;
     bit cfg_req_previous = 1'b0;
 
+    longint cfg_edge_ps = 0;
+    longint cfg_period_ps = 0;
+
+    // The requester holds cfg_req low at every edge that samples cfg_rst_n low, so the four-phase rules hold at
+    // every edge, in a register port reset too.
     task cfg_edge();
+      longint edge_ps = vif.now_ps();
+      cfg_period_ps = edge_ps - cfg_edge_ps;
+      cfg_edge_ps = edge_ps;
       cfg_edges++;
       if (vif.cfg_req === 1'b1 && !cfg_req_previous)
         cfg_req_rise_edge = cfg_edges;
       cfg_req_previous = vif.cfg_req === 1'b1;
+
+      // register port reset
       if (!vif.cfg_rst_n) begin
-        cfg_reset_last_edge = cfg_edges;
+        if (!cfg_in_reset)
+          cfg_reset_edges = 0;
+        cfg_in_reset = 1'b1;
         cfg_reset_edges++;
-        if (cfg_reset_edges > SYNC_SLACK) begin
+        if (cfg_reset_edges > CFG_RESET_EDGES + 1) begin
           cfg_reset_acted = 1'b1;
           if (vif.cfg_ack !== 1'b0)
             fail("cfg_ack is not low in register port reset");
         end
-        cfg_in_reset = 1'b1;
-        cfg_ack_seen = 1'b0;
-        cfg_read_open = 1'b0;
-      end else if (!cfg_reset_acted) begin
-        cfg_ack_seen = 1'b0;
-        cfg_req_seen = 1'b0;
+        if (vif.cfg_req !== 1'b0)
+          fail("cfg_req is not low in register port reset");
       end else begin
-        if (cfg_in_reset)
-          cfg_reset_edges = 0;
         cfg_in_reset = 1'b0;
-        if (vif.cfg_ack !== 1'b0 && vif.cfg_ack !== 1'b1)
-          fail("cfg_ack is unknown");
-
-        // a short reset reaches the front end only through its synchronizer, so the edges just after it are left out
-        if (cfg_edges > cfg_reset_last_edge + SYNC_SLACK) begin
-          if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && !cfg_req_seen)
-            fail("cfg_ack rose without a request");
-          if (vif.cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen)
-            fail("cfg_ack fell while cfg_req was high");
-        end
-        if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && cfg_edges > cfg_reset_last_edge + SYNC_SLACK) begin
-          if (cfg_edges - cfg_req_rise_edge < CFG_MIN_EDGES)
-            fail($sformatf("cfg_ack rose %0d cfg_clk edges after cfg_req, too soon to belong to this access",
-                           cfg_edges - cfg_req_rise_edge));
-
-          // an acknowledge already crossing when the core reset began may still arrive
-          if (reset_low_edge > 0 && cycle > reset_low_edge + CORE_RESET_ACK_CYCLES &&
-              (core_in_reset || cycle < reset_high_edge + SWEEP_CYCLES))
-            fail($sformatf("cfg_ack rose %0d cycles after rst_n fell, while the core domain was in reset or sweeping",
-                           cycle - reset_low_edge));
-        end
-        if (cfg_read_open && vif.cfg_ack === 1'b1 && cfg_req_seen && vif.cfg_rdata !== cfg_rdata_seen)
-          fail("cfg_rdata changed while cfg_ack was high");
-        cfg_read_open = vif.cfg_ack === 1'b1 && vif.cfg_req && !vif.cfg_write;
-        cfg_rdata_seen = vif.cfg_rdata;
-        cfg_ack_seen = vif.cfg_ack === 1'b1;
-        cfg_req_seen = vif.cfg_req;
       end
+      if (!cfg_reset_acted)
+        return;
+
+      // four-phase rules
+      if (vif.cfg_ack !== 1'b0 && vif.cfg_ack !== 1'b1)
+        fail("cfg_ack is unknown");
+      if (vif.cfg_ack === 1'b1 && !cfg_ack_seen && !cfg_req_seen)
+        fail("cfg_ack rose without a request");
+      if (vif.cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen)
+        fail("cfg_ack fell while cfg_req was high");
+      if (vif.cfg_ack === 1'b1 && !cfg_ack_seen) begin
+        if (cfg_edges - cfg_req_rise_edge < CFG_MIN_EDGES)
+          fail($sformatf("cfg_ack rose %0d cfg_clk edges after cfg_req, too soon to belong to this access",
+                         cfg_edges - cfg_req_rise_edge));
+
+        // an acknowledge already crossing when the core reset began may still arrive
+        if (reset_low_edge > 0 && cycle > reset_low_edge + CORE_RESET_ACK_CYCLES &&
+            (core_in_reset || cycle < reset_high_edge + SWEEP_CYCLES))
+          fail($sformatf("cfg_ack rose %0d cycles after rst_n fell, while the core domain was in reset or sweeping",
+                         cycle - reset_low_edge));
+      end
+      if (cfg_read_open && vif.cfg_ack === 1'b1 && cfg_req_seen && vif.cfg_rdata !== cfg_rdata_seen)
+        fail("cfg_rdata changed while cfg_ack was high");
+      cfg_read_open = vif.cfg_ack === 1'b1 && vif.cfg_req && !vif.cfg_write;
+      cfg_rdata_seen = vif.cfg_rdata;
+      cfg_ack_seen = vif.cfg_ack === 1'b1;
+      cfg_req_seen = vif.cfg_req === 1'b1;
     endtask
 
     // register port accesses
@@ -495,30 +503,43 @@ package kura_tb_pkg;
     bit cfg_busy = 1'b0;
     bit cfg_abandon = 1'b0;
     bit cfg_acked = 1'b0;
+    longint cfg_ack_cycle;
 
-    // After a register port reset cfg_ack can stay high for a few edges, until the reset has passed its
-    // synchronizer, so every access starts only once cfg_ack is seen low.
-    task wait_cfg_ack_low();
+    // the requester's own state: its register port reset, and a cfg_ack that it has seen high and not yet low
+    bit cfg_reset_driven = 1'b1;
+    bit cfg_ack_owed = 1'b0;
+
+    // Every request is driven just after a cfg_clk edge, so that the monitor and the design sample it at the same
+    // edge. It waits only for the fall of a cfg_ack that the requester has seen and for the end of its own reset.
+    task cfg_wait_to_request();
       int waited = 0;
       do begin
         @(posedge vif.cfg_clk);
         waited++;
-      end while (vif.cfg_ack !== 1'b0 && waited < 1000);
-      if (vif.cfg_ack !== 1'b0)
-        fail("cfg_ack stayed high with no request");
+        if (vif.cfg_ack === 1'b0)
+          cfg_ack_owed = 1'b0;
+      end while ((cfg_reset_driven || cfg_ack_owed) && waited < 1000);
+      if (cfg_ack_owed)
+        fail("cfg_ack stayed high after its access");
+      cfg_abandon = 1'b0;
+      cfg_acked = 1'b0;
     endtask
-    longint cfg_ack_cycle;
 
     task cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data);
-      int waited = 0;
       while (cfg_busy)
         @(posedge vif.cfg_clk);
       cfg_busy = 1'b1;
-      cfg_abandon = 1'b0;
-      cfg_acked = 1'b0;
+      cfg_wait_to_request();
+      cfg_transfer(write, address, data, read_data);
+      cfg_busy = 1'b0;
+    endtask
+
+    // one handshake, with the request driven at once
+    task cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                      output logic [31:0] read_data);
+      int waited = 0;
       read_data = 'x;
-      wait_cfg_ack_low();
       vif.cfg_req <= 1'b1;
       vif.cfg_write <= write;
       vif.cfg_addr <= address;
@@ -531,6 +552,8 @@ package kura_tb_pkg;
           break;
         end
       end while (vif.cfg_ack !== 1'b1 && !cfg_abandon);
+      if (vif.cfg_ack === 1'b1)
+        cfg_ack_owed = 1'b1;
       if (!cfg_abandon) begin
         cfg_acked = 1'b1;
         cfg_ack_cycle = cycle;
@@ -545,11 +568,12 @@ package kura_tb_pkg;
             break;
           end
         end while (vif.cfg_ack !== 1'b0 && !cfg_abandon);
+        if (vif.cfg_ack === 1'b0)
+          cfg_ack_owed = 1'b0;
         vif.cfg_write <= 1'b0;
         vif.cfg_addr <= 16'($urandom);
         vif.cfg_wdata <= $urandom;
       end
-      cfg_busy = 1'b0;
     endtask
 
     task cfg_read(input logic [15:0] address, output logic [31:0] data);
@@ -663,8 +687,10 @@ package kura_tb_pkg;
       vif.cfg_rst_n <= 1'b0;
       vif.cfg_req <= 1'b0;
       cfg_abandon = 1'b1;
+      cfg_reset_driven = 1'b1;
       repeat (length) @(posedge vif.cfg_clk);
       vif.cfg_rst_n <= 1'b1;
+      cfg_reset_driven = 1'b0;
     endtask
 
     task wait_sweep();
@@ -2408,9 +2434,169 @@ package kura_tb_pkg;
       end
     endtask
 
+    // register port resets of one edge
+
+    localparam int NEXT_ID = 0;
+    localparam int NEXT_CONTROL = 1;
+    localparam int NEXT_AGING = 2;
+    localparam int PHASE_BINS = 4;
+
+    // Waits for a cfg_clk edge whose next edge lies in the given bin of the phase from that next edge to the next
+    // core edge, kept 20 ps clear of a core edge.
+    task wait_cfg_phase(int bin, output longint phase_ps);
+      int waited = 0;
+      phase_ps = -1;
+      while (phase_ps < 0 && waited < 20) begin
+        longint next_ps;
+        longint steps;
+        longint phase;
+        @(posedge vif.cfg_clk);
+        waited++;
+        next_ps = vif.now_ps() + cfg_period_ps;
+        steps = (next_ps - core_edge_ps) / core_period_ps + 1;
+        phase = core_edge_ps + steps * core_period_ps - next_ps;
+        if (phase > 20 && phase < core_period_ps - 20 && phase * PHASE_BINS / core_period_ps == bin)
+          phase_ps = phase;
+      end
+      if (phase_ps < 0)
+        fail($sformatf("no cfg_clk edge in phase bin %0d", bin));
+    endtask
+
+    // A CONTROL write of the value that CONTROL holds, whose request is sampled high at cut edges, then a register
+    // port reset sampled at exactly the next edge, then an access of the given kind whose request is sampled high
+    // from the first edge after the reset. With cut 0 no access is in progress at the reset. Seen tells whether the
+    // requester saw cfg_ack of the cut write, in which case it waits for the fall before its next request.
+    task one_edge_reset(int cut, int kind, int bin, int row, output bit seen, output logic [31:0] answer);
+      logic [31:0] control = {31'b0, model.scrub_enable};
+      longint phase_ps;
+      int waited = 0;
+
+      while (cfg_busy)
+        @(posedge vif.cfg_clk);
+      cfg_busy = 1'b1;
+      cfg_wait_to_request();
+      wait_cfg_phase(bin, phase_ps);
+      seen = 1'b0;
+
+      // the write to be cut
+      if (cut > 0) begin
+        vif.cfg_req <= 1'b1;
+        vif.cfg_write <= 1'b1;
+        vif.cfg_addr <= ADDR_CONTROL;
+        vif.cfg_wdata <= control;
+        for (int edge_index = 0; edge_index < cut && !seen; edge_index++) begin
+          @(posedge vif.cfg_clk);
+          seen = vif.cfg_ack === 1'b1;
+        end
+      end
+
+      // the reset, with cfg_req low at its edge
+      vif.cfg_rst_n <= 1'b0;
+      vif.cfg_req <= 1'b0;
+      cfg_reset_driven = 1'b1;
+      @(posedge vif.cfg_clk);
+      vif.cfg_rst_n <= 1'b1;
+      cfg_reset_driven = 1'b0;
+      if (vif.cfg_ack === 1'b1)
+        seen = 1'b1;
+
+      // the next access
+      cfg_ack_owed = seen;
+      while (cfg_ack_owed && waited < 1000) begin
+        @(posedge vif.cfg_clk);
+        waited++;
+        if (vif.cfg_ack === 1'b0)
+          cfg_ack_owed = 1'b0;
+      end
+      if (cfg_ack_owed)
+        fail("cfg_ack of a write cut by a register port reset stayed high");
+      cfg_abandon = 1'b0;
+      cfg_acked = 1'b0;
+      case (kind)
+        NEXT_ID: cfg_transfer(1'b0, ADDR_ID, '0, answer);
+        NEXT_CONTROL: cfg_transfer(1'b1, ADDR_CONTROL, ~control, answer);
+        default: cfg_transfer(1'b0, ADDR_AGING + 16'(2 * row), '0, answer);
+      endcase
+      if (!cfg_acked)
+        fail($sformatf("no cfg_ack for the access after a one-edge register port reset (cut %0d, phase %0d ps)", cut,
+                       phase_ps));
+      cfg_busy = 1'b0;
+    endtask
+
+    // Every cut of a CONTROL write from its first edge until its cfg_ack is seen, and no access at all, in each
+    // phase bin, each followed by an ID read, a CONTROL write or an AGING_LOW read of a row that hits have set.
+    task run_one_edge_resets();
+      key_t keys[$];
+      int row = $urandom_range(31);
+      int buckets[$];
+      int before_ack = 0;
+      int after_ack = 0;
+      string kind_name[3] = '{"ID read", "CONTROL write", "AGING_LOW read"};
+
+      for (int bucket_low = 0; bucket_low < 16; bucket_low++)
+        buckets.push_back(bucket_low);
+      buckets.shuffle();
+      for (int index = 0; index < 8; index++)
+        keys.push_back(key_in_bucket(0, 16 * row + buckets[index]));
+      insert_all(keys);
+      wait_quiet();
+      check_aging_row(row);
+
+      for (int bin = 0; bin < PHASE_BINS; bin++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int cut = 0; cut < 20; cut++) begin
+            bit seen;
+            logic [31:0] answer;
+            logic [31:0] want;
+            logic [31:0] control = {31'b0, model.scrub_enable};
+            string where = $sformatf("%s after a one-edge register port reset (cut %0d, bin %0d)", kind_name[kind],
+                                     cut, bin);
+
+            if (kind == NEXT_AGING) begin
+              lookup_all(keys);
+              cycles(4);
+            end
+            one_edge_reset(cut, kind, bin, row, seen, answer);
+            case (kind)
+              NEXT_ID: begin
+                if (answer !== ID_WORD)
+                  fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, answer, ID_WORD));
+                cfg_expect(ADDR_CONTROL, control, $sformatf("CONTROL after the %s", where));
+              end
+              NEXT_CONTROL: begin
+                model.scrub_enable = ~control[0];
+                cfg_expect(ADDR_CONTROL, ~control & 32'h1, $sformatf("CONTROL written by the %s", where));
+              end
+              default: begin
+                want = model.aging_read_low(row);
+                if (answer !== want)
+                  fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, answer, want));
+                cfg_expect(ADDR_AGING + 16'(2 * row + 1), model.aging_high,
+                           $sformatf("AGING_HIGH after the %s", where));
+                cfg_expect(ADDR_AGING + 16'(2 * row), 32'h0, $sformatf("aging row read again after the %s", where));
+                void'(model.aging_read_low(row));
+                cfg_expect(ADDR_CONTROL, control, $sformatf("CONTROL after the %s", where));
+              end
+            endcase
+            if (cut > 0 && seen)
+              after_ack++;
+            else if (cut > 0)
+              before_ack++;
+            if (seen)
+              break;
+            if (cut == 19)
+              fail($sformatf("cfg_ack of the CONTROL write never came before a one-edge reset in bin %0d", bin));
+          end
+      $display("reset_cfg: one-edge resets, %0d cut a write before its cfg_ack was seen and %0d after", before_ack,
+               after_ack);
+    endtask
+
     task run_reset_cfg();
       key_t keys[$];
       logic [31:0] data;
+
+      run_one_edge_resets();
+      wait_quiet();
 
       for (int index = 0; index < 30; index++)
         keys.push_back(random_key());
@@ -2539,7 +2725,7 @@ package kura_tb_pkg;
       cfg_busy = 1'b1;
       ack_cycle = -1;
       read_data = 'x;
-      wait_cfg_ack_low();
+      cfg_wait_to_request();
       vif.cfg_req <= 1'b1;
       vif.cfg_write <= write;
       vif.cfg_addr <= address;
@@ -2551,6 +2737,7 @@ package kura_tb_pkg;
       if (vif.cfg_ack !== 1'b1) begin
         fail($sformatf("no cfg_ack for the held access to 0x%04h", address));
       end else begin
+        cfg_ack_owed = 1'b1;
         ack_cycle = cycle;
         read_data = vif.cfg_rdata;
       end
@@ -2563,6 +2750,8 @@ package kura_tb_pkg;
       end while (vif.cfg_ack !== 1'b0 && waited < 1000);
       if (vif.cfg_ack !== 1'b0)
         fail($sformatf("cfg_ack stayed high after the held access to 0x%04h", address));
+      else
+        cfg_ack_owed = 1'b0;
       vif.cfg_write <= 1'b0;
       vif.cfg_addr <= 16'($urandom);
       vif.cfg_wdata <= $urandom;
@@ -2829,26 +3018,24 @@ package kura_tb_pkg;
         cfg_expect(ADDR_CONTROL, control, "CONTROL read just after a register port reset");
       end
 
-      // a request raised during a register port reset waits for the reset to end
+      // an access started during a register port reset, whose request is held low until the reset ends
       begin
         longint ack_cycle;
         longint released;
         logic [31:0] unused;
-        @(posedge vif.cfg_clk);
-        vif.cfg_rst_n <= 1'b0;
-        repeat (2) @(posedge vif.cfg_clk);
         fork
-          held_access(1'b1, ADDR_CONTROL, 32'h0, 2, ack_cycle, unused);
           begin
-            repeat (SYNC_SLACK + 4) @(posedge vif.cfg_clk);
-            vif.cfg_rst_n <= 1'b1;
-            @(posedge vif.cfg_clk);
+            cfg_reset(10);
             released = cycle;
+          end
+          begin
+            repeat (3) @(posedge vif.cfg_clk);
+            held_access(1'b1, ADDR_CONTROL, 32'h0, 2, ack_cycle, unused);
           end
         join
         model.scrub_enable = 0;
         if (ack_cycle >= 0 && ack_cycle < released)
-          fail("cfg_ack rose for a request made while the register port was in reset");
+          fail("cfg_ack rose for an access started in a register port reset before the reset ended");
         cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL written by a request held through a register port reset");
       end
 
@@ -3187,6 +3374,7 @@ package kura_tb_pkg;
       cycles(8);
       repeat (SYNC_SLACK + 2) @(posedge vif.cfg_clk);
       vif.cfg_rst_n <= 1'b1;
+      cfg_reset_driven = 1'b0;
       @(posedge vif.clk);
       vif.rst_n <= 1'b1;
       wait_sweep();
