@@ -79,13 +79,13 @@ Checks
        later. Low whenever 65 requests are outstanding (64 in the queue and one in the engine), and high whenever
        fewer than 64 are, outside the sweep.
    * - ``cfg_ack``, ``cfg_rdata``
-     - Four-phase rules: no rise without a request, no fall while the request is high, read data stable while the
-       acknowledge is high. Low in a register port reset. A rise fewer than three ``cfg_clk`` edges after the request
-       rose is the acknowledge of an earlier access and fails. No rise from 30 core cycles after ``rst_n`` falls
-       until 512 cycles after it rises, because an access made during a core reset or the sweep is acknowledged only
-       after the sweep. The 30 cycles leave room for an acknowledge that was already crossing when the reset began. The
-       rules are not applied in the four edges after ``cfg_rst_n`` is seen low, because a short reset reaches the front
-       end only through its synchronizer.
+     - Four-phase rules at every ``cfg_clk`` edge, in a register port reset too: no rise without a request, no fall
+       while the request is high, read data stable while the acknowledge is high. A rise fewer than three ``cfg_clk``
+       edges after the request rose is the acknowledge of an earlier access and fails. Low from the fourth edge of a
+       register port reset, because the reset reaches the front end two edges after the pin. No rise from 30 core
+       cycles after ``rst_n`` falls until 512 cycles after it rises, because an access made during a core reset or the
+       sweep is acknowledged only after the sweep. The 30 cycles leave room for an acknowledge that was already
+       crossing when the reset began.
    * - Registers
      - Every register is read back against the model. The error log is compared as a set of entries, because the
        specification leaves the allocation index open. Aging rows are read only when no lookup or request is in flight,
@@ -164,7 +164,14 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone three times during lookups, finds and a register read, once while an ``AGING_LOW`` read
        waits behind the clear of the one before, and once while idle, each followed by an access in the first cycle
-       after it. Registers, log and counters keep their values, and the abandoned read clears nothing.
+       after it. Registers, log and counters keep their values, and the abandoned read clears nothing. Before these,
+       register port resets of one edge: a ``CONTROL`` write of the value that ``CONTROL`` holds is cut at every edge
+       of its handshake until its ``cfg_ack`` is seen, and once no access is in progress, in four bins of the phase
+       from the first edge of the write to the next core edge. Each reset is followed by an access whose request is
+       sampled high from the first edge after the reset: an ``ID`` read, which must return the ID with its own
+       acknowledge, a ``CONTROL`` write of the other value, which must take effect, or an ``AGING_LOW`` read of a row
+       that lookup hits have set, which must return the bits once and leave the row cleared. Of the 72 cuts, 60 fall
+       before the ``cfg_ack`` of the write is seen.
      -
    * - ``registers``
      - Every register, writes to every read-only and to ten unmapped addresses, ``CONTROL`` and the scrub walk, and
@@ -186,11 +193,11 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        reads whose request falls within two core cycles either side of the edge that is to read their row, in five
        phase bins (see Request falling as the row is read). Then 16
        ``ID`` reads cut by a reset of 1 or 2 edges at every edge of their handshake, each followed by a ``CONTROL``
-       read. Then a ``CONTROL`` write whose request rises during a register port reset, and 12 core resets at 0 to
-       33 cycles after the rise of a ``CONTROL`` write whose request stays high for 150 edges after ``cfg_ack``. A
-       write acknowledged before the sweep ended must not be performed again (``CONTROL`` reads its reset value), and
-       one acknowledged after it must have been performed once. Last, a write from the first cycle after a core
-       reset.
+       read. Then a ``CONTROL`` write started during a register port reset, whose request is held low until the reset
+       ends, and 12 core resets at 0 to 33 cycles after the rise of a ``CONTROL`` write whose request stays high for
+       150 edges after ``cfg_ack``. A write acknowledged before the sweep ended must not be performed again
+       (``CONTROL`` reads its reset value), and one acknowledged after it must have been performed once. Last, a write
+       from the first cycle after a core reset.
      - R17
    * - ``stale_copy``
      - A key in slot 1 of its way 0 bucket, with slot 0 free, takes a double upset (a key bit and a result bit), and
@@ -213,7 +220,7 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
 R8 to R10 are covered by timing, power and clock-tree runs outside the testbench. A bench may have twelve runs at
 most, so the last three cases go on inside earlier runs after those runs' own checks: ``+test=reset_core`` continues
 with ``reset_handshake``, ``+test=restore`` with ``stale_copy`` and ``+test=aging`` with ``age``. Each can still be run
-alone under its own name. The bench check of the sign-off run on commit ad49c30 took 146 s with its build (Verilator
+alone under its own name. The bench check of the sign-off run on commit 70cb22e took 26 s with its build (Verilator
 at 0.833 ns, applied as 0.834 ns).
 
 Slot plans
@@ -324,16 +331,15 @@ The bench takes these points as follows.
   ``cfg_ack`` rose for it, because whether the core side had found the request still high cannot be seen at the
   ports. Only the case of section Request falling as the row is read, which aims at exact core edges, requires one
   outcome.
-* The requester drops ``cfg_req`` with its own reset, and waits for ``cfg_ack`` to be low before every request, also
-  after a register port reset, when ``cfg_ack`` can stay high until the reset has passed the synchronizer.
+* The requester waits for ``cfg_ack`` to fall before its next request only when it has seen ``cfg_ack`` rise, also
+  when a register port reset cut its access. It does not wait for a ``cfg_ack`` that it has not seen.
 
 Mutants and coverage
 --------------------
 
 Over the twelve runs, 28 of 30 drawn mutants and 17 of 20 control mutants are caught, and the RTL reaches 99.6% of its
-lines (1,330 of 1,336) and 99.1% of its branches (434 of 438). These figures are from the sign-off run on commit
-ad49c30, which has the case of section Request falling as the row is read but not yet the writes in ways 1 to 3 of
-``+test=log``. The mutants that survive are listed below.
+lines (1,332 of 1,338) and 99.1% of its branches (434 of 438). These figures are from the sign-off run on commit
+70cb22e. The mutants that survive are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +535,10 @@ Not covered
   models the repeated probe. No other run sends a request into a bucket with an uncorrectable place while scrubbing
   is on.
 * The front end's wait for the synchronized acknowledge after a register port reset cannot be shown at the ports at
-  these clock periods. A requester drops ``cfg_req`` with its reset, so the core side's acknowledge has fallen and
-  crossed back before the front end leaves its own synchronized reset. A copy of the RTL without that wait passed
-  ``reset_handshake``, ``reset_cfg``, ``reset_core`` and ``registers``.
+  these clock periods. The request to the core side falls at the edge that samples ``cfg_req`` low, and the front
+  end passes the next request no earlier than the third edge that samples it high, by which time the core side's
+  acknowledge has fallen and crossed back, even after a reset of one edge. A copy of the RTL without that wait passed
+  all twelve runs, the one-edge resets of ``reset_cfg`` among them.
 * The line-rate stretch of ``+test=workload`` completes about 15 requests, so it sends an age request only now and
   then. The 37 or so age requests of ``+test=table`` and the directed ones of ``+test=age`` carry the age checks.
 * The used bit of an age request that a hit races is not checked (see Checks).
