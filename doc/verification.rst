@@ -163,8 +163,8 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
      - R7
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone three times during lookups, finds and a register read, once while an ``AGING_LOW`` read
-       waits behind the clear of the one before, and once while idle, each followed by an access in the first cycle
-       after it. Registers, log and counters keep their values, and the abandoned read clears nothing. Before these,
+       waits behind the clear of the one before, and once while idle, each followed by an access whose request is
+       sampled high from the second edge after it. Registers, log and counters keep their values, and the abandoned read clears nothing. Before these,
        register port resets of one edge: a ``CONTROL`` write of the value that ``CONTROL`` holds is cut at every edge
        of its handshake until its ``cfg_ack`` is seen, and once no access is in progress, in four bins of the phase
        from the first edge of the write to the next core edge. Each reset is followed by an access whose request is
