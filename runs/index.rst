@@ -633,3 +633,42 @@ figure.
      - 45,452
      - 6,300.1 (cells)
      - Clean rebuild
+   * - bank-P
+     - kura_bank
+     - stages by make bank-final from an empty build folder on a replaced machine (08c39f8; the bank's RTL and flow as
+       at 2920a94, 36 minutes to the hand-off views), sign-off run at 611bb57
+     - whole sign-off run, SIGNOFF PASS; every figure as bank-O's
+     - +2.6
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 (router)
+     - 17,377
+     - 2,468.5 (cells)
+     - Register port reset of one edge
+   * - bank-revB-8
+     - kura_bank
+     - 611bb57, make bank-revb-final on bank-P's final database (26 minutes)
+     - whole sign-off run, SIGNOFF PASS; 126 cells added, 145 resized, 3 moved, as bank-revB-6
+     - +1.5
+     - 0
+     - +0.9
+     - 0
+     - 0 (router)
+     - 17,503
+     - 2,479.6 (cells)
+     - Register port reset of one edge
+   * - top-X
+     - kura_emt
+     - RTL at 2790278 (the register port change), flow as at 2920a94; make top-final from an empty build folder on
+       bank-P's views, then the detailed route's first part by hand
+     - detailed route, first part (iterations 0 to 4, 12 threads, 1 hour 41 minutes): 28,108, 9,280, 8,847, 2,726
+       and 1,891 violations, the last 98% in the engine's corner tile; second part, sign-off run and own checks not run
+     - +5.0 (global route)
+     - 0.0
+     - +9.8 (FF, global route)
+     - 0
+     - 1,891 (router)
+     - 46,913
+     - 6,422.2 (cells)
+     - Register port reset of one edge

@@ -14,24 +14,24 @@ its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off. Both revisions of the bank partition pass their whole sign-off runs, last in the clean
-rebuild of 2920a94 (runs bank-O and bank-revB-6, `runs/clean_rebuild.rst`). The top is routed to GDS by main's flow
-in run top-P (flow at 55e4b4a) and meets setup in every mode and corner, but its whole sign-off run misses hold at
-FF, four transition pins and one port register's skew. Its open items are listed below and in `signoff/pending`. The
-top's Revision B has a flow and a sign-off configuration (`make top-revb-final`, `signoff/kura_emt_revb.toml`) that
-have not yet run on a routed top.
+The design is not signed off. Both revisions of the bank partition pass their whole sign-off runs, last rebuilt from
+an empty build folder on a replaced machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57,
+`runs/register_port_reset.rst`; the bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The last top routed to GDS is run top-P
+(flow at 55e4b4a), which meets setup in every mode and corner but misses hold at FF, transition on four pins and one
+port register's skew. Its figures below, and the rows of `signoff/pending`, are still top-P's, and each pending row now
+names one failing item, so that any other item that fails fails the run.
 
-The top's figures below are still those of run top-P. `make signoff` was run from an empty build folder on 2920a94:
-every step of the bank's lane passed, and the top (run top-S) reached the end of global route with setup +5.0 ps at
-SS and hold +6.8 ps at FF and no overflow, 3 hours 56 minutes after the start. On this machine the stages take two to
-three times as long as on the earlier one, so the whole run does not fit in a session and does not meet the
-five-hour aim; the top's sign-off run and the checks that read the routed top have not run on the current flow.
-Top-S's detailed route took 39.8 minutes for its first iteration (26,374 violations) and 57.1 for its second (8,225) at
-12 threads, and after the second 70% of its violations stood in two 50 um tiles of the south strip: the engine's
-corner, which reaches 94% of cell area in a 10 um bin, and a tile under the third bank that is not dense by area
-(`runs/clean_rebuild.rst`). A route in two stages, each writing its database, is in the flow for a route that must
-span a session (`route_part_iterations`), but on the bank its second part's opening iterations cost as much as two
-full ones, so no level sets it.
+The register port was changed at 2790278 (design review R17): a register port reset of one `cfg_clk` edge let the front
+end acknowledge an abandoned access and pass a request raised in the first cycle after the reset twice. The bench now
+applies the four-phase rules at every edge and has 72 one-edge reset cases, which fail on the old register port and pass
+on the new one (`runs/register_port_reset.rst`). The top was laid out again with the change (run top-X, RTL at 2790278,
+flow as at 2920a94): it reached the end of global route with setup +5.0 ps at SS, hold +9.8 ps at FF and no overflow, 2
+hours 34 minutes after its synthesis began. The global route stage (64 minutes) and the clock balance (66 minutes) route
+the whole top globally and run on one thread, so they took as long as on the slower earlier machine, while the bank took
+36 minutes from RTL to its hand-off views. The top's detailed route did not end in this session: its first part
+(iterations 0 to 4, by hand) left 1,891 violations (1 hour 41 minutes), 98% of them in the engine's corner tile, and its
+database is kept for a second part on this machine only. The top's sign-off run and the checks that read the routed top
+have not run on the register port change, and the top's Revision B has not yet run on a routed top.
 
 Of top-S's 4,025 hold buffers, 1,749 stand on input ports (the port budgets' minimum input delay of 0 from the
 reference register under the 5% derate) and most of the rest on paths between clock branches, which share nothing
@@ -46,7 +46,9 @@ top-W2, which also put two register files on shared stages, gained nothing and m
 
 - RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
-  reason from a report, a review row or a failing test, and is recorded as an engineering change.
+  reason from a report, a review row or a failing test, and is recorded as an engineering change. `rtl/` has changed
+  once since, at 2790278 (the register port's one-edge reset, with the failing cases of `+test=reset_cfg` as the
+  reason, `runs/register_port_reset.rst`).
 - `kura_bank` passes every check of its whole sign-off run (run bank-L, flow at 2c60336, rebuilt from an empty build
   folder on a replaced machine), and the run with `--record` wrote its row of `runs/signoff.csv`. Its hold was closed
   by a scripted engineering change stage on the routed database (`6_3_eco`) and a threshold voltage swap stage
