@@ -18,9 +18,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set x [expr {double($x) / $scale + [$master getWidth] / 2.0 / $scale}]
-  set y [expr {double($y) / $scale + [$master getHeight] / 2.0 / $scale}]
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $scale}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $scale}]
   if {$x < $x1 || $x >= $x2 || $y < $y1 || $y >= $y2} {
     continue
   }

@@ -14,12 +14,12 @@ its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off. Both revisions of the bank partition pass their whole sign-off runs, last rebuilt from
-an empty build folder on a replaced machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57,
-`runs/register_port_reset.rst`; the bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The last top routed to GDS is run top-P
-(flow at 55e4b4a), which meets setup in every mode and corner but misses hold at FF, transition on four pins and one
-port register's skew. Its figures below, and the rows of `signoff/pending`, are still top-P's, and each pending row now
-names one failing item, so that any other item that fails fails the run.
+The design is not signed off. Both revisions of the bank partition pass their whole sign-off runs, last rebuilt from an
+empty build folder on a replaced machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57,
+`runs/register_port_reset.rst`; the bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The
+last top routed to GDS is run top-P (flow at 55e4b4a), which meets setup in every mode and corner but misses hold at FF,
+transition on four pins and one port register's skew. Its figures below, and the rows of `signoff/pending`, are still
+top-P's, and each pending row now names one failing item, so that any other item that fails fails the run.
 
 The register port was changed at 2790278 (design review R17): a register port reset of one `cfg_clk` edge let the front
 end acknowledge an abandoned access and pass a request raised in the first cycle after the reset twice. The bench now
@@ -44,7 +44,7 @@ balance left branches up to 25 ps off the banks' target (top-S: 15.6 ps). It is 
 top-W2, which also put two register files on shared stages, gained nothing and missed setup by 9.8 ps. Earlier trials
 (cell padding, hold repaired after the balance, the update ports moved) did not lower the corner and were not merged.
 
-- RTL freeze is declared at commit 5d0f597, the last change to `rtl/`, which added the cases of the second review of
+- RTL freeze is declared at commit 5d0f597, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
   reason from a report, a review row or a failing test, and is recorded as an engineering change. `rtl/` has changed
   once since, at 2790278 (the register port's one-edge reset, with the failing cases of `+test=reset_cfg` as the
