@@ -11,7 +11,7 @@ if {[info exists route_thread_count] && ![info exists ::env(THREADS)]} {
 # incremental iterations still visit every tile of the die: on the bank's global route database (bank-O's flow, 3
 # and 6 threads) the second part's first two iterations took 120 CPU minutes and left its 555 violations at 520,
 # about as long as the two full iterations before them (142), and the split route took 301 CPU minutes against the
-# one-stage route's 181 (runs/clean_rebuild.rst, section The detailed route in two stages). No level sets it.
+# one-stage route's 181 (runs/clean_rebuild.rst, section The detailed route in two stages). The top sets it.
 set input 6_1_grt
 set stage 6_2_route
 set iterations $route_iterations
@@ -38,8 +38,34 @@ set report_step {}
 if {[info exists route_drc_report_step]} {
   set report_step [list -drc_report_iter_step $route_drc_report_step]
 }
-detailed_route -droute_end_iter $iterations -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1 \
-  {*}$report_step
+
+# On a database that already has wires (the second part), the router's pin access can leave a pin of a wired net
+# without an access point, and it then stops with DRT-1231. The wire of that pin's net is removed, so that the net is
+# routed afresh, and the router is started again, as in the change stages' route.
+set block [ord::get_db_block]
+set router_log $build_dir/reports/${stage}_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $router_log "detailed_route -droute_end_iter $iterations \
+                 -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1 $report_step"} message]} {
+    break
+  }
+  set text [read [set channel [open $router_log]]]
+  close $channel
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$input ne "6_2_route_1" || $attempt >= 6 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {- name} $pins {
+    set term [$block findITerm $name]
+    if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
+      error "no pin $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "attempt $attempt: wire of [$net getName] removed for $name"
+  }
+}
 check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
 
 write_db $build_dir/$stage.odb

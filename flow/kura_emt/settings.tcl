@@ -55,6 +55,8 @@ set route_drc_report_step 1
 # The detailed route is most of the top's run (top-P: 3 hours 5 minutes at 8 threads) and runs alone at that point
 # of the flow, so it is pinned at 12 threads.
 set route_thread_count 12
+# The top's route is longer than a working session, so it runs in two parts, the first of five iterations.
+set route_part_iterations 4
 
 # placement
 set place_density 0.60
