@@ -663,12 +663,81 @@ figure.
      - RTL at 2790278 (the register port change), flow as at 2920a94; make top-final from an empty build folder on
        bank-P's views, then the detailed route's first part by hand
      - detailed route, first part (iterations 0 to 4, 12 threads, 1 hour 41 minutes): 28,108, 9,280, 8,847, 2,726
-       and 1,891 violations, the last 98% in the engine's corner tile; second part, sign-off run and own checks not run
+       and 1,891 violations, the last 98% in the engine's corner tile; second part (cc59dd1, after DRT-1231 on one
+       pin): 2,715 after its three incremental iterations, 1,006 after iterations 16 and 17, stopped in iteration 18
+       after 4 hours 6 minutes (921 in x 115-135, y 25-35 um); sign-off run and own checks not run
      - +5.0 (global route)
      - 0.0
      - +9.8 (FF, global route)
      - 0
-     - 1,891 (router)
+     - 1,006 (router)
      - 46,913
      - 6,422.2 (cells)
+     - Register port reset of one edge
+   * - top-Y
+     - kura_emt
+     - cc59dd1 with one site of padding on the SLVT buffers in every legalization from the clock tree repair on (not
+       merged), from top-X's clock tree database
+     - clock tree repair; engine band box x 118-127, y 27-35 um: 490 cells, 90.0%, 35.1 pins per um2 (top-X 494, 90.4%,
+       35.2); stopped in the clock balance
+     - -2.9 (clock tree)
+     - -2.9
+     - +1.2 (FF, clock tree)
+     - -
+     - -
+     - 42,821
+     - 5,960.1 (cells)
+     - Register port reset of one edge
+   * - top-Y2
+     - kura_emt
+     - cc59dd1 with place_density 0.50 (not merged), from top-X's synthesis
+     - clock tree repair; the engine spread west to x = 90 um, the band x 125-140, y 30-35 um still 94 to 99% cell area;
+       setup -87.1 ps after placement (top-X +3.5)
+     - -47.5 (clock tree)
+     - -67.8
+     - +2.7 (FF, clock tree)
+     - -
+     - -
+     - 42,918
+     - 5,965.0 (cells)
+     - Register port reset of one edge
+   * - top-Y3
+     - kura_emt
+     - cc59dd1 with global placement to an overflow of 0.03 (not merged), from top-X's synthesis
+     - placement: setup -95.2 ps, TNS -15,473 ps; the clock tree repair started from -260.1 ps and was stopped
+     - -95.2 (placement)
+     - -15,473
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Register port reset of one edge
+   * - top-Y4
+     - kura_emt
+     - cc59dd1 with the south strip's first column boundary at the update queue's west edge (x = 154.2 um instead of
+       138.2; not merged), scan and clock tree stages again from top-X's placement
+     - clock tree repair; hold buffers 3,683 (top-X 3,805), 429 in the engine band (473), band box x 118-127, y 27-35 um
+       still 35.1 pins per um2
+     - -3.7 (clock tree)
+     - -4.3
+     - +1.5 (FF, clock tree)
+     - -
+     - -
+     - 42,671
+     - 5,948.2 (cells)
+     - Register port reset of one edge
+   * - top-Y5
+     - kura_emt
+     - cc59dd1 with a blockage of 40% maximum density over the engine band (x 102-152, y 27-39 um) before the fenced
+       global placement (not merged), from top-X's synthesis
+     - floorplan: the fenced global placement stopped with GPL-0304 (diverged at the initial iteration), with the
+       density given as 40 and as 0.4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - Register port reset of one edge

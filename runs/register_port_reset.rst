@@ -114,5 +114,142 @@ um2 for x 300-350, y 0-40 um, and 24.6% and 10.3 for x 250-300, against 68.8% an
 6,915 cells at x 300-350, 3,430 are the error log's and about 2,100 are buffers of the placement and wire-length
 repairs (names place* and wire*), most of them on nets that the error log drives. Those tiles cleared by iteration 4;
 the engine's corner did not. The first part took 1 hour 41 minutes and wrote ``6_2_route_1.odb`` with no antenna
-violation; the second part has not run. The top's sign-off run, its own checks and its Revision B did not run on
-top-X, so the top's figures and pending rows stay run top-P's.
+violation.
+
+The second part of the detailed route
+-------------------------------------
+
+The second part (``ROUTE_PART=second``, 12 threads) was started on ``6_2_route_1.odb`` in the next session, on the same
+machine and checkout. Six minutes into its first iteration the router stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_maintenance.u_engine.copy_result\[1\]\[9\]$_DFFE_PP_/D does not have access point
+
+The pin's net (``engine_op[15]``) had a wire from the first part. The engineering change trial on top-P's database met
+the same stop on another ``copy_result`` register (``runs/top_engineering_change.rst``), so the route session now
+removes the wire of each net that the router names in DRT-1231 and starts the router again, as the change stages' route
+does (cc59dd1, which also sets ``route_part_iterations`` to 4 in the top's settings, so that both parts run from
+committed files). The second part was started again with that change. Its first attempt stopped at the same pin, and the
+second passed that point. The top's stages before it, and the bank's stages from its route on, which read the same
+script, were marked current with ``make -t``, because the change does not alter what they hold.
+
+.. code-block:: text
+
+   iteration   violations   wall time (min)   CPU time (min)
+   0                2,715              14.9              163   incremental
+   1                2,707              15.8              173   incremental
+   2                2,701               4.5               13   incremental
+   3                2,563              10.8               29
+   4                2,308               8.5               20
+   5                2,069               8.5               18
+   6                2,025               8.4               17
+   7                1,861               7.5               14
+   8                1,767               9.1               15
+   9                1,767              16.0               19
+   10               1,654              14.6               18
+   11               1,523              15.4               19
+   12               1,350              16.1               18
+   13               1,222              21.6              25
+   14               1,110              20.0              23
+   15               1,029              16.7              19
+   16               1,006              13.8              14
+   17               1,006              12.2              28
+
+The three incremental iterations kept the first part's wires and its violations, and the later ones removed about a
+tenth of the violations an iteration until iteration 15, then none in iterations 16 and 17. From iteration 3 on the
+router used two to three of its twelve threads, since the work lay in one small area, and an iteration took 8 to 22
+minutes. The second part was stopped in iteration 18, 4 hours 6 minutes after it was started again, so that the session
+could end with no run in flight. It writes its database only at its end, so its wires are lost; the first part's
+``6_2_route_1.odb`` stays on this machine. After iteration 17, 921 of the 1,006 violations lay in x 115-135, y 25-35 um
+and 975 in the engine's 50 um tile.
+
+The engine's corner
+-------------------
+
+After iteration 7, 1,769 of the 1,861 violations lay in x 115-135, y 25-35 um, and 765 in the one 5 um bin x 120-125, y
+30-35. They are end-of-line keep-outs, shorts and spacing on M2 to M4 (``scripts/drc_summary.py`` and a 5 um binning of
+the same report). That area is the top row of the engine's region, just below the halo of ``u_bank0`` (``kura_bank`` at
+y 41.04 um). Cell area and pins in the box x 118-127, y 27-35 um at each stage (``scripts/box_cells.tcl``):
+
+.. code-block:: text
+
+   stage                 cells   cell area   pins per um2   hold buffers
+   scan (placement)        336       71.5%          26.3              -
+   clock tree              347       74.8%          26.9              -
+   clock tree repair       494       90.4%          35.2             83
+   clock balance           494       90.4%          35.2             83
+   global route            524       94.2%          37.0            129
+
+The box x 136-145, y 27-35 um had 97.8% cell area but 30.4 pins per um2 at global route, and no violation, so the pin
+density, not the area, sets the hot spot apart. The whole band x 105-150, y 25-35 um holds 2,987 cells at global route:
+1,507 of the engine and its encoder, 611 hold buffers, 424 repair buffers, 194 of ``u_front`` and 157 of ``u_south``.
+633 of the 1,267 sink pins of the ``engine_op`` bus stand in it, and most of that bus's drivers stand in the engine's
+corner too. A 5 um map of cell area after the clock tree repair shows the band at 93 to 99%, while the engine's region
+west of x = 100 um, under ``u_bank0``, stays at 21% or less.
+
+Three trials were run in worktrees of their own on the same RTL and the bank views of bank-P, judged at the clock tree
+stage, and not merged:
+
+* top-Y: one site of padding on each side of the SLVT buffers (the hold buffers' masters) in every legalization from
+  the clock tree repair on, from top-X's clock tree database. The box held 490 cells, 90.0% and 35.1 pins per um2
+  after the clock tree repair (top-X 494, 90.4% and 35.2), setup -2.9 ps at SS and hold +1.2 ps at FF. The legalizer
+  kept the padded buffers in the same rows, so the band did not thin. Stopped in the clock balance.
+* top-Y2: placement density 0.50 instead of 0.60, from synthesis. The engine spread west to x = 90 um, but the band
+  x 125-140, y 30-35 um stayed at 94 to 99% after the clock tree repair, and setup fell to -87.1 ps after placement
+  (top-X +3.5) and -47.5 ps at SS after the clock tree repair (top-X -3.7).
+* top-Y3: global placement run to an overflow of 0.03 instead of 0.10 (fenced and final placements), from synthesis.
+  Setup fell to -95.2 ps after placement (TNS -15,473 ps), and the clock tree repair started from -260.1 ps. Stopped
+  there.
+
+None of them clears the band. The band's hold buffers were then traced on top-X's global route database (placement
+parasitics, FF corner alone), each by the shortest path through it:
+
+.. code-block:: text
+
+   hold buffers   from                                      to
+            203   u_maintenance.u_engine.item_codeword      u_south.write_codeword
+            161   u_maintenance.u_engine.item_key           u_maintenance.u_engine.item_codeword
+             99   u_bank0/event_entry_key                   u_south.entry_answer
+             85   u_south.entry_answer                      u_maintenance.u_engine.victim_key
+             21   u_bank0/event_entry_result                u_south.entry_answer
+             42   others, 14 pairs
+
+Five pairs of register groups hold 569 of the 611. Four of them cross between the engine, the south strip and
+``u_bank0``, and one lies within the engine (its key to its codeword, through the encoder). The hold repair raised the
+hot box from 26.9 to 35.2 pins per um2, and neither the padding nor the lower density moved those buffers out of the
+band, since they sit on nets between registers that stand in it.
+
+The shortest path of each of the first four pairs (same session, ``report_checks -format full_clock_expanded``) runs
+between two of the south strip's four clock branches, which share only the trunk and the hub (68 ps at FF) and then run
+about 300 ps apart, so the 5% derate on the stages that they do not share outweighs the 10.7 ps of common path credit:
+
+.. code-block:: text
+
+   pair                                   launching branch            capturing branch              hold slack
+   engine item_codeword to write_codeword south_0                     south_1_gates                 -4.6 ps
+   engine item_key to item_codeword       south_0_gates (engine gate) south_1                       +15.1 ps
+   u_bank0 events to entry_answer         bank                        south_1                       +26.7 ps
+   entry_answer to engine victim_key      south_0                     south_0_gates (engine gate)   +3.0 ps
+
+The engine's registers hang on three of those branches, although they stand together in its corner: the south strip's
+columns split at a quarter of the core's width (x = 138.2 um), inside the engine's cells (x 100 to 155 um).
+
+A fourth trial, top-Y4, moved the boundary between the south strip's first two columns to the west edge of the update
+queue's register files (x = 154.2 um), so that all of the engine's free registers share one branch, and ran the scan,
+clock tree and clock tree repair stages again from top-X's placement. After the clock tree repair the top had 3,683 hold
+buffers (top-X 3,805), setup -3.7 ps at SS and hold +1.5 ps at FF (top-X -3.7 and +0.9), and the band 2,714 cells with
+429 hold buffers (top-X 2,749 and 473). The hot box stayed at 35.1 pins per um2 (35.2) and 90.3% cell area, so the
+column boundary is a small part of the band's load. It was not merged. A fifth, a placement blockage of 40% maximum
+density over the band's 50 by 12 um (``dbBlockage`` with ``setMaxDensity``, given as 40 and as 0.4) before the fenced
+global placement, stopped that placement with GPL-0304 (diverged at the initial iteration) both times, so it could not
+be judged.
+
+What remains in the band is the engine's own logic at 68 to 88% cell area after placement, the ``engine_op`` sinks (717
+of 1,327 pins after top-Y4's clock tree repair) and some 430 to 470 hold buffers between the engine's free and gated
+registers and to the south strip. The next step is on both sides: the engine's free and gated registers on shared
+stages, as top-W did for every group (buffers between free and gated registers 838 to 184), and room for the
+``engine_op`` sinks in the first, fenced placement, judged by the band's pins per um2 after the clock tree repair.
+
+The top's sign-off run, its own checks and its Revision B did not run on top-X, so the top's figures and pending rows
+stay run top-P's.

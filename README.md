@@ -28,10 +28,16 @@ on the new one (`runs/register_port_reset.rst`). The top was laid out again with
 flow as at 2920a94): it reached the end of global route with setup +5.0 ps at SS, hold +9.8 ps at FF and no overflow, 2
 hours 34 minutes after its synthesis began. The global route stage (64 minutes) and the clock balance (66 minutes) route
 the whole top globally and run on one thread, so they took as long as on the slower earlier machine, while the bank took
-36 minutes from RTL to its hand-off views. The top's detailed route did not end in this session: its first part
-(iterations 0 to 4, by hand) left 1,891 violations (1 hour 41 minutes), 98% of them in the engine's corner tile, and its
-database is kept for a second part on this machine only. The top's sign-off run and the checks that read the routed top
-have not run on the register port change, and the top's Revision B has not yet run on a routed top.
+36 minutes from RTL to its hand-off views. Its detailed route has not converged: the first part (iterations 0 to 4) left
+1,891 violations after 1 hour 41 minutes, and the second part (cc59dd1, which starts the router again after DRT-1231)
+stood at 1,006 after 18 iterations, unchanged over the last two, when it was stopped after 4 hours 6 minutes. Nearly all
+of them lie in a band of about 20 by 10 um at the top of the engine's region, below `u_bank0`, where the clock tree
+stage's hold repair takes the cells to 35 to 37 pins per um2. Most of the band's 611 hold buffers sit on paths between
+the south strip's clock branches. Trials that padded the hold buffers, lowered the placement density, placed to a lower
+overflow or moved the branches' column boundary out of the engine (top-Y to top-Y4, judged after the clock tree repair)
+did not thin the band, and a partial placement blockage over it stopped the placer (`runs/register_port_reset.rst`,
+section The engine's corner). The top's sign-off run and the checks that read the routed top have not run on the
+register port change, and the top's Revision B has not yet run on a routed top.
 
 Of top-S's 4,025 hold buffers, 1,749 stand on input ports (the port budgets' minimum input delay of 0 from the
 reference register under the 5% derate) and most of the rest on paths between clock branches, which share nothing
