@@ -664,8 +664,8 @@ figure.
        bank-P's views, then the detailed route's first part by hand
      - detailed route, first part (iterations 0 to 4, 12 threads, 1 hour 41 minutes): 28,108, 9,280, 8,847, 2,726
        and 1,891 violations, the last 98% in the engine's corner tile; second part (cc59dd1, after DRT-1231 on one
-       pin): 2,715 after its three incremental iterations, 1,006 after iterations 16 and 17, stopped in iteration 18
-       after 4 hours 6 minutes (921 in x 115-135, y 25-35 um); sign-off run and own checks not run
+       pin): 2,715 after its three incremental iterations, 1,006 after iteration 16 and again after 17, stopped in
+       iteration 18 after 4 hours 6 minutes (921 in x 115-135, y 25-35 um); sign-off run and own checks not run
      - +5.0 (global route)
      - 0.0
      - +9.8 (FF, global route)
@@ -691,7 +691,7 @@ figure.
    * - top-Y2
      - kura_emt
      - cc59dd1 with place_density 0.50 (not merged), from top-X's synthesis
-     - clock tree repair; the engine spread west to x = 90 um, the band x 125-140, y 30-35 um still 94 to 99% cell area;
+     - clock tree repair; the engine spread west to x = 90 um, the band x 125-145, y 30-35 um still 94 to 99% cell area;
        setup -87.1 ps after placement (top-X +3.5)
      - -47.5 (clock tree)
      - -67.8

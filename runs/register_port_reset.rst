@@ -157,12 +157,12 @@ script, were marked current with ``make -t``, because the change does not alter 
    17               1,006              12.2              28
 
 The three incremental iterations kept the first part's wires and its violations, and the later ones removed about a
-tenth of the violations an iteration until iteration 15, then none in iterations 16 and 17. From iteration 3 on the
-router used two to three of its twelve threads, since the work lay in one small area, and an iteration took 8 to 22
-minutes. The second part was stopped in iteration 18, 4 hours 6 minutes after it was started again, so that the session
-could end with no run in flight. It writes its database only at its end, so its wires are lost; the first part's
-``6_2_route_1.odb`` stays on this machine. After iteration 17, 921 of the 1,006 violations lay in x 115-135, y 25-35 um
-and 975 in the engine's 50 um tile.
+tenth of the violations an iteration until iteration 15, then 23 in iteration 16 and none in iteration 17. From
+iteration 3 on the router used one to three of its twelve threads, since the work lay in one small area, and an
+iteration took 7 to 22 minutes. The second part was stopped in iteration 18, 4 hours 6 minutes after it was started
+again, so that the session could end with no run in flight. It writes its database only at its end, so its wires are
+lost; the first part's ``6_2_route_1.odb`` stays on this machine. After iteration 17, 921 of the 1,006 violations lay in
+x 115-135, y 25-35 um and 975 in the engine's 50 um tile.
 
 The engine's corner
 -------------------
@@ -196,7 +196,7 @@ stage, and not merged:
   after the clock tree repair (top-X 494, 90.4% and 35.2), setup -2.9 ps at SS and hold +1.2 ps at FF. The legalizer
   kept the padded buffers in the same rows, so the band did not thin. Stopped in the clock balance.
 * top-Y2: placement density 0.50 instead of 0.60, from synthesis. The engine spread west to x = 90 um, but the band
-  x 125-140, y 30-35 um stayed at 94 to 99% after the clock tree repair, and setup fell to -87.1 ps after placement
+  x 125-145, y 30-35 um stayed at 94 to 99% after the clock tree repair, and setup fell to -87.1 ps after placement
   (top-X +3.5) and -47.5 ps at SS after the clock tree repair (top-X -3.7).
 * top-Y3: global placement run to an overflow of 0.03 instead of 0.10 (fenced and final placements), from synthesis.
   Setup fell to -95.2 ps after placement (TNS -15,473 ps), and the clock tree repair started from -260.1 ps. Stopped

@@ -30,8 +30,8 @@ hours 34 minutes after its synthesis began. The global route stage (64 minutes) 
 the whole top globally and run on one thread, so they took as long as on the slower earlier machine, while the bank took
 36 minutes from RTL to its hand-off views. Its detailed route has not converged: the first part (iterations 0 to 4) left
 1,891 violations after 1 hour 41 minutes, and the second part (cc59dd1, which starts the router again after DRT-1231)
-stood at 1,006 after 18 iterations, unchanged over the last two, when it was stopped after 4 hours 6 minutes. Nearly all
-of them lie in a band of about 20 by 10 um at the top of the engine's region, below `u_bank0`, where the clock tree
+stood at 1,006 after 18 iterations, the last of which removed none, when it was stopped after 4 hours 6 minutes. Nearly
+all of them lie in a band of about 20 by 10 um at the top of the engine's region, below `u_bank0`, where the clock tree
 stage's hold repair takes the cells to 35 to 37 pins per um2. Most of the band's 611 hold buffers sit on paths between
 the south strip's clock branches. Trials that padded the hold buffers, lowered the placement density, placed to a lower
 overflow or moved the branches' column boundary out of the engine (top-Y to top-Y4, judged after the clock tree repair)
