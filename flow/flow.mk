@@ -88,17 +88,17 @@ build/$(2)/6_1_grt.odb: build/$(2)/$$($(2)_GRT_INPUT).odb $$($(2)_SDC) $$($(2)_C
 
 ifeq ($$($(2)_ROUTE_PARTS),yes)
 # detailed route in two stages, for a level whose settings set route_part_iterations (flow/route.tcl)
-build/$(2)/6_2_route_1.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
+build/$(2)/6_2_route_1.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl flow/route_access.tcl
 	$$($(2)_ENV) ROUTE_PART=first $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route_1.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_2_route_1.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_2_route_1.log | tail -n 1
 
-build/$(2)/6_2_route.odb: build/$(2)/6_2_route_1.odb $$($(2)_COMMON) flow/route.tcl
+build/$(2)/6_2_route.odb: build/$(2)/6_2_route_1.odb $$($(2)_COMMON) flow/route.tcl flow/route_access.tcl
 	$$($(2)_ENV) ROUTE_PART=second $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_2_route.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_2_route.log | tail -n 1
 else
-build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl
+build/$(2)/6_2_route.odb: build/$(2)/6_1_grt.odb $$($(2)_COMMON) flow/route.tcl flow/route_access.tcl
 	$$($(2)_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > build/$(2)/6_2_route.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_2_route.log; exit 1; }
 	grep "Number of violations" build/$(2)/6_2_route.log | tail -n 1

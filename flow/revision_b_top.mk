@@ -16,7 +16,7 @@ $(topb)/6_3_eco_placed.odb: $(REVB_TOP_START).odb $(foreach corner,slow fast typ
 	  flow/revision_b.tcl > $(topb)/6_3_eco.log 2>&1 || { tail -n 20 $(topb)/6_3_eco.log; exit 1; }
 	grep "^Revision A:\|^after \|swaps:\|^cells \|^wires removed" $(topb)/6_3_eco.log
 
-$(topb)/6_3_eco.odb: $(topb)/6_3_eco_placed.odb $(topb_COMMON) $(topb_ROUTE)
+$(topb)/6_3_eco.odb: $(topb)/6_3_eco_placed.odb $(topb_COMMON) $(topb_ROUTE) flow/route_access.tcl
 	$(topb_ENV) ROUTE_STAGE=6_3_eco $(OPENROAD) -no_init -exit $(topb_ROUTE) > $(topb)/6_3_route.log 2>&1 \
 	  || { tail -n 20 $(topb)/6_3_route.log; exit 1; }
 	grep "^nets without wires\|^attempt \|Number of violations" $(topb)/6_3_route.log | tail -n 3
@@ -32,7 +32,7 @@ $(topb)/6_3_repair_placed.odb: $(topb)/6_3_eco.odb $(topb)/6_3_eco.spef $(topb)/
 	  flow/revision_b_repair.tcl > $(topb)/6_3_repair.log 2>&1 || { tail -n 20 $(topb)/6_3_repair.log; exit 1; }
 	grep "^change stage\|^nets \|^after \|swaps:\|^cells \|^wires removed" $(topb)/6_3_repair.log
 
-$(topb)/6_3_repair.odb: $(topb)/6_3_repair_placed.odb $(topb_COMMON) $(topb_ROUTE)
+$(topb)/6_3_repair.odb: $(topb)/6_3_repair_placed.odb $(topb_COMMON) $(topb_ROUTE) flow/route_access.tcl
 	$(topb_ENV) ROUTE_STAGE=6_3_repair $(OPENROAD) -no_init -exit $(topb_ROUTE) > $(topb)/6_3_repair_route.log 2>&1 \
 	  || { tail -n 20 $(topb)/6_3_repair_route.log; exit 1; }
 	grep "^nets without wires\|^attempt \|Number of violations" $(topb)/6_3_repair_route.log | tail -n 3

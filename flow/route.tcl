@@ -39,33 +39,10 @@ if {[info exists route_drc_report_step]} {
   set report_step [list -drc_report_iter_step $route_drc_report_step]
 }
 
-# On a database that already has wires (the second part), the router's pin access can leave a pin of a wired net
-# without an access point, and it then stops with DRT-1231. The wire of that pin's net is removed, so that the net is
-# routed afresh, and the router is started again, as in the change stages' route.
-set block [ord::get_db_block]
-set router_log $build_dir/reports/${stage}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $router_log "detailed_route -droute_end_iter $iterations \
-                 -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1 $report_step"} message]} {
-    break
-  }
-  set text [read [set channel [open $router_log]]]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$input ne "6_2_route_1" || $attempt >= 6 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {- name} $pins {
-    set term [$block findITerm $name]
-    if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
-      error "no pin $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "attempt $attempt: wire of [$net getName] removed for $name"
-  }
-}
+# The second part starts from wires, so the router may stop with DRT-1231 (flow/route_access.tcl).
+source flow/route_access.tcl
+detailed_route_retry $build_dir/reports/${stage}_route.log [expr {$input eq "6_2_route_1"}] \
+  "detailed_route -droute_end_iter $iterations -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1 $report_step"
 check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
 
 write_db $build_dir/$stage.odb

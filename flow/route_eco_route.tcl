@@ -24,37 +24,16 @@ if {$unwired == 0} {
 
 # detailed route of the touched nets
 # The router's pin access on the changed placement can leave a pin of an untouched net without an access point, and
-# it then stops with DRT-1231. The wire of that pin's net is removed, so that the net is routed afresh, and the
-# router is started again. The router's violations are kept at every iteration at a level that sets
-# route_drc_report_step, to show where they stand.
+# it then stops with DRT-1231 (flow/route_access.tcl). The router's violations are kept at every iteration at a
+# level that sets route_drc_report_step, to show where they stand.
 set report_step {}
 if {[info exists route_drc_report_step]} {
   set report_step [list -drc_report_iter_step $route_drc_report_step]
 }
 set drc_report $build_dir/reports/${stage}_drc.rpt
-set router_log $build_dir/reports/${stage}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $router_log "detailed_route -droute_end_iter $route_iterations -output_drc $drc_report \
-                 -verbose 1 $report_step"} message]} {
-    break
-  }
-  set text [read [set channel [open $router_log]]]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 6 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {- name} $pins {
-    set term [$block findITerm $name]
-    if {$term eq "NULL" || [set net [$term getNet]] eq "NULL"} {
-      error "no pin $name"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "attempt $attempt: wire of [$net getName] removed for $name"
-  }
-}
+source flow/route_access.tcl
+detailed_route_retry $build_dir/reports/${stage}_route.log 1 \
+  "detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1 $report_step"
 check_antennas -report_file $build_dir/reports/${stage}_antennas.rpt
 global_connect
 
