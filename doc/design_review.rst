@@ -181,13 +181,14 @@ the first one correctly, and the table says which part needed a change.
        still high, makes the core perform the write again after the sweep.
      - breaks function
      - The front end passes a request only while the synchronized acknowledge is low and a synchronized core ready
-       flag is high, holds its request low while the flag is low, and lowers ``cfg_ack`` only after ``cfg_req``. The
-       core starts an access only after seeing the request low since its reset, drops an access whose request falls,
-       and a dropped AGING_LOW read clears nothing. The first part (the front end waiting for the acknowledge, and
+       flag is high, holds its request low while the flag is low, and lowers ``cfg_ack`` at the first edge that samples
+       ``cfg_req`` low. The core starts an access only after seeing the request low since its reset, drops an access
+       whose request falls, and a dropped AGING_LOW read clears nothing. The first part (the front end waiting for the acknowledge, and
        the core dropping a fallen request) was in the design already. A register port reset reaches the front end two
        ``cfg_clk`` edges after the pin, so the front end raises ``cfg_ack`` only while ``cfg_req`` is high and passes a
        request only once ``cfg_req`` has been sampled high at three edges in a row. A reset of one edge then neither
-       acknowledges the abandoned access nor passes the next request twice.
+       acknowledges the abandoned access nor passes the next request twice, and a ``cfg_ack`` that was high at the
+       reset is low before the next request is sampled.
      - ``+test=reset_core`` (its ``reset_handshake`` part), ``+test=reset_cfg`` (its one-edge resets)
    * - R18
      - K sits in way 0 with a double error and misses. An insert of K writes it to another free place. A marginal cell

@@ -290,14 +290,14 @@ and read data cross as held data, qualified by the synchronized request or ackno
 the core side's ready flag to the front end. The flag is a register that is low in a core reset and rises once the
 reset sweep is done.
 
-The front end passes a request to the core side once ``cfg_req`` has been sampled high at three ``cfg_clk`` edges in
-a row, and only while the synchronized acknowledge is low and the synchronized ready flag is high. The request to the
+The front end passes a request to the core side once ``cfg_req`` has been sampled high at three ``cfg_clk`` edges in a
+row, and only while the synchronized acknowledge is low and the synchronized ready flag is high. The request to the
 core side falls at the first edge that samples ``cfg_req`` low. ``cfg_ack`` rises only while ``cfg_req`` is high, and
-falls only once ``cfg_req`` and the synchronized acknowledge are both low. The core
-side starts an access only after it has seen the request low since the reset sweep ended, and drops an access whose request falls
-before the acknowledge rises. An AGING_LOW read that is dropped after its row was read writes no clear, so the row
-keeps its bits. Once the core side has found the request still high when the row arrives, the read is performed and
-its clear stands, even if the request falls before the acknowledge.
+falls at the first edge that samples ``cfg_req`` low. The core side starts an access only after it has seen the
+request low since the reset sweep ended, and drops an access whose request falls before the acknowledge rises. An
+AGING_LOW read that is dropped after its row was read writes no clear, so the row keeps its bits. Once the core side
+has found the request still high when the row arrives, the read is performed and its clear stands, even if the request
+falls before the acknowledge.
 
 Resets
 ------
@@ -319,16 +319,17 @@ performed again after the sweep. Every register write sets a value that the rese
 aging memory reads zero, so the repeat leaves the registers as the requester wrote them.
 
 A register port reset alone clears the front end: ``cfg_ack`` and the request to the core fall, and an access in
-progress is abandoned. The requester holds ``cfg_req`` low at every edge that samples ``cfg_rst_n`` low. The reset
-reaches the front end through its synchronizer, two edges after the pin. In those two edges the request to the core
-side falls because ``cfg_req`` is low, and ``cfg_ack`` cannot rise. A request raised as the reset ends is sampled at
-most twice before the reset reaches the front end, so it is not passed until the reset has passed, and is then passed
-once. The core side sees the request fall and drops the access, or lowers its acknowledge if it had raised it. A
-write that the core side had already performed stands. An AGING_LOW read that it had not acknowledged clears nothing.
-The front end passes the next request only once the synchronized acknowledge is low, so the acknowledge of the
-abandoned access is never taken for it. The request stays low for at least three ``cfg_clk`` cycles before it rises
-again, longer than the core side's synchronizer, so the core side always sees it fall. Lookups, updates and every
-other register value go on unchanged.
+progress is abandoned. The reset reaches the front end through its synchronizer, two edges after the pin, and in those
+two edges the front end works on. The request to the core side and ``cfg_ack`` fall at the first edge that samples
+``cfg_req`` low, and ``cfg_ack`` rises only while ``cfg_req`` is high. The edge before a new request is first sampled
+samples ``cfg_req`` low, so ``cfg_ack`` is low when the next access starts, whether ``cfg_req`` was high or low at the
+reset. A request raised as the reset ends is sampled at most twice before the reset reaches the front end, so it is
+not passed until the reset has passed, and is then passed once. The core side sees the request fall and drops the
+access, or lowers its acknowledge if it had raised it. A write that the core side had already performed stands. An
+AGING_LOW read that it had not acknowledged clears nothing. The front end passes the next request only once the
+synchronized acknowledge is low, so the acknowledge of the abandoned access is never taken for it. The request stays
+low for at least three ``cfg_clk`` cycles before it rises again, longer than the core side's synchronizer, so the core
+side always sees it fall. Lookups, updates and every other register value go on unchanged.
 
 Clocks and modes
 ----------------

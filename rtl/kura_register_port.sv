@@ -48,8 +48,9 @@ module kura_register_port (
 
   // While the core side is in reset or sweeping, the request is held low. An access that was not yet
   // acknowledged rises again once ready returns, while cfg_ack stays high over one that was.
-  // cfg_ack rises only while cfg_req is high, so an access that the requester abandons in its reset is never
-  // acknowledged in the edges before the reset reaches the front end.
+  // cfg_ack rises only while cfg_req is high and falls at the first edge that samples cfg_req low, so in the edges
+  // before a register port reset reaches the front end an abandoned access is never acknowledged and an earlier
+  // cfg_ack is already low. The next request still waits in request_rise for the core side's acknowledge to fall.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       request <= 1'b0;
@@ -64,7 +65,7 @@ module kura_register_port (
       if (cfg_req && request && acknowledge && !cfg_ack) begin
         cfg_ack <= 1'b1;
         cfg_rdata <= core_read_data;
-      end else if (!cfg_req && !request && !acknowledge) begin
+      end else if (!cfg_req) begin
         cfg_ack <= 1'b0;
       end
     end
