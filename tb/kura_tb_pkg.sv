@@ -442,8 +442,8 @@ package kura_tb_pkg;
     longint cfg_edge_ps = 0;
     longint cfg_period_ps = 0;
 
-    // The requester holds cfg_req low at every edge that samples cfg_rst_n low, so the four-phase rules hold at
-    // every edge, in a register port reset too.
+    // The four-phase rules hold at every edge, in a register port reset too. The bench raises cfg_req in a reset
+    // only from idle, so it never holds cfg_req high over a cfg_ack that the reset lowers.
     task cfg_edge();
       longint edge_ps = vif.now_ps();
       cfg_period_ps = edge_ps - cfg_edge_ps;
@@ -464,8 +464,6 @@ package kura_tb_pkg;
           if (vif.cfg_ack !== 1'b0)
             fail("cfg_ack is not low in register port reset");
         end
-        if (vif.cfg_req !== 1'b0)
-          fail("cfg_req is not low in register port reset");
       end else begin
         cfg_in_reset = 1'b0;
       end
@@ -479,6 +477,8 @@ package kura_tb_pkg;
         fail("cfg_ack rose without a request");
       if (vif.cfg_ack === 1'b0 && cfg_ack_seen && cfg_req_seen)
         fail("cfg_ack fell while cfg_req was high");
+      if (vif.cfg_ack === 1'b1 && vif.cfg_req === 1'b1 && !cfg_req_seen)
+        fail("cfg_ack was already high at the first edge that sampled cfg_req high");
       if (vif.cfg_ack === 1'b1 && !cfg_ack_seen) begin
         if (cfg_edges - cfg_req_rise_edge < CFG_MIN_EDGES)
           fail($sformatf("cfg_ack rose %0d cfg_clk edges after cfg_req, too soon to belong to this access",
@@ -505,20 +505,40 @@ package kura_tb_pkg;
     bit cfg_acked = 1'b0;
     longint cfg_ack_cycle;
 
-    // the requester's own state: its register port reset, and a cfg_ack that it has seen high and not yet low
+    // The requester's own state: its register port reset, and a cfg_ack that it has seen high and not yet low. Its
+    // reset clears what it has seen, so an access counts the cfg_ack it sees only while no reset has come since it
+    // began.
     bit cfg_reset_driven = 1'b1;
     bit cfg_ack_owed = 1'b0;
+    int cfg_requester_resets = 0;
+    longint cfg_release_ps = -1;
+
+    task cfg_requester_reset();
+      vif.cfg_rst_n <= 1'b0;
+      cfg_reset_driven = 1'b1;
+      cfg_requester_resets++;
+      cfg_ack_owed = 1'b0;
+    endtask
+
+    task cfg_requester_release();
+      vif.cfg_rst_n <= 1'b1;
+      cfg_reset_driven = 1'b0;
+      cfg_ack_owed = 1'b0;
+      cfg_release_ps = vif.now_ps();
+    endtask
 
     // Every request is driven just after a cfg_clk edge, so that the monitor and the design sample it at the same
-    // edge. It waits only for the fall of a cfg_ack that the requester has seen and for the end of its own reset.
+    // edge. It waits for the end of its own reset and for the fall of a cfg_ack that it has seen since, and goes out
+    // at once when called at the edge that ends the reset.
     task cfg_wait_to_request();
       int waited = 0;
-      do begin
-        @(posedge vif.cfg_clk);
-        waited++;
-        if (vif.cfg_ack === 1'b0)
-          cfg_ack_owed = 1'b0;
-      end while ((cfg_reset_driven || cfg_ack_owed) && waited < 1000);
+      if (cfg_reset_driven || cfg_ack_owed || vif.now_ps() != cfg_release_ps)
+        do begin
+          @(posedge vif.cfg_clk);
+          waited++;
+          if (vif.cfg_ack === 1'b0)
+            cfg_ack_owed = 1'b0;
+        end while ((cfg_reset_driven || cfg_ack_owed) && waited < 1000);
       if (cfg_ack_owed)
         fail("cfg_ack stayed high after its access");
       cfg_abandon = 1'b0;
@@ -539,6 +559,7 @@ package kura_tb_pkg;
     task cfg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                       output logic [31:0] read_data);
       int waited = 0;
+      int resets = cfg_requester_resets;
       read_data = 'x;
       vif.cfg_req <= 1'b1;
       vif.cfg_write <= write;
@@ -552,7 +573,7 @@ package kura_tb_pkg;
           break;
         end
       end while (vif.cfg_ack !== 1'b1 && !cfg_abandon);
-      if (vif.cfg_ack === 1'b1)
+      if (vif.cfg_ack === 1'b1 && cfg_requester_resets == resets)
         cfg_ack_owed = 1'b1;
       if (!cfg_abandon) begin
         cfg_acked = 1'b1;
@@ -684,13 +705,11 @@ package kura_tb_pkg;
 
     task cfg_reset(int length);
       @(posedge vif.cfg_clk);
-      vif.cfg_rst_n <= 1'b0;
+      cfg_requester_reset();
       vif.cfg_req <= 1'b0;
       cfg_abandon = 1'b1;
-      cfg_reset_driven = 1'b1;
       repeat (length) @(posedge vif.cfg_clk);
-      vif.cfg_rst_n <= 1'b1;
-      cfg_reset_driven = 1'b0;
+      cfg_requester_release();
     endtask
 
     task wait_sweep();
@@ -2464,12 +2483,11 @@ package kura_tb_pkg;
 
     // A CONTROL write of the value that CONTROL holds, whose request is sampled high at cut edges, then a register
     // port reset sampled at exactly the next edge, then an access of the given kind whose request is sampled high
-    // from the first edge after the reset. With cut 0 no access is in progress at the reset. Seen tells whether the
-    // requester saw cfg_ack of the cut write, in which case it waits for the fall before its next request.
+    // from the first edge after the reset, whatever cfg_ack the requester saw before. With cut 0 no access is in
+    // progress at the reset. Seen tells whether cfg_ack of the cut write was high at a cut edge or at the reset edge.
     task one_edge_reset(int cut, int kind, int bin, int row, output bit seen, output logic [31:0] answer);
       logic [31:0] control = {31'b0, model.scrub_enable};
       longint phase_ps;
-      int waited = 0;
 
       while (cfg_busy)
         @(posedge vif.cfg_clk);
@@ -2491,25 +2509,14 @@ package kura_tb_pkg;
       end
 
       // the reset, with cfg_req low at its edge
-      vif.cfg_rst_n <= 1'b0;
+      cfg_requester_reset();
       vif.cfg_req <= 1'b0;
-      cfg_reset_driven = 1'b1;
       @(posedge vif.cfg_clk);
-      vif.cfg_rst_n <= 1'b1;
-      cfg_reset_driven = 1'b0;
+      cfg_requester_release();
       if (vif.cfg_ack === 1'b1)
         seen = 1'b1;
 
       // the next access
-      cfg_ack_owed = seen;
-      while (cfg_ack_owed && waited < 1000) begin
-        @(posedge vif.cfg_clk);
-        waited++;
-        if (vif.cfg_ack === 1'b0)
-          cfg_ack_owed = 1'b0;
-      end
-      if (cfg_ack_owed)
-        fail("cfg_ack of a write cut by a register port reset stayed high");
       cfg_abandon = 1'b0;
       cfg_acked = 1'b0;
       case (kind)
@@ -2521,6 +2528,15 @@ package kura_tb_pkg;
         fail($sformatf("no cfg_ack for the access after a one-edge register port reset (cut %0d, phase %0d ps)", cut,
                        phase_ps));
       cfg_busy = 1'b0;
+    endtask
+
+    // CONTROL read back after a write; the model follows what was read, so that one lost write fails once
+    task control_written(logic [31:0] written, string what);
+      logic [31:0] data;
+      cfg_read(ADDR_CONTROL, data);
+      if (data !== {31'b0, written[0]})
+        fail($sformatf("%s (0x%04h) read 0x%08h, expected 0x%08h", what, ADDR_CONTROL, data, {31'b0, written[0]}));
+      model.scrub_enable = data[0];
     endtask
 
     // Every cut of a CONTROL write from its first edge until its cfg_ack is seen, and no access at all, in each
@@ -2649,6 +2665,7 @@ package kura_tb_pkg;
           begin
             repeat (12) @(posedge vif.cfg_clk);
             cfg_reset(3);
+            cfg_expect(ADDR_ID, ID_WORD, "ID read just after a register port reset");
           end
         join
         lookup_percent = 0;
@@ -2720,12 +2737,14 @@ package kura_tb_pkg;
     task held_access(input bit write, input logic [15:0] address, input logic [31:0] data, input int hold,
                      output longint ack_cycle, output logic [31:0] read_data);
       int waited = 0;
+      int resets;
       while (cfg_busy)
         @(posedge vif.cfg_clk);
       cfg_busy = 1'b1;
       ack_cycle = -1;
       read_data = 'x;
       cfg_wait_to_request();
+      resets = cfg_requester_resets;
       vif.cfg_req <= 1'b1;
       vif.cfg_write <= write;
       vif.cfg_addr <= address;
@@ -2737,7 +2756,7 @@ package kura_tb_pkg;
       if (vif.cfg_ack !== 1'b1) begin
         fail($sformatf("no cfg_ack for the held access to 0x%04h", address));
       end else begin
-        cfg_ack_owed = 1'b1;
+        cfg_ack_owed = cfg_requester_resets == resets;
         ack_cycle = cycle;
         read_data = vif.cfg_rdata;
       end
@@ -2875,8 +2894,65 @@ package kura_tb_pkg;
                performed, dropped);
     endtask
 
+    // A CONTROL write of the other value whose request is first sampled at edge first of a register port reset
+    // sampled low at edges 1 to length, and kept high until its cfg_ack. The write is acknowledged only after the
+    // reset and then takes effect.
+    task request_in_reset(int length, int first, output int ack_edges);
+      logic [31:0] control = {31'b0, ~model.scrub_enable};
+      int waited = 0;
+      bit early = 1'b0;
+
+      while (cfg_busy)
+        @(posedge vif.cfg_clk);
+      cfg_busy = 1'b1;
+      cfg_wait_to_request();
+      cfg_requester_reset();
+      for (int edge_index = 1; edge_index <= length; edge_index++) begin
+        if (edge_index == first) begin
+          vif.cfg_req <= 1'b1;
+          vif.cfg_write <= 1'b1;
+          vif.cfg_addr <= ADDR_CONTROL;
+          vif.cfg_wdata <= control;
+        end
+        @(posedge vif.cfg_clk);
+        if (vif.cfg_ack !== 1'b0 && !early) begin
+          early = 1'b1;
+          fail($sformatf("cfg_ack rose in a register port reset of %0d edges for a request raised at its edge %0d",
+                         length, first));
+        end
+      end
+      cfg_requester_release();
+
+      // the handshake goes on after the reset
+      cfg_abandon = 1'b0;
+      do begin
+        @(posedge vif.cfg_clk);
+        waited++;
+      end while (vif.cfg_ack !== 1'b1 && waited < 1000);
+      if (vif.cfg_ack !== 1'b1)
+        fail($sformatf("no cfg_ack for a request raised in a register port reset of %0d edges at its edge %0d", length,
+                       first));
+      ack_edges = waited;
+      vif.cfg_req <= 1'b0;
+      waited = 0;
+      do begin
+        @(posedge vif.cfg_clk);
+        waited++;
+      end while (vif.cfg_ack !== 1'b0 && waited < 1000);
+      if (vif.cfg_ack !== 1'b0)
+        fail("cfg_ack stayed high after a request raised in a register port reset");
+      vif.cfg_write <= 1'b0;
+      vif.cfg_addr <= 16'($urandom);
+      vif.cfg_wdata <= $urandom;
+      cfg_busy = 1'b0;
+
+      control_written(control, $sformatf("CONTROL written by a request raised at edge %0d of a register port reset of %0d edges",
+                                         first, length));
+    endtask
+
     task run_reset_handshake();
       key_t keys[$];
+      int lengths[4] = '{1, 2, 3, 10};
       int row;
       int before_reset = 0;
       int after_sweep = 0;
@@ -2899,9 +2975,12 @@ package kura_tb_pkg;
         longint started;
         bit answered = 1'b0;
 
+        // Every key hits first, so that a hit sampled while the read crosses sets no bit that the model left out.
         lookup_pool = keys;
         random_key_percent = 0;
         lookup_percent = 100;
+        foreach (keys[index])
+          lookup_script.push_back(keys[index]);
         cycles(30);
         want = model.aging_row(row);
         cfg_read(ADDR_AGING + 16'(2 * row), low);
@@ -2968,6 +3047,10 @@ package kura_tb_pkg;
               begin
                 repeat (6) @(posedge vif.cfg_clk);
                 cfg_reset(1 + trial % 3);
+
+                // the core side may have acknowledged the abandoned read, so the accesses right after the reset
+                // must not take that acknowledge
+                cfg_write_word(ADDR_CONTROL, 32'(trial % 2));
               end
               begin
                 cycles(16 + trial);
@@ -2976,10 +3059,6 @@ package kura_tb_pkg;
             join
           end
         join
-
-        // the core side may have acknowledged the abandoned read, so the accesses right after the reset must not
-        // take that acknowledge
-        cfg_write_word(ADDR_CONTROL, 32'(trial % 2));
         model.scrub_enable = trial % 2;
         cfg_expect(ADDR_CONTROL, 32'(trial % 2), "CONTROL written just after a register port reset");
         wait_quiet();
@@ -3018,25 +3097,19 @@ package kura_tb_pkg;
         cfg_expect(ADDR_CONTROL, control, "CONTROL read just after a register port reset");
       end
 
-      // an access started during a register port reset, whose request is held low until the reset ends
+      // a CONTROL write raised in a register port reset, from each of its edges
       begin
-        longint ack_cycle;
-        longint released;
-        logic [31:0] unused;
-        fork
-          begin
-            cfg_reset(10);
-            released = cycle;
+        int ack_edges;
+        int earliest = 1000;
+        int latest = 0;
+        foreach (lengths[index])
+          for (int first = 1; first <= lengths[index]; first++) begin
+            request_in_reset(lengths[index], first, ack_edges);
+            earliest = ack_edges < earliest ? ack_edges : earliest;
+            latest = ack_edges > latest ? ack_edges : latest;
           end
-          begin
-            repeat (3) @(posedge vif.cfg_clk);
-            held_access(1'b1, ADDR_CONTROL, 32'h0, 2, ack_cycle, unused);
-          end
-        join
-        model.scrub_enable = 0;
-        if (ack_cycle >= 0 && ack_cycle < released)
-          fail("cfg_ack rose for an access started in a register port reset before the reset ended");
-        cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL written by a request held through a register port reset");
+        $display("reset_handshake: writes raised in a register port reset, cfg_ack first seen %0d to %0d edges after it",
+                 earliest, latest);
       end
 
       // a core reset at offsets around the acknowledge of a CONTROL write whose request stays high past the sweep;
@@ -3373,8 +3446,7 @@ package kura_tb_pkg;
       vif.cfg_rst_n = 1'b0;
       cycles(8);
       repeat (SYNC_SLACK + 2) @(posedge vif.cfg_clk);
-      vif.cfg_rst_n <= 1'b1;
-      cfg_reset_driven = 1'b0;
+      cfg_requester_release();
       @(posedge vif.clk);
       vif.rst_n <= 1'b1;
       wait_sweep();
