@@ -443,7 +443,8 @@ package kura_tb_pkg;
     longint cfg_period_ps = 0;
 
     // The four-phase rules hold at every edge, in a register port reset too. The bench raises cfg_req in a reset
-    // only from idle, so it never holds cfg_req high over a cfg_ack that the reset lowers.
+    // only from idle, or keeps it high at the one edge of a one-edge reset, so it never holds cfg_req high over a
+    // cfg_ack that the reset lowers.
     task cfg_edge();
       longint edge_ps = vif.now_ps();
       cfg_period_ps = edge_ps - cfg_edge_ps;
@@ -2481,11 +2482,18 @@ package kura_tb_pkg;
         fail($sformatf("no cfg_clk edge in phase bin %0d", bin));
     endtask
 
-    // A CONTROL write of the value that CONTROL holds, whose request is sampled high at cut edges, then a register
-    // port reset sampled at exactly the next edge, then an access of the given kind whose request is sampled high
-    // from the first edge after the reset, whatever cfg_ack the requester saw before. With cut 0 no access is in
-    // progress at the reset. Seen tells whether cfg_ack of the cut write was high at a cut edge or at the reset edge.
-    task one_edge_reset(int cut, int kind, int bin, int row, output bit seen, output logic [31:0] answer);
+    // where the cut write's cfg_ack was first sampled high
+    localparam int ACK_NONE = 0;
+    localparam int ACK_CUT = 1;
+    localparam int ACK_RESET = 2;
+    localparam int ACK_AFTER = 3;
+
+    // A CONTROL write of the value that CONTROL holds, whose request is sampled high at cut edges or until its cfg_ack
+    // is seen, then a register port reset sampled at exactly the next edge, then an access of the given kind raised
+    // just after the reset edge, whatever cfg_ack the requester saw before. With cut 0 no access is in progress at the
+    // reset. With held, a write whose cfg_ack was not seen keeps cfg_req high at the reset edge and the next request
+    // is raised one edge later, as from a requester flop with a synchronous reset from the same pin.
+    task one_edge_reset(int cut, bit held, int kind, int bin, int row, output int ack_at, output logic [31:0] answer);
       logic [31:0] control = {31'b0, model.scrub_enable};
       longint phase_ps;
 
@@ -2494,7 +2502,7 @@ package kura_tb_pkg;
       cfg_busy = 1'b1;
       cfg_wait_to_request();
       wait_cfg_phase(bin, phase_ps);
-      seen = 1'b0;
+      ack_at = ACK_NONE;
 
       // the write to be cut
       if (cut > 0) begin
@@ -2502,19 +2510,27 @@ package kura_tb_pkg;
         vif.cfg_write <= 1'b1;
         vif.cfg_addr <= ADDR_CONTROL;
         vif.cfg_wdata <= control;
-        for (int edge_index = 0; edge_index < cut && !seen; edge_index++) begin
+        for (int edge_index = 0; edge_index < cut && ack_at == ACK_NONE; edge_index++) begin
           @(posedge vif.cfg_clk);
-          seen = vif.cfg_ack === 1'b1;
+          if (vif.cfg_ack === 1'b1)
+            ack_at = ACK_CUT;
         end
       end
 
-      // the reset, with cfg_req low at its edge
+      // the reset
       cfg_requester_reset();
-      vif.cfg_req <= 1'b0;
+      if (!held || ack_at != ACK_NONE)
+        vif.cfg_req <= 1'b0;
       @(posedge vif.cfg_clk);
+      if (ack_at == ACK_NONE && vif.cfg_ack === 1'b1)
+        ack_at = ACK_RESET;
+      vif.cfg_req <= 1'b0;
       cfg_requester_release();
-      if (vif.cfg_ack === 1'b1)
-        seen = 1'b1;
+      if (held) begin
+        @(posedge vif.cfg_clk);
+        if (ack_at == ACK_NONE && cut > 0 && vif.cfg_ack === 1'b1)
+          ack_at = ACK_AFTER;
+      end
 
       // the next access
       cfg_abandon = 1'b0;
@@ -2539,15 +2555,30 @@ package kura_tb_pkg;
       model.scrub_enable = data[0];
     endtask
 
-    // Every cut of a CONTROL write from its first edge until its cfg_ack is seen, and no access at all, in each
-    // phase bin, each followed by an ID read, a CONTROL write or an AGING_LOW read of a row that hits have set.
+    // cases of the cut write at a one-edge reset
+    localparam int CASE_IDLE = 0;
+    localparam int CASE_BEFORE_ACK = 1;
+    localparam int CASE_ACK_LAST_EDGE = 2;
+    localparam int CASE_ACK_DONE = 3;
+    localparam int CASE_HELD_ACK_LAST_EDGE = 4;
+    localparam int CASE_HELD_ACK_AT_RESET = 5;
+    localparam int CASES = 6;
+
+    // Every cut of a CONTROL write from its first edge until its cfg_ack is seen, and no access at all, in each phase
+    // bin, with cfg_req low at the reset edge and again with cfg_req held high there. Each is followed by an ID read
+    // and a CONTROL write, by a CONTROL write alone, or by an AGING_LOW read of a row that hits have set.
     task run_one_edge_resets();
       key_t keys[$];
       int row = $urandom_range(31);
       int buckets[$];
-      int before_ack = 0;
-      int after_ack = 0;
+      int hits[CASES][3];
       string kind_name[3] = '{"ID read", "CONTROL write", "AGING_LOW read"};
+      string case_name[CASES] = '{"no access at the reset",
+                                  "write cut before its cfg_ack",
+                                  "cfg_ack rose at the last edge before the reset, cfg_req low at the reset",
+                                  "reset after a completed handshake",
+                                  "cfg_ack rose at the last edge before the reset, cfg_req high at the reset",
+                                  "cfg_ack rose at the reset edge, cfg_req high at the reset"};
 
       for (int bucket_low = 0; bucket_low < 16; bucket_low++)
         buckets.push_back(bucket_low);
@@ -2558,53 +2589,70 @@ package kura_tb_pkg;
       wait_quiet();
       check_aging_row(row);
 
+      foreach (hits[index, kind])
+        hits[index][kind] = 0;
       for (int bin = 0; bin < PHASE_BINS; bin++)
         for (int kind = 0; kind < 3; kind++)
-          for (int cut = 0; cut < 20; cut++) begin
-            bit seen;
-            logic [31:0] answer;
-            logic [31:0] want;
-            logic [31:0] control = {31'b0, model.scrub_enable};
-            string where = $sformatf("%s after a one-edge register port reset (cut %0d, bin %0d)", kind_name[kind],
-                                     cut, bin);
+          for (int held = 0; held < 2; held++)
+            for (int cut = held; cut < 20; cut++) begin
+              int ack_at;
+              int case_index;
+              logic [31:0] answer;
+              logic [31:0] want;
+              logic [31:0] control = {31'b0, model.scrub_enable};
+              string level = held ? "high" : "low";
+              string where;
 
-            if (kind == NEXT_AGING) begin
-              lookup_all(keys);
-              cycles(4);
+              if (kind == NEXT_AGING) begin
+                lookup_all(keys);
+                cycles(4);
+              end
+              one_edge_reset(cut, held, kind, bin, row, ack_at, answer);
+              case (ack_at)
+                ACK_CUT: case_index = CASE_ACK_DONE;
+                ACK_RESET: case_index = held ? CASE_HELD_ACK_LAST_EDGE : CASE_ACK_LAST_EDGE;
+                ACK_AFTER: case_index = CASE_HELD_ACK_AT_RESET;
+                default: case_index = cut == 0 ? CASE_IDLE : CASE_BEFORE_ACK;
+              endcase
+              hits[case_index][kind]++;
+              where = $sformatf("%s after a one-edge register port reset (cut %0d, cfg_req %s at it, bin %0d, %s)",
+                                kind_name[kind], cut, level, bin, case_name[case_index]);
+
+              case (kind)
+                NEXT_ID: begin
+                  if (answer !== ID_WORD)
+                    fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, answer, ID_WORD));
+                  cfg_write_word(ADDR_CONTROL, ~control);
+                  control_written(~control, $sformatf("CONTROL written after the %s", where));
+                end
+                NEXT_CONTROL:
+                  control_written(~control, $sformatf("CONTROL written by the %s", where));
+                default: begin
+                  want = model.aging_read_low(row);
+                  if (answer !== want)
+                    fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, answer, want));
+                  cfg_expect(ADDR_AGING + 16'(2 * row + 1), model.aging_high,
+                             $sformatf("AGING_HIGH after the %s", where));
+                  cfg_expect(ADDR_AGING + 16'(2 * row), 32'h0, $sformatf("aging row read again after the %s", where));
+                  void'(model.aging_read_low(row));
+                  cfg_expect(ADDR_CONTROL, control, $sformatf("CONTROL after the %s", where));
+                end
+              endcase
+
+              if (ack_at == ACK_CUT)
+                break;
+              if (cut == 19)
+                fail($sformatf("cfg_ack of the CONTROL write never came before a one-edge reset in bin %0d", bin));
             end
-            one_edge_reset(cut, kind, bin, row, seen, answer);
-            case (kind)
-              NEXT_ID: begin
-                if (answer !== ID_WORD)
-                  fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, answer, ID_WORD));
-                cfg_expect(ADDR_CONTROL, control, $sformatf("CONTROL after the %s", where));
-              end
-              NEXT_CONTROL: begin
-                model.scrub_enable = ~control[0];
-                cfg_expect(ADDR_CONTROL, ~control & 32'h1, $sformatf("CONTROL written by the %s", where));
-              end
-              default: begin
-                want = model.aging_read_low(row);
-                if (answer !== want)
-                  fail($sformatf("%s returned 0x%08h, expected 0x%08h", where, answer, want));
-                cfg_expect(ADDR_AGING + 16'(2 * row + 1), model.aging_high,
-                           $sformatf("AGING_HIGH after the %s", where));
-                cfg_expect(ADDR_AGING + 16'(2 * row), 32'h0, $sformatf("aging row read again after the %s", where));
-                void'(model.aging_read_low(row));
-                cfg_expect(ADDR_CONTROL, control, $sformatf("CONTROL after the %s", where));
-              end
-            endcase
-            if (cut > 0 && seen)
-              after_ack++;
-            else if (cut > 0)
-              before_ack++;
-            if (seen)
-              break;
-            if (cut == 19)
-              fail($sformatf("cfg_ack of the CONTROL write never came before a one-edge reset in bin %0d", bin));
-          end
-      $display("reset_cfg: one-edge resets, %0d cut a write before its cfg_ack was seen and %0d after", before_ack,
-               after_ack);
+
+      $display("reset_cfg: one-edge resets by case, then an ID read, a CONTROL write or an AGING_LOW read");
+      for (int index = 0; index < CASES; index++)
+        $display("  %3d %3d %3d  %s", hits[index][NEXT_ID], hits[index][NEXT_CONTROL], hits[index][NEXT_AGING],
+                 case_name[index]);
+      for (int index = CASE_BEFORE_ACK; index < CASES; index++)
+        for (int kind = 0; kind < 3; kind++)
+          if (hits[index][kind] == 0)
+            fail($sformatf("one-edge resets: %s was never hit with a next %s", case_name[index], kind_name[kind]));
     endtask
 
     task run_reset_cfg();
