@@ -81,8 +81,9 @@ Checks
    * - ``cfg_ack``, ``cfg_rdata``
      - Four-phase rules at every ``cfg_clk`` edge, in a register port reset too: no rise without a request, no fall
        while the request is high, read data stable while the acknowledge is high. A rise fewer than three ``cfg_clk``
-       edges after the request rose is the acknowledge of an earlier access and fails. Low from the fourth edge of a
-       register port reset, because the reset reaches the front end two edges after the pin. No rise from 30 core
+       edges after the request rose is the acknowledge of an earlier access and fails, and so does an acknowledge
+       that is already high at the first edge that samples a new request. Low from the fourth edge of a register
+       port reset, because the reset reaches the front end two edges after the pin. No rise from 30 core
        cycles after ``rst_n`` falls until 512 cycles after it rises, because an access made during a core reset or the
        sweep is acknowledged only after the sweep. The 30 cycles leave room for an acknowledge that was already
        crossing when the reset began.
@@ -162,16 +163,11 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        an empty table.
      - R7
    * - ``reset_cfg``
-     - ``cfg_rst_n`` alone three times during lookups, finds and a register read, once while an ``AGING_LOW`` read
+     - Register port resets of one edge around a ``CONTROL`` write, 180 in all (see Register port resets of one edge).
+       Then ``cfg_rst_n`` alone three times during lookups, finds and a register read, once while an ``AGING_LOW`` read
        waits behind the clear of the one before, and once while idle, each followed by an access whose request is
-       sampled high from the second edge after it. Registers, log and counters keep their values, and the abandoned read clears nothing. Before these,
-       register port resets of one edge: a ``CONTROL`` write of the value that ``CONTROL`` holds is cut at every edge
-       of its handshake until its ``cfg_ack`` is seen, and once no access is in progress, in four bins of the phase
-       from the first edge of the write to the next core edge. Each reset is followed by an access whose request is
-       sampled high from the first edge after the reset: an ``ID`` read, which must return the ID with its own
-       acknowledge, a ``CONTROL`` write of the other value, which must take effect, or an ``AGING_LOW`` read of a row
-       that lookup hits have set, which must return the bits once and leave the row cleared. Of the 72 cuts, 60 fall
-       before the ``cfg_ack`` of the write is seen.
+       sampled high from the first edge after it. Registers, log and counters keep their values, and the abandoned
+       read clears nothing.
      -
    * - ``registers``
      - Every register, writes to every read-only and to ten unmapped addresses, ``CONTROL`` and the scrub walk, and
@@ -183,21 +179,22 @@ Each run is one ``+test=NAME`` entry. ``+seed=N`` changes the random stream and 
        write-back. The status, the log and the counters must fit a repeated probe, and after a delete the key is gone.
      - R13
    * - ``reset_handshake``
-     - Eight keys in one aging row are hit in every cycle, so the clear of a first ``AGING_LOW`` read waits and a
-       second read of the row waits behind it. ``cfg_rst_n`` pulses 1, 3, 40 and 60 ``cfg_clk`` edges into the second
-       read (up to about 300 core cycles), and a ``CONTROL`` write and reads of ``CONTROL`` and ``ID`` follow from the
-       first edge after the reset while the hits go on. The write must take effect and the reads return current
-       data, and after the hits stop the row still holds every hit since the first read. Then 40 resets of 1 to 3 edges
-       with the hits stopping from about 18 cycles before to 22 cycles after the reset begins, so that the second read
-       takes its row near the fall of its request, each followed at once by a ``CONTROL`` write and read. Then 25
-       reads whose request falls within two core cycles either side of the edge that is to read their row, in five
-       phase bins (see Request falling as the row is read). Then 16
-       ``ID`` reads cut by a reset of 1 or 2 edges at every edge of their handshake, each followed by a ``CONTROL``
-       read. Then a ``CONTROL`` write started during a register port reset, whose request is held low until the reset
-       ends, and 12 core resets at 0 to 33 cycles after the rise of a ``CONTROL`` write whose request stays high for
-       150 edges after ``cfg_ack``. A write acknowledged before the sweep ended must not be performed again
-       (``CONTROL`` reads its reset value), and one acknowledged after it must have been performed once. Last, a write
-       from the first cycle after a core reset.
+     - Eight keys in one aging row are hit in every cycle, each at least once before a first ``AGING_LOW`` read, so
+       the clear of that read waits and a second read of the row waits behind it. ``cfg_rst_n`` pulses 1, 3, 40 and
+       60 ``cfg_clk`` edges into the second read (up to about 300 core cycles), and a ``CONTROL`` write and reads of
+       ``CONTROL`` and ``ID`` follow from the first edge after the reset while the hits go on. The write must take
+       effect and the reads return current data, and after the hits stop the row still holds every hit since the first
+       read. Then 40 resets of 1 to 3 edges with the hits stopping from about 18 cycles before to 22 cycles after the
+       reset begins, so that the second read takes its row near the fall of its request, each followed from the first
+       edge after the reset by a ``CONTROL`` write and read. Then 25 reads whose request falls within two core cycles
+       either side of the edge that is to read their row, in five phase bins (see Request falling as the row is read).
+       Then 16 ``ID`` reads cut by a reset of 1 or 2 edges at every edge of their handshake, each followed by a
+       ``CONTROL`` read. Then a ``CONTROL`` write whose request is first sampled at each edge of register port resets
+       of 1, 2, 3 and 10 edges and stays high until its ``cfg_ack``. The acknowledge must not rise before the reset
+       ends, and the write must take effect. Then 12 core resets at 0 to 33 cycles after the rise of a ``CONTROL``
+       write whose request stays high for 150 edges after ``cfg_ack``. A write acknowledged before the sweep ended
+       must not be performed again (``CONTROL`` reads its reset value), and one acknowledged after it must have been
+       performed once. Last, a write from the first cycle after a core reset.
      - R17
    * - ``stale_copy``
      - A key in slot 1 of its way 0 bucket, with slot 0 free, takes a double upset (a key bit and a result bit), and
@@ -254,6 +251,52 @@ These reads are dropped, and the row and ``AGING_HIGH`` keep their values. Betwe
 cut one only six of the eight keys are hit, so the first read's clear takes the bits of the other two. A read of
 ``AGING_HIGH`` and two reads of the row follow, and each must match the model, so every bit is returned by exactly one
 read. A change of the 13-cycle figure shows as a failure at offset -1 or 0, never as a silent pass.
+
+Register port resets of one edge
+--------------------------------
+
+``reset_cfg`` starts with register port resets that are sampled low at exactly one ``cfg_clk`` edge. Before each
+reset, a ``CONTROL`` write of the value that ``CONTROL`` holds is sampled high at a number of edges (the cut), or no
+access is in progress. The cut grows by one edge from reset to reset until the requester sees the write's ``cfg_ack``
+before the reset, so each series meets the reset before the acknowledge, at the edge where the acknowledge rises and
+after a completed handshake. Each series starts at an edge in one of four bins of the phase from the first edge of the
+write to the next core edge.
+
+Every series is run twice. In the first, ``cfg_req`` is low at the reset edge and the next request is raised right
+after it, so that the first edge after the reset samples it. In the second, a write whose ``cfg_ack`` has not been seen
+keeps ``cfg_req`` high at the reset edge and the next request is raised one edge later, as from a requester flop with a
+synchronous reset from ``cfg_rst_n``. Neither waits for a ``cfg_ack`` that was high before or at the reset.
+
+The next access is an ``ID`` read followed by a ``CONTROL`` write of the other value, a ``CONTROL`` write of the other
+value alone, or an ``AGING_LOW`` read of a row that lookup hits have set. The ``ID`` read must return 0x4B454D54, each
+write must read back, and the ``AGING_LOW`` read must return the row's bits once and leave it cleared. The run prints
+how many resets met each case below for each of the three next accesses, and fails when a case other than the first is
+never met with one of them. The counts do not change with the seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case at the reset edge
+     - ``cfg_req`` at the reset edge
+     - Resets for each next access
+   * - No access in progress
+     - low
+     - 4
+   * - Write cut before its ``cfg_ack`` rose
+     - low or high
+     - 36
+   * - ``cfg_ack`` rose at the last edge before the reset, unseen by the requester
+     - low
+     - 4
+   * - ``cfg_ack`` seen at the last edge before the reset, so the handshake was complete
+     - low
+     - 8
+   * - ``cfg_ack`` rose at the last edge before the reset, unseen by the requester
+     - high
+     - 4
+   * - ``cfg_ack`` rose at the reset edge
+     - high
+     - 4
 
 Upsets during a chain
 ---------------------
@@ -331,8 +374,12 @@ The bench takes these points as follows.
   ``cfg_ack`` rose for it, because whether the core side had found the request still high cannot be seen at the
   ports. Only the case of section Request falling as the row is read, which aims at exact core edges, requires one
   outcome.
-* The requester waits for ``cfg_ack`` to fall before its next request only when it has seen ``cfg_ack`` rise, also
-  when a register port reset cut its access. It does not wait for a ``cfg_ack`` that it has not seen.
+* After a register port reset the requester may raise ``cfg_req`` for the next access in the cycle after the last
+  edge that samples ``cfg_rst_n`` low, with no condition on ``cfg_ack`` (interface document, section Resets at the
+  ports). The bench's requester raises it there whatever ``cfg_ack`` it saw before or at the reset, because its reset
+  clears what it had seen. In ``reset_handshake`` it also raises ``cfg_req`` during a reset, and in ``reset_cfg`` it
+  keeps ``cfg_req`` high at the edge of a one-edge reset, as a requester does whose flops reset synchronously from
+  ``cfg_rst_n``.
 
 Mutants and coverage
 --------------------
