@@ -794,9 +794,8 @@ one edge later than the pin suggests.
        not repeated. One that the core side had performed but whose acknowledge had not reached ``cfg_ack`` is
        performed again after the sweep, which leaves the registers as the requester wrote them
    * - Register access during a register port reset
-     - Abandoned. The requester holds ``cfg_req`` low at every ``cfg_clk`` edge that samples ``cfg_rst_n`` low, and may
-       raise it for the next access in the cycle after the last of them. A write that the core domain had performed
-       stands, an AGING_LOW read that it had not acknowledged clears nothing, and the next access is performed once
-       and answered by its own acknowledge
+     - Abandoned. The requester may raise ``cfg_req`` for the next access in the cycle after the last ``cfg_clk`` edge
+       that samples ``cfg_rst_n`` low. A write that the core domain had performed stands, an AGING_LOW read that it had
+       not acknowledged clears nothing, and the next access is performed once and answered by its own acknowledge
    * - Lookups and updates during a register port reset
      - Unchanged

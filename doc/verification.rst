@@ -375,7 +375,7 @@ The bench takes these points as follows.
   ports. Only the case of section Request falling as the row is read, which aims at exact core edges, requires one
   outcome.
 * After a register port reset the requester may raise ``cfg_req`` for the next access in the cycle after the last
-  edge that samples ``cfg_rst_n`` low, with no condition on ``cfg_ack`` (interface document, section Resets at the
+  edge that samples ``cfg_rst_n`` low, with no condition on ``cfg_ack`` (Kura-EMT interface, section Resets at the
   ports). The bench's requester raises it there whatever ``cfg_ack`` it saw before or at the reset, because its reset
   clears what it had seen. In ``reset_handshake`` it also raises ``cfg_req`` during a reset, and in ``reset_cfg`` it
   keeps ``cfg_req`` high at the edge of a one-edge reset, as a requester does whose flops reset synchronously from

@@ -21,10 +21,11 @@ last top routed to GDS is run top-P (flow at 55e4b4a), which meets setup in ever
 transition on four pins and one port register's skew. Its figures below, and the rows of `signoff/pending`, are still
 top-P's, and each pending row now names one failing item, so that any other item that fails fails the run.
 
-The register port was changed at 2790278 (design review R17): a register port reset of one `cfg_clk` edge let the front
-end acknowledge an abandoned access and pass a request raised in the first cycle after the reset twice. The bench now
-applies the four-phase rules at every edge and has 72 one-edge reset cases, which fail on the old register port and pass
-on the new one (`runs/register_port_reset.rst`). The top was laid out again with the change (run top-X, RTL at 2790278,
+The register port was changed at 2790278 and again at d5f60fc (design review R17): a register port reset of one
+`cfg_clk` edge let the front end acknowledge an abandoned access and pass a request raised in the first cycle after
+the reset twice, and a `cfg_ack` that was high at the reset edge still answered the next access. The bench applies the
+four-phase rules at every edge and has 180 one-edge reset cases, which fail on the register port before d5f60fc and
+pass on it (`runs/register_port_reset.rst`). The top was laid out again with the change (run top-X, RTL at 2790278,
 flow as at 2920a94): it reached the end of global route with setup +5.0 ps at SS, hold +9.8 ps at FF and no overflow, 2
 hours 34 minutes after its synthesis began. The global route stage (64 minutes) and the clock balance (66 minutes) route
 the whole top globally and run on one thread, so they took as long as on the slower earlier machine, while the bank took
@@ -53,8 +54,8 @@ top-W2, which also put two register files on shared stages, gained nothing and m
 - RTL freeze is declared at commit 5d0f597, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
   reason from a report, a review row or a failing test, and is recorded as an engineering change. `rtl/` has changed
-  once since, at 2790278 (the register port's one-edge reset, with the failing cases of `+test=reset_cfg` as the
-  reason, `runs/register_port_reset.rst`).
+  twice since, at 2790278 and d5f60fc (the register port's one-edge reset, with the failing cases of
+  `+test=reset_cfg` as the reason, `runs/register_port_reset.rst`).
 - `kura_bank` passes every check of its whole sign-off run (run bank-L, flow at 2c60336, rebuilt from an empty build
   folder on a replaced machine), and the run with `--record` wrote its row of `runs/signoff.csv`. Its hold was closed
   by a scripted engineering change stage on the routed database (`6_3_eco`) and a threshold voltage swap stage
