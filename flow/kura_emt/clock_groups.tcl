@@ -21,6 +21,9 @@ proc clock_group_init {block} {
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set clock_group_bounds [list $west $east [expr {([$die yMin] + [$die yMax]) / 2}] [$core xMin] [$core dx]]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::clock_south_edges [expr {[info exists ::south_column_edges]
+    ? [lmap edge $::south_column_edges {expr {round($edge * $dbu)}}] : {}}]
 }
 
 proc clock_group {x y} {
@@ -32,6 +35,15 @@ proc clock_group {x y} {
   }
   if {$x > $bank_east} {
     return east_$half
+  }
+  if {$half eq "south" && [llength $::clock_south_edges] > 0} {
+    set column 0
+    foreach edge $::clock_south_edges {
+      if {$x >= $edge} {
+        incr column
+      }
+    }
+    return south_$column
   }
   return ${half}_[expr {min(3, int(4.0 * ($x - $core_x) / $core_dx))}]
 }

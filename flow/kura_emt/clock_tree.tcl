@@ -144,11 +144,11 @@ proc add_net {name} {
 }
 
 # Each branch ends in a net of its own, which keeps its loads when the stages in front of it are built again.
-proc build_branch {name positions} {
+proc build_branch {name positions {start ""}} {
   global hub_net clock_stage_buffer
   set tap [odb::dbNet_create $::block clock_${name}_tap]
   $tap setSigType CLOCK
-  set net $hub_net
+  set net [expr {$start eq "" ? $hub_net : $start}]
   set index 0
   foreach position $positions {
     set buffer [add_buffer clock_${name}_$index $clock_stage_buffer $net $position]
@@ -258,10 +258,29 @@ puts [format "clock hub at (%.1f, %.1f) um, %d trunk stages, %d stages on every 
 
 set branch_stages [dict create]
 set tap_nets {}
+set shared_gates [dict create]
 # A gated register sits a gate and a second tree below its branch, so the branches of the gates start two stages
 # short. A bank's own tree is about half of the top's insertion delay, so its branch takes the shortest path with
 # stages half as long again as the others, and sets the arrival that every other branch is brought to.
-dict for {name path} $paths {
+# With clock_shared_gates, a group's free registers hang from the stages of its gates branch and keep only a last
+# stage of their own beside the gates' last one, so that the derate between free and gated registers of one group
+# falls on one stage and the chains in front of the taps instead of on two whole branches. The gates are built first.
+set order [concat [lsearch -all -inline [dict keys $paths] *_gates] [lsearch -all -inline -not [dict keys $paths] *_gates]]
+foreach name $order {
+  set path [dict get $paths $name]
+  set gates ${name}_gates
+  if {[info exists clock_shared_gates] && $clock_shared_gates && [dict get $branch_kind $name] eq "group"
+      && [dict exists $branch_stages $gates]} {
+    set last [$block findInst clock_${gates}_[expr {[dict get $branch_stages $gates] - 1}]]
+    set tap [build_branch $name [list [center $last]] [[$last findITerm A] getNet]]
+    foreach term [dict get $branch_sinks $name] {
+      $term connect $tap
+    }
+    dict set branch_stages $name 1
+    dict set shared_gates $gates $name
+    lappend tap_nets [$tap getName]
+    continue
+  }
   if {[string match bank_* $name]} {
     set count [expr {max(2, int(ceil([path_length $path] / (1.5 * $stage_step))) + 1)}]
   } elseif {[string match *_gates $name]} {
@@ -489,7 +508,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     dict set first $name [list $slow $fast]
     set stage_slow [expr {([get_property [get_pins clock_${name}_[expr {$current - 1}]/Y] arrival_max_rise] - $hub_slow) / $current}]
-    if {$round == 1 && $slow - $target_slow > $stage_slow / 2 && $current > 2} {
+    if {$round == 1 && $slow - $target_slow > $stage_slow / 2 && $current > 2 && ![dict exists $shared_gates $name]} {
       set fewer [expr {max(2, $current - int(ceil(($slow - $target_slow) / $stage_slow)))}]
       rebuild_branch $name [stage_positions [dict get $paths $name] $fewer]
       dict set branch_stages $name $fewer

@@ -98,6 +98,13 @@ set clock_wire_length 50
 set clock_hub_buffer BUFx16f_ASAP7_75t_SL
 set clock_stage_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_vt SL
+# The south strip's first column ends east of the update queue's register files, not at a quarter of the core, so
+# that the engine and the bank write and answer registers beside it (x 100 to 164 um) share one group. Each free
+# branch hangs from its gates branch's stages (flow/kura_emt/clock_tree.tcl). In run top-X the engine's corner
+# took 611 hold buffers between four branches that shared only the trunk and the hub, and its detailed route
+# stalled there at about 1,000 violations.
+set south_column_edges {166.0 274.32 410.4}
+set clock_shared_gates 1
 # Stages of 70 um left clock stage nets of up to 104 um (clock_bank_20_0 in run top-P), whose extracted transition
 # reached 127 ps at SS against the 60 ps that the specification allows on clocks; 60 um and the rule below keep
 # the longest under 90 um.
