@@ -21,7 +21,7 @@ Fix
 
 ``cfg_ack`` now rises only while ``cfg_req`` is high, and a request is passed only once ``cfg_req`` has been sampled high
 at three edges in a row (``request_seen``). The request still falls at the first edge that samples ``cfg_req`` low. The
-requester holds ``cfg_req`` low at the edges that sample ``cfg_rst_n`` low, as the interface now states, so nothing is
+requester holds ``cfg_req`` low at the edges that sample ``cfg_rst_n`` low, as the interface then stated, so nothing is
 acknowledged in the two late edges, and a request raised as the reset ends reaches its third sample only after the
 reset has acted. Every register access takes two ``cfg_clk`` cycles more. The synchronizer's first stage still feeds
 only its second, as the crossing check asks.
@@ -64,6 +64,54 @@ Not shown
   catches a write that is lost or one that lands after the next access.
 * The front end's wait for the synchronized acknowledge still cannot be shown at the ports: a copy of the RTL without
   it passed all twelve runs.
+
+A cfg_ack that is high at the reset edge
+---------------------------------------
+
+The change at 2790278 stopped ``cfg_ack`` from rising in the two edges before the reset reaches the front end, but
+not a ``cfg_ack`` that was already high at the reset edge from staying high. It fell only once ``cfg_req``, the
+internal request and the synchronized acknowledge were all low, which takes longer than the reset's two edges. The
+next access raised in the cycle after a one-edge reset then took it as its own acknowledge: when ``cfg_ack`` rose at
+the last edge before the reset, when the reset followed a completed handshake, and when ``cfg_req`` was still high at
+the reset edge, as from a requester flop with a synchronous reset from ``cfg_rst_n``. An ``ID`` read returned
+0x00000001 or 0x00000000, and a ``CONTROL`` write was acknowledged and never performed. The interface had asked the
+requester to hold ``cfg_req`` low at every edge that samples ``cfg_rst_n`` low, which such a requester cannot do.
+
+Since d5f60fc ``cfg_ack`` falls at the first edge that samples ``cfg_req`` low. The edge before a new request is
+first sampled samples ``cfg_req`` low, so ``cfg_ack`` is low when the next access starts, and a new request still
+waits in the front end until the synchronized acknowledge of the last one has fallen. The requester rule was removed
+from the interface (4821a03).
+
+The bench's requester now clears what it has seen at its own reset and raises the next request from the first edge
+after the reset, whatever ``cfg_ack`` it saw before or at the reset (42ece27). Every one-edge series runs with
+``cfg_req`` low at the reset edge and again with it held high there (6cd1a3e), 180 resets in all, and the monitor
+fails on a ``cfg_ack`` that is already high at the first edge that samples a new request. ``reset_handshake`` again
+raises a ``CONTROL`` write inside register port resets of 1, 2, 3 and 10 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register port
+     - Bench of 517785d
+   * - 2790278 (before)
+     - ``reset_cfg`` fails (stopped at 20 errors in its first phase bin): "ID read after a one-edge register port
+       reset (cut 6, cfg_req low at it, bin 0, cfg_ack rose at the last edge before the reset, cfg_req low at the
+       reset) returned 0x00000001, expected 0x4b454d54", "CONTROL written by the CONTROL write ... (cut 7, reset after
+       a completed handshake) (0x0002) read 0x00000000, expected 0x00000001", "cfg_ack was already high at the first
+       edge that sampled cfg_req high". With the error limit raised in a scratch copy of the bench, all 60 resets
+       with ``cfg_ack`` high at or before the reset edge failed and no other. ``reset_core`` fails with 15 errors in
+       its short-reset reads
+   * - d5f60fc (after)
+     - all twelve runs pass; ``reset_cfg`` and ``reset_core`` also on seeds 1 to 13. Sign-off lock, design, bench,
+       coverage and mutants on 068d286 (CI): PASS, lines 99.6%, branches 99.1%, mutants 93.3%, control mutants 85.0%
+
+The restored ``reset_handshake`` case passes on both, since neither front end acknowledges inside a reset. A scratch
+copy of the RTL without the front end's reset made it fail ("cfg_ack rose in a register port reset of 10 edges for a
+request raised at its edge 1"). While the bench was changed, a race in ``reset_handshake`` came to light: its first
+``AGING_LOW`` read took its expected value after 30 cycles of random hits, and a key hit only while the read was
+crossing set a bit that the model did not have (seeds 4 and 13 failed on the earlier bench). Each key is now hit once
+before the read. A different failure of the earlier bench on seed 8 (``AGING_HIGH`` after a read cut at offset 1 read
+0x01010100, expected 0x01010101) did not come back with the new bench, and its cause was not traced.
 
 The top laid out again (run top-X)
 ----------------------------------
