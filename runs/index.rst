@@ -741,3 +741,57 @@ figure.
      - -
      - -
      - Register port reset of one edge
+   * - top-Z
+     - kura_emt
+     - RTL at d5f60fc, flow 068d286 (floorplan to placement by make at d5f60fc's flow, which they share; scan and
+       clock tree stages by hand with make's commands, then make); bank-P's views
+     - whole sign-off run ``SIGNOFF FAIL``, 26 checks passed: setup -0.5 ps at SS on one endpoint, one clock pin at
+       61.1 ps at TT, three pins over 120 ps; detailed route 42 violations after its first part and 0 after its second
+     - -0.5 (sign-off)
+     - -0.5
+     - +7.9 (FF, sign-off)
+     - 0
+     - 0 (router); DRC clean
+     - 45,136
+     - 6,278.4 (cells)
+     - Register port reset of one edge
+   * - top-Z2
+     - kura_emt
+     - 068d286 with ``-routability_driven`` in the global placement after the fences (not merged), from top-Z's
+       power grid, 6 threads
+     - clock tree repair; engine band box 387 cells, 78.7%, 28.5 pins per um2 (top-Z 434, 83.3%, 31.6), 132 hold
+       buffers in the band (78)
+     - -1.9 (clock tree)
+     - -3.5
+     - +4.2 (FF, clock tree)
+     - -
+     - -
+     - 41,786
+     - 5,882.4 (cells)
+     - Register port reset of one edge
+   * - top-Z3
+     - kura_emt
+     - top-Z2 with ``-routability_driven`` in the fenced placement too (not merged), from top-Z's synthesis, 6 threads
+     - clock tree repair; engine band box 26.0 pins per um2, 14 hold buffers in the band, but ``u_east.probe_answer``
+       spread over the east strip's height and its paths to ``u_engine.answer`` missed setup
+     - -13.0 (clock tree)
+     - -82.4
+     - +4.7 (FF, clock tree)
+     - -
+     - -
+     - 41,321
+     - 5,830.0 (cells)
+     - Register port reset of one edge
+   * - top-Z4
+     - kura_emt
+     - top-Z2 at 8 threads (not merged), from top-Z's power grid
+     - clock tree repair with top-Z2's figures; the clock balance stopped with GRT-0116 (global routing finished with
+       congestion)
+     - -1.9 (clock tree)
+     - -3.5
+     - +4.2 (FF, clock tree)
+     - -
+     - -
+     - 41,786
+     - 5,882.4 (cells)
+     - Register port reset of one edge

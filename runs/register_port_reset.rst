@@ -301,3 +301,111 @@ stages, as top-W did for every group (buffers between free and gated registers 8
 
 The top's sign-off run, its own checks and its Revision B did not run on top-X, so the top's figures and pending rows
 stay run top-P's.
+The engine's corner on shared clock stages (run top-Z)
+------------------------------------------------------
+
+The top was built again with the register port of d5f60fc. Its floorplan, power grid and placement were run by make
+(flow as at d5f60fc, 8 threads). Two changes to the clock tree followed, traced from top-X's band (068d286,
+``flow/kura_emt/clock_tree.tcl`` and ``flow/kura_emt/clock_groups.tcl``, set in the top's settings):
+
+* ``clock_shared_gates``: each group's free registers hang from the stages of the same group's gates branch. The free
+  branch keeps one last stage of its own, placed beside the gates' last stage and driven from the same net, and the
+  balance's chain in front of its tap makes up the clock gate and the gated tree. The derate between a group's free
+  and gated registers then falls on that stage and the two chains, not on two branches that share only the trunk and
+  the hub. Trial top-W had built the same tree.
+* ``south_column_edges``: the south strip's first column ends at x = 166 um, east of the update queue's register
+  files, instead of at a quarter of the core (138.2 um). The engine (x 102 to 152 um), the bank write codeword
+  registers (x 124 to 163 um) and most of the answer registers beside it are then in one group, so the band's pairs
+  between the engine and the south strip run within south_0 and south_0_gates. South_1 has no gated registers left.
+
+The scan, clock tree and clock tree repair stages were run by hand in a worktree of that commit with the commands that
+make gives (8 threads) on the placement that make had written. The clock balance, global route and detailed route were
+then run by make. The band box is x 118-127, y 27-35 um and the band x 105-150, y 25-35 um, as above
+(``scripts/box_cells.tcl``):
+
+.. code-block:: text
+
+                                          top-X (RTL 2790278)     top-Z (RTL d5f60fc)
+   clock tree repair
+     setup SS, hold FF (ps)                    -3.7, +0.9           -1.7, +6.1
+     hold endpoints repaired                        1,367                  756
+     hold buffers                                   3,805                2,687
+       in the band                                    473                   78
+     band box: cells, area, pins per um2    494, 90.4%, 35.2     434, 83.3%, 31.6
+     band: pins per um2                              31.4                 27.9
+   clock balance, branches against the
+   banks' target (ps)                     SS -6.1..+19.4      SS -4.3..+17.8
+                                          FF -15.7..+4.8      FF -17.2..+9.9
+   global route stage
+     setup SS, hold FF (ps)                    +5.0, +9.8           +5.2, +9.6
+     overflow                                           0                    0
+     cells, hold buffers                     46,913, 4,612        45,136, 2,859
+     band box pins per um2                           37.0                 32.9
+     nets over 80 ps, slew violations              38, 13                31, 4
+     clock pin slew at most (ps)                     49.1                 73.3
+   wall time, clock balance and global route     66 + 64 min          21 + 33 min
+
+The balance settled within the range of top-X, unlike top-W's, whose branches ended up to 25 ps off. The clock pin
+slew at the end of the global route stage rose from 49.1 to 73.3 ps on global-route wires. Which pin that is was not
+found: on placement wires the worst register clock pin is at 38.2 ps (the register files' ``rclk``).
+
+The detailed route's first part (12 threads) took 1 hour 14 minutes against top-X's 1 hour 41:
+
+.. code-block:: text
+
+   iteration   violations   wall time (min)   engine's corner tile    under the third bank (x 300-350)
+                                              (x 100-150, y 0-50)
+   0               23,198         14.0         -                       -
+   1                6,257         20.2         1,351                   2,401
+   2                5,593         12.2         -                       -
+   3                  394          8.7           116                     192
+   4                   42          4.7            13                      18
+   top-X, 4         1,891         13.8         1,853                      29
+
+(Tiles from ``scripts/drc_summary.py`` on the router's reports.) The engine's corner no longer holds the route's tail.
+
+Two placement trials were run beside it on the same synthesis and the same clock tree settings, judged after the clock
+tree repair, and not merged:
+
+* top-Z2: ``-routability_driven`` added to the global placement after the fences (the global placement inflates cells
+  where its own estimate of the routes is congested; it ended with GPL-0089, "could not reach target", at a weighted
+  congestion of 1.12). Band box 387 cells, 78.7%, 28.5 pins per um2; band 27.4 pins per um2 with 132 hold buffers;
+  setup -1.9 ps at SS and hold +4.2 ps at FF. It was run at 6 threads and again at 8 (top-Z4) with the same figures.
+  Top-Z4's clock balance then stopped with GRT-0116 (global routing finished with congestion); where the congestion
+  stood was not looked at.
+* top-Z3: ``-routability_driven`` also in the fenced placement. Band box 26.0 pins per um2 and band 23.6 with 14 hold
+  buffers, but setup -13.0 ps at SS (TNS -82.4 ps) after the clock tree repair, on ``u_east.probe_answer`` to
+  ``u_maintenance.u_engine.answer``: the fenced placement spread the east strip's ``probe_answer`` registers over its
+  whole height (y 40 to 287 um, against 40 to 133 um), which lengthened their paths to the engine.
+
+Top-Z's route converged in its first part to where top-X's never came, so neither trial was taken further.
+
+After the route, ``make top-final`` ran extraction, the threshold voltage swap stage (77 hold swaps, 421 cells to SLVT
+for setup, 282 drivers for slew; setup at SS from -48.4 to -0.5 ps and hold at FF from -4.6 to +8.0 ps on the
+extracted wires) and the final stage. The whole sign-off run (``make signoff-top``, 8 jobs, 41 minutes) ended:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 38 items passed
+         fail setup/func/SS: -0.000537 ns (at least 0), u_bank3/event_entry_key[32] to u_south.entry_answer[47]$_DFF_P_/D
+   FAIL  clocks       14 of 19 items passed
+         fail slew/func/TT: 61.096 ps (at most 60), u_south.write_op[7]$_SDFF_PN0_/CLK; 1 of 6099 pins over
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst place33842/A 0.1555 ns (at most 0.12)
+   FAIL  record       17 of 18 items passed
+         fail hold_slack_ns: 0.007905, recorded as -0.016889 (within 0.0167)
+   SIGNOFF FAIL kura_emt (not signed off): 26 passed; failed: slack, clocks, record; open: electrical
+
+The rows of top-P's hold and port skew misses failed as "nothing fails under the pending row", since hold (+7.9 ps at
+FF) and port skew (32.4 ps) now pass, and were removed, as was the shift mode's hold row, which had no figure of its
+own. The setup miss is a path of some 350 um from the fourth bank's event outputs to the south strip's answer
+registers beside the engine, through 13 buffers that are all SLVT. The own checks on the same database: target check,
+scan check and the shift simulation of 25 chains pass; port skew 49.4 ps at SS (the result registers 49.4 ps before
+the mean) against 41.65 ps, 22.9 ps at FF; flat timing setup -23.8 ps at SS (``u_front.read_key[79]`` to the fourth
+bank's ``key_l2``) and hold -1.3 ps at FF. ``signoff/pending`` lists each of these with its figure. The top's Revision
+B was not run.
+
+The routed top (``build/kura_emt/reports/6_final.png``, scaled to 1,000 pixels by ImageMagick):
+
+.. image:: kura_emt_final_Z.png
+   :width: 700

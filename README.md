@@ -17,39 +17,34 @@ its face-to-face pair of SRAMs.
 The design is not signed off. Both revisions of the bank partition pass their whole sign-off runs, last rebuilt from an
 empty build folder on a replaced machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57,
 `runs/register_port_reset.rst`; the bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The
-last top routed to GDS is run top-P (flow at 55e4b4a), which meets setup in every mode and corner but misses hold at FF,
-transition on four pins and one port register's skew. Its figures below, and the rows of `signoff/pending`, are still
-top-P's, and each pending row now names one failing item, so that any other item that fails fails the run.
+top was routed to GDS again as run top-Z, with the register port of d5f60fc and the flow of 068d286, and its whole
+sign-off run ended `SIGNOFF FAIL` with 26 checks passed: setup misses by 0.5 ps at SS on one of 13,597 endpoints, one
+clock pin reaches 61.1 ps at TT against 60 ps, and three signal pins exceed the 120 ps transition limit. Hold at FF
+(+7.9 ps) and the sign-off port skew (32.4 ps), which top-P missed, now pass. The own checks on top-Z: the target
+check, the scan check and the shift simulation of all 25 chains pass; the own port skew script reads 49.4 ps at SS
+against 41.65 ps, and flat timing misses setup by 23.8 ps at SS and hold by 1.3 ps at FF. Each of these misses stands
+in `signoff/pending` with its figure. The top's Revision B has not run on top-Z.
 
 The register port was changed at 2790278 and again at d5f60fc (design review R17): a register port reset of one
 `cfg_clk` edge let the front end acknowledge an abandoned access and pass a request raised in the first cycle after
 the reset twice, and a `cfg_ack` that was high at the reset edge still answered the next access. The bench applies the
 four-phase rules at every edge and has 180 one-edge reset cases, which fail on the register port before d5f60fc and
-pass on it (`runs/register_port_reset.rst`). The top was laid out again with the change (run top-X, RTL at 2790278,
-flow as at 2920a94): it reached the end of global route with setup +5.0 ps at SS, hold +9.8 ps at FF and no overflow, 2
-hours 34 minutes after its synthesis began. The global route stage (64 minutes) and the clock balance (66 minutes) route
-the whole top globally and run on one thread, so they took as long as on the slower earlier machine, while the bank took
-36 minutes from RTL to its hand-off views. Its detailed route has not converged: the first part (iterations 0 to 4) left
-1,891 violations after 1 hour 41 minutes, and the second part (cc59dd1, which starts the router again after DRT-1231)
-stood at 1,006 after 18 iterations, the last of which removed none, when it was stopped after 4 hours 6 minutes. Nearly
-all of them lie in a band of about 20 by 10 um at the top of the engine's region, below `u_bank0`, where the clock tree
-stage's hold repair takes the cells to 35 to 37 pins per um2. Most of the band's 611 hold buffers sit on paths between
-the south strip's clock branches. Trials that padded the hold buffers, lowered the placement density, placed to a lower
-overflow or moved the branches' column boundary out of the engine (top-Y to top-Y4, judged after the clock tree repair)
-did not thin the band, and a partial placement blockage over it stopped the placer (`runs/register_port_reset.rst`,
-section The engine's corner). The top's sign-off run and the checks that read the routed top have not run on the
-register port change, and the top's Revision B has not yet run on a routed top.
+pass on it (`runs/register_port_reset.rst`).
 
-Of top-S's 4,025 hold buffers, 1,749 stand on input ports (the port budgets' minimum input delay of 0 from the
-reference register under the 5% derate) and most of the rest on paths between clock branches, which share nothing
-below the hub, so the derate on their own paths (about 32 ps at FF on the pair in the record) outweighs the skew
-between them. An earlier reading that the update queue's input registers are clocked about 60 ps after the reference
-set a late arrival against an early one; their early arrivals are 7 ps apart. Trial top-W shares the stages of each
-group's free and gated branches: at the end of global route its hold buffers fell to 3,292 (those between free and
-gated registers from 838 to 184) and the engine corner's peak to 90.0%, with setup and hold as in top-S, but its
-balance left branches up to 25 ps off the banks' target (top-S: 15.6 ps). It is not merged and has not been routed;
-top-W2, which also put two register files on shared stages, gained nothing and missed setup by 9.8 ps. Earlier trials
-(cell padding, hold repaired after the balance, the update ports moved) did not lower the corner and were not merged.
+Top-X, the layout of the first register port change, never finished its detailed route: about 1,000 violations stood
+in a 20 by 10 um band at the top of the engine's region, where the clock tree stage's hold repair had packed 611 hold
+buffers between clock branches that shared only the trunk and the hub. Top-Z hangs each group's free registers from
+the stages of its gated branch and ends the south strip's first clock column east of the update queue, so that the
+engine and the registers that it meets share one group (068d286). After the clock tree repair the top's hold buffers
+fell from 3,805 to 2,687 and the band's from 473 to 78, and the detailed route reached 42 violations in its first part
+(1 hour 14 minutes) and 0 in its second (49 minutes). Two placement trials (routability-driven global placement)
+thinned the band further but were not needed and are not merged (`runs/register_port_reset.rst`, section The engine's
+corner on shared clock stages).
+
+<img src="runs/kura_emt_final_Z.png" width="500" alt="routed kura_emt, run top-Z">
+
+The routed top (run top-Z): the four banks in a row, the west and east strips, the north trunk, and the south strip
+with the engine in its west part.
 
 - RTL freeze is declared at commit 5d0f597, which added the cases of the second review of
   the plan (design review R17 to R19) and the eighth core scan chain (R15). From here on a change to `rtl/` needs a
@@ -102,25 +97,25 @@ top-W2, which also put two register files on shared stages, gained nothing and m
 | Bank Revision B transition | 80 ps, clock pins 60 ps | 79.98 ps; clock pins 20.9 ps | bank-revB-4, affc272 |
 | Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 271 (126 added, 145 resized), 3 | bank-revB-6 (clean rebuild), 2920a94 |
 | Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-6 (clean rebuild), 2920a94 |
-| Channels between banks | at most 12 um | 10.37 um | target check, top-P, 55e4b4a |
+| Channels between banks | at most 12 um | 10.37 um | target check, top-Z, 068d286 |
 | Top setup at SS after the clock tree | 0 at sign-off | -0.4 ps (placement wires) | top-I, dd60921 |
-| Top setup and hold at global route | 0 at sign-off | +5.0 ps SS, +10.0 ps FF, hold buffers 5.8% (10 ps margin); with 20 ps, +5.2 ps, +16.5 ps, 9.4% | top-O (top-P's global route), 2d4403a; top-N, 361ce8d |
-| Top detailed route | no violations | 0 after 33 iterations (3 hours 5 minutes; top-K: 15 and 141 minutes) | top-P, 6a8ef3a |
-| Top swap stage | 0 | setup SS -57.5 to +2.5 ps, hold FF -29.1 to -16.9 ps (stage report) | top-P, 8af083f |
-| Top setup, routed | 0 | met in both modes at SS, TT and FF (top-K: -258.8 ps SS) | top-P whole sign-off run, 55e4b4a |
-| Top hold, routed | 0 | -16.9 ps FF, 58 of 13,589 endpoints, open (top-K: -15.5 ps) | top-P whole sign-off run, 55e4b4a |
-| Top transition | 120 ps, clock pins 60 ps | 4 pins over at SS (worst 136.3 ps), 1 at TT and FF, open; clock pins pass | top-P whole sign-off run, 55e4b4a |
-| Top static IR drop | 2.0% | 1.22% (VDD), 1.13% (VSS) | top-P whole sign-off run, 55e4b4a |
-| Static IR drop, both levels | 3% per rail | 1.67% per rail (bank 0.46% + top 1.22%), passes | target check on bank-L and top-P, 55e4b4a |
-| Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples; the first DRC of the a001152 grid) | top-P whole sign-off run, 55e4b4a |
-| Top power (workload) | none set | 386.5 mW | top-P whole sign-off run, 55e4b4a |
-| Top port register skew | 41.65 ps (5%) | 57.3 ps SS (1 of 317 port registers), open; own script 69.1 ps SS, 33.3 ps FF, open | top-P sign-off run and own script, 55e4b4a |
-| Top flat timing (own script) | 0 | func SS setup -27.7 ps; hold -23.1 ps func FF, -19.3 ps shift FF; open | own script on top-P, 55e4b4a |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 58 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles | shift simulation on top-P, 55e4b4a (scan from top-N's stages) |
-| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-P run, 55e4b4a, and bbba9fb |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-P run, 55e4b4a, and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 114,073 (44,717 in the top, 4 x 17,339 in the banks), 35 | target check, top-P (55e4b4a) and bank-L |
-| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.0%; 5.80% | target check, top-P, 55e4b4a |
+| Top setup and hold at global route | 0 at sign-off | +5.2 ps SS, +9.6 ps FF, hold buffers 3.3% of cell area, overflow 0 | top-Z, 068d286 |
+| Top detailed route | no violations | 0, in two parts of 1 hour 14 minutes (42 left) and 49 minutes (top-X: 1,006 after 4 hours 6 minutes, stopped) | top-Z, 068d286 |
+| Top swap stage | 0 | setup SS -48.4 to -0.5 ps, hold FF -4.6 to +8.0 ps (stage report) | top-Z, 068d286 |
+| Top setup, routed | 0 | -0.5 ps SS on 1 of 13,597 endpoints (functional mode), open; met at TT, FF and in the shift mode | top-Z whole sign-off run, 068d286 |
+| Top hold, routed | 0 | +7.9 ps FF, +14.4 ps TT, +23.1 ps SS (top-P: -16.9 ps FF) | top-Z whole sign-off run, 068d286 |
+| Top transition | 120 ps, clock pins 60 ps | 3 pins over at SS (worst 155.5 ps), 2 at TT, 1 at FF, open; clock pins 61.1 ps at TT on one pin, open | top-Z whole sign-off run, 068d286 |
+| Top static IR drop | 2.0% | 1.215% | top-Z whole sign-off run, 068d286 |
+| Static IR drop, both levels | 3% per rail | 1.68% per rail (bank 0.47% + top 1.21%), passes | target check on bank-P and top-Z, 068d286 |
+| Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples) | top-Z whole sign-off run, 068d286 |
+| Top power (workload) | none set | 386.1 mW | top-Z whole sign-off run, 068d286 |
+| Top port register skew | 41.65 ps (5%) | 32.4 ps (sign-off); own script 49.4 ps SS, open, and 22.9 ps FF | top-Z sign-off run and own script, 068d286 |
+| Top flat timing (own script) | 0 | func SS setup -23.8 ps; hold -1.3 ps FF in both modes; open | own script on top-Z, 068d286 |
+| Top scan chains | about 800 flops | the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | shift simulation and scan check on top-Z, 068d286 |
+| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-Z run, 068d286, and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-Z run, 068d286, and bbba9fb |
+| Placed cells, SRAMs | about 112,000, 35 | 114,644 (45,136 in the top, 4 x 17,377 in the banks), 35 | target check, top-Z (068d286) and bank-P |
+| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.7%; 3.32% | target check, top-Z, 068d286 |
 
 Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
 stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
