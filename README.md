@@ -61,7 +61,7 @@ with the engine in its west part.
   134 cells added and 125 resized, 259 against the 346 (2%) allowed, and 7 moved. Setup is +2.2 ps at SS, hold +1.41 ps
   at FF, and the worst transition 79.98 ps. The project's port skew script, target check and scan shift simulation
   pass on it, run by hand in its build folder. Run bank-revB-3 had met every timing target with 405 changed cells.
-- `kura_emt`, run top-P: the detailed route of top-O's global route database converged to 0 violations after 33
+- `kura_emt`, run top-P, the routed top before top-Z: the detailed route of top-O's global route database converged to 0 violations after 33
   iterations (3 hours 5 minutes), and the swap stage, which now also swaps the launching register of a short hold path,
   took setup at SS from -57.5 to +2.5 ps and hold at FF from -29.1 to -16.9 ps. Its whole sign-off run ended `SIGNOFF
   OPEN`: 26 checks passed, and every miss is on the pending list. A run with `--record` wrote its figures to
