@@ -61,16 +61,16 @@ with the engine in its west part.
   134 cells added and 125 resized, 259 against the 346 (2%) allowed, and 7 moved. Setup is +2.2 ps at SS, hold +1.41 ps
   at FF, and the worst transition 79.98 ps. The project's port skew script, target check and scan shift simulation
   pass on it, run by hand in its build folder. Run bank-revB-3 had met every timing target with 405 changed cells.
-- `kura_emt`, run top-P, the routed top before top-Z: the detailed route of top-O's global route database converged to 0 violations after 33
-  iterations (3 hours 5 minutes), and the swap stage, which now also swaps the launching register of a short hold path,
-  took setup at SS from -57.5 to +2.5 ps and hold at FF from -29.1 to -16.9 ps. Its whole sign-off run ended `SIGNOFF
-  OPEN`: 26 checks passed, and every miss is on the pending list. A run with `--record` wrote its figures to
-  `runs/signoff.csv`. It misses hold at FF (-16.9 ps on 58 of 13,589 endpoints), transition on 4 pins at SS (worst 136.3
-  ps), and port skew at one of 317 port registers (57.3 ps at SS against 41.65 ps). DRC (on the 330 of 1,650 windows
-  that the command samples), LVS, routing, IR drop (1.22% on VDD, 1.13% on VSS), power, gate simulation, coverage and
-  mutants pass. The hold misses are paths between clock branches that moved apart from the end of global route to the
-  extracted wires (gated branches up to 44 ps early at FF). The own flat timing adds a setup miss of -27.7 ps at SS on
-  the input `update_valid`, and the own port skew script reads 69.1 ps at SS.
+- `kura_emt`, run top-P, the routed top before top-Z: the detailed route of top-O's global route database converged to
+  0 violations after 33 iterations (3 hours 5 minutes), and the swap stage, which now also swaps the launching
+  register of a short hold path, took setup at SS from -57.5 to +2.5 ps and hold at FF from -29.1 to -16.9 ps. Its
+  whole sign-off run ended `SIGNOFF OPEN`: 26 checks passed, and every miss is on the pending list. A run with
+  `--record` wrote its figures to `runs/signoff.csv`. It misses hold at FF (-16.9 ps on 58 of 13,589 endpoints),
+  transition on 4 pins at SS (worst 136.3 ps), and port skew at one of 317 port registers (57.3 ps at SS against 41.65
+  ps). DRC (on the 330 of 1,650 windows that the command samples), LVS, routing, IR drop (1.22% on VDD, 1.13% on VSS),
+  power, gate simulation, coverage and mutants pass. The hold misses are paths between clock branches that moved apart
+  from the end of global route to the extracted wires (gated branches up to 44 ps early at FF). The own flat timing
+  adds a setup miss of -27.7 ps at SS on the input `update_valid`, and the own port skew script reads 69.1 ps at SS.
 - A first engineering change stage for the routed top (`flow/route_eco.tcl`, a trial that make does not call yet,
   `runs/top_engineering_change.rst`) added 166 buffers on top-P's database and took hold at FF to +2.0 ps before
   routing, but its incremental detailed route stood at 758 violations after two iterations (48 minutes) and was
