@@ -318,8 +318,8 @@ The top was built again with the register port of d5f60fc. Its floorplan, power 
   registers (x 124 to 163 um) and most of the answer registers beside it are then in one group, so the band's pairs
   between the engine and the south strip run within south_0 and south_0_gates. South_1 has no gated registers left.
 
-The scan, clock tree and clock tree repair stages were run by hand in a worktree of that commit with the commands that
-make gives (8 threads) on the placement that make had written. The clock balance, global route and detailed route were
+The scan, clock tree and clock tree repair stages were run by hand in a worktree of that change (ab01976, merged
+unchanged as 068d286) with the commands that make gives (8 threads) on the placement that make had written. The clock balance, global route and detailed route were
 then run by make. The band box is x 118-127, y 27-35 um and the band x 105-150, y 25-35 um, as above
 (``scripts/box_cells.tcl``):
 
@@ -399,7 +399,8 @@ extracted wires) and the final stage. The whole sign-off run (``make signoff-top
 The rows of top-P's hold and port skew misses failed as "nothing fails under the pending row", since hold (+7.9 ps at
 FF) and port skew (32.4 ps) now pass, and were removed, as was the shift mode's hold row, which had no figure of its
 own. The setup miss is a path of some 350 um from the fourth bank's event outputs to the south strip's answer
-registers beside the engine, through 13 buffers that are all SLVT. The own checks on the same database: target check,
+registers beside the engine, through 14 SLVT repair buffers, an ``AO222x2`` (SLVT), an ``AO21x1`` (RVT) and a hold
+buffer. Why the swap stage left the ``AO21x1`` at RVT was not traced. The own checks on the same database: target check,
 scan check and the shift simulation of 25 chains pass; port skew 49.4 ps at SS (the result registers 49.4 ps before
 the mean) against 41.65 ps, 22.9 ps at FF; flat timing setup -23.8 ps at SS (``u_front.read_key[79]`` to the fourth
 bank's ``key_l2``) and hold -1.3 ps at FF. ``signoff/pending`` lists each of these with its figure. The top's Revision

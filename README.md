@@ -98,7 +98,7 @@ with the engine in its west part.
 | Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 271 (126 added, 145 resized), 3 | bank-revB-6 (clean rebuild), 2920a94 |
 | Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-6 (clean rebuild), 2920a94 |
 | Channels between banks | at most 12 um | 10.37 um | target check, top-Z, 068d286 |
-| Top setup at SS after the clock tree | 0 at sign-off | -0.4 ps (placement wires) | top-I, dd60921 |
+| Top setup at SS after the clock tree | 0 at sign-off | -1.7 ps (placement wires) | top-Z, 068d286 |
 | Top setup and hold at global route | 0 at sign-off | +5.2 ps SS, +9.6 ps FF, hold buffers 3.3% of cell area, overflow 0 | top-Z, 068d286 |
 | Top detailed route | no violations | 0, in two parts of 1 hour 14 minutes (42 left) and 49 minutes (top-X: 1,006 after 4 hours 6 minutes, stopped) | top-Z, 068d286 |
 | Top swap stage | 0 | setup SS -48.4 to -0.5 ps, hold FF -4.6 to +8.0 ps (stage report) | top-Z, 068d286 |
@@ -111,7 +111,7 @@ with the engine in its west part.
 | Top power (workload) | none set | 386.1 mW | top-Z whole sign-off run, 068d286 |
 | Top port register skew | 41.65 ps (5%) | 32.4 ps (sign-off); own script 49.4 ps SS, open, and 22.9 ps FF | top-Z sign-off run and own script, 068d286 |
 | Top flat timing (own script) | 0 | func SS setup -23.8 ps; hold -1.3 ps FF in both modes; open | own script on top-Z, 068d286 |
-| Top scan chains | about 800 flops | the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | shift simulation and scan check on top-Z, 068d286 |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | scan stage report, shift simulation and scan check on top-Z, 068d286 |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-Z run, 068d286, and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-Z run, 068d286, and bbba9fb |
 | Placed cells, SRAMs | about 112,000, 35 | 114,644 (45,136 in the top, 4 x 17,377 in the banks), 35 | target check, top-Z (068d286) and bank-P |
