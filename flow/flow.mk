@@ -24,7 +24,9 @@ $(2)_COMMON = flow/setup.tcl flow/platform.tcl flow/$(2)/settings.tcl
 $(2)_ECO := $(shell grep -s -q '^set eco_hold_margin' flow/$(2)/settings.tcl && echo yes)
 $(2)_SWAP := $(shell grep -s -q '^set swap_setup_guard' flow/$(2)/settings.tcl && echo yes)
 $(2)_SWAP_FROM := $$(if $$($(2)_ECO),6_3_eco,6_2_route)
-$(2)_ROUTED := $$(if $$($(2)_SWAP),6_4_swap,$$($(2)_SWAP_FROM))
+$(2)_FINAL_ECO := $(shell grep -s -q '^set final_eco_slew_limit' flow/$(2)/final_eco.tcl && echo yes)
+$(2)_CHANGE_FROM := $$(if $$($(2)_SWAP),6_4_swap,$$($(2)_SWAP_FROM))
+$(2)_ROUTED := $$(if $$($(2)_FINAL_ECO),6_5_eco,$$($(2)_CHANGE_FROM))
 $(2)_BALANCE := $(shell grep -s -q '^set grt_clock_balance 1' flow/$(2)/settings.tcl && echo yes)
 $(2)_GRT_INPUT := $$(if $$($(2)_BALANCE),6_0_balance,5_cts)
 $(2)_ROUTE_PARTS := $(shell grep -s -q '^set route_part_iterations' flow/$(2)/settings.tcl && echo yes)
@@ -132,6 +134,23 @@ build/$(2)/6_4_swap.odb: build/$(2)/$$($(2)_SWAP_FROM).odb $$(if $$($(2)_ECO),,b
 	  flow/vt_swap.tcl > build/$(2)/6_4_swap.log 2>&1 || { tail -n 20 build/$(2)/6_4_swap.log; exit 1; }
 	grep "moved to\|hold swaps" build/$(2)/6_4_swap.log
 	cat build/$(2)/reports/6_4_swap_summary.rpt
+endif
+
+ifeq ($$($(2)_FINAL_ECO),yes)
+# change stage on the routed database, for a level with final_eco.tcl settings, on the SPEF of the detailed route
+# (the swap stage keeps the wires); the detailed route of the touched nets runs in a session of its own
+build/$(2)/6_5_eco_placed.odb: build/$(2)/$$($(2)_CHANGE_FROM).odb build/$(2)/6_2_route.spef $$($(2)_SDC) \
+    $$($(2)_COMMON) flow/$(2)/final_eco.tcl flow/route_eco.tcl flow/revision_b_common.tcl flow/revision_b_count.tcl \
+    flow/report.tcl flow/net_names.tcl
+	$$($(2)_ENV) ECO_FROM=$$($(2)_CHANGE_FROM) ECO_SPEF=6_2_route CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) \
+	  -no_init -exit flow/route_eco.tcl > build/$(2)/6_5_eco.log 2>&1 || { tail -n 20 build/$(2)/6_5_eco.log; exit 1; }
+	grep "^routed:\|^after \|^cells \|^clock pin \|^flops moved\|^wires removed" build/$(2)/6_5_eco.log
+
+build/$(2)/6_5_eco.odb: build/$(2)/6_5_eco_placed.odb $$($(2)_COMMON) flow/route_eco_route.tcl flow/route_access.tcl
+	$$($(2)_ENV) ROUTE_STAGE=6_5_eco $(OPENROAD) -no_init -exit flow/route_eco_route.tcl > build/$(2)/6_5_route.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_5_route.log; exit 1; }
+	grep "^nets without wires\|^attempt \|Number of violations" build/$(2)/6_5_route.log | tail -n 3
+
 endif
 
 build/$(2)/6_final.odb build/$(2)/6_final.def build/$(2)/6_final.v build/$(2)/6_final.sdc \

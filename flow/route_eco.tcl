@@ -2,7 +2,8 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/revision_b_count.tcl
 source flow/revision_b_common.tcl
-set start $::env(ECO_START)
+source flow/$level/final_eco.tcl
+set start $build_dir/$::env(ECO_FROM)
 read_db $start.odb
 source flow/net_names.tcl
 rename_shadowed_nets
@@ -12,19 +13,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $dont_use
 
 # limits of the change
-# The procedures of the bank's change stage read them under Revision B's names. Revision A's limits hold here, and
-# the counts are reported against Revision B's share of added, resized and moved cells.
-set revision_b_slew_limit 120
-set revision_b_slew_target 117
-set revision_b_setup_guard 5
-set revision_b_hold_margin 2
+# The procedures of the bank's change stage read them under Revision B's names. Revision A's limits hold here.
+set revision_b_slew_limit $final_eco_slew_limit
+set revision_b_slew_target [expr {$final_eco_slew_limit - 3}]
+set revision_b_setup_guard $final_eco_setup_guard
+set revision_b_hold_margin $final_eco_hold_margin
 set revision_b_change_limit 0.02
 set revision_b_move_limit 0.01
+set revision_b_keep_spef 1
 
 # parasitics
-# The start database's SPEF, extracted in a session of its own, holds for every net until a repair below changes it.
+# A threshold voltage swap keeps the wires, so the routed stage's SPEF holds for every net of the start database.
 foreach corner $corners {
-  read_spef -corner $corner ${start}_$corner.spef
+  read_spef -corner $corner $build_dir/$::env(ECO_SPEF).spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -34,87 +35,163 @@ record_start
 freeze_design
 stage_figures "routed"
 
+# edits without an estimator
+# The untouched nets keep their extracted wires. The global router starts before the first edit, so that it routes
+# every net that the edits create or change, and because a swap by the resizer with no global router started crashes
+# the session in its callback (GlobalRouter::addDirtyNet).
+begin_edits {}
+
+# setup by threshold voltage swaps
+repair_timing -setup -sequence vt_swap -setup_margin $final_eco_setup_guard
+step_changes "setup swaps"
+
 # slew by threshold voltage swaps
-set over [slew_nets $revision_b_slew_limit]
-puts "nets over $revision_b_slew_limit ps: [llength $over]"
-set slew_swaps 0
+set over [slew_nets $final_eco_slew_limit]
+puts "nets over $final_eco_slew_limit ps: [llength $over]"
+set repair {}
 foreach net $over {
   puts [format "  %s %.1f ps" [$net getName] [net_slew $net]]
-  if {![frozen_driver $net] && [slew_swap $net $revision_b_hold_margin]} {
-    incr slew_swaps
+  if {[frozen_driver $net] || ![slew_swap $net $final_eco_hold_margin]} {
+    lappend repair $net
   }
 }
-puts "slew swaps: $slew_swaps"
 step_changes "slew swaps"
 
-# edits without an estimator
-# After estimate_parasitics the repairs time every net on estimates in place of the SPEF (a first try of this stage
-# read hold at FF of -19.1 ps on 351 endpoints after repair_design, against the SPEF's -16.9 ps on 58). With no
-# estimator the untouched nets keep their extracted wires, and the nets that the edits create are timed without
-# wires until extraction. The global router is started before the first edit, so that it routes every net that the
-# edits create or change.
-global_route -start_incremental
-
-# slew by buffers and sizing
-# Clock nets are dont_touch, so a clock net over the limit is left as it is and reported.
-set slews [driver_slews]
-repair_design
-step_changes "repair_design" $slews
-
-# setup that the buffers took, by threshold voltage swaps alone
-repair_timing -setup -sequence vt_swap -setup_margin 0
-step_changes "setup swaps"
-stage_figures "after the slew repair"
-
-# hold buffers
-# The top's swap stage has already moved the cells of these paths to slower threshold voltages as far as setup
-# allows, so only buffers are left.
-set hold_margin $revision_b_hold_margin
-repair_hold $revision_b_setup_guard
-step_changes "hold buffers"
-stage_figures "after the hold buffers"
-
-unset_case_analysis [get_ports scan_en]
-foreach path [find_timing_paths -path_delay min -scenes {slow typical fast} -slack_max 0 -group_path_count 1000 \
-                -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  puts [format "hold left: %s %.1f ps, setup %.1f ps" [get_full_name $endpoint] [get_property $path slack] \
-    [get_property $endpoint slack_max]]
+# buffers on the nets left over
+# Only these nets are free for the repair.
+if {[llength $repair] > 0} {
+  set repair_names [lmap net $repair {$net getName}]
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getName] ni $repair_names} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set slews [driver_slews]
+  repair_design -slew_margin $final_eco_repair_slew_margin
+  step_changes "repair_design" $slews
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  repair_timing -setup -sequence vt_swap -setup_margin $final_eco_setup_guard
+  step_changes "setup swaps after the buffers"
 }
-set_case_analysis 0 [get_ports scan_en]
 
-# legalize the added and widened cells only
-# Each new cell keeps one site free on either side, to leave the pin access of its neighbours as it was routed.
-set changed {}
+# larger drivers for the nets still over the limit
+# repair_design can leave a net just over the limit (run top-AA: net33999 at 121.1 ps, a BUFx3 driving 43 um), so
+# a buffer that drives one takes the next larger buffer that brings the net to the target. The net's extracted
+# wires stand in for its new route.
+proc larger_buffers {name} {
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(SL|L|R)$} $name - size flavor]} {
+    return {}
+  }
+  set found {}
+  foreach candidate {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+    regexp {[0-9]+} $candidate larger
+    if {$larger > $size} {
+      lappend found ${candidate}_ASAP7_75t_$flavor
+    }
+  }
+  return $found
+}
+
+foreach net [slew_nets $final_eco_slew_limit] {
+  set inst [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set setup [cell_slack $name slack_max]
+  set kept 0
+  foreach candidate [larger_buffers $master] {
+    replace_cell $name $candidate
+    if {[net_slew $net] <= $revision_b_slew_target
+        && [cell_slack $name slack_max] >= min($final_eco_setup_guard, $setup)
+        && [net_slew [lindex [input_nets $inst] 0]] <= $final_eco_slew_limit} {
+      set kept 1
+      break
+    }
+  }
+  if {$kept} {
+    puts [format "  %s %s to %s: %s %.1f ps" $name $master $candidate [$net getName] [net_slew $net]]
+  } else {
+    replace_cell $name $master
+    puts [format "  %s over the limit, no larger driver: %.1f ps" [$net getName] [net_slew $net]]
+  }
+}
+step_changes "larger drivers"
+
+# clock pins over the clock slew limit
+# Sign-off reads clock pin slew at the typical corner. Such a pin hangs on a long detour of its leaf net, so the flop
+# moves next to the leaf buffer and its clock wire is routed again over a short distance. Its clock arrival then falls
+# by the detour's delay.
+proc typical_slew {pin} {
+  tee -quiet -variable line [list report_slews -scenes typical -digits 3 $pin]
+  set pairs [regexp -all -inline {[-0-9.]+:[-0-9.]+} $line]
+  if {[llength $pairs] != 2} {
+    error "unparsed slew report: $line"
+  }
+  set worst 0.0
+  foreach pair $pairs {
+    set worst [expr {max($worst, [lindex [split $pair :] 1])}]
+  }
+  return $worst
+}
+
+set moved_flops {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $final_eco_clock_slew_limit} {
+    continue
+  }
+  set slew [typical_slew $pin]
+  if {$slew <= $final_eco_clock_slew_limit} {
+    continue
+  }
+  set driver [[[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  puts [format "clock pin %s %.1f ps at TT: %s from %s to %d %d" [get_full_name $pin] $slew [$inst getName] \
+    [$inst getLocation] $x $y]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  lappend moved_flops $inst
+}
+puts "flops moved to their leaf buffer: [llength $moved_flops]"
+stage_figures "after the edits"
+
+# legalize the added, widened and moved cells only
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_masters $name]
       || [[dict get $start_masters $name] getWidth] != [[$inst getMaster] getWidth]} {
-    lappend changed [$inst getName]
+    dict set changed_names $name 1
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
-puts "cells added or widened: [llength $changed]"
+foreach inst $moved_flops {
+  dict set changed_names [$inst getName] 1
+}
+puts "cells added, widened or moved: [dict size $changed_names]"
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
-set_placement_padding -instances [get_cells $changed] -left 1 -right 1
 detailed_placement
-set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_5_eco_congestion.rpt
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+foreach inst $moved_flops {
+  $inst setPlacementStatus LOCKED
+  puts "  [$inst getName] at [$inst getLocation]"
+}
 check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_5_eco_congestion.rpt
 revision_b_changes $start.odb $block $build_dir/reports/6_5_eco_changes.rpt 0
 
-# wires of the touched nets
 # The detailed route runs in a session of its own (flow/route_eco_route.tcl).
-set removed [remove_touched_wires]
-puts "wires removed besides the global router's: $removed"
-
-write_db $build_dir/6_5_eco_placed.odb
+write_unrouted 6_5_eco
