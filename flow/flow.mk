@@ -26,7 +26,7 @@ $(2)_SWAP := $(shell grep -s -q '^set swap_setup_guard' flow/$(2)/settings.tcl &
 $(2)_SWAP_FROM := $$(if $$($(2)_ECO),6_3_eco,6_2_route)
 $(2)_FINAL_ECO := $(shell grep -s -q '^set final_eco_slew_limit' flow/$(2)/final_eco.tcl && echo yes)
 $(2)_CHANGE_FROM := $$(if $$($(2)_SWAP),6_4_swap,$$($(2)_SWAP_FROM))
-$(2)_ROUTED := $$(if $$($(2)_FINAL_ECO),6_5_eco,$$($(2)_CHANGE_FROM))
+$(2)_ROUTED := $$(if $$($(2)_FINAL_ECO),6_6_swap,$$($(2)_CHANGE_FROM))
 $(2)_BALANCE := $(shell grep -s -q '^set grt_clock_balance 1' flow/$(2)/settings.tcl && echo yes)
 $(2)_GRT_INPUT := $$(if $$($(2)_BALANCE),6_0_balance,5_cts)
 $(2)_ROUTE_PARTS := $(shell grep -s -q '^set route_part_iterations' flow/$(2)/settings.tcl && echo yes)
@@ -150,6 +150,19 @@ build/$(2)/6_5_eco.odb: build/$(2)/6_5_eco_placed.odb $$($(2)_COMMON) flow/route
 	$$($(2)_ENV) ROUTE_STAGE=6_5_eco $(OPENROAD) -no_init -exit flow/route_eco_route.tcl > build/$(2)/6_5_route.log 2>&1 \
 	  || { tail -n 20 build/$(2)/6_5_route.log; exit 1; }
 	grep "^nets without wires\|^attempt \|Number of violations" build/$(2)/6_5_route.log | tail -n 3
+
+# the swaps again on the change's extracted wires, since its moved flops and new nets were timed without wires
+# (run top-AA: a moved flop's data path at -6.8 ps at SS once routed)
+build/$(2)/6_5_eco.spef: build/$(2)/6_5_eco.odb $$($(2)_COMMON) flow/extract.tcl flow/net_names.tcl
+	$$($(2)_ENV) EXTRACT_STAGE=6_5_eco $(OPENROAD) -no_init -exit flow/extract.tcl > build/$(2)/6_5_extract.log 2>&1 \
+	  || { tail -n 20 build/$(2)/6_5_extract.log; exit 1; }
+
+build/$(2)/6_6_swap.odb: build/$(2)/6_5_eco.odb build/$(2)/6_5_eco.spef $$($(2)_SDC) $$($(2)_COMMON) flow/vt_swap.tcl \
+    flow/report.tcl flow/net_names.tcl
+	$$($(2)_ENV) SWAP_FROM=6_5_eco SWAP_TO=6_6_swap CORNERS="$(TIMING_CORNERS) typical" $(OPENROAD) -no_init -exit \
+	  flow/vt_swap.tcl > build/$(2)/6_6_swap.log 2>&1 || { tail -n 20 build/$(2)/6_6_swap.log; exit 1; }
+	grep "moved to\|hold swaps" build/$(2)/6_6_swap.log
+	cat build/$(2)/reports/6_6_swap_summary.rpt
 
 endif
 

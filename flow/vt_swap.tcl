@@ -292,5 +292,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt $counted [expr {100.0 * $slvt / $counted}]]
 
-write_db $build_dir/6_4_swap.odb
-stage_reports 6_4_swap
+# the stage's name: 6_4_swap, or 6_6_swap after the change stage on the routed top
+set swap_to 6_4_swap
+if {[info exists ::env(SWAP_TO)]} {
+  set swap_to $::env(SWAP_TO)
+}
+write_db $build_dir/$swap_to.odb
+stage_reports $swap_to
