@@ -31,6 +31,8 @@ set ::clock_tree_built 1
 read_constraints
 
 set block [ord::get_db_block]
+set touchable_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
+set touchable_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [continue] : $net}}]
 record_start
 freeze_design
 stage_figures "routed"
@@ -192,6 +194,16 @@ foreach inst $moved_flops {
 }
 check_placement -verbose
 revision_b_changes $start.odb $block $build_dir/reports/6_5_eco_changes.rpt 0
+
+# frozen cells and nets given back
+# global_connect skips a dont_touch cell, so the final stage would leave the clock cells' supply pins unconnected
+# (run top-AA: 2,808 pins).
+foreach inst $touchable_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $touchable_nets {
+  $net setDoNotTouch 0
+}
 
 # The detailed route runs in a session of its own (flow/route_eco_route.tcl).
 write_unrouted 6_5_eco
