@@ -419,7 +419,8 @@ at FF and TT, where it had stopped at 120 and 3 ps. The clock nets above the lea
 balance and the global route stage time the wires with layer figures fitted to top-P's extraction, so that the
 branches stay where they were balanced and the hold margin of the global route stage survives routing. At the end of
 run top-R's global route stage, 33 nets were over 80 ps and no hold endpoint was under 10 ps at FF, with hold buffers
-at 4.9% of the cell area. The counts on a routed and extracted top with these settings are not yet measured.
+at 4.9% of the cell area. Run top-AA's final database, routed with these settings, has 140 nets over 80 ps and
+68 hold endpoints under 10 ps at FF (none under 5 ps), against 902 changes (2% of 45,136 cells).
 
 Main sizes
 ----------

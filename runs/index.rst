@@ -795,3 +795,30 @@ figure.
      - 41,786
      - 5,882.4 (cells)
      - Register port reset of one edge
+   * - top-revB-1
+     - kura_emt_revb
+     - 06805d4 (Revision B stages as at 84e1b73) on top-Z's final database, with bank-revB-8's views
+     - final stage: setup -72.3 ps at SS on a net that the change buffered five times (``u_south._1387_/C2``); hold
+       +2.3 ps at FF with 10 ps of uncertainty; 8 nets over 80 ps; 184 cells added, 117 resized, 1 moved (902 allowed);
+       routes of 50 and 57 minutes (8 threads), both to 0 violations; no sign-off run
+     - -72.3 (stage report)
+     - -112.3
+     - +2.3 (FF, stage report)
+     - -
+     - 0 (router)
+     - 45,320
+     - 6,293.0 (cells)
+     - Register port reset of one edge
+   * - top-AA
+     - kura_emt
+     - top-Z's routed database, with the change stage (``6_5_eco``) and the second swap stage (``6_6_swap``) of af0a6df
+     - whole sign-off run ``SIGNOFF PASS``, 29 checks, with ``--record``; change stage route 211, 12, 9, 0 violations
+       (46 minutes); own checks: port skew 49.4 ps at SS and flat timing -23.8 ps setup, -1.2 ps hold, open
+     - +4.3 (stage report)
+     - 0
+     - +8.0 (FF, stage report)
+     - -
+     - 0 (router)
+     - 45,138
+     - 6,278.6 (cells)
+     - Register port reset of one edge

@@ -410,3 +410,114 @@ The routed top (``build/kura_emt/reports/6_final.png``, scaled to 1,000 pixels b
 
 .. image:: kura_emt_final_Z.png
    :width: 700
+
+The change stage on the routed top (run top-AA)
+-----------------------------------------------
+
+Top-Z's four misses were each on a handful of cells, so they were mended on its routed database by a scripted stage
+in place of a new layout (9e195bd and bca9d79). ``flow/route_eco.tcl`` (``6_5_eco``) starts from the swap stage's
+database and the detailed route's SPEF, which still holds because a threshold voltage swap keeps every wire. It uses
+the procedures of the Revision B stages with Revision A's limits (``flow/kura_emt/final_eco.tcl``), and its steps are:
+
+#. ``repair_timing -setup -sequence vt_swap`` with a 3 ps guard. It moved ``u_south._1335_``, the RVT ``AO21x1`` on
+   the -0.5 ps path, to SLVT (setup at SS +3.8 ps).
+#. ``repair_design`` on the nets over 120 ps only, every other net held. It put one buffer on each of the 155.5 and
+   132.7 ps nets. The third net (``net33999``, a ``BUFx3`` driving 43 um, 121.1 ps) was left at its old figure, so a
+   step that follows gives the driver of a net still over the limit the next larger buffer that brings it to 117 ps
+   (``place34000``, ``BUFx3`` to ``BUFx4f``, 108.7 ps). Seven setup swaps followed the buffers.
+#. A flop whose clock pin exceeds 58 ps at TT moves next to its leaf buffer. ``u_south.write_op[7]`` stood 19 um from
+   ``clkbuf_leaf_61_clock_south_2_tap``, whose other six loads lie within 5 um of it, and its leaf wire ran down to the
+   die's edge (y = 1.1 um) and back on M2, with about 2.7 kOhm to the pin. It moved from (397.1, 38.1) to (376.5, 33.8).
+#. Only the added, widened and moved cells are legalized, the incremental global route gives the touched nets their
+   guides, and the detailed route runs in a session of its own (``flow/route_eco_route.tcl``).
+
+A first version swapped cells before starting the incremental global route, and the session crashed in the global
+router's callback (``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``). The global router is now started before
+the first edit.
+
+.. code-block:: text
+
+   change stage (12 min, 8 threads)
+     routed: setup SS -0.5 ps, hold SS 24.0, TT 14.8, FF 8.0 ps, nets over 120 ps: 3
+     after the edits: setup SS 3.8 ps, hold SS 24.0, TT 14.8, FF 8.0 ps, nets over 120 ps: 0
+     cells added 2, resized 7, moved 2, removed 0 of 45136
+   detailed route of 25 nets without wires (8 threads)
+     violations by iteration 211, 12, 9, 0 (46 minutes)
+
+The first final stage, straight from the routed change, read setup -6.8 ps at SS on the moved flop's data input
+(``u_maintenance.u_scrubber.state[4]`` to ``u_south.write_op[7]``): its clock now arrives 18 ps earlier, and its data
+wire from the old place is longer. The change stage had timed both without wires and does not check a flop's setup
+before it moves it. The flow therefore extracts the change stage's wires and runs the swap stage again on them
+(``6_6_swap``, 6 cells to SLVT for setup and 1 driver for slew, 3 minutes) before the final stage:
+
+.. code-block:: text
+
+                               top-Z final     top-AA first final    top-AA final (after 6_6_swap)
+   setup SS (ps)                    -0.5              -6.8                  +4.3
+   hold FF, TT (ps)            +8.0, +14.8        +8.0, +14.8           +8.0, +14.8
+   nets over 120 ps, 80 ps          3, 141           0, 141                0, 140
+   clock pin slew at most (ps)      66.7 (swap)       45.0                  45.0
+   cells, SLVT share           45,136, 18.7%          45,138              45,138, 18.8%
+
+(The flow's stage reports on extracted wires, clock pin slew the worst over SS, FF and TT. Top-Z's final report was
+overwritten by top-AA's, so its clock pin figure is its swap stage's, on the same wires.)
+
+The first whole sign-off run on that database (``make signoff-top RECORD=1``, 7 jobs) passed slack, clocks and
+electrical, and failed grid and IR: 2,808 supply pins of 1,404 clock cells were on no net. The top's supply pins are
+tied only by the final stage's ``global_connect``, which skips a dont_touch cell, and the change stage had left the
+flags that ``freeze_design`` puts on the clock cells. The stage now clears them before it writes its database
+(af0a6df), and make ran it, its route and the stages after it again: the same route (211, 12, 9, 0 violations) and
+the same figures, with every supply pin on its net. The figures that this failing run wrote to ``runs/signoff.csv``
+were not kept.
+
+The second whole sign-off run on the rebuilt database (``make signoff-top RECORD=1``, 8 jobs, 45 minutes):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kura_emt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +4.3 ps at SS (+21.2 ps in the shift mode), hold +7.9 ps at FF, +14.4 ps at TT and +23.0 ps at SS, the clock
+pins at most 37.6 ps at TT, port skew 32.4 ps, IR drop 1.215% and power 386.1 mW. ``signoff/pending`` no longer
+holds a row of the sign-off command for this level. The own checks on the same database: the target check, the scan
+check and the shift simulation of 25 chains over 1,683 cycles pass; the own port skew script still reads 49.4 ps at SS
+(22.9 ps at FF), and flat timing -23.8 ps of setup at SS (``u_front.read_key[79]`` to the fourth bank's ``key_l2``) and
+-1.2 ps of hold at FF in both modes (the third bank's ``event_corrected[3]`` to ``u_south.bank_events[47]``), against
+top-Z's -23.8 and -1.3 ps.
+
+The routed top (run top-AA, ``build/kura_emt/reports/6_final.png``, scaled to 1,000 pixels by ImageMagick):
+
+.. image:: kura_emt_final_AA.png
+   :width: 700
+
+Revision B of the top on top-Z (run top-revB-1)
+-----------------------------------------------
+
+The top's Revision B stages ran for the first time to the end, from top-Z's final database with the bank's Revision B
+views (bank-revB-8), beside the change stage above and before it had landed (``make top-revb-final``, 8 threads,
+2 hours 10 minutes with the bank's three timing views):
+
+.. code-block:: text
+
+   change stage     Revision A: setup SS -0.8 ps, hold FF 3.0 ps (10 ps uncertainty), nets over 80 ps: 141
+                    after the slew repair and setup swaps: setup SS 2.3 ps, nets over 80 ps: 9
+                    route: 3,564, 290, 249, 40, 2, 1, 1, 0 violations (50 minutes)
+   repair stage     on the extracted wires: setup SS -76.8 ps, nets over 80 ps: 48
+                    12 slew swaps, 40 buffers on 31 nets, 75 setup swaps: setup SS -5.5 ps, nets over 80 ps: 5
+                    route: 2,137, 183, 98, 16, 13, 13, 0 violations (57 minutes)
+   swap stage       setup SS -72.3 ps, hold FF +2.3 ps, TT +9.7 ps, nets over 80 ps: 8
+   final            cells added 184, resized 117, moved 1 of 45,136 (902 and 451 allowed)
+
+The setup miss is top-Z's 132.7 ps net into ``u_south._1387_/C2``: the change stage split it with five buffers
+(``BUFx2`` to ``BUFx4``), which the stage had timed without wires, and the final stage's worst path runs through
+their routed wires. Whether the repair stage's -76.8 ps came from the same path was not read. Top-AA
+splits that net once for the 120 ps limit, so Revision B on top-AA starts from a different net. Its sign-off run was
+not started, since Revision A was changing under it. A second start on top-AA's first final database was stopped in
+its change stage when that database was found to lack the clock cells' supply connections.

@@ -14,16 +14,19 @@ its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off. Both revisions of the bank partition pass their whole sign-off runs, last rebuilt from an
-empty build folder on a replaced machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57,
-`runs/register_port_reset.rst`; the bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The
-top was routed to GDS again as run top-Z, with the register port of d5f60fc and the flow of 068d286, and its whole
-sign-off run ended `SIGNOFF FAIL` with 26 checks passed: setup misses by 0.5 ps at SS on one of 13,597 endpoints, one
-clock pin reaches 61.1 ps at TT against 60 ps, and three signal pins exceed the 120 ps transition limit. Hold at FF
-(+7.9 ps) and the sign-off port skew (32.4 ps), which top-P missed, now pass. The own checks on top-Z: the target
-check, the scan check and the shift simulation of all 25 chains pass; the own port skew script reads 49.4 ps at SS
-against 41.65 ps, and flat timing misses setup by 23.8 ps at SS and hold by 1.3 ps at FF. Each of these misses stands
-in `signoff/pending` with its figure. The top's Revision B has not run on top-Z.
+The design is not signed off as a whole, since the top's Revision B and two own checks of the top are open. Both
+revisions of the bank partition pass their whole sign-off runs, last rebuilt from an empty build folder on a replaced
+machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57, `runs/register_port_reset.rst`; the
+bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The top was routed to GDS again as run
+top-Z, with the register port of d5f60fc and the flow of 068d286, and mended on its routed database by the change stage
+of af0a6df (run top-AA): a threshold voltage swap on the one setup miss, two buffers and a larger buffer on the three
+nets over 120 ps, the one flop whose clock pin reached 61.1 ps at TT moved beside its leaf buffer, and the swap stage
+again on the extracted wires. Its whole sign-off run ends `SIGNOFF PASS` with 29 checks (setup +4.3 ps at SS, hold +7.9
+ps at FF, clock pins at most 37.6 ps at TT), and the run with `--record` wrote its row of `runs/signoff.csv`. The own
+checks on top-AA: the target check, the scan check and the shift simulation of all 25 chains pass; the own port skew
+script reads 49.4 ps at SS against 41.65 ps, and flat timing misses setup by 23.8 ps at SS and hold by 1.2 ps at FF.
+Each of these misses stands in `signoff/pending` with its figure. The top's Revision B ran once on top-Z's final
+database (run top-revB-1) and ended its final stage with setup -72.3 ps at SS; it has not run on top-AA.
 
 The register port was changed at 2790278 and again at d5f60fc (design review R17): a register port reset of one
 `cfg_clk` edge let the front end acknowledge an abandoned access and pass a request raised in the first cycle after
@@ -41,9 +44,9 @@ fell from 3,805 to 2,687 and the band's from 473 to 78, and the detailed route r
 thinned the band further but were not needed and are not merged (`runs/register_port_reset.rst`, section The engine's
 corner on shared clock stages).
 
-<img src="runs/kura_emt_final_Z.png" width="500" alt="routed kura_emt, run top-Z">
+<img src="runs/kura_emt_final_AA.png" width="500" alt="routed kura_emt, run top-AA">
 
-The routed top (run top-Z): the four banks in a row, the west and east strips, the north trunk, and the south strip
+The routed top (run top-AA): the four banks in a row, the west and east strips, the north trunk, and the south strip
 with the engine in its west part.
 
 - RTL freeze is declared at commit 5d0f597, which added the cases of the second review of
@@ -71,10 +74,12 @@ with the engine in its west part.
   power, gate simulation, coverage and mutants pass. The hold misses are paths between clock branches that moved apart
   from the end of global route to the extracted wires (gated branches up to 44 ps early at FF). The own flat timing
   adds a setup miss of -27.7 ps at SS on the input `update_valid`, and the own port skew script reads 69.1 ps at SS.
-- A first engineering change stage for the routed top (`flow/route_eco.tcl`, a trial that make does not call yet,
-  `runs/top_engineering_change.rst`) added 166 buffers on top-P's database and took hold at FF to +2.0 ps before
-  routing, but its incremental detailed route stood at 758 violations after two iterations (48 minutes) and was
-  stopped, so nothing was measured on routed wires.
+- The change stage on the routed top (`6_5_eco`, `flow/route_eco.tcl`, run by make since 9e195bd) follows the swap stage
+  and is followed by extraction and the swap stage again (`6_6_swap`). On top-Z it took setup at SS from -0.5 to +4.3 ps
+  and the worst clock pin from 66.7 to 45.0 ps (all corners) and left no net over 120 ps. It added 2 cells, resized 7
+  and moved 2, and the second swap stage resized 7 more; the route of 25 nets took 46 minutes
+  (`runs/register_port_reset.rst`, section The change stage on the routed top). An earlier trial of the stage on top-P
+  (`runs/top_engineering_change.rst`) never converged in its detailed route.
 - Runs top-I to top-O, recorded in `runs/top_back_end.rst`, brought the top's grid to 1.22% IR drop, added the clock
   balance on global-route wires, the soft blockages over the bank channels, a setup repair after the global route
   stage's last design repair, and the swap stage. Run top-K, the last routed top before top-P, missed setup by
@@ -97,25 +102,27 @@ with the engine in its west part.
 | Bank Revision B transition | 80 ps, clock pins 60 ps | 79.98 ps; clock pins 20.9 ps | bank-revB-4, affc272 |
 | Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 271 (126 added, 145 resized), 3 | bank-revB-6 (clean rebuild), 2920a94 |
 | Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-6 (clean rebuild), 2920a94 |
-| Channels between banks | at most 12 um | 10.37 um | target check, top-Z, 068d286 |
+| Channels between banks | at most 12 um | 10.37 um | target check, top-AA, af0a6df |
 | Top setup at SS after the clock tree | 0 at sign-off | -1.7 ps (placement wires) | top-Z, 068d286 |
 | Top setup and hold at global route | 0 at sign-off | +5.2 ps SS, +9.6 ps FF, hold buffers 3.3% of cell area, overflow 0 | top-Z, 068d286 |
 | Top detailed route | no violations | 0, in two parts of 1 hour 14 minutes (42 left) and 49 minutes (top-X: 1,006 after 4 hours 6 minutes, stopped) | top-Z, 068d286 |
 | Top swap stage | 0 | setup SS -48.4 to -0.5 ps, hold FF -4.6 to +8.0 ps (stage report) | top-Z, 068d286 |
-| Top setup, routed | 0 | -0.5 ps SS on 1 of 13,597 endpoints (functional mode), open; met at TT, FF and in the shift mode | top-Z whole sign-off run, 068d286 |
-| Top hold, routed | 0 | +7.9 ps FF, +14.4 ps TT, +23.1 ps SS (top-P: -16.9 ps FF) | top-Z whole sign-off run, 068d286 |
-| Top transition | 120 ps, clock pins 60 ps | 3 pins over at SS (worst 155.5 ps), 2 at TT, 1 at FF, open; clock pins 61.1 ps at TT on one pin, open | top-Z whole sign-off run, 068d286 |
-| Top static IR drop | 2.0% | 1.215% | top-Z whole sign-off run, 068d286 |
-| Static IR drop, both levels | 3% per rail | 1.68% per rail (bank 0.47% + top 1.21%), passes | target check on bank-P and top-Z, 068d286 |
-| Top DRC, LVS, routing | clean | clean (DRC on 330 of 1,650 windows, as the command samples) | top-Z whole sign-off run, 068d286 |
-| Top power (workload) | none set | 386.1 mW | top-Z whole sign-off run, 068d286 |
-| Top port register skew | 41.65 ps (5%) | 32.4 ps (sign-off); own script 49.4 ps SS, open, and 22.9 ps FF | top-Z sign-off run and own script, 068d286 |
-| Top flat timing (own script) | 0 | func SS setup -23.8 ps; hold -1.3 ps FF in both modes; open | own script on top-Z, 068d286 |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | scan stage report, shift simulation and scan check on top-Z, 068d286 |
-| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-Z run, 068d286, and bbba9fb |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-Z run, 068d286, and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 114,644 (45,136 in the top, 4 x 17,377 in the banks), 35 | target check, top-Z (068d286) and bank-P |
-| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.7%; 3.32% | target check, top-Z, 068d286 |
+| Top change stage on the routed database | 0 | setup SS -0.5 to +4.3 ps, clock pins at most 66.7 to 45.0 ps, nets over 120 ps 3 to 0; 2 cells added, 14 resized, 2 moved (stage reports) | top-AA, af0a6df |
+| Top setup, routed | 0 | +4.3 ps SS (functional mode), +21.2 ps SS (shift mode) | top-AA whole sign-off run, af0a6df |
+| Top hold, routed | 0 | +7.9 ps FF, +14.4 ps TT, +23.0 ps SS (top-P: -16.9 ps FF) | top-AA whole sign-off run, af0a6df |
+| Top transition | 120 ps, clock pins 60 ps | no pin over 120 ps at any corner (top-Z: 3 pins, worst 155.5 ps); clock pins 37.6 ps at TT (top-Z: 61.1 ps) | top-AA whole sign-off run, af0a6df |
+| Top static IR drop | 2.0% | 1.215% | top-AA whole sign-off run, af0a6df |
+| Static IR drop, both levels | 3% per rail | 1.68% per rail (bank 0.47% + top 1.21%), passes | target check on bank-P and top-AA, af0a6df |
+| Top DRC, LVS, routing | clean | clean (DRC on the windows that the command samples) | top-AA whole sign-off run, af0a6df |
+| Top power (workload) | none set | 386.1 mW | top-AA whole sign-off run, af0a6df |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record`, which wrote its row of `runs/signoff.csv` | top-AA, af0a6df |
+| Top port register skew | 41.65 ps (5%) | 32.4 ps (sign-off); own script 49.4 ps SS, open, and 22.9 ps FF | top-AA sign-off run and own script, af0a6df |
+| Top flat timing (own script) | 0 | func SS setup -23.8 ps; hold -1.2 ps FF in both modes; open | own script on top-AA, af0a6df |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | scan stage report of top-Z; shift simulation and scan check on top-AA, af0a6df |
+| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-AA run, af0a6df, and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-AA run, af0a6df, and bbba9fb |
+| Placed cells, SRAMs | about 112,000, 35 | 114,646 (45,138 in the top, 4 x 17,377 in the banks), 35 | target check, top-AA (af0a6df) and bank-P |
+| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.8%; 3.32% | target check, top-AA, af0a6df |
 
 Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
 stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
