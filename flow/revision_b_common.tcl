@@ -278,6 +278,25 @@ proc step_changes {label {slews {}}} {
   puts $line
 }
 
+# buffers on the given nets only
+# Every other signal net is held dont_touch for the repair and given back after it.
+proc repair_nets {nets margin label} {
+  set names [lmap net $nets {$net getName}]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getName] ni $names} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set slews [driver_slews]
+  repair_design -slew_margin $margin
+  step_changes $label $slews
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # wires for the nets that the repairs create or change
 # The global router takes the level's layer adjustments, as in the global route stage, so that the changed nets get
 # guides only where the detailed router has tracks. With the estimator on, a repair stops (EST-0104) if a cell has

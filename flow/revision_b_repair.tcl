@@ -59,20 +59,7 @@ if {[llength $repair] == 0} {
 # Only these nets are free for the repair, and they are taken to a margin under the limit, because their new wires
 # are routed once more.
 set started [begin_edits read_eco_spef]
-set repair_names [lmap net $repair {$net getName}]
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getName] ni $repair_names} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-set slews [driver_slews]
-repair_design -slew_margin $revision_b_repair_slew_margin
-step_changes "repair_design after the reroute" $slews
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+repair_nets $repair $revision_b_repair_slew_margin "repair_design after the reroute"
 repair_timing -setup -sequence vt_swap -setup_margin $revision_b_setup_guard
 step_changes "setup swaps after the reroute"
 stage_figures "after the repair"

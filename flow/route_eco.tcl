@@ -62,20 +62,7 @@ step_changes "slew swaps"
 # buffers on the nets left over
 # Only these nets are free for the repair.
 if {[llength $repair] > 0} {
-  set repair_names [lmap net $repair {$net getName}]
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getName] ni $repair_names} {
-      $net setDoNotTouch 1
-      lappend held_nets $net
-    }
-  }
-  set slews [driver_slews]
-  repair_design -slew_margin $final_eco_repair_slew_margin
-  step_changes "repair_design" $slews
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
+  repair_nets $repair $final_eco_repair_slew_margin "repair_design"
   repair_timing -setup -sequence vt_swap -setup_margin $final_eco_setup_guard
   step_changes "setup swaps after the buffers"
 }
