@@ -4,8 +4,10 @@ Integration notes
 Kura-EMT is handed to chip integration as one hard block, ``kura_emt``, placed once per port group. It contains its
 four ``kura_bank`` partitions, so the chip sees only the top's ports, supply straps and views. Every figure below is
 either a setting of the flow, a constraint, a locked limit or a measured result. Measured results name their run, and
-those of the top are from run top-P, the last routed top, which is not signed off (Top scan, clock tree and global
-route, section Run top-P). The next top run will change them.
+those of the top are from run top-AA, the delivered top (Register port reset of one edge, section The change stage on
+the routed top (run top-AA)). The top's whole sign-off run on top-AA ends ``SIGNOFF PASS``. The design is not signed
+off as a whole, because two of the project's own checks miss on top-AA and the top's Revision B is not built from it
+(sections Revisions and What was not checked).
 
 Outline
 -------
@@ -23,10 +25,10 @@ derived in Timing constraints and top floorplan, section Top floorplan, and it i
      - Source
    * - Die
      - 548.64 x 291.60 um
-     - top floorplan settings, run top-P (``die_area_um2`` 159,983)
+     - top floorplan settings, run top-AA (``die_area_um2`` 159,983)
    * - Core
      - 544.32 x 287.28 um
-     - run top-P (``core_area_um2`` 156,372)
+     - run top-AA (``core_area_um2`` 156,372)
    * - Bank die, four in a row in R0
      - 115.344 x 231.12 um
      - run bank-L (``die_area_um2`` 26,658.3)
@@ -120,18 +122,24 @@ registers arrive about as late as the banks' own.
 
    * - Insertion delay
      - SS
+     - FF
      - Source
-   * - Mean clock arrival at the top's 317 port registers, from ``clk``
-     - 588 ps
-     - run top-P, sign-off clocks check
+   * - Mean clock arrival at the top's 316 ``core_clk`` port registers, from ``clk``
+     - 541.1 ps
+     - 379.3 ps
+     - run top-AA, sign-off clocks check
+   * - Mean clock arrival at the top's 54 ``cfg_clk`` port registers, from ``cfg_clk``
+     - 115.7 ps
+     - 73.8 ps
+     - run top-AA, sign-off clocks check
    * - Mean clock arrival at the top's and the banks' 2,001 port registers, from ``clk``
-     - 623.0 ps
-     - run top-P, the project's port skew script
+     - 573.4 ps
+     - 384.9 ps
+     - run top-AA, the project's port skew script
    * - Bank's own latency to its port registers, from its ``clk`` pin
      - 331.7 ps
+     - not given
      - run bank-L, port register latency of the bank's views
-
-The FF figures of the top's insertion delay and the insertion delay of ``cfg_clk`` are not given in the repository.
 
 Port budgets count from the clock, not from the pin. The sign-off command's ``at_mean_arrival`` takes, at every corner,
 the top register of the port's clock whose arrival is nearest the mean arrival over the top's own registers of that
@@ -241,7 +249,7 @@ Power
 The block has two supplies, ``VDD`` and ``VSS``. Its supply pins are pairs of M7 straps, 0.544 um wide with 0.544 um
 between them, at a pitch of 5.4 um (offset 2.0 um), which run north-south over the whole die. The top's M7 straps are
 joined to the M6 straps of the strips and to the banks' M6 supply pins with V6 arrays at a cut pitch of 0.34 x 0.08 um.
-Run top-K's IR check fed each rail at its 101 M7 pin shapes.
+Run top-AA's IR check fed each rail at its 101 M7 pin shapes.
 
 The static IR-drop limit of the requirements is 3% per rail for the whole block. It is shared between the levels,
 because their drops add. The top takes 2.0% from its M7 straps down, and each bank 1.0% from its M6 pins down
@@ -259,25 +267,25 @@ part of the 3%, and the chip's budget for it is not given.
      - Limit
      - Run
    * - Static IR drop, top
-     - 1.22%
-     - 1.13%
+     - 1.215%
+     - 1.119%
      - 2.0%
-     - top-P, whole sign-off run
+     - top-AA, whole sign-off run
    * - Static IR drop, bank
      - 0.460%
      - 0.356%
      - 1.0%
      - bank-L, whole sign-off run
    * - Static IR drop, both levels (worst rail of each summed)
-     - 1.67%
-     - 1.67%
+     - 1.68%
+     - 1.68%
      - 3%
-     - targets check on top-P and bank-L
+     - targets check on top-AA and bank-P (bank 0.47%, top 1.21%)
    * - Power at the sustained workload, top
-     - 386.5 mW
+     - 386.1 mW
      -
      - none set
-     - top-P, whole sign-off run
+     - top-AA, whole sign-off run
    * - Power at the bank's random workload, one bank
      - 82.2 mW
      -
@@ -307,7 +315,7 @@ carries the bit that ``scan_in`` presented at edge t - L + 1, inverted when L is
    * - 8
      - ``cfg_clk``
      - 1
-     - 58
+     - 60
      - top, register port front end
    * - 9 + 4w to 12 + 4w
      - ``core_clk``
@@ -315,8 +323,8 @@ carries the bit that ``scan_in`` presented at edge t - L + 1, inverted when L is
      - 680 to 681
      - bank ``u_bank<w>``, chains 0 to 3
 
-Chain lengths are those of run top-P's floorplan and scan check for the top, and of Scan chains, section Chains,
-for the bank. The bank chains run
+Chain lengths are those of the scan stage report of run top-Z, whose scan stage run top-AA keeps, and of top-AA's
+floorplan and scan check for the top, and of Scan chains, section Chains, for the bank. The bank chains run
 from the top's scan pins to the bank's scan ports and back with no top flop on them. Chain order and the shift
 simulation are described in Scan chains.
 
@@ -351,12 +359,14 @@ Both revisions ship.
      - run bank-L, signed off
      - run bank-revB-4, signed off, 259 cells added or resized of 346 allowed and 7 moved of 173
    * - Top
-     - run top-P, not signed off
-     - not built
+     - run top-AA, whole sign-off run ``SIGNOFF PASS``
+     - not built from top-AA; run top-revB-1, from the earlier top-Z, ended with setup -72.3 ps at SS and had no
+       sign-off run
 
 For the chip, Revision B changes the netlist, the layout inside the outline and the parasitics, and the SDC adds the
-Revision B file. The abstract and the port budgets stay. The top's Revision B has not been built, so the figures of
-Revision B for the whole block are not given. The bank's change is described in Revision B engineering change.
+Revision B file. The abstract and the port budgets stay. The figures of Revision B for the whole block are not given,
+since the top's Revision B is not built from the delivered top. The bank's change is described in Revision B
+engineering change.
 
 Views
 -----
@@ -414,17 +424,15 @@ The extracted parasitics, the layout checks and the scan shift simulation do not
 What was not checked
 --------------------
 
-* The top is not signed off. Run top-P's whole sign-off run ended ``SIGNOFF OPEN``: hold at FF (-16.9 ps on 58 of
-  13,589 endpoints), transition on 4 pins at SS (worst 136.3 ps) and the skew of one of 317 port registers (57.3 ps at
-  SS against 41.65 ps) are open, and the project's port skew script reads 69.1 ps at SS. These are run top-P's
-  figures. The project's flat timing on top-P found a setup miss at SS and hold misses at FF (Top scan, clock tree
-  and global route, section Project checks). The flat timing script has since taken the port budgets' reference
-  registers from the top's own run, and its figures on top-P have not been recorded again.
+* The project's own checks that miss on run top-AA: the port skew script reads 49.4 ps at SS against 41.65 ps (22.9 ps
+  at FF), and the flat timing of the top with its banks misses setup by 23.8 ps at SS and hold by 1.2 ps at FF in both
+  modes.
 * DRC of the top ran on the 330 of 1,650 windows that the sign-off command samples.
-* The top's Revision B, its LEF abstract and its Liberty models do not exist.
+* The top's Revision B is not built from the delivered top (section Revisions), and the top's LEF abstract and
+  Liberty models do not exist.
 * The chip-level timing of the block's ports against a chip clock tree, and the chip's grid above the M7 straps, are
   not checked. The block's figures assume the drivers, loads and feed points above.
 * Current density in the grid is not judged, and the IR drop is static only.
-* Scan capture and test coverage are not checked. The shift simulation checks shift alone, on run top-P's final
-  netlist with bank-L's in every bank.
+* Scan capture and test coverage are not checked. The shift simulation checks shift alone, on run top-AA's final
+  netlist with bank-P's in every bank.
 * The memories' layout, timing across corners and power are the kit's placeholders.

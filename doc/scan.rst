@@ -35,8 +35,8 @@ Chains
      - ``cfg_clk``
      - 8
      - 1
-     - 58
-     - 58
+     - 60
+     - 60
 
 Bits 9 + 4w to 12 + 4w of the top's ``scan_in`` and ``scan_out`` are wired in the RTL to bits 0 to 3 of bank
 ``u_bank<w>``, so the top has 25 chains in all. Within a domain the lengths differ by at most two, because the two
