@@ -94,9 +94,9 @@ with the engine in its west part.
 | Bank port register skew | 41.65 ps (5%) | 22.6 ps (sign-off, bank-O, 2920a94); own script 22.5 ps SS, 19.1 ps FF (bank-L, 2c60336) | bank-O; bank-L |
 | Bank static IR drop | 1.0% | 0.460% (VDD), 0.356% (VSS) | bank-L, 2c60336 |
 | Bank DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) | bank-O (clean rebuild), 2920a94 |
-| Bank SLVT share | at most 32% | 18.2% | target check, bank-L |
-| Bank hold buffers | under 10% of cell area | 8.81% | target check, bank-L |
-| Bank starting utilization | 52% | 52.0% | target check, bank-L |
+| Bank SLVT share | at most 32% | 18.2% | target check, bank-L, 2c60336 |
+| Bank hold buffers | under 10% of cell area | 8.81% | target check, bank-L, 2c60336 |
+| Bank starting utilization | 52% | 52.0% | target check, bank-L, 2c60336 |
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record`, which wrote its row | bank-O (clean rebuild), 2920a94 |
 | Bank Revision B setup and hold (10 ps hold uncertainty) | 0 | +1.5 ps SS; hold +0.86 ps (worst corner) | bank-revB-6 (clean rebuild), 2920a94 |
 | Bank Revision B transition | 80 ps, clock pins 60 ps | 79.98 ps; clock pins 20.9 ps | bank-revB-4, affc272 |
@@ -112,16 +112,17 @@ with the engine in its west part.
 | Top hold, routed | 0 | +7.9 ps FF, +14.4 ps TT, +23.0 ps SS (top-P: -16.9 ps FF) | top-AA whole sign-off run, af0a6df |
 | Top transition | 120 ps, clock pins 60 ps | no pin over 120 ps at any corner (top-Z: 3 pins, worst 155.5 ps); clock pins 37.6 ps at TT (top-Z: 61.1 ps) | top-AA whole sign-off run, af0a6df |
 | Top static IR drop | 2.0% | 1.215% | top-AA whole sign-off run, af0a6df |
-| Static IR drop, both levels | 3% per rail | 1.68% per rail (bank 0.47% + top 1.21%), passes | target check on bank-P and top-AA, af0a6df |
+| Static IR drop, both levels | 3% per rail | 1.68% per rail (bank 0.47% + top 1.21%), passes | target check on bank-P (stages from 08c39f8) and top-AA, af0a6df |
 | Top DRC, LVS, routing | clean | clean (DRC on the windows that the command samples) | top-AA whole sign-off run, af0a6df |
 | Top power (workload) | none set | 386.1 mW | top-AA whole sign-off run, af0a6df |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record`, which wrote its row of `runs/signoff.csv` | top-AA, af0a6df |
 | Top port register skew | 41.65 ps (5%) | 32.4 ps (sign-off); own script 49.4 ps SS, open, and 22.9 ps FF | top-AA sign-off run and own script, af0a6df |
 | Top flat timing (own script) | 0 | func SS setup -23.8 ps; hold -1.2 ps FF in both modes; open | own script on top-AA, af0a6df |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | scan stage report of top-Z; shift simulation and scan check on top-AA, af0a6df |
+| Top Revision B (10 ps hold uncertainty, 80 ps transition limit) | SIGNOFF PASS | not run on top-AA, open; on top-Z's final database its final stage read setup -72.3 ps at SS and hold +2.3 ps at FF, with 8 nets over 80 ps, and had no sign-off run | top-revB-1 (stage reports), 06805d4 |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | scan stage report of top-Z, 068d286; shift simulation and scan check on top-AA, af0a6df |
 | Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-AA run, af0a6df, and bbba9fb |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-AA run, af0a6df, and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 114,646 (45,138 in the top, 4 x 17,377 in the banks), 35 | target check, top-AA (af0a6df) and bank-P |
+| Placed cells, SRAMs | about 112,000, 35 | 114,646 (45,138 in the top, 4 x 17,377 in the banks), 35 | target check, top-AA (af0a6df) and bank-P (stages from 08c39f8) |
 | Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.8%; 3.32% | target check, top-AA, af0a6df |
 
 Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
