@@ -38,8 +38,8 @@ signoff-fast:
 # Revision B of the top needs Revision A's final top and the bank's Revision B with its sign-off report, so it is built
 # and judged after both lanes, and its own checks come last.
 SIGNOFF_FIRST := bank-final bank-handoff
-SIGNOFF_BANK_LANE := signoff-bank bank-revb-final signoff-bank-revb port-skew-bank-revb bank-revb-scan-shift \
-  bank-scan-shift xcheck
+SIGNOFF_BANK_LANE := signoff-bank clock-slew-bank bank-revb-final signoff-bank-revb clock-slew-bank-revb \
+  port-skew-bank-revb bank-revb-scan-shift bank-scan-shift xcheck
 SIGNOFF_TOP_LANE := top-final
 SIGNOFF_LAST := signoff-top targets-final targets-bank-revb check-scan port-skew-final flat-timing top-scan-shift \
   top-revb-final signoff-top-revb targets-top-revb flat-timing-revb

@@ -1,11 +1,12 @@
 Target checks
 =============
 
-Kura-EMT is signed off by the sign-off tool at both levels, ``kura_bank`` and ``kura_emt``. Three scripts of the
+Kura-EMT is signed off by the sign-off tool at both levels, ``kura_bank`` and ``kura_emt``. Four scripts of the
 project cover what that tool does not measure. ``scripts/check_targets.tcl`` holds the layout to the targets of the
 Kura-EMT requirements (sections Targets and Floorplan), ``scripts/flat_timing.tcl`` times the top and its four banks
-as one netlist, and ``scripts/port_skew.tcl`` measures the clock arrival at the port registers after clock tree
-synthesis, which design review finding R10 calls for. Every check prints its figure and limit with PASS or FAIL, and
+as one netlist, ``scripts/port_skew.tcl`` measures the clock arrival at the port registers after clock tree
+synthesis, which design review finding R10 calls for, and ``scripts/clock_slew.tcl`` holds every pin of a bank's
+clock paths to the clock transition limit at every corner. Every check prints its figure and limit with PASS or FAIL, and
 the script exits non-zero on any failure. An input that does not exist yet is a failure that names the missing file,
 report section or figure, so each make target asks only for the checks that its stage can answer.
 
@@ -132,6 +133,33 @@ unless ``SKEW_SPEF`` names extracted parasitics. ``SKEW_DB`` can name another da
 constraint files, which default to the level's functional file. ``make port-skew-top`` runs both corners at both
 levels.
 
+Clock path transition
+---------------------
+
+``clock_slew.tcl`` runs in OpenROAD on a bank's final database (``SLEW_DB``, default ``build/kura_bank/6_final.odb``)
+in one mode (``MODE``, ``func`` or ``shift``) at one corner (``CORNER``, ``slow``, ``typical`` or ``fast``) a session,
+on that corner's extracted wires (``SLEW_SPEF``, default the database's ``_CORNER.spef`` beside it) and the mode's
+constraints with propagated clocks. It reads the slew of every pin of every cell and SRAM and of every port, the worse
+of rise and fall. A pin on a clock path, which is every pin of the clock network that the timer traces from the clock
+port (tree buffers and their inputs, clock gates, the macro and port clock links and the clock pins of flops and
+SRAMs), is held to the specification's 60 ps (``CLOCK_LIMIT``), every other pin to the revision's transition limit
+(``SIGNAL_LIMIT``, 120 ps, or 80 ps for Revision B). The sign-off tool's clock pin figure reads the clock pins of the
+flops at the typical corner only, so a buffer input on a long clock wire is not in it. The check lists every pin over
+its limit in ``build/checks/clock_slew/NAME.rpt`` and fails on any, on a missing file, on a library or SPEF that
+cannot be read, on a driver with loads that the SPEF leaves unannotated and when it finds no pin on a clock path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Make target
+     - Checks
+   * - ``clock-slew-bank``
+     - Revision A's final bank, both modes at SS, TT and FF (six sessions)
+   * - ``clock-slew-bank-revb``
+     - Revision B's final bank (``REVB_FINAL``), both modes at SS, TT and FF, with ``constraints/revision_b.sdc`` read
+       after each mode's constraints and 80 ps on the other pins
+
 Revision B
 ----------
 
@@ -210,6 +238,10 @@ need Revision B's final stage and the sign-off runs of Revision A at both levels
    * - ``ir``, ``ir_missing``
      - reports of 0.9% in the bank and 2.3% in the top, then a missing top report
      - top over its share and sum over 3%, then missing
+   * - ``clock_slew_weak_driver``
+     - Revision A's final bank with the clock tree buffer that has the most loads above the register leaves swapped
+       for ``BUFx2_ASAP7_75t_R``, on the typical corner's extracted wires
+     - clock path pins over 60 ps
    * - ``port_skew_no_tree``
      - the placed bank, before clock tree synthesis
      - no clock tree

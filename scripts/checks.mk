@@ -43,6 +43,21 @@ port-skew-bank:
 port-skew-top:
 	@status=0; $(call port_skew_runs,kura_bank) $(call port_skew_runs,kura_emt) exit $$status
 
+# transition of every pin of a bank's final database against the specification's limits, 60 ps on clock paths
+# (every pin of the clock network, buffer and gate inputs among them) and the revision's transition limit elsewhere,
+# each mode and corner in its own session on that corner's extracted wires
+# $(1) name, $(2) final stage without its extension, $(3) settings of a revision
+clock_slew_runs = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(call run_check,clock_slew/$(1)_$(mode)_$(corner), \
+  LEVEL=kura_bank MODE=$(mode) CORNER=$(corner) SLEW_DB=$(2).odb SLEW_NAME=$(1)_$(mode)_$(corner) $(3) \
+  $(OPENROAD) -no_init -exit scripts/clock_slew.tcl) || status=1;))
+
+clock-slew-bank:
+	@status=0; $(call clock_slew_runs,kura_bank,build/kura_bank/6_final) exit $$status
+
+clock-slew-bank-revb:
+	@status=0; $(call clock_slew_runs,kura_bank_revb,$(REVB_FINAL),SLEW_SDC_EXTRA=constraints/revision_b.sdc \
+	  SIGNAL_LIMIT=80) exit $$status
+
 # flat timing of the top and the four banks, each mode and corner in its own session
 # $(1) data, $(2) log folder, $(3) settings of a revision
 define flat_timing_runs
@@ -143,6 +158,12 @@ checks-bad-bank:
 	  IR_TOP_REPORT=tests/cases/targets_ir_top.json $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL ir: [0-9])
 	@$(call expect_fail,ir_missing,LEVEL=kura_emt TARGETS=ir IR_BANK_REPORT=tests/cases/targets_ir_bank.json \
 	  IR_TOP_REPORT=$(CHECKS)/cases/absent.json $(OPENROAD) -no_init -exit scripts/check_targets.tcl,^FAIL ir: missing)
+	@$(call expect_fail,clock_slew_weak_driver,CASE_DB=build/kura_bank/6_final.odb \
+	  CASE_OUT=$(CHECKS)/cases/clock_slew/6_final.odb LEVEL=kura_bank BUILD_DIR=$(CHECKS)/cases/clock_slew \
+	  $(OPENROAD) -no_init -exit tests/cases/clock_slew_weak_driver.tcl && \
+	  LEVEL=kura_bank MODE=func CORNER=typical SLEW_DB=$(CHECKS)/cases/clock_slew/6_final.odb \
+	  SLEW_SPEF=build/kura_bank/6_final_typical.spef SLEW_OUT=$(CHECKS)/cases/clock_slew \
+	  $(OPENROAD) -no_init -exit scripts/clock_slew.tcl,^FAIL: .* over the clock path limit)
 	@$(call expect_fail,port_skew_no_tree,LEVEL=kura_bank STAGE=4_place SKEW_OUT=$(CHECKS)/cases \
 	  $(OPENROAD) -no_init -exit scripts/port_skew.tcl,^FAIL: no clock tree)
 	@$(call expect_fail,port_skew_empty_group,LEVEL=kura_bank STAGE=4_place SKEW_OUT=$(CHECKS)/cases \
@@ -219,4 +240,4 @@ checks-bad-revb:
 
 .PHONY: targets-bank-place targets-top-place targets-final port-skew-bank port-skew-top flat-timing check-scan \
   flat-netlists-place flat-timing-place checks-bad checks-bad-bank checks-bad-top targets-bank-revb targets-top-revb \
-  port-skew-bank-revb bank-revb-scan-shift flat-timing-revb checks-bad-revb
+  port-skew-bank-revb bank-revb-scan-shift flat-timing-revb checks-bad-revb clock-slew-bank clock-slew-bank-revb
