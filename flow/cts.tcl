@@ -95,10 +95,42 @@ proc add_buffer {name master net location} {
   return $buffer
 }
 
+# link repeaters
+# A link is one wire from its tap buffer to the buffer or leaf at its end. Its transition grows with the square of
+# its length: run bank-P's 124 um link to macro 3 and 146 um link to clkbuf_leaf_109_clk_regs reached 70.9 and
+# 67.7 ps at their ends at SS on the extracted wires, over the 60 ps clock path limit, at every corner, since the
+# wire and not the driver sets them. A link longer than clock_link_length is cut into equal parts by repeaters on
+# the straight line between its ends, each part on a net of its own.
+proc link_repeaters {length} {
+  expr {$length > $::clock_link_length ? int(ceil($length / $::clock_link_length)) - 1 : 0}
+}
+
+proc repeat_link {prefix tap end_term} {
+  global block db clock_link_repeater dbu
+  set net [[$tap findITerm Y] getNet]
+  lassign [[$tap findITerm Y] getAvgXY] found x0 y0
+  lassign [$end_term getAvgXY] found x1 y1
+  set count [link_repeaters [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    set location [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    set next [odb::dbNet_create $block ${prefix}_$k]
+    $next setSigType CLOCK
+    $end_term disconnect
+    $end_term connect $next
+    set repeater [add_buffer ${prefix}_repeater_$k $clock_link_repeater $net $location]
+    [$repeater findITerm Y] connect $next
+    set net $next
+  }
+  return $count
+}
+
 # The two stages are estimated from the tree pin's arrival and the link length, fitted at both corners on this
 # floorplan. Timing of cells added in this session is not trusted, because the macro net then shows no slew.
 set stage_slow {68.0 0.35}
 set stage_fast {33.0 0.30}
+# Each link repeater adds its own delay and takes part of the wire's, slow and fast (ps).
+set repeater_delay {10.0 5.0}
 set link_length 150.0
 set index 0
 foreach inst $macros {
@@ -117,8 +149,11 @@ foreach inst $macros {
       continue
     }
     set pin [term_pin $nearest]
-    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $stage_slow 0] + [lindex $stage_slow 1] * $length}]
-    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $stage_fast 0] + [lindex $stage_fast 1] * $length}]
+    set repeaters [link_repeaters $length]
+    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $stage_slow 0] + [lindex $stage_slow 1] * $length \
+      + $repeaters * [lindex $repeater_delay 0]}]
+    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $stage_fast 0] + [lindex $stage_fast 1] * $length \
+      + $repeaters * [lindex $repeater_delay 1]}]
     set error [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}]
     if {$error < $best_error} {
       set best_error $error
@@ -140,7 +175,9 @@ foreach inst $macros {
   lassign [$nearest getAvgXY] found x y
   set tap [add_buffer macro_clock_tap_$index $clock_root_buffer $net [list $x $y]]
   [$tap findITerm Y] connect $link_net
-  puts [format "%s taps %s, estimated %.1f ps off the targets" [$inst getName] [$net getName] $best_error]
+  set repeaters [repeat_link macro_clock_link_$index $tap [$buffer findITerm A]]
+  puts [format "%s taps %s, estimated %.1f ps off the targets, %d link repeaters" [$inst getName] [$net getName] \
+    $best_error $repeaters]
   incr index
 }
 
@@ -205,8 +242,11 @@ foreach leaf $port_leaves {
     }
     set length [distance $nearest $pin_x $pin_y]
     set pin [term_pin $nearest]
-    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $tap_slow 0] + [lindex $tap_slow 1] * $length}]
-    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $tap_fast 0] + [lindex $tap_fast 1] * $length}]
+    set repeaters [link_repeaters $length]
+    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $tap_slow 0] + [lindex $tap_slow 1] * $length \
+      + $repeaters * [lindex $repeater_delay 0]}]
+    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $tap_fast 0] + [lindex $tap_fast 1] * $length \
+      + $repeaters * [lindex $repeater_delay 1]}]
     set error [expr {abs($slow - $want_slow) + abs($fast - $want_fast)}]
     if {$error < $best_error} {
       set best_error $error
@@ -226,8 +266,9 @@ foreach leaf $port_leaves {
   lassign [$nearest getAvgXY] found x y
   set tap [add_buffer port_clock_tap_$index $clock_root_buffer $net [list $x $y]]
   [$tap findITerm Y] connect $link_net
-  puts [format "%s moves to %s, estimated %.1f ps off the mean against %.1f" [$leaf getName] [$net getName] \
-    $best_error $stay_error]
+  set repeaters [repeat_link port_clock_link_$index $tap $input]
+  puts [format "%s moves to %s, estimated %.1f ps off the mean against %.1f, %d link repeaters" [$leaf getName] \
+    [$net getName] $best_error $stay_error $repeaters]
   incr index
 }
 

@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
     set pin [get_pins [$inst getName]/$clock_pin]
     set buffer [[[[$inst findITerm $clock_pin] getNet] getFirstOutput] getInst]
     set tap [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    # a long link passes through repeaters on its way from the tap (flow/cts.tcl)
+    while {[string match *_repeater_* [$tap getName]]} {
+      set tap [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    }
     puts $report [format "%-26s %-30s %16.1f %16.1f" [$inst getName] [[[$tap findITerm A] getNet] getName] \
       [expr {$leaf_slow - [get_property $pin arrival_max_rise]}] [expr {$leaf_fast - [get_property $pin arrival_min_rise]}]]
   }

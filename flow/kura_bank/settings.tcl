@@ -68,6 +68,10 @@ set clock_wire_length 50
 # the read path the same time. The offset is set at the slow corner and shrinks to about half at the fast one.
 set macro_clock_offset 50
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+# The macro and port clock links are cut into parts of at most this length (um) by repeaters, so that the wire at
+# their ends stays under the 60 ps clock path limit (flow/cts.tcl).
+set clock_link_length 80
+set clock_link_repeater BUFx12f_ASAP7_75t_L
 set balanced_outputs {match_*}
 
 # repair
