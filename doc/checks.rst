@@ -6,9 +6,9 @@ project cover what that tool does not measure. ``scripts/check_targets.tcl`` hol
 Kura-EMT requirements (sections Targets and Floorplan), ``scripts/flat_timing.tcl`` times the top and its four banks
 as one netlist, ``scripts/port_skew.tcl`` measures the clock arrival at the port registers after clock tree
 synthesis, which design review finding R10 calls for, and ``scripts/clock_slew.tcl`` holds every pin of a bank's
-clock paths to the clock transition limit at every corner. Every check prints its figure and limit with PASS or FAIL, and
-the script exits non-zero on any failure. An input that does not exist yet is a failure that names the missing file,
-report section or figure, so each make target asks only for the checks that its stage can answer.
+clock paths to the clock transition limit at every corner. Every check prints its figure and limit with PASS or
+FAIL, and the script exits non-zero on any failure. An input that does not exist yet is a failure that names the
+missing file, report section or figure, so each make target asks only for the checks that its stage can answer.
 
 Targets
 -------

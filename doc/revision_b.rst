@@ -270,7 +270,7 @@ Run bank-revB-4 (affc272), judged by the sign-off command with ``signoff/kura_ba
    * - Worst transition, signal pins, SS
      - 79.98 ps
      - 80 ps
-   * - Clock pin slew, TT
+   * - Clock pin slew of the flops, TT
      - 20.9 ps
      - 60 ps
    * - Port register skew, SS
@@ -295,3 +295,11 @@ The own checks of the bank's Revision B were run with the make targets above on 
 bank-revB-4 and top-P, and pass: SLVT 18.5% and hold buffers 8.78%, 114,609 cells and 35 SRAMs with four Revision B
 banks under the top's Revision A, port register skew 22.7 ps at SS and 19.3 ps at FF, and four chains that shift over
 1,470 cycles. The Revision B checks of the top were run only as far as their missing inputs.
+
+The clock pin figure above is the sign-off run's, which reads the flops' clock pins only. The project's clock path
+check (``make clock-slew-bank-revb``; Target checks, section Clock path transition) reads every pin of the clock
+network at SS, TT and FF in both modes. Revision B keeps Revision A's clock tree, so a clock link end over 60 ps in
+Revision A stays over in Revision B. Since c26febf the bank's clock tree stage cuts long clock links with repeaters,
+and on run bank-revB-9 (Revision B of bank-Q) the check passes with its worst clock path pin at 52.53 ps at SS,
+46.40 ps at TT and 44.64 ps at FF, and its worst other pin at 79.88 ps at SS; the whole sign-off run of bank-revB-9
+passes with 104 cells added, 126 resized and 4 moved (``runs/clock_path_transition.rst``).

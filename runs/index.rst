@@ -822,3 +822,44 @@ figure.
      - 45,138
      - 6,278.6 (cells)
      - Register port reset of one edge
+   * - bank-P2
+     - kura_bank
+     - 4421353, make bank-final from an empty build folder on a replaced machine (34 minutes, 8 threads)
+     - final stage, 17,377 cells as bank-P; own clock path check fails: ``macro_clock_buffer_3/A`` 70.90 ps and
+       ``clkbuf_leaf_109_clk_regs/A`` 67.68 ps at SS, over 60 ps at every corner in both modes; the sign-off command's
+       electrical check passes on it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,377
+     - 2,468.5 (cells)
+     - Clock path transition in the bank
+   * - bank-Q
+     - kura_bank
+     - c26febf (clock links cut by repeaters), make bank-final from the clock tree stage on, on bank-P2's scan
+       database (8 threads)
+     - whole sign-off run ``SIGNOFF PASS``, 28 checks, with ``--record``; own clock path check passes (worst 51.93 ps
+       at SS); port skew script 26.7 ps at SS
+     - +1.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router)
+     - 17,485
+     - 2,481.2 (cells)
+     - Clock path transition in the bank
+   * - bank-revB-9
+     - kura_bank
+     - c26febf, make bank-revb-final on bank-Q's final database (29 minutes)
+     - whole sign-off run ``SIGNOFF PASS``, 29 checks, with ``--record``; 104 cells added, 126 resized, 4 moved; own
+       clock path check passes (worst 52.53 ps at SS, other pins 79.88 ps)
+     - +1.3
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 (router)
+     - 17,589
+     - 2,490.5 (cells)
+     - Clock path transition in the bank

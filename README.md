@@ -7,26 +7,34 @@ partition `kura_bank` (one way each, eight `fakeram_256x128`) under the top `kur
 stash, the insert and cuckoo-move engine, the scrubber, the error log, the aging memory and the update queue (three
 1R1W register files), 35 SRAMs in all.
 
-<img src="runs/kura_bank_final.png" width="150" alt="routed kura_bank">
+<img src="runs/kura_bank_final_Q.png" width="150" alt="routed kura_bank, run bank-Q">
 
-The routed bank partition (run bank-L): each slot's select, correction and compare logic sits in the channel between
+The routed bank partition (run bank-Q): each slot's select, correction and compare logic sits in the channel between
 its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off as a whole, since the top's Revision B and two own checks of the top are open. Both
-revisions of the bank partition pass their whole sign-off runs, last rebuilt from an empty build folder on a replaced
-machine (runs bank-P and bank-revB-8: stages from 08c39f8, sign-off runs at 611bb57, `runs/register_port_reset.rst`; the
-bank's RTL and flow are as at 2920a94, and bank-P's figures equal bank-O's). The top was routed to GDS again as run
-top-Z, with the register port of d5f60fc and the flow of 068d286, and mended on its routed database by the change stage
-of af0a6df (run top-AA): a threshold voltage swap on the one setup miss, two buffers and a larger buffer on the three
-nets over 120 ps, the one flop whose clock pin reached 61.1 ps at TT moved beside its leaf buffer, and the swap stage
-again on the extracted wires. Its whole sign-off run ends `SIGNOFF PASS` with 29 checks (setup +4.3 ps at SS, hold +7.9
-ps at FF, clock pins at most 37.6 ps at TT), and the run with `--record` wrote its row of `runs/signoff.csv`. The own
-checks on top-AA: the target check, the scan check and the shift simulation of all 25 chains pass; the own port skew
-script reads 49.4 ps at SS against 41.65 ps, and flat timing misses setup by 23.8 ps at SS and hold by 1.2 ps at FF.
-Each of these misses stands in `signoff/pending` with its figure. The top's Revision B ran once on top-Z's final
-database (run top-revB-1) and ended its final stage with setup -72.3 ps at SS; it has not run on top-AA.
+The design is not signed off as a whole: the top's Revision B and two own checks of the top are open, and the top has
+not been rebuilt on the present bank. Both revisions of the bank partition pass their whole sign-off runs and the
+project's clock path transition check (runs bank-Q and bank-revB-9, c26febf, `runs/clock_path_transition.rst`). The
+bank's clock tree stage cuts each macro and port clock link longer than 80 um with repeaters: in bank-P, rebuilt here
+from an empty build folder as bank-P2, the 124 um link to SRAM 3 and the 146 um link to a result register leaf ended
+at 70.9 and 67.7 ps at SS, over the 60 ps limit on clock paths at every corner and in both modes, and in Revision B
+too. The sign-off command here does not show such a pin: its clock check reads the flops' clock pins at TT, and its
+electrical check held every pin to 120 ps (80 ps in Revision B) and passed on bank-P2. The project's own check,
+`scripts/clock_slew.tcl` (`make clock-slew-bank`, `make clock-slew-bank-revb`), stands in for it; on bank-Q the worst
+clock path pin is 51.9 ps at SS, 45.9 ps at TT and 44.6 ps at FF, and on bank-revB-9 52.5 ps at SS. The top below, run
+top-AA, was built and signed off with bank-P's views and GDS, so its figures are those of the top with bank-P. The top
+was routed to GDS again as run top-Z, with the register port of d5f60fc and the flow of 068d286, and mended on its
+routed database by the change stage of af0a6df (run top-AA): a threshold voltage swap on the one setup miss, two
+buffers and a larger buffer on the three nets over 120 ps, the one flop whose clock pin reached 61.1 ps at TT moved
+beside its leaf buffer, and the swap stage again on the extracted wires. Its whole sign-off run ends `SIGNOFF PASS`
+with 29 checks (setup +4.3 ps at SS, hold +7.9 ps at FF, clock pins at most 37.6 ps at TT), and the run with
+`--record` wrote its row of `runs/signoff.csv`. The own checks on top-AA: the target check, the scan check and the
+shift simulation of all 25 chains pass; the own port skew script reads 49.4 ps at SS against 41.65 ps, and flat timing
+misses setup by 23.8 ps at SS and hold by 1.2 ps at FF. Each of these misses stands in `signoff/pending` with its
+figure. The top's Revision B ran once on top-Z's final database (run top-revB-1) and ended its final stage with setup
+-72.3 ps at SS; it has not run on top-AA.
 
 The register port was changed at 2790278 and again at d5f60fc (design review R17): a register port reset of one
 `cfg_clk` edge let the front end acknowledge an abandoned access and pass a request raised in the first cycle after
@@ -89,19 +97,20 @@ with the engine in its west part.
 | --- | --- | --- | --- |
 | Lookups per cycle (workload) | at least 1.0 | 1.0 | sign-off bench, bce164d |
 | Lookup latency | at most 12 cycles | 10 | sign-off bench, bce164d |
-| Bank setup at SS, routed | 0 | +2.6 ps | bank-O (clean rebuild), 2920a94 |
-| Bank hold at SS, TT, FF, routed | 0 | +20.4, +7.7, +1.2 ps | bank-O (clean rebuild), 2920a94 |
-| Bank port register skew | 41.65 ps (5%) | 22.6 ps (sign-off, bank-O, 2920a94); own script 22.5 ps SS, 19.1 ps FF (bank-L, 2c60336) | bank-O; bank-L |
-| Bank static IR drop | 1.0% | 0.460% (VDD), 0.356% (VSS) | bank-L, 2c60336 |
-| Bank DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) | bank-O (clean rebuild), 2920a94 |
-| Bank SLVT share | at most 32% | 18.2% | target check, bank-L, 2c60336 |
-| Bank hold buffers | under 10% of cell area | 8.81% | target check, bank-L, 2c60336 |
-| Bank starting utilization | 52% | 52.0% | target check, bank-L, 2c60336 |
-| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record`, which wrote its row | bank-O (clean rebuild), 2920a94 |
-| Bank Revision B setup and hold (10 ps hold uncertainty) | 0 | +1.5 ps SS; hold +0.86 ps (worst corner) | bank-revB-6 (clean rebuild), 2920a94 |
-| Bank Revision B transition | 80 ps, clock pins 60 ps | 79.98 ps; clock pins 20.9 ps | bank-revB-4, affc272 |
-| Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 271 (126 added, 145 resized), 3 | bank-revB-6 (clean rebuild), 2920a94 |
-| Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-6 (clean rebuild), 2920a94 |
+| Bank setup at SS, routed | 0 | +1.2 ps | bank-Q whole sign-off run, c26febf |
+| Bank hold at SS, TT, FF, routed | 0 | +22.9, +14.1, +7.0 ps | bank-Q whole sign-off run, c26febf |
+| Bank port register skew | 41.65 ps (5%) | 24.5 ps (sign-off); own script 26.7 ps SS, 18.3 ps FF | bank-Q, c26febf |
+| Bank transition | 120 ps; 60 ps on clock paths | 116.1 ps at SS; clock path pins at most 51.9 ps SS, 45.9 ps TT, 44.6 ps FF, both modes (bank-P2: 70.9 ps SS, 67.0 ps TT, 65.4 ps FF on two link ends) | own clock path check, bank-Q, c26febf; bank-P2, 4421353 |
+| Bank static IR drop | 1.0% | 0.450% (VDD), 0.363% (VSS) | bank-Q whole sign-off run, c26febf |
+| Bank DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) | bank-Q whole sign-off run, c26febf |
+| Bank SLVT share | at most 32% | 18.8% | target check, bank-Q, c26febf |
+| Bank hold buffers | under 10% of cell area | 9.21% | target check, bank-Q, c26febf |
+| Bank starting utilization | 52% | 52.0% | target check, bank-Q, c26febf |
+| Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record`, which wrote its row | bank-Q, c26febf |
+| Bank Revision B setup and hold (10 ps hold uncertainty) | 0 | +1.3 ps SS; hold +2.7 ps FF, +8.9 ps TT, +19.4 ps SS | bank-revB-9 whole sign-off run, c26febf |
+| Bank Revision B transition | 80 ps; 60 ps on clock paths | 79.88 ps at SS; clock path pins at most 52.5 ps SS, 46.4 ps TT, 44.6 ps FF, both modes | own clock path check, bank-revB-9, c26febf |
+| Bank Revision B cells added and resized, moved | 349 (2%), 174 (1%) | 230 (104 added, 126 resized), 4 | bank-revB-9, c26febf |
+| Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-9, c26febf |
 | Channels between banks | at most 12 um | 10.37 um | target check, top-AA, af0a6df |
 | Top setup at SS after the clock tree | 0 at sign-off | -1.7 ps (placement wires) | top-Z, 068d286 |
 | Top setup and hold at global route | 0 at sign-off | +5.2 ps SS, +9.6 ps FF, hold buffers 3.3% of cell area, overflow 0 | top-Z, 068d286 |
