@@ -96,11 +96,10 @@ proc add_buffer {name master net location} {
 }
 
 # link repeaters
-# A link is one wire from its tap buffer to the buffer or leaf at its end. Its transition grows with the square of
-# its length: run bank-P's 124 um link to macro 3 and 146 um link to clkbuf_leaf_109_clk_regs reached 70.9 and
-# 67.7 ps at their ends at SS on the extracted wires, over the 60 ps clock path limit, at every corner, since the
-# wire and not the driver sets them. A link longer than clock_link_length is cut into equal parts by repeaters on
-# the straight line between its ends, each part on a net of its own.
+# A link is one wire from its tap buffer to the buffer or leaf at its end. The transition at its end grows with the
+# square of its length and is set by the wire more than by the driver: on this floorplan a link of 124 um ends over
+# the 60 ps clock path limit at every corner. A link longer than clock_link_length is cut into equal parts by
+# repeaters on the straight line between its ends, each part on a net of its own.
 proc link_repeaters {length} {
   expr {$length > $::clock_link_length ? int(ceil($length / $::clock_link_length)) - 1 : 0}
 }
@@ -129,7 +128,8 @@ proc repeat_link {prefix tap end_term} {
 # floorplan. Timing of cells added in this session is not trusted, because the macro net then shows no slew.
 set stage_slow {68.0 0.35}
 set stage_fast {33.0 0.30}
-# Each link repeater adds its own delay and takes part of the wire's, slow and fast (ps).
+# Each link repeater adds its own delay and takes part of the wire's, slow and fast (ps). The figures are estimated
+# from the buffer and wire delays, not fitted.
 set repeater_delay {10.0 5.0}
 set link_length 150.0
 set index 0
