@@ -86,7 +86,8 @@ database, then ``make bank-revb-final``; c26febf):
   checks-bad-bank``, every case fails as it must, ``clock_slew_weak_driver`` with leaf inputs at 95.9 ps.
 
 * Revision B on bank-Q's final database (run bank-revB-9, ``make bank-revb-final``, 29 minutes at 8 threads): 104
-  cells added, 126 resized (230 of the 349 allowed), 4 moved. Whole sign-off run (``make signoff-bank-revb
+  cells added, 126 resized (230 against the sign-off goal of 346; the stage's own limit, 2% of bank-Q's 17,485
+  cells, is 349), 4 moved. Whole sign-off run (``make signoff-bank-revb
   RECORD=1``, which wrote the row ``kura_bank_revb`` of ``runs/signoff.csv``): ``SIGNOFF PASS``, 29 checks, the frozen
   check among them. Setup +1.3 ps at SS, hold with 10 ps of uncertainty +2.7 ps at FF, +8.9 ps at TT, +19.4 ps at SS;
   worst pin 79.88 ps at SS against 80 ps; port register skew 24.7 ps at SS; IR drop 0.450% on VDD and 0.365% on VSS.

@@ -109,7 +109,7 @@ with the engine in its west part.
 | Bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record`, which wrote its row | bank-Q, c26febf |
 | Bank Revision B setup and hold (10 ps hold uncertainty) | 0 | +1.3 ps SS; hold +2.7 ps FF, +8.9 ps TT, +19.4 ps SS | bank-revB-9 whole sign-off run, c26febf |
 | Bank Revision B transition | 80 ps; 60 ps on clock paths | 79.88 ps at SS; clock path pins at most 52.5 ps SS, 46.4 ps TT, 44.6 ps FF, both modes | own clock path check, bank-revB-9, c26febf |
-| Bank Revision B cells added and resized, moved | 349 (2%), 174 (1%) | 230 (104 added, 126 resized), 4 | bank-revB-9, c26febf |
+| Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 230 (104 added, 126 resized), 4 | bank-revB-9, c26febf |
 | Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-9, c26febf |
 | Channels between banks | at most 12 um | 10.37 um | target check, top-AA, af0a6df |
 | Top setup at SS after the clock tree | 0 at sign-off | -1.7 ps (placement wires) | top-Z, 068d286 |
