@@ -6,8 +6,9 @@ four ``kura_bank`` partitions, so the chip sees only the top's ports, supply str
 either a setting of the flow, a constraint, a locked limit or a measured result. Measured results name their run, and
 those of the top are from run top-AA, the delivered top (Register port reset of one edge, section The change stage on
 the routed top (run top-AA)). The top's whole sign-off run on top-AA ends ``SIGNOFF PASS``. The design is not signed
-off as a whole, because two of the project's own checks miss on top-AA and the top's Revision B is not built from it
-(sections Revisions and What was not checked).
+off as a whole, because two of the project's own checks miss on top-AA, two clock path pins in each of its banks stand
+over the clock transition limit, and the top's Revision B is not built from it (sections Revisions and What was not
+checked).
 
 Outline
 -------
@@ -427,6 +428,10 @@ What was not checked
 * The project's own checks that miss on run top-AA: the port skew script reads 49.4 ps at SS against 41.65 ps (22.9 ps
   at FF), and the flat timing of the top with its banks misses setup by 23.8 ps at SS and hold by 1.2 ps at FF in both
   modes.
+* The four banks in run top-AA are run bank-P's. Two clock path pins of each, ``macro_clock_buffer_3/A`` and
+  ``clkbuf_leaf_109_clk_regs/A``, stand at 70.9 and 67.7 ps at SS and over the 60 ps clock limit at every corner, which
+  the sign-off command here does not flag. The bank's present flow (run bank-Q, Clock path transition in the bank)
+  meets the limit, and the top has not been rebuilt on it.
 * DRC of the top ran on the 330 of 1,650 windows that the sign-off command samples.
 * The top's Revision B is not built from the delivered top (section Revisions), and the top's LEF abstract and
   Liberty models do not exist.

@@ -24,17 +24,17 @@ too. The sign-off command here does not show such a pin: its clock check reads t
 electrical check held every pin to 120 ps (80 ps in Revision B) and passed on bank-P2. The project's own check,
 `scripts/clock_slew.tcl` (`make clock-slew-bank`, `make clock-slew-bank-revb`), stands in for it; on bank-Q the worst
 clock path pin is 51.9 ps at SS, 45.9 ps at TT and 44.6 ps at FF, and on bank-revB-9 52.5 ps at SS. The top below, run
-top-AA, was built and signed off with bank-P's views and GDS, so its figures are those of the top with bank-P. The top
-was routed to GDS again as run top-Z, with the register port of d5f60fc and the flow of 068d286, and mended on its
-routed database by the change stage of af0a6df (run top-AA): a threshold voltage swap on the one setup miss, two
-buffers and a larger buffer on the three nets over 120 ps, the one flop whose clock pin reached 61.1 ps at TT moved
-beside its leaf buffer, and the swap stage again on the extracted wires. Its whole sign-off run ends `SIGNOFF PASS`
-with 29 checks (setup +4.3 ps at SS, hold +7.9 ps at FF, clock pins at most 37.6 ps at TT), and the run with
-`--record` wrote its row of `runs/signoff.csv`. The own checks on top-AA: the target check, the scan check and the
-shift simulation of all 25 chains pass; the own port skew script reads 49.4 ps at SS against 41.65 ps, and flat timing
-misses setup by 23.8 ps at SS and hold by 1.2 ps at FF. Each of these misses stands in `signoff/pending` with its
-figure. The top's Revision B ran once on top-Z's final database (run top-revB-1) and ended its final stage with setup
--72.3 ps at SS; it has not run on top-AA.
+top-AA, was built and signed off with bank-P's views and GDS, so its figures are those of the top with bank-P, and its
+four banks keep bank-P's two clock link ends over 60 ps (Known issues). The top was routed to GDS again as run top-Z,
+with the register port of d5f60fc and the flow of 068d286, and mended on its routed database by the change stage of
+af0a6df (run top-AA): a threshold voltage swap on the one setup miss, two buffers and a larger buffer on the three
+nets over 120 ps, the one flop whose clock pin reached 61.1 ps at TT moved beside its leaf buffer, and the swap stage
+again on the extracted wires. Its whole sign-off run ends `SIGNOFF PASS` with 29 checks (setup +4.3 ps at SS, hold
++7.9 ps at FF, clock pins at most 37.6 ps at TT), and the run with `--record` wrote its row of `runs/signoff.csv`. The
+own checks on top-AA: the target check, the scan check and the shift simulation of all 25 chains pass; the own port
+skew script reads 49.4 ps at SS against 41.65 ps, and flat timing misses setup by 23.8 ps at SS and hold by 1.2 ps at
+FF. Each of these misses stands in `signoff/pending` with its figure. The top's Revision B ran once on top-Z's final
+database (run top-revB-1) and ended its final stage with setup -72.3 ps at SS; it has not run on top-AA.
 
 The register port was changed at 2790278 and again at d5f60fc (design review R17): a register port reset of one
 `cfg_clk` edge let the front end acknowledge an abandoned access and pass a request raised in the first cycle after
@@ -138,6 +138,18 @@ Bank figures are from the whole sign-off run unless the table names the project'
 stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
 extracted wires. Every timing figure rests on the kit's typical-only SRAM views. The
 records behind each figure are in `runs/`. `signoff/pending` lists what is open and judged.
+
+## Known issues
+
+Items of the kit's rules and the project's limits that the sign-off command here does not show, by the names of the
+electrical report of a clean checkout of 4421353:
+
+- `kura_bank:electrical:slew/func/SS`, `/func/TT`, `/func/FF`, `/shift/SS`, `/shift/TT`, `/shift/FF` and the same six of
+  `kura_bank_revb`: two clock path pins over the 60 ps limit, `macro_clock_buffer_3/A` (70.9 ps at SS) and
+  `clkbuf_leaf_109_clk_regs/A` (67.7 ps at SS). Closed in the bank partition: on bank-Q and bank-revB-9 (c26febf) no
+  clock path pin is over 60 ps at any corner in either mode (own clock path check, worst 51.9 and 52.5 ps at SS). Open
+  in the delivered top: run top-AA was built with bank-P, whose link ends stand at these figures in each of its four
+  banks, and the top has not been rebuilt on bank-Q.
 
 ## Building and testing
 
