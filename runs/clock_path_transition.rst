@@ -64,7 +64,9 @@ buffers as FIRM placements. The tap choice counts each repeater as 10 ps at SS a
 were estimated from the wire and buffer delays, not fitted. Nothing else in the flow changed.
 
 Runs bank-Q and bank-revB-9 (``make bank-final`` at 8 threads from the clock tree stage on, on bank-P2's scan
-database, then ``make bank-revb-final``; c26febf):
+database, then ``make bank-revb-final``; c26febf). ``make bank-final`` on a clean clone of e6deadd into an empty build
+folder (8 threads, 37 minutes) wrote the same final DEF and netlist as bank-Q, byte for byte, and SPEF that differs
+only in its date line.
 
 * Clock tree stage: four macro links and all five port links got one repeater each. At the clock tree repair stage
   the worst clock path pin on placement estimates is 58.8 ps (``clkbuf_2_0_0__07621_/A``, a gated branch input that
