@@ -131,6 +131,17 @@ set stage_fast {33.0 0.30}
 # Each link repeater adds its own delay and takes part of the wire's, slow and fast (ps). The figures are estimated
 # from the buffer and wire delays, not fitted.
 set repeater_delay {10.0 5.0}
+
+# estimated clock arrival at a link's end, slow and fast: the tree pin's arrival plus each corner's stage model
+# {fixed ps, ps per um} over the link's length, plus its repeaters
+proc link_arrivals {pin length model_slow model_fast} {
+  set repeaters [link_repeaters $length]
+  list [expr {[get_property $pin arrival_max_rise] + [lindex $model_slow 0] + [lindex $model_slow 1] * $length \
+      + $repeaters * [lindex $::repeater_delay 0]}] \
+    [expr {[get_property $pin arrival_min_rise] + [lindex $model_fast 0] + [lindex $model_fast 1] * $length \
+      + $repeaters * [lindex $::repeater_delay 1]}]
+}
+
 set link_length 150.0
 set index 0
 foreach inst $macros {
@@ -149,11 +160,7 @@ foreach inst $macros {
       continue
     }
     set pin [term_pin $nearest]
-    set repeaters [link_repeaters $length]
-    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $stage_slow 0] + [lindex $stage_slow 1] * $length \
-      + $repeaters * [lindex $repeater_delay 0]}]
-    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $stage_fast 0] + [lindex $stage_fast 1] * $length \
-      + $repeaters * [lindex $repeater_delay 1]}]
+    lassign [link_arrivals $pin $length $stage_slow $stage_fast] slow fast
     set error [expr {abs($slow - $target_slow) + abs($fast - $target_fast)}]
     if {$error < $best_error} {
       set best_error $error
@@ -242,11 +249,7 @@ foreach leaf $port_leaves {
     }
     set length [distance $nearest $pin_x $pin_y]
     set pin [term_pin $nearest]
-    set repeaters [link_repeaters $length]
-    set slow [expr {[get_property $pin arrival_max_rise] + [lindex $tap_slow 0] + [lindex $tap_slow 1] * $length \
-      + $repeaters * [lindex $repeater_delay 0]}]
-    set fast [expr {[get_property $pin arrival_min_rise] + [lindex $tap_fast 0] + [lindex $tap_fast 1] * $length \
-      + $repeaters * [lindex $repeater_delay 1]}]
+    lassign [link_arrivals $pin $length $tap_slow $tap_fast] slow fast
     set error [expr {abs($slow - $want_slow) + abs($fast - $want_fast)}]
     if {$error < $best_error} {
       set best_error $error
