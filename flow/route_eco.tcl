@@ -110,41 +110,148 @@ foreach net [slew_nets $final_eco_slew_limit] {
 step_changes "larger drivers"
 
 # clock pins over the clock slew limit
-# Sign-off reads clock pin slew at the typical corner. Such a pin hangs on a long detour of its leaf net, so the flop
-# moves next to the leaf buffer and its clock wire is routed again over a short distance. Its clock arrival then falls
-# by the detour's delay.
-proc typical_slew {pin} {
-  tee -quiet -variable line [list report_slews -scenes typical -digits 3 $pin]
-  set pairs [regexp -all -inline {[-0-9.]+:[-0-9.]+} $line]
-  if {[llength $pairs] != 2} {
-    error "unparsed slew report: $line"
-  }
+# The project's clock path check holds every clock path pin to 60 ps at SS, TT and FF (scripts/clock_slew.tcl), so
+# each pin is read at its worst corner of those loaded here.
+proc worst_slew {pin} {
+  global corners
   set worst 0.0
-  foreach pair $pairs {
-    set worst [expr {max($worst, [lindex [split $pair :] 1])}]
+  foreach corner $corners {
+    tee -quiet -variable line [list report_slews -scenes $corner -digits 3 $pin]
+    set pairs [regexp -all -inline {[-0-9.]+:[-0-9.]+} $line]
+    if {[llength $pairs] != 2} {
+      error "unparsed slew report: $line"
+    }
+    foreach pair $pairs {
+      set worst [expr {max($worst, [lindex [split $pair :] 1])}]
+    }
   }
   return $worst
 }
 
+# A flop clock pin over the limit hangs on a long detour of its leaf net, so the flop moves next to the leaf buffer
+# and its clock wire is routed again over a short distance. Its clock arrival then falls by the detour's delay.
 set moved_flops {}
+set flop_clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set flop_clock_pins [get_full_name $pin] 1
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $final_eco_clock_slew_limit} {
     continue
   }
-  set slew [typical_slew $pin]
+  set slew [worst_slew $pin]
   if {$slew <= $final_eco_clock_slew_limit} {
     continue
   }
   set driver [[[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet] getFirstOutput]
   lassign [[$driver getInst] getLocation] x y
-  puts [format "clock pin %s %.1f ps at TT: %s from %s to %d %d" [get_full_name $pin] $slew [$inst getName] \
+  puts [format "clock pin %s %.1f ps: %s from %s to %d %d" [get_full_name $pin] $slew [$inst getName] \
     [$inst getLocation] $x $y]
   $inst setPlacementStatus PLACED
   $inst setLocation $x $y
   lappend moved_flops $inst
 }
 puts "flops moved to their leaf buffer: [llength $moved_flops]"
+
+# Every other clock path pin over the limit (clock gate, clock buffer and macro clock inputs) hangs far out on a net
+# whose driver is the largest buffer already (run top-AC: 13 clock gates of 2.2 fF each on one BUFx16f net, the six
+# farthest at 58 to 61.5 ps). A twin of the driver, the same cell on the same input net, placed beside it, takes the
+# loads over the limit, or the half farthest from the driver where all are over. The loads keep about the arrival
+# that they had, since the twin is as far from the clock source as the driver, and each of the two nets carries part
+# of the load.
+proc clock_twin {net over} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set inputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend inputs $term
+    }
+  }
+  if {[llength $inputs] != 1 || [$master isBlock] || [$master isSequential]} {
+    puts "  [$net getName]: driver [$inst getName] ([$master getName]) is no buffer, no twin"
+    return ""
+  }
+  set input [lindex $inputs 0]
+  set input_net [$input getNet]
+  set index 0
+  while {[$block findInst clock_twin_$index] ne "NULL" || [$block findNet clock_twin_${index}_net] ne "NULL"} {
+    incr index
+  }
+  set touched [list $net $input_net $inst]
+  foreach term $over {
+    lappend touched [$term getInst]
+  }
+  set kept {}
+  foreach object $touched {
+    lappend kept [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  set twin [odb::dbInst_create $block $master clock_twin_$index]
+  set output [odb::dbNet_create $block clock_twin_${index}_net]
+  $output setSigType CLOCK
+  [$twin findITerm [[$input getMTerm] getName]] connect $input_net
+  [$twin findITerm [[$driver getMTerm] getName]] connect $output
+  foreach term $over {
+    $term disconnect
+    $term connect $output
+  }
+  foreach object $touched dont_touch $kept {
+    $object setDoNotTouch $dont_touch
+  }
+  $twin setOrient [$inst getOrient]
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  return [$twin getName]
+}
+
+set over_nets [dict create]
+set block_insts [$block getInsts]
+foreach inst $block_insts {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] isSpecial]} {
+      continue
+    }
+    set pin [get_pins [$term getName]]
+    if {[dict exists $flop_clock_pins [$term getName]] || [get_property $pin slew_max] <= $final_eco_clock_slew_limit
+        || ![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [worst_slew $pin]
+    if {$slew > $final_eco_clock_slew_limit} {
+      puts [format "clock path pin %s %.1f ps on %s" [$term getName] $slew [[$term getNet] getName]]
+      dict lappend over_nets [[$term getNet] getName] $term
+    }
+  }
+}
+set clock_twins {}
+foreach name [lsort [dict keys $over_nets]] {
+  set net [$block findNet $name]
+  set over [dict get $over_nets $name]
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[$net getFirstOutput] eq "NULL"} {
+    puts "  $name: no driver cell, no twin"
+    continue
+  }
+  if {[llength $over] == [llength $loads]} {
+    lassign [[$net getFirstOutput] getAvgXY] - driver_x driver_y
+    set far {}
+    foreach term $loads {
+      lassign [$term getAvgXY] - x y
+      lappend far [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term]
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    set over [lmap item [lrange $far 0 [expr {([llength $far] + 1) / 2 - 1}]] {lindex $item 1}]
+  }
+  set twin [clock_twin $net $over]
+  if {$twin ne ""} {
+    puts "  $twin beside [[[$net getFirstOutput] getInst] getName] takes [llength $over] of [llength $loads] loads of $name"
+    lappend clock_twins [$block findInst $twin]
+  }
+}
+puts "clock drivers twinned: [llength $clock_twins]"
 stage_figures "after the edits"
 
 # legalize the added, widened and moved cells only
