@@ -155,9 +155,10 @@ puts "flops moved to their leaf buffer: [llength $moved_flops]"
 # Every other clock path pin over the limit (clock gate, clock buffer and macro clock inputs) hangs far out on a net
 # whose driver is the largest buffer already (run top-AC: 13 clock gates of 2.2 fF each on one BUFx16f net, the six
 # farthest at 58 to 61.5 ps). A twin of the driver, the same cell on the same input net, placed beside it, takes the
-# loads over the limit, or the half farthest from the driver where all are over. The loads keep about the arrival
-# that they had, since the twin is as far from the clock source as the driver, and each of the two nets carries part
-# of the load.
+# loads over the limit, or the half farthest from the driver where all are over. The twin adds no stage in front of
+# them, so their arrival moves only by the wire and load that they leave behind (run top-AD: 7 to 10 ps earlier at
+# SS, the loads left on the two nets 1 to 5 ps earlier or later); the second swap stage times the change with the new
+# wires.
 proc clock_twin {net over} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
@@ -247,7 +248,8 @@ foreach name [lsort [dict keys $over_nets]] {
   }
   set twin [clock_twin $net $over]
   if {$twin ne ""} {
-    puts "  $twin beside [[[$net getFirstOutput] getInst] getName] takes [llength $over] of [llength $loads] loads of $name"
+    puts "  $twin beside [[[$net getFirstOutput] getInst] getName] takes [llength $over] of [llength $loads]\
+      loads of $name"
     lappend clock_twins [$block findInst $twin]
   }
 }
