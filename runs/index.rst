@@ -894,3 +894,19 @@ figure.
      - 45,327
      - 6,287.3 (cells)
      - Clock path transition in the top
+   * - top-AD
+     - kura_emt
+     - 8456fe2 (the change stage twins clock drivers), top-AC's routed database and extraction, then make top-final
+       at 8 threads (the change stage's route 12)
+     - final stage; whole sign-off run ``SIGNOFF PASS``, 29 checks, with ``--record``; own clock path check passes in
+       both modes at SS, TT and FF (worst clock path pin 56.36, 47.79, 47.49 ps); change stage: two twins for 9 clock
+       path pins over 58 ps, its route 576 to 0 violations in 41 minutes; own port skew 43.1 ps at SS (open), flat
+       timing -15.3 ps setup SS and -5.7 ps hold FF (open); target check, scan shift of 25 chains pass
+     - +5.4 (sign-off)
+     - 0
+     - +2.0 (FF, sign-off)
+     - 0
+     - 0 (router; sign-off DRC passes)
+     - 45,337
+     - 6,288.6 (cells)
+     - Clock path transition in the top

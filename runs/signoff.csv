@@ -27,16 +27,16 @@ kura_bank_revb,wire_length_um,191175
 kura_emt,bench_cycles,16680
 kura_emt,bench_latency_cycles,10
 kura_emt,bench_lookups_per_cycle,1
-kura_emt,cell_area_um2,6278.64
+kura_emt,cell_area_um2,6288.62
 kura_emt,core_area_um2,156372
 kura_emt,die_area_um2,159983
 kura_emt,excepted_endpoints,940
 kura_emt,exceptions,30
-kura_emt,hold_slack_ns,0.007904
+kura_emt,hold_slack_ns,0.001997
 kura_emt,max_delays_ns,0.833
 kura_emt,period_ns,0.833
-kura_emt,power_mw,386.119
-kura_emt,setup_slack_ns,0.004318
+kura_emt,power_mw,386.308
+kura_emt,setup_slack_ns,0.005439
 kura_emt,synth_cells,24697
 kura_emt,timed_endpoints,27426
-kura_emt,wire_length_um,700109
+kura_emt,wire_length_um,695865

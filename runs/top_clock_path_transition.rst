@@ -179,18 +179,139 @@ for reading only, 21 clock path pins stand over 50 ps at SS; the issue's two nam
 ps are the change stage's to repair (``final_eco_slew_limit``), as on top-Z; its clock rule moves flops whose clock pin
 is over 58 ps at TT beside their leaf buffer and does not reach clock gates or buffer inputs.
 
+Swap, change and final stages (run top-AD)
+------------------------------------------
+
+Run top-AD is top-AC's routed database and extraction taken through the remaining stages with the flow of 8456fe2,
+at 8 threads (the change stage's route at 12): the swap stage (``6_4_swap``, unchanged since top-AC), the change stage
+(``6_5_eco``, ``flow/route_eco.tcl``), its route and extraction, the second swap stage (``6_6_swap``), the final
+stage, the GDS and the picture.
+
+8456fe2 changes the change stage's clock rule. Every clock path pin is read at its worst corner of SS, TT and FF, the
+own check's corners, not at TT alone, and the rule no longer stops at flop clock pins: a clock gate, clock buffer or
+macro clock input over the clock pin limit (``final_eco_clock_slew_limit``, 58 ps) gets a twin of its net's driver,
+the same cell on the same input net placed beside it, which takes the loads over the limit (or the farther half where
+all are over). A flop clock pin over the limit is still moved beside its leaf buffer.
+
+Why a twin: the four clock gate inputs over 60 ps at SS or FF on top-AC's routed database hang on
+``clknet_1_0__leaf_clock_south_0_gates_tap``, a ``BUFx16f`` at (137, 17) um driving 13 clock gates (``ICGx2``,
+2.2 fF clock pin each) in a row 10 um long at y = 7 to 9 um and one more at (137, 29) um. The extracted net carried
+5.55 fF of wire and 38 resistors, two of them 165 and 230 ohm, so the far gates saw 58 to 61.5 ps while the driver's
+output read 33.9 ps at SS. The driver is the largest buffer, so sizing could do nothing; a repeater in series would
+have made those gates later by a buffer's delay, and moving the gates would have moved the wire onto their outputs.
+A twin on the same input net adds no stage in front of the loads.
+``clock_repeater_3/A`` (60.46 ps) is the same case: ``clknet_1_1__leaf_clock_south_1_tap``, a ``BUFx16f`` with 14
+loads spread over 56 um.
+
+.. code-block:: text
+
+   stage                     what it did                                             setup SS   hold FF   (ps)
+   swap (6_4_swap)           170 hold swaps, 379 cells to SLVT, 303 drivers to        +5.2       +2.5
+                             SLVT for transition
+   change (6_5_eco)          9 clock path pins over 58 ps on two nets: two twins
+                             (clock_twin_0: 6 of 14 loads; clock_twin_1: 3 of 14);
+                             no flop moved; 8 buffers on the 7 nets over 120 ps and
+                             12 threshold voltage swaps; 10 cells added, 12 resized,
+                             none moved
+   change stage's route      64 nets without wires; 576, 24, 10, 0 violations
+                             (12 threads, 41 minutes)
+   second swap (6_6_swap)    37 hold swaps, 7 cells to SLVT, 3 drivers for slew       +5.4       +2.0
+   final                     45,337 cells, 6,288.6 um2; no transition, capacitance    +5.4       +2.0
+                             or fanout violation; flop clock pins at most 47.9 ps
+
+The setup and hold figures are the stage reports' (``reports/6_4_swap_summary.rpt``, ``reports/6_final_summary.rpt``);
+the change stage's own figure after its edits is not given, since it times the new nets without wires.
+
+Own clock path check on the final database
+------------------------------------------
+
+``make clock-slew-top`` on top-AD's final database with its extraction, six sessions: every one passes.
+
+.. code-block:: text
+
+   mode, corner   clock path pins over 60 ps   worst clock path pin                       worst other pin (120 ps)
+   func  SS       0                            56.36 ps  clock_memory_16_delay_12/Y       119.96 ps  place29875/A
+   func  TT       0                            47.79 ps  clock_memory_16_7/A              112.14 ps
+   func  FF       0                            47.49 ps  clock_memory_16_7/A              116.64 ps
+   shift          as func at each corner
+
+The same script on the change stage's routed database and extraction (``6_5_eco``, func mode, SS and FF) gave the
+same worst pins, so the second swap stage and the final stage changed none of them.
+
+The pins named in the issue and on top-AC's routed database, read from the final database with the final extraction
+(SS / TT / FF, ps):
+
+.. code-block:: text
+
+   pin                                         top-AC routed        top-AD final
+   clock_south_0_0/A                           under 50 at SS       31.26 / 28.80 / 28.50
+   clkbuf_leaf_26_clock_south_1_tap/A          under 50 at SS       43.67 / 38.75 / 37.57
+   u_maintenance.u_engine._8507_/CLK           60.89 / 58.77 / 61.46  29.49 / 27.24 / 27.63   (clock_twin_0)
+   u_maintenance.u_engine._8499_/CLK           60.72 / 58.57 / 61.23  29.33 / 27.06 / 27.42   (clock_twin_0)
+   u_maintenance.u_engine._8495_/CLK           60.49 / 58.30 / 60.93  28.82 / 26.43 / 26.71   (clock_twin_0)
+   u_maintenance.u_engine._8503_/CLK           59.89 / 57.58 / 60.13  28.34 / 25.84 / 26.03   (clock_twin_0)
+   clock_repeater_3/A                          60.46 / 57.82 / 58.80  32.62 / 30.80 / 30.94   (clock_twin_1)
+
+Clock arrival at SS (``arrival_max_rise``, top-AC's routed database against top-AD's final one): the six gates moved
+to ``clock_twin_0`` arrive 9.5 to 10.1 ps earlier (``_8507_/CLK`` 506.5 to 496.5 ps), and the seven of the net's 14
+gates read here span 495.8 to 499.0 ps where they spanned 497.2 to 506.5 ps; the three loads moved to ``clock_twin_1`` arrive 7.1 to
+8.8 ps earlier (``clock_repeater_3/A`` 581.6 to 573.4 ps), and of the loads left behind ``clkbuf_leaf_19`` 4.9 ps
+earlier and ``clkbuf_leaf_21`` 1.6 ps later. The second swap stage and the sign-off run timed these arrivals (below).
+
+The gates left on the first net read at most 33.9 ps at SS and the leaf buffers left on the second 33.9 ps. In the
+final extraction the first net carries 8 loads on 4.59 fF of wire (its 230 ohm resistor is still there) and
+``clock_twin_0_net`` 6 loads on 3.47 fF; each driver's output now reads 24.2 and 20.0 ps at SS.
+
+Whole sign-off run of the top
+-----------------------------
+
+``make signoff-top RECORD=1`` on top-AD ends ``SIGNOFF PASS`` with 29 checks, and ``--record`` wrote its row of
+``runs/signoff.csv``. A first run failed its power, IR drop and levels checks only because the bank's sign-off report
+was missing from the build folder; ``make signoff-bank`` on bank-Q (``SIGNOFF PASS``, 29 checks, against the bank's
+recorded row) and the top's run again gave the figures below (``build/signoff/kura_emt/report.json``):
+
+.. code-block:: text
+
+   setup SS, func / shift            +5.4 ps / +35.3 ps
+   hold FF, TT, SS                   +2.0 ps, +15.1 ps, +23.5 ps (both modes)
+   flop clock pins at TT             43.7 ps at most, 0 of 6,099 over 60 ps
+   port register skew (sign-off)     25.9 ps
+   static IR drop                    1.215% VDD, 1.119% VSS
+   power (workload)                  386.3 mW
+   cells, wire                       6,288.6 um2 of cells, 695,865 um of wire
+
+The sign-off command's electrical check passed 13 of 13 items, as it did on the issue's run: it holds every pin to
+120 ps, so the own check above is the one that shows the clock path items closed.
+
+Other own checks on top-AD
+--------------------------
+
+Run on top-AD's final databases for the README's figures, with nothing changed for them (``make targets-final``,
+``make port-skew-final``, ``make flat-timing``, ``make top-scan-shift``):
+
+.. code-block:: text
+
+   target check (both levels)   passes: SLVT 19.1%, hold buffers 3.74%, channels 10.37 um, 115,277 placed cells
+                                (45,337 in the top, 4 x 17,485), 35 SRAMs, IR drop 1.66% per rail over both levels
+   port skew, own script        bank passes (26.7 ps SS, 18.3 ps FF); top fails at SS: 43.1 ps from the mean of
+                                578.6 ps against 41.65 ps (lookup port registers earliest, 535.5 ps; top-AA 49.4 ps);
+                                24.6 ps at FF passes
+   flat timing                  func SS setup -15.3 ps (u_south.write_bucket[5] to u_bank3's write_bucket_l2[5];
+                                top-AA -23.8 ps); hold -5.7 ps at FF in both modes (u_bank2's event_bucket[0] to
+                                u_south.bank_events[48]; top-AA -1.2 ps); shift setup and SS hold pass
+   scan shift, final netlists   passes: 25 chains over 1,683 cycles
+
+The port skew and flat timing misses are interface paths and port registers between the banks and the top, which
+the change of this record does not touch; they stay open in ``signoff/pending`` with top-AD's figures.
+
 Not done
 --------
 
-* Top-AC has not reached its swap, change and final stages, so there is no final database, no figure from ``make
-  clock-slew-top`` and no sign-off run. On its routed database four clock path pins stand over 60 ps at SS and FF
-  (above), so the issue's items stay open in the README's Known issues. The build folder holds the routed database
-  and its extraction; the stages after it take about 80 minutes and the top's sign-off run about 45.
-* The global-route figures of the clock balance stage's report are estimates, and on top-AB's clock tree they missed
-  the extracted figures by -7% to +17% and more (see Clock balance stage), so they do not show that top-AC's final
-  pins will be under 60 ps. Ten clock path input pins stood over 60 ps on top-AC's last balance routes, among them
-  three flop clock pins, which the change stage moves beside their leaf buffer where they are over 58 ps at TT, and
-  ``clock_east_south_3/A`` (64.7 ps), whose driver the sizing on the second round's routes had left at ``BUFx12f``.
-* The clock balance stage only resizes on global routes; it adds no repeater there.
-* The repeater's place (the loads' centroid, or halfway when the centroid is more than 50 um from the driver) and the
-  50 ps sizing limit were chosen from top-AB's nets, not fitted.
+* The own port skew script and flat timing still miss on top-AD (above); nothing was changed for them here.
+* The clock balance stage only resizes on global routes; it adds no repeater there. The repeater's place (the loads'
+  centroid, or halfway when the centroid is more than 50 um from the driver) and the 50 ps sizing limit were chosen
+  from top-AB's nets, not fitted.
+* The change stage's twin is placed at its driver's place and legalized near it (the ten cells that the stage
+  legalized on top-AD moved 2.4 um at most). Where the far loads stand much farther off than on these two nets, a twin
+  beside the driver leaves their long wire as it is. The rule was judged on these two nets only.
+* The top's Revision B has not been built on top-AD.
