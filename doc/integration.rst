@@ -10,6 +10,11 @@ off as a whole, because two of the project's own checks miss on top-AA, two cloc
 over the clock transition limit, and the top's Revision B is not built from it (sections Revisions and What was not
 checked).
 
+A later top, run top-AD, is built on the bank of run bank-Q and passes its whole sign-off run and the project's clock
+path transition check at every corner in both modes (Clock path transition in the top, sections Swap, change and final
+stages (run top-AD) and Whole sign-off run of the top); the README's target table gives its figures. These notes have
+not been brought up to it and still describe top-AA.
+
 Outline
 -------
 

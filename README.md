@@ -14,40 +14,35 @@ its face-to-face pair of SRAMs.
 
 ## Status
 
-The design is not signed off as a whole: the top's Revision B and two own checks of the top are open, the top has
-not been rebuilt to its final stage on the present bank, and clock path pins of the top over 60 ps are open (Known
-issues). Both revisions of the bank partition pass their whole sign-off runs and the
-project's clock path transition check (runs bank-Q and bank-revB-9, c26febf, `runs/clock_path_transition.rst`). The
-bank's clock tree stage cuts each macro and port clock link longer than 80 um with repeaters: in bank-P, rebuilt here
-from an empty build folder as bank-P2, the 124 um link to SRAM 3 and the 146 um link to a result register leaf ended
-at 70.9 and 67.7 ps at SS, over the 60 ps limit on clock paths at every corner and in both modes, and in Revision B
-too. The sign-off command here does not show such a pin: its clock check reads the flops' clock pins at TT, and its
-electrical check held every pin to 120 ps (80 ps in Revision B) and passed on bank-P2. The project's own check,
-`scripts/clock_slew.tcl` (`make clock-slew-bank`, `make clock-slew-bank-revb`), stands in for it; on bank-Q the worst
-clock path pin is 51.9 ps at SS, 45.9 ps at TT and 44.6 ps at FF, and on bank-revB-9 52.5 ps at SS. The top below, run
-top-AA, was built and signed off with bank-P's views and GDS, so its figures are those of the top with bank-P, and its
-four banks keep bank-P's two clock link ends over 60 ps (Known issues). The top was routed to GDS again as run top-Z,
-with the register port of d5f60fc and the flow of 068d286, and mended on its routed database by the change stage of
-af0a6df (run top-AA): a threshold voltage swap on the one setup miss, two buffers and a larger buffer on the three
-nets over 120 ps, the one flop whose clock pin reached 61.1 ps at TT moved beside its leaf buffer, and the swap stage
-again on the extracted wires. Its whole sign-off run ends `SIGNOFF PASS` with 29 checks (setup +4.3 ps at SS, hold
-+7.9 ps at FF, clock pins at most 37.6 ps at TT), and the run with `--record` wrote its row of `runs/signoff.csv`. The
-own checks on top-AA: the target check, the scan check and the shift simulation of all 25 chains pass; the own port
-skew script reads 49.4 ps at SS against 41.65 ps, and flat timing misses setup by 23.8 ps at SS and hold by 1.2 ps at
-FF. Each of these misses stands in `signoff/pending` with its figure. The top's Revision B ran once on top-Z's final
-database (run top-revB-1) and ended its final stage with setup -72.3 ps at SS; it has not run on top-AA.
+The design is not signed off as a whole: the top's Revision B has not been built on the present top, and two own
+checks of the top miss (the own port skew script and flat timing, below and in `signoff/pending`). The top, rebuilt on
+bank-Q as run top-AD (the flow of 7f9420b to its detailed route, of 8456fe2 after it), passes its whole sign-off run
+(`SIGNOFF PASS`, 29 checks; setup +5.4 ps at SS, hold +2.0 ps at FF) and the project's clock path transition check in
+both modes at SS, TT and FF (worst clock path pin 56.4, 47.8 and 47.5 ps against 60 ps), and the run with `--record`
+wrote its row of `runs/signoff.csv`. Both revisions of the bank partition pass their whole sign-off runs and the
+clock path check (runs bank-Q and bank-revB-9, c26febf, `runs/clock_path_transition.rst`). The bank's clock tree stage
+cuts each macro and port clock link longer than 80 um with repeaters: in bank-P the 124 um link to SRAM 3 and the
+146 um link to a result register leaf ended at 70.9 and 67.7 ps at SS, over the 60 ps limit on clock paths. The
+sign-off command here does not show such a pin: its clock check reads the flops' clock pins at TT, and its electrical
+check holds every pin to 120 ps (80 ps in Revision B). The project's own check, `scripts/clock_slew.tcl`
+(`make clock-slew-bank`, `make clock-slew-bank-revb`, `make clock-slew-top`), stands in for it.
 
-A clean checkout of bb9dcaa, the top built on bank-Q, has clock path pins of the top over 60 ps: the worst,
-`clock_south_0_0/A` at 65.3 ps at SS, is a branch stage that legalization put 98 um from its driver, already the
-largest buffer, and `clkbuf_leaf_26_clock_south_1_tap/A` at 63.7 ps is a leaf buffer input whose tree was sized on
-placement estimates 24% under the extracted figure. The clock driver repair of the top's clock tree stage also stopped
-after one size step, because a resized cell's nets lose their wires from the timing until they are estimated again.
-0d12e98 and 7f9420b mend that and add repeaters and a second sizing on global routes; the own check runs on the top
-(`make clock-slew-top`). Run top-AC, the top rebuilt with them on this machine, was routed to 0 violations but has not
-reached its swap, change and final stages. On its routed database and extraction the own check finds four clock path
-pins over 60 ps at SS, worst 60.89 ps (three clock gate inputs on one leaf net and one repeater input), and four at FF,
-worst 61.46 ps; the two pins that the issue names are under 50 ps. The items stay open
-(`runs/top_clock_path_transition.rst`).
+A clean checkout of bb9dcaa had clock path pins of the top over 60 ps: `clock_south_0_0/A` at 65.3 ps at SS, a branch
+stage that legalization put 98 um from its driver, already the largest buffer, and
+`clkbuf_leaf_26_clock_south_1_tap/A` at 63.7 ps, a leaf buffer input whose tree was sized on placement estimates 24%
+under the extracted figure; the clock driver repair of the clock tree stage also stopped after one size step. 0d12e98
+and 7f9420b mend the repair and add repeaters and a second sizing on global routes (run top-AC). On top-AC's routed
+database five other clock path pins stood up to 1.5 ps over 60 ps at SS or FF, four clock gate inputs and a
+repeater input hanging far out on two nets driven by the largest buffer; the change stage of 8456fe2 gives such a
+net's driver a twin on the same input net, which takes the loads over the limit. On top-AD those pins read 28.3 to 32.6 ps at SS and the
+issue's two pins 31.3 and 43.7 ps (`runs/top_clock_path_transition.rst`).
+
+The own checks on top-AD: the target check, the shift simulation of all 25 chains on the final netlists and the clock
+path check pass; the own port skew script reads 43.1 ps at SS against 41.65 ps (top-AA 49.4 ps), and flat timing misses
+setup by 15.3 ps at SS and hold by 5.7 ps at FF on paths between the banks and the top (top-AA -23.8 and -1.2 ps).
+The top's Revision B ran once on top-Z's final database (run top-revB-1) and ended its final stage with setup -72.3 ps
+at SS; it has not run on top-AA or top-AD. Run top-AA, the top before top-AD, was built with bank-P's views and signed
+off (`SIGNOFF PASS`, 29 checks); its four banks keep bank-P's two clock link ends over 60 ps.
 
 The register port was changed at 2790278 and again at d5f60fc (design review R17): a register port reset of one
 `cfg_clk` edge let the front end acknowledge an abandoned access and pass a request raised in the first cycle after
@@ -65,9 +60,9 @@ fell from 3,805 to 2,687 and the band's from 473 to 78, and the detailed route r
 thinned the band further but were not needed and are not merged (`runs/register_port_reset.rst`, section The engine's
 corner on shared clock stages).
 
-<img src="runs/kura_emt_final_AA.png" width="500" alt="routed kura_emt, run top-AA">
+<img src="runs/kura_emt_final_AD.png" width="500" alt="routed kura_emt, run top-AD">
 
-The routed top (run top-AA): the four banks in a row, the west and east strips, the north trunk, and the south strip
+The routed top (run top-AD): the four banks in a row, the west and east strips, the north trunk, and the south strip
 with the engine in its west part.
 
 - RTL freeze is declared at commit 5d0f597, which added the cases of the second review of
@@ -124,29 +119,29 @@ with the engine in its west part.
 | Bank Revision B transition | 80 ps; 60 ps on clock paths | 79.88 ps at SS; clock path pins at most 52.5 ps SS, 46.4 ps TT, 44.6 ps FF, both modes | own clock path check, bank-revB-9, c26febf |
 | Bank Revision B cells added and resized, moved | 346 (2%), 173 (1%) | 230 (104 added, 126 resized), 4 | bank-revB-9, c26febf |
 | Bank Revision B whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record` | bank-revB-9, c26febf |
-| Channels between banks | at most 12 um | 10.37 um | target check, top-AA, af0a6df |
-| Top setup at SS after the clock tree | 0 at sign-off | -1.7 ps (placement wires) | top-Z, 068d286 |
-| Top setup and hold at global route | 0 at sign-off | +5.2 ps SS, +9.6 ps FF, hold buffers 3.3% of cell area, overflow 0 | top-Z, 068d286 |
-| Top detailed route | no violations | 0, in two parts of 1 hour 14 minutes (42 left) and 49 minutes (top-X: 1,006 after 4 hours 6 minutes, stopped) | top-Z, 068d286 |
-| Top swap stage | 0 | setup SS -48.4 to -0.5 ps, hold FF -4.6 to +8.0 ps (stage report) | top-Z, 068d286 |
-| Top change stage on the routed database | 0 | setup SS -0.5 to +4.3 ps, clock pins at most 66.7 to 45.0 ps, nets over 120 ps 3 to 0; 2 cells added, 14 resized, 2 moved (stage reports) | top-AA, af0a6df |
-| Top setup, routed | 0 | +4.3 ps SS (functional mode), +21.2 ps SS (shift mode) | top-AA whole sign-off run, af0a6df |
-| Top hold, routed | 0 | +7.9 ps FF, +14.4 ps TT, +23.0 ps SS (top-P: -16.9 ps FF) | top-AA whole sign-off run, af0a6df |
-| Top transition | 120 ps, clock pins 60 ps | no pin over 120 ps at any corner (top-Z: 3 pins, worst 155.5 ps); clock pins 37.6 ps at TT (top-Z: 61.1 ps) | top-AA whole sign-off run, af0a6df |
-| Top clock path pins, every pin of the clock network (own check) | 60 ps | open: the issue's run of bb9dcaa had 5 pins over at SS, worst 65.3 ps; top-AC, routed and extracted before its swap, change and final stages: 4 over at SS (worst 60.89 ps), none at TT (58.77 ps), 4 at FF (61.46 ps), both modes; top-AA's clock network was not read by the check (its sign-off figure above is of flop clock pins at TT) | own clock path check on top-AC's routed database, 7f9420b |
-| Top static IR drop | 2.0% | 1.215% | top-AA whole sign-off run, af0a6df |
-| Static IR drop, both levels | 3% per rail | 1.68% per rail (bank 0.47% + top 1.21%), passes | target check on bank-P (stages from 08c39f8) and top-AA, af0a6df |
-| Top DRC, LVS, routing | clean | clean (DRC on the windows that the command samples) | top-AA whole sign-off run, af0a6df |
-| Top power (workload) | none set | 386.1 mW | top-AA whole sign-off run, af0a6df |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record`, which wrote its row of `runs/signoff.csv` | top-AA, af0a6df |
-| Top port register skew | 41.65 ps (5%) | 32.4 ps (sign-off); own script 49.4 ps SS, open, and 22.9 ps FF | top-AA sign-off run and own script, af0a6df |
-| Top flat timing (own script) | 0 | func SS setup -23.8 ps; hold -1.2 ps FF in both modes; open | own script on top-AA, af0a6df |
-| Top Revision B (10 ps hold uncertainty, 80 ps transition limit) | SIGNOFF PASS | not run on top-AA, open; on top-Z's final database its final stage read setup -72.3 ps at SS and hold +2.3 ps at FF, with 8 nets over 80 ps, and had no sign-off run | top-revB-1 (stage reports), 06805d4 |
-| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; scan check passes | scan stage report of top-Z, 068d286; shift simulation and scan check on top-AA, af0a6df |
-| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-AA run, af0a6df, and bbba9fb |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-AA run, af0a6df, and bbba9fb |
-| Placed cells, SRAMs | about 112,000, 35 | 114,646 (45,138 in the top, 4 x 17,377 in the banks), 35 | target check, top-AA (af0a6df) and bank-P (stages from 08c39f8) |
-| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 18.8%; 3.32% | target check, top-AA, af0a6df |
+| Channels between banks | at most 12 um | 10.37 um | target check, top-AD, 8456fe2 |
+| Top setup at SS after the clock tree | 0 at sign-off | -6.8 ps (placement wires) | top-AC clock tree repair stage report, 7f9420b |
+| Top setup and hold at global route | 0 at sign-off | -16.2 ps SS (one input path), +9.8 ps FF, hold buffers 3.7% of cell area, overflow 0 | top-AC, 7f9420b |
+| Top detailed route | no violations | 0, in two parts of 1 hour 44 minutes (13 left) and 46 minutes (top-X: 1,006 after 4 hours 6 minutes, stopped) | top-AC, 7f9420b |
+| Top swap stage | 0 | setup SS -43.7 to +5.2 ps, hold FF -0.5 to +2.5 ps (stage report) | top-AD, 8456fe2 |
+| Top change stage on the routed database | 0 | clock path pins over 58 ps at their worst corner 9 to 0 (two driver twins), nets over 120 ps 7 to 0; 10 cells added, 12 resized, none moved; its route 576 to 0 violations in 41 minutes; second swap stage setup SS +0.1 to +5.4 ps (stage reports) | top-AD, 8456fe2 |
+| Top setup, routed | 0 | +5.4 ps SS (functional mode), +35.3 ps SS (shift mode) | top-AD whole sign-off run, 8456fe2 |
+| Top hold, routed | 0 | +2.0 ps FF, +15.1 ps TT, +23.5 ps SS (top-P: -16.9 ps FF) | top-AD whole sign-off run, 8456fe2 |
+| Top transition | 120 ps, clock pins 60 ps | no pin over 120 ps at any corner (worst 119.96 ps at SS); flop clock pins 43.7 ps at TT | top-AD whole sign-off run, 8456fe2 |
+| Top clock path pins, every pin of the clock network (own check) | 60 ps | none over in both modes at SS, TT and FF; worst 56.36, 47.79, 47.49 ps (the issue's run of bb9dcaa: 5 over at SS, worst 65.3 ps; top-AC routed, before its change stage: 4 over at SS, worst 60.89 ps) | make clock-slew-top, top-AD, 8456fe2 |
+| Top static IR drop | 2.0% | 1.215% (VDD), 1.119% (VSS) | top-AD whole sign-off run, 8456fe2 |
+| Static IR drop, both levels | 3% per rail | 1.66% per rail (bank 0.45% + top 1.21%), passes | target check on bank-Q and top-AD, 8456fe2 |
+| Top DRC, LVS, routing | clean | clean (DRC on the windows that the command samples) | top-AD whole sign-off run, 8456fe2 |
+| Top power (workload) | none set | 386.3 mW | top-AD whole sign-off run, 8456fe2 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with `--record`, which wrote its row of `runs/signoff.csv` | top-AD, 8456fe2 |
+| Top port register skew | 41.65 ps (5%) | 25.9 ps (sign-off); own script 43.1 ps SS, open, and 24.6 ps FF | top-AD sign-off run and own script, 8456fe2 |
+| Top flat timing (own script) | 0 | func SS setup -15.3 ps; hold -5.7 ps FF in both modes; open | own script on top-AD, 8456fe2 |
+| Top Revision B (10 ps hold uncertainty, 80 ps transition limit) | SIGNOFF PASS | not run on top-AA or top-AD, open; on top-Z's final database its final stage read setup -72.3 ps at SS and hold +2.3 ps at FF, with 8 nets over 80 ps, and had no sign-off run | top-revB-1 (stage reports), 06805d4 |
+| Top scan chains | about 800 flops | 754 to 756 (8 core chains), 60 (cfg_clk); the final netlist shifts all 25 chains over 1,683 cycles; the scan check passed on top-AA and was not run on top-AD | scan stage report of top-AB, bb9dcaa; shift simulation on top-AD, 8456fe2; scan check on top-AA, af0a6df |
+| Coverage, lines and branches | 90% | 99.6%, 99.1% (top); 100% (bank) | sign-off coverage, top-AD run, 8456fe2, and bbba9fb |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (top); 29, 17 (bank) | sign-off mutants, top-AD run, 8456fe2, and bbba9fb |
+| Placed cells, SRAMs | about 112,000, 35 | 115,277 (45,337 in the top, 4 x 17,485 in the banks), 35 | target check, top-AD (8456fe2) and bank-Q (c26febf) |
+| Top SLVT share, hold buffers | at most 32%; under 10% of cell area | 19.1%; 3.74% | target check, top-AD, 8456fe2 |
 
 Bank figures are from the whole sign-off run unless the table names the project's own check. Top figures name their
 stage: rows before routing use placement or global-route parasitics, and routed rows come from sign-off runs on the
@@ -161,20 +156,20 @@ electrical reports of clean checkouts of 4421353 and of bb9dcaa:
 - `kura_bank:electrical:slew/func/SS`, `/func/TT`, `/func/FF`, `/shift/SS`, `/shift/TT`, `/shift/FF` and the same six of
   `kura_bank_revb`: two clock path pins over the 60 ps limit, `macro_clock_buffer_3/A` (70.9 ps at SS) and
   `clkbuf_leaf_109_clk_regs/A` (67.7 ps at SS). Closed in the bank partition: on bank-Q and bank-revB-9 (c26febf) no
-  clock path pin is over 60 ps at any corner in either mode (own clock path check, worst 51.9 and 52.5 ps at SS). Open
-  in the delivered top: run top-AA was built with bank-P, whose link ends stand at these figures in each of its four
-  banks, and the top has not been rebuilt on bank-Q.
+  clock path pin is over 60 ps at any corner in either mode (own clock path check, worst 51.9 and 52.5 ps at SS). The
+  top, run top-AD, is built on bank-Q's views and GDS; the top before it, run top-AA, was built with bank-P and keeps
+  these figures in each of its four banks. Top-AD's Revision B, which would read the banks' Revision B, is not built.
 - `kura_emt:electrical:slew/func/SS`, `/func/TT`, `/func/FF`, `/shift/SS` and two more items of the same check (at
   bb9dcaa): clock path pins of the top over 60 ps, five at SS and three at TT and FF, the worst `clock_south_0_0/A`
-  (65.3 ps at SS, 63.7 ps at TT, 64.9 ps at FF) and `clkbuf_leaf_26_clock_south_1_tap/A` (63.7 ps at SS). Open. The
-  clock tree repair stage now sizes clock drivers on freshly estimated wires, puts repeaters where the largest driver
-  is not enough and on the `cfg_clk` port net, and the clock balance stage sizes the drivers again on global routes
-  (0d12e98, 7f9420b). On run top-AC the clock path pins over 50 ps went from 64 to none at the clock tree repair stage
-  (placement wires) and from 121 to 34 at the clock balance stage (global-route wires). Routed and extracted, before
-  the swap, change and final stages, top-AC has four clock path pins over 60 ps at SS (worst
-  `u_maintenance.u_engine._8507_/CLK` 60.89 ps) and four at FF (61.46 ps), none at TT; the top has not reached its
-  final stage with this flow (`runs/top_clock_path_transition.rst`). The delivered top, run top-AA, was built before this change, with bank-P's
-  views, and the own check has not read it.
+  (65.3 ps at SS, 63.7 ps at TT, 64.9 ps at FF) and `clkbuf_leaf_26_clock_south_1_tap/A` (63.7 ps at SS). Closed on
+  run top-AD (8456fe2): `make clock-slew-top` finds no clock path pin over 60 ps in either mode at SS, TT or FF (worst
+  56.36, 47.79 and 47.49 ps), and the two named pins read 31.3 and 43.7 ps at SS. The clock tree repair stage sizes
+  clock drivers on freshly estimated wires and puts repeaters where the largest driver is not enough and on the
+  `cfg_clk` port net, the clock balance stage sizes them again on global routes (0d12e98, 7f9420b), and the change
+  stage on the routed database gives a twin to a clock driver whose far loads stand over 58 ps at any corner (8456fe2;
+  on top-AD two twins for four clock gate inputs and a repeater input at 60.1 to 61.5 ps at their worst corner on the
+  routed database and four more loads between 58 and 60 ps). The sign-off command's electrical check still holds these pins to 120 ps, so
+  the own check is the one that shows them (`runs/top_clock_path_transition.rst`).
 
 ## Building and testing
 
