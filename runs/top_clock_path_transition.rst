@@ -236,7 +236,7 @@ Own clock path check on the final database
    shift          as func at each corner
 
 The same script on the change stage's routed database and extraction (``6_5_eco``, func mode, SS and FF) gave the
-same worst pins, so the second swap stage and the final stage changed none of them.
+same worst pins and figures at both corners.
 
 The pins named in the issue and on top-AC's routed database, read from the final database with the final extraction
 (SS / TT / FF, ps):
@@ -252,11 +252,11 @@ The pins named in the issue and on top-AC's routed database, read from the final
    u_maintenance.u_engine._8503_/CLK           59.89 / 57.58 / 60.13  28.34 / 25.84 / 26.03   (clock_twin_0)
    clock_repeater_3/A                          60.46 / 57.82 / 58.80  32.62 / 30.80 / 30.94   (clock_twin_1)
 
-Clock arrival at SS (``arrival_max_rise``, top-AC's routed database against top-AD's final one): the six gates moved
-to ``clock_twin_0`` arrive 9.5 to 10.1 ps earlier (``_8507_/CLK`` 506.5 to 496.5 ps), and the seven of the net's 14
-gates read here span 495.8 to 499.0 ps where they spanned 497.2 to 506.5 ps; the three loads moved to ``clock_twin_1`` arrive 7.1 to
-8.8 ps earlier (``clock_repeater_3/A`` 581.6 to 573.4 ps), and of the loads left behind ``clkbuf_leaf_19`` 4.9 ps
-earlier and ``clkbuf_leaf_21`` 1.6 ps later. The second swap stage and the sign-off run timed these arrivals (below).
+Clock arrival at SS (``arrival_max_rise``, top-AC's routed database against top-AD's final one): the five moved gates
+read here arrive 9.5 to 10.1 ps earlier (``_8507_/CLK`` 506.5 to 496.5 ps), and the seven of the net's 14 gates read
+here span 495.8 to 499.0 ps where they spanned 497.2 to 506.5 ps; the three loads moved to ``clock_twin_1`` arrive
+7.1 to 8.8 ps earlier (``clock_repeater_3/A`` 581.6 to 573.4 ps), and of the loads left behind ``clkbuf_leaf_19``
+4.9 ps earlier and ``clkbuf_leaf_21`` 1.6 ps later. The second swap stage and the sign-off run timed these arrivals (below).
 
 The gates left on the first net read at most 33.9 ps at SS and the leaf buffers left on the second 33.9 ps. In the
 final extraction the first net carries 8 loads on 4.59 fF of wire (its 230 ohm resistor is still there) and
@@ -280,8 +280,8 @@ recorded row) and the top's run again gave the figures below (``build/signoff/ku
    power (workload)                  386.3 mW
    cells, wire                       6,288.6 um2 of cells, 695,865 um of wire
 
-The sign-off command's electrical check passed 13 of 13 items, as it did on the issue's run: it holds every pin to
-120 ps, so the own check above is the one that shows the clock path items closed.
+The sign-off command's electrical check passed 13 of 13 items; it holds every pin to 120 ps and its clocks check reads
+flop clock pins at TT, so the own check above is the one that shows the clock path items closed.
 
 Other own checks on top-AD
 --------------------------
