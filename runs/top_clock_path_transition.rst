@@ -256,7 +256,8 @@ Clock arrival at SS (``arrival_max_rise``, top-AC's routed database against top-
 read here arrive 9.5 to 10.1 ps earlier (``_8507_/CLK`` 506.5 to 496.5 ps), and the seven of the net's 14 gates read
 here span 495.8 to 499.0 ps where they spanned 497.2 to 506.5 ps; the three loads moved to ``clock_twin_1`` arrive
 7.1 to 8.8 ps earlier (``clock_repeater_3/A`` 581.6 to 573.4 ps), and of the loads left behind ``clkbuf_leaf_19``
-4.9 ps earlier and ``clkbuf_leaf_21`` 1.6 ps later. The second swap stage and the sign-off run timed these arrivals (below).
+4.9 ps earlier and ``clkbuf_leaf_21`` 1.6 ps later. The second swap stage and the sign-off run timed these arrivals
+(below).
 
 The gates left on the first net read at most 33.9 ps at SS and the leaf buffers left on the second 33.9 ps. In the
 final extraction the first net carries 8 loads on 4.59 fF of wire (its 230 ohm resistor is still there) and
