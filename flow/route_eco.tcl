@@ -110,23 +110,9 @@ foreach net [slew_nets $final_eco_slew_limit] {
 step_changes "larger drivers"
 
 # clock pins over the clock slew limit
-# The project's clock path check holds every clock path pin to 60 ps at SS, TT and FF (scripts/clock_slew.tcl), so
-# each pin is read at its worst corner of those loaded here.
-proc worst_slew {pin} {
-  global corners
-  set worst 0.0
-  foreach corner $corners {
-    tee -quiet -variable line [list report_slews -scenes $corner -digits 3 $pin]
-    set pairs [regexp -all -inline {[-0-9.]+:[-0-9.]+} $line]
-    if {[llength $pairs] != 2} {
-      error "unparsed slew report: $line"
-    }
-    foreach pair $pairs {
-      set worst [expr {max($worst, [lindex [split $pair :] 1])}]
-    }
-  }
-  return $worst
-}
+# The project's clock path check holds every clock path pin to 60 ps at SS, TT and FF (scripts/clock_slew.tcl). A
+# pin's slew_max is its worst over the corners loaded here, which are those three (on top-AD's swap stage database it
+# matched the worst of report_slews at each corner on all 130 clock path inputs over 40 ps, to the report's 0.001 ps).
 
 # A flop clock pin over the limit hangs on a long detour of its leaf net, so the flop moves next to the leaf buffer
 # and its clock wire is routed again over a short distance. Its clock arrival then falls by the detour's delay.
@@ -135,11 +121,8 @@ set flop_clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set flop_clock_pins [get_full_name $pin] 1
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $final_eco_clock_slew_limit} {
-    continue
-  }
-  set slew [worst_slew $pin]
-  if {$slew <= $final_eco_clock_slew_limit} {
+  set slew [get_property $pin slew_max]
+  if {[[$inst getMaster] isBlock] || $slew <= $final_eco_clock_slew_limit} {
     continue
   }
   set driver [[[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet] getFirstOutput]
@@ -209,22 +192,19 @@ proc clock_twin {net over} {
 }
 
 set over_nets [dict create]
-set block_insts [$block getInsts]
-foreach inst $block_insts {
+foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] isSpecial]} {
       continue
     }
     set pin [get_pins [$term getName]]
-    if {[dict exists $flop_clock_pins [$term getName]] || [get_property $pin slew_max] <= $final_eco_clock_slew_limit
+    set slew [get_property $pin slew_max]
+    if {[dict exists $flop_clock_pins [$term getName]] || $slew <= $final_eco_clock_slew_limit
         || ![sta::is_clock $pin]} {
       continue
     }
-    set slew [worst_slew $pin]
-    if {$slew > $final_eco_clock_slew_limit} {
-      puts [format "clock path pin %s %.1f ps on %s" [$term getName] $slew [[$term getNet] getName]]
-      dict lappend over_nets [[$term getNet] getName] $term
-    }
+    puts [format "clock path pin %s %.1f ps on %s" [$term getName] $slew [[$term getNet] getName]]
+    dict lappend over_nets [[$term getNet] getName] $term
   }
 }
 set clock_twins {}
