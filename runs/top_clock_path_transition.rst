@@ -235,6 +235,16 @@ Own clock path check on the final database
    func  FF       0                            47.49 ps  clock_memory_16_7/A              116.64 ps
    shift          as func at each corner
 
+The script's own lines for func mode at SS (``build/checks/clock_slew/kura_emt_func_slow.log``)::
+
+   clock_slew: kura_emt, func mode, slow corner, build/kura_emt/6_final.odb, build/kura_emt/6_final_slow.spef, ...
+   clock_slew: limits 60 ps on clock paths, 120 ps elsewhere
+   pins checked: 138048, on clock paths: 8704
+   worst clock path pin: 56.36 ps at clock_memory_16_delay_12/Y
+   worst signal path pin: 119.96 ps at place29875/A
+   pins over their limit: 0, listed in build/checks/clock_slew/kura_emt_func_slow.rpt
+   clock_slew: passed
+
 The same script on the change stage's routed database and extraction (``6_5_eco``, func mode, SS and FF) gave the
 same worst pins and figures at both corners.
 
@@ -269,7 +279,14 @@ Whole sign-off run of the top
 ``make signoff-top RECORD=1`` on top-AD ends ``SIGNOFF PASS`` with 29 checks, and ``--record`` wrote its row of
 ``runs/signoff.csv``. A first run failed its power, IR drop and levels checks only because the bank's sign-off report
 was missing from the build folder; ``make signoff-bank`` on bank-Q (``SIGNOFF PASS``, 29 checks, against the bank's
-recorded row) and the top's run again gave the figures below (``build/signoff/kura_emt/report.json``):
+recorded row) and the top's run again ended::
+
+   PASS  electrical   13 of 13 items passed, 927 s
+   PASS  slack        36 of 36 items passed, 933 s
+   PASS  clocks       16 of 16 items passed, 1318 s
+   SIGNOFF PASS kura_emt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with these figures (``build/signoff/kura_emt/report.json``):
 
 .. code-block:: text
 
